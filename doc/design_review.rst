@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. A second set of cases came later
+from a reading of the plan against the requirements. Each row gives the failing case
+as it was shown, the fix that went into the specification, and the testbench run
+(``+test=NAME`` of the top-level testbench) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 48 lanes with a two-column lag, layer 2 reads the newest layer 1 column
+       one cycle before it is written.
+     - serious
+     - Four-column lag between layers (see S4), 18 cycles for the result path.
+     - every full-load run compares every pixel, first and last columns included
+       (``workload``, ``small_frames``)
+   * - R2
+     - The kit's 2048x39 model ORs a write into the old word and its 64x256 model is
+       an empty stub, so rewritten rows and weights read wrong.
+     - serious
+     - Plain-write SRAM models of our own behind both wrappers, in RTL and netlist
+       simulation. Read words are registered the cycle after the read.
+     - every run, over frames that rewrite every row slot (``workload``,
+       ``small_frames``)
+   * - R3
+     - Full load, then bicubic-only: the closed network gate holds the last residual
+       and it is added to every later pixel.
+     - serious
+     - The output store forces the residual to zero whenever the active mode is
+       bicubic-only.
+     - ``bicubic`` (full, bicubic-only, full across frame starts)
+   * - R4
+     - At 44 lanes every cycle of a slot reads the weights, so a weight write granted
+       in blanking or a flush row takes a read away from the lanes.
+     - serious
+     - Writes are granted only in cycles that the MAC sequencer marks free, and
+       PREADY is held until the write is done.
+     - ``weights_stream`` (loading in mid-stream, outputs against the model)
+   * - R5
+     - Flush rows paced at one slot per eight cycles are shorter than a line, so the
+       last lines overwrite output still waiting to leave.
+     - serious
+     - Flush rows keep the measured input line period.
+     - ``small_frames`` (last six output lines and their pitch), ``workload``
+   * - R6
+     - With the weight SRAMs behind the network gate, weights cannot be loaded in
+       idle or bicubic-only, and the first full frame runs on empty weights.
+     - serious
+     - A weight gate that a pending write opens, the mode reset to bicubic-only.
+     - ``weights_idle`` (load in idle and bicubic-only, then a full-load frame)
+   * - R7
+     - A source that stops mid-frame never lets the block go idle, and a pending
+       COMMIT never lands.
+     - serious
+     - A watchdog of two measured line periods abandons the frame. An early
+       ``vin_sof`` aborts the frame and starts the new one.
+     - ``lost_source``, ``stream_errors``
+   * - R8
+     - A short core reset is not seen by the APB side, which keeps its request up,
+       and the clk side repeats the write with cleared data.
+     - serious
+     - Minimum reset width of four pclk periods, the core reset synchronized into
+       pclk, PSLVERR during it, a new request taken only after the request was seen
+       low, CORE_RESET status.
+     - ``core_reset``
+   * - R9
+     - The plan used 8 ps of hold uncertainty on pclk where the requirements give
+       300 ps.
+     - serious
+     - 300 ps for setup and hold on pclk in both modes.
+     - sign-off timing at FF, both modes
+   * - R10
+     - IR drop judged at the typical corner passes where SS fails, and the kit's SRAM
+       power view adds its own power to the stated SRAM figures.
+     - serious
+     - Power and drop judged at SS, with a run-time copy of the SRAM power view
+       without its internal and leakage power.
+     - sign-off power and ir checks
+   * - R11
+     - An output line needs 4/3 words a slot from O0 or O1, so one read a slot runs
+       dry.
+     - minor
+     - Reads driven by the level of a prefetch buffer.
+     - ``workload`` (line pitch and every pixel)
+   * - R12
+     - A 60 ps SRAM clock lead sized at SS is about 32 ps at FF, which leaves no hold
+       margin on SRAM inputs.
+     - minor
+     - The lead is sized at FF, and hold buffers cover the rest.
+     - sign-off hold at FF on SRAM inputs
+   * - R13
+     - Width changed mid-frame, and COMMIT against ``vin_sof`` or against pending
+       writes, had no stated outcome.
+     - minor
+     - Width and height are shadowed, writes while COMMIT is pending get PSLVERR, a
+       COMMIT that meets the frame start lands at the next frame.
+     - ``regs``, ``weights_stream``
+   * - R14
+     - At SS, 100 C, leakage alone is 4 to 5% of full-load power, which the idle
+       budget did not count.
+     - minor
+     - Idle budget split into leakage and free clock, SLVT kept out of always-on
+       logic.
+     - power-ratio script at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The port allowed a pause within a line. After a 400-cycle pause at column
+       1500, the output reads about 120 columns before they are written and sends
+       pixels of an older line, with no error.
+     - serious
+     - Exactly one pixel every eight cycles from the first pixel of a line to
+       ``vin_eol``. A gap or an early pixel sets ERR_PACE and abandons the frame.
+     - ``stream_errors``
+   * - S2
+     - An early ``vin_sof`` left the output line in progress undefined.
+     - serious
+     - A started output line always runs to its full width with ``vout_eol``. Its
+       computed pixels form a prefix and the rest are zero. No later line of the
+       aborted frame starts.
+     - ``stream_errors``, ``lost_source``
+   * - S3
+     - After an APB reset, an acknowledge for a weight write still waiting on the clk
+       side completes the next, different access.
+     - serious
+     - A clk-side busy flag synchronized into pclk. After its reset the APB side
+       holds PREADY low and raises no request until that flag is low.
+     - ``apb_reset``
+   * - S4
+     - With a three-column lag, layer 2 uses the newest layer 1 column up to six
+       cycles before the 16-cycle result path delivers it. Layer 3 is the same.
+     - serious
+     - Four-column lag between layers, so layer 3 and the bicubic base run nine
+       columns behind the input, with nine flush slots after each line.
+     - every full-load run, first and last columns included

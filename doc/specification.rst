@@ -1,0 +1,200 @@
+Blondin-SR specification
+========================
+
+Blondin-SR doubles the luma resolution of the main video plane, from 1080p60 to
+2160p60. A bicubic interpolator forms the base image, and a fused stack of three
+3x3 INT8 convolutions adds a residual to each of the four sub-pixel phases of every
+input pixel. The block is one flat level, ``blondin_sr``, in ASAP7, with ten SRAMs.
+It runs on a 1.188 GHz core clock (``clk``), eight times the 148.5 MHz input pixel
+rate, so every input pixel owns a slot of eight core cycles. Software reaches it over
+APB on ``pclk`` (100 MHz, asynchronous to ``clk``).
+
+The ports, the register map and everything a testbench needs to check the block
+from outside are in the interface document (doc/interface.rst). This document covers
+how the block works inside and why it is sized as it is.
+
+We took three ideas from the reference documents: layer fusion through on-chip rows,
+so that no intermediate feature map leaves the block (*A bandwidth-efficient CNN
+architecture for super resolution*, Section III.A), the final layer emitting the four
+sub-pixel phases as channels in place of a deconvolution (same paper, Section III.B),
+and requantization by power-of-two shifts (Boisard, *Optimization and implementation
+of bio-inspired feature extraction frameworks for visual object recognition*,
+Section 4.2).
+
+Data flow
+---------
+
+Luma arrives on the west edge at one pixel per slot and is quantized to INT8 for the
+network as ``(luma >> 2) - 128``. The row store keeps the five previous input rows.
+While input row ``i`` arrives:
+
+- layer 1 is computed for row ``i-1``, one column behind the incoming pixel,
+- layer 2 for row ``i-2``, four columns behind layer 1,
+- layer 3 and the bicubic base for row ``i-3``, four columns behind layer 2,
+- output lines ``2(i-3)`` and ``2(i-3)+1`` are written to the output store and sent.
+
+In slot ``s`` of a row (the slot of input column ``s``) the network therefore works on
+layer 1 column ``s-1``, layer 2 column ``s-5`` and layer 3 column ``s-9``. The
+four-column lag covers the result path of a layer. The last layer 1 MAC of a column
+issues in cycle 6 of its slot, and its requantized result must be in the layer 2
+window before cycle 0 of the slot three slots later, when some lanes first use that
+column as the newest one. That leaves 18 cycles for the multiplier, accumulator,
+partial-sum tree, requantization and PReLU, against the 16 we plan to use. A
+three-column lag would leave 10, which is too few.
+
+After each line the raster controller runs nine flush slots (columns ``w`` to
+``w+8``) so that the lagging columns of layers 2 and 3 and the bicubic base complete.
+Their windows see zero padding for the network and edge replication for the bicubic
+filter. After the last input row it runs three flush rows from its own pixel pacer,
+at the input line period measured over the last two lines, so that output lines keep
+their pitch to the end of the frame.
+
+Units
+-----
+
+============== ===================================================================
+unit           job
+============== ===================================================================
+raster_ctrl    input capture, column and row counters, stream checks, line period
+               measurement, flush pacer, frame state, clock gate enables
+row_store      two 2048x39 SRAMs, three pixels a word, six row slots of 640 words
+window_gen     layer 1 window (3x3) and bicubic window (5x5), padding and
+               replication
+bicubic        separable Keys kernel, four 10-bit phases per input pixel
+feature_store  four 2048x39 SRAMs holding two rows of each intermediate map, the
+               layer 2 and layer 3 windows
+mac_array      the lane schedule, activation and weight distribution, partial sums
+mac_lane       one lane: pipelined 8x8 multiplier and 22-bit accumulator
+requant        partial-sum adder trees, bias, rounding shift, PReLU, saturation
+weight_store   two 64x256 SRAMs, 256-bit staging word, write arbitration
+output_store   residual add and clamp, pixel shuffle, two 2048x39 line SRAMs,
+               prefetch buffer, output pacing
+apb_bridge     APB slave on pclk, request and acknowledge into clk, reset views
+regs           shadow and active parameters, status, commit, interrupt level
+============== ===================================================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``sram_2048x39``,
+``sram_64x256``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The kit's simulation
+model of the 2048x39 SRAM ORs each write into the old word and the 64x256 model is an
+empty stub, so both wrappers carry plain-write models of our own (rtl/sim/) that the
+testbench and netlist simulations use. Every SRAM read word is valid only in the
+cycle after the read and is registered there.
+
+Memories
+--------
+
+======================= ===== ======================================== ===================
+SRAM                    count use                                      accesses per slot
+======================= ===== ======================================== ===================
+fakeram7_2048x39        2     input rows i-5 to i, three pixels a word 7 reads and 1 write
+                                                                       every three slots
+fakeram7_2048x39        4     layer 1 rows (F1A, F1B), layer 2 rows     1 read, 1 write
+                              (F2A, F2B), one pixel's channels a word
+fakeram7_2048x39        2     even and odd output lines (O0, O1),      2/3 write,
+                              three pixels a word, 1280 words a line   4/3 read
+fakeram7_64x256         2     weights W0, W1, both banks in each       7 reads (full load)
+======================= ===== ======================================== ===================
+
+An SRAM is enabled only in a cycle in which it is read or written. In bicubic-only
+mode the feature SRAMs are never enabled and the weight SRAMs only for weight writes.
+In idle no SRAM is enabled.
+
+The feature SRAMs are read and then rewritten in place. When layer 2 takes column
+``x`` of layer 1 rows ``i-3`` and ``i-2`` from F1A and F1B, the newest row ``i-1``
+of that column, held in a short register delay since it was computed, is written over
+the oldest row's word. The roles of F1A and F1B swap every row. F2A and F2B serve
+layer 3 in the same way.
+
+MAC schedule
+------------
+
+The network needs 324 MACs per pixel: 36 in layer 1, 144 in layer 2 and 144 in
+layer 3. They are listed in the order layer, output channel, input channel, tap, with
+tap ``t = 3*dy + dx`` (``dy`` from the upper row, ``dx`` from the left column). With
+``LANES`` lanes each pixel takes ``C = ceil(324 / LANES)`` cycles. The first
+``324 - LANES*(C-1)`` lanes take ``C`` consecutive MACs of the list and the rest take
+``C-1``. At the chosen 48 lanes, 36 lanes take seven MACs and 12 take six, so a pixel
+takes seven cycles and cycle 7 of every slot is free for a weight write.
+
+Every output needs at least nine MACs and no run is longer than eight, so a lane
+covers at most two outputs. Its accumulator starts from the product or adds it, and
+the partial sum is copied out when its output changes and at the end of the run. Each
+output then adds a fixed set of partials. The accumulator add of a registered
+carry-save product pair is the only single-cycle loop.
+
+In cycle ``k`` of a slot both weight SRAMs are read at address ``{bank, k}``. Byte
+``j`` of W0 is the weight of lane ``j`` and byte ``j`` of W1 is the weight of lane
+``32+j``. Each lane's activation comes from a static multiplexer over the window
+bytes of its run.
+
+Arithmetic
+----------
+
+The arithmetic is given exactly in the interface document and in the reference
+model (model/blondin_sr_model.py), which the testbench's own model follows bit for
+bit. Accumulators are 22 bits, which holds the worst sum of 36 products of -128 by
+-128 plus a 16-bit bias.
+
+Clocks, resets and power modes
+------------------------------
+
+The clock enters at the middle of the south edge. Three root clock gates sit beside
+the entry:
+
+- the video gate clocks the row store, windows, bicubic and output store,
+- the network gate clocks the feature store, MAC array and requantization,
+- the weight gate clocks the weight SRAMs and the staging word, and opens for the
+  network or for a pending weight write.
+
+The input capture and raster controller, the reset synchronizer, the bridge's clk
+side, the gate enable flops and the register file stay on the free clock. Each root
+gate's enable is decoded from raster state one cycle ahead and registered in a flop
+beside the gate, because the gate sees the clock earlier than the registers it feeds.
+Every gate is open while the core is in reset, since resets are synchronous, and
+while ``test_mode`` is high.
+
+============= ========== ================= =============== ========================
+mode          video gate network, weights  SRAMs enabled   standard-cell power
+============= ========== ================= =============== ========================
+full load     on         on                all ten         reference
+bicubic-only  on         off               rows and output at most 35% of full load
+idle          off        off               none            at most 12% of full load
+============= ========== ================= =============== ========================
+
+Idle is the state with no frame in flight, no output line being sent and no weight
+write pending. It covers both a missing source and a native 4K source that bypasses
+the block. Leakage at SS, 100 C is a large part of idle power (about 40 nW for an
+SLVT cell), so we budget about 5% of full load for leakage and 5% for the free clock
+and its logic, keep SLVT well under its 28% ceiling and keep it out of the always-on
+logic.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a two-flop
+synchronizer in its own domain, and every register uses the synchronized reset
+synchronously. ``rst_n`` is also synchronized into ``pclk``, so that the bridge sees a
+core reset of any length, and a clk-side busy flag is synchronized into ``pclk``, so
+that a bridge leaving its own reset waits for a write still in flight on the clk side.
+What each reset does alone is stated in the interface document.
+
+Timing budgets
+--------------
+
+============================ ==================================================
+path                         budget at SS, 0.63 V, 100 C
+============================ ==================================================
+clk period                   841.75 ps, setup uncertainty 25 ps, hold 8 ps, 5% OCV
+pclk period                  10 ns, uncertainty 300 ps for setup and hold
+SRAM read                    218 ps clock to output plus 10% derate for its
+                             typical-only view, about 550 ps left to a register
+SRAM inputs                  50 ps hold at every corner, met by an earlier clock
+                             branch sized at FF and hold buffers for the rest
+video in                     340 ps input delay, captured by flops at the west pins
+video out                    380 ps output delay, driven by flops at the east pins
+APB                          5 ns input and output delay on pclk
+crossings                    set_max_delay of one clk period, the qualifier
+                             through a two-flop synchronizer
+port registers               within 30 ps of the mean clock arrival
+============================ ==================================================
+
+The multiplier is pipelined. Its partial products are compressed to a registered
+carry-save pair, and the accumulate stage adds that pair in one cycle. RVT is the
+primary threshold for flops and the clock tree. LVT and SLVT go to critical paths.
