@@ -1,0 +1,47 @@
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR   := poppy
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RTL    := $(filter-out rtl/sim/%,$(RTL_FILES))
+
+# SLVT stays out unless timing needs it, to keep leakage down in idle.
+SYNTH_DONT_USE ?= *_ASAP7_75t_SL
+
+# SYNTHESIS
+# $(1) output folder, $(2) modules kept whole for a count per unit.
+define synthesize
+	@mkdir -p $(1)
+	SYNTH_DIR=$(1) THREADS=$(THREADS) LANES=$(LANES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES="$(LIB_SS)" RTL_FILES="$(SYNTH_RTL)" SDC=constraints/func.sdc \
+	DONT_USE_EXTRA="$(SYNTH_DONT_USE)" KEEP_UNITS="$(2)" \
+	$(SYNTHESIS) --run-record $(1)/run.json $(SYNTH_SCRIPT) 2>&1 | tee $(1)/synth.log
+endef
+
+# LAYOUT
+# A constraint that names nothing is only a warning in the timer, so the log
+# is searched for it and the step fails.
+define layout
+	@mkdir -p $(BUILD_DIR)/logs
+	NETLIST=$(NETLIST) $(LAYOUT) -exit -no_splash -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/$(1).log flow/$(1).tcl
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD_DIR)/logs/$(1).log; then \
+	    echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. Scan outputs and
+# scan_en exist only in the layout and are taken out of the comparison.
+define equivalence
+	rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/in
+	$(SYNTHESIS) ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(LIB_SS)) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL)
+	python3 tools/drop_ports.py $(1) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$$(for lib in $(LIB_SS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml
+endef
