@@ -1,0 +1,103 @@
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN  := blondin_sr
+LANES   ?= 48
+THREADS := 8
+
+BUILD_DIR    := build/$(DESIGN)
+LIB_DIR      := build/lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM_DIR     := $(PLATFORM_DIR)/lib/NLDM
+
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+UNITS     := raster_ctrl row_store window_gen bicubic feature_store mac_array mac_lane \
+             requant weight_store output_store apb_bridge regs
+
+SYNTH_DIR     := $(BUILD_DIR)/synth
+NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DEF := $(BUILD_DIR)/floorplan.def
+PLACED_DEF    := $(BUILD_DIR)/place.def
+PLACED_NET    := $(BUILD_DIR)/place.v
+EQ_DIR        := $(BUILD_DIR)/eq
+EARLY_DIR     := $(BUILD_DIR)/early
+
+export BUILD_DIR
+
+.PHONY: all libs synth synth-units floorplan place eqcheck early check-floorplan ci-flow clean
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# LIBRARIES
+# Run-time copies at the slow corner, RVT first so that flops and clock
+# buffers default to it, and the SRAM views last because the first library
+# read sets the units.
+VTS := RVT LVT SLVT
+LIB_SS := $(foreach vt,$(VTS),\
+            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+          $(LIB_DIR)/fakeram7_2048x39.lib \
+          $(LIB_DIR)/fakeram7_64x256.lib
+
+libs: $(LIB_SS)
+
+$(LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+include tools/tools.mk
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) $(LIB_SS) $(SYNTH_SCRIPT)
+	$(call synthesize,$(SYNTH_DIR),)
+
+# Cells per unit, from a run that keeps each unit's module whole.
+synth-units: $(LIB_SS)
+	$(call synthesize,$(BUILD_DIR)/synth_units,$(filter $(UNITS),$(notdir $(basename $(RTL_FILES)))))
+
+# LAYOUT
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_DEF): $(NETLIST) $(wildcard flow/*.tcl)
+	$(call layout,floorplan)
+
+place: $(PLACED_DEF)
+
+$(PLACED_DEF) $(PLACED_NET): $(FLOORPLAN_DEF)
+	$(call layout,place)
+
+check-floorplan: $(PLACED_DEF)
+	$(call layout,check_floorplan)
+
+# EQUIVALENCE
+# The placed netlist, with scan flops swapped and stitched, against the RTL.
+EQ_NETLIST ?= $(PLACED_NET)
+
+eqcheck: $(EQ_NETLIST)
+	$(call equivalence,$(EQ_NETLIST))
+
+# EARLY SIGN-OFF
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+
+# CI FLOW
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,38 @@
+# CLOCKS
+create_clock -name clk -period 841.75 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty 300 [get_clocks pclk]
+
+# TEST CONTROLS
+
+# Mission mode: test_mode is low, so every root clock gate follows its enable.
+set_case_analysis 0 [get_ports test_mode]
+# Mission mode: scan_en is low, so every scan flop loads its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# VIDEO PORTS
+source /opt/signoff/sdc.tcl
+set clk_ports [at_mean_arrival clk]
+set_input_delay {*}$clk_ports -max 340 [get_ports {vin_valid vin_sof vin_eol vin_data}]
+set_input_delay {*}$clk_ports -min 0 [get_ports {vin_valid vin_sof vin_eol vin_data}]
+set_output_delay {*}$clk_ports -max 380 [get_ports {vout_valid vout_sof vout_eol vout_data}]
+set_output_delay {*}$clk_ports -min 0 [get_ports {vout_valid vout_sof vout_eol vout_data}]
+
+# APB PORTS
+set pclk_ports [at_mean_arrival pclk]
+set_input_delay {*}$pclk_ports -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb}]
+set_input_delay {*}$pclk_ports -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb}]
+set_output_delay {*}$pclk_ports -max 5000 [get_ports {apb_prdata apb_pready apb_pslverr irq}]
+set_output_delay {*}$pclk_ports -min 0 [get_ports {apb_prdata apb_pready apb_pslverr irq}]
+
+# SCAN PORTS
+
+# scan_in is read only while scan_en is high, which mission mode never sees.
+set_false_path -from [get_ports scan_in]
+# scan_out carries no meaning in mission mode and is timed in shift mode.
+set_false_path -to [get_ports scan_out]
