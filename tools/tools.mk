@@ -30,6 +30,11 @@ define layout
 	    echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
+# A layout stage's netlist for the equivalence check, without tap cells.
+define export_netlist
+	STAGE_DB=$(1) STAGE_NETLIST=$(2) $(LAYOUT) -exit -no_splash tools/write_netlist.tcl
+endef
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. Scan outputs and
