@@ -17,9 +17,10 @@ UNITS     := raster_ctrl row_store window_gen bicubic feature_store mac_array ma
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
-FLOORPLAN_DEF := $(BUILD_DIR)/floorplan.def
-PLACED_DEF    := $(BUILD_DIR)/place.def
-PLACED_NET    := $(BUILD_DIR)/place.v
+FLOORPLAN_DB  := $(BUILD_DIR)/pdn.odb
+PLACED_DB     := $(BUILD_DIR)/placed.odb
+PLACED_DEF    := $(BUILD_DIR)/placed.def
+PLACED_NET    := $(BUILD_DIR)/placed.v
 EQ_DIR        := $(BUILD_DIR)/eq
 EARLY_DIR     := $(BUILD_DIR)/early
 
@@ -67,17 +68,22 @@ synth-units: $(LIB_SS)
 	$(call synthesize,$(BUILD_DIR)/synth_units,$(filter $(UNITS),$(notdir $(basename $(RTL_FILES)))))
 
 # LAYOUT
-floorplan: $(FLOORPLAN_DEF)
+# The floorplan stage ends with the power grid built.
+floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DEF): $(NETLIST) $(wildcard flow/*.tcl)
+$(FLOORPLAN_DB): $(NETLIST) $(wildcard flow/*.tcl)
 	$(call layout,floorplan)
+	$(call layout,pdn)
 
-place: $(PLACED_DEF)
+place: $(PLACED_DB)
 
-$(PLACED_DEF) $(PLACED_NET): $(FLOORPLAN_DEF)
+$(PLACED_DB) $(PLACED_DEF) &: $(FLOORPLAN_DB)
 	$(call layout,place)
 
-check-floorplan: $(PLACED_DEF)
+$(PLACED_NET): $(PLACED_DB)
+	$(call export_netlist,$<,$@)
+
+check-floorplan: $(PLACED_DB)
 	$(call layout,check_floorplan)
 
 # EQUIVALENCE

@@ -31,8 +31,25 @@ set_output_delay {*}$pclk_ports -max 5000 [get_ports {apb_prdata apb_pready apb_
 set_output_delay {*}$pclk_ports -min 0 [get_ports {apb_prdata apb_pready apb_pslverr irq}]
 
 # SCAN PORTS
+# Chain 0 shifts on pclk and chains 1 to 15 on clk. The ports keep the
+# tester's budget from shift mode, and the false paths below take them out of
+# mission mode, which never shifts.
+set scan_clk_inputs {}
+set scan_clk_outputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend scan_clk_inputs "scan_in\[$chain\]"
+    lappend scan_clk_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$clk_ports -max 3000 [get_ports $scan_clk_inputs]
+set_input_delay {*}$clk_ports -min 0 [get_ports $scan_clk_inputs]
+set_output_delay {*}$clk_ports -max 3000 [get_ports $scan_clk_outputs]
+set_output_delay {*}$clk_ports -min 0 [get_ports $scan_clk_outputs]
+set_input_delay {*}$pclk_ports -max 3000 [get_ports {scan_in[0]}]
+set_input_delay {*}$pclk_ports -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$pclk_ports -max 3000 [get_ports {scan_out[0]}]
+set_output_delay {*}$pclk_ports -min 0 [get_ports {scan_out[0]}]
 
 # scan_in is read only while scan_en is high, which mission mode never sees.
 set_false_path -from [get_ports scan_in]
-# scan_out carries no meaning in mission mode and is timed in shift mode.
+# scan_out carries no meaning in mission mode.
 set_false_path -to [get_ports scan_out]
