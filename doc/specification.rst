@@ -198,3 +198,113 @@ port registers               within 30 ps of the mean clock arrival
 The multiplier is pipelined. Its partial products are compressed to a registered
 carry-save pair, and the accumulate stage adds that pair in one cycle. RVT is the
 primary threshold for flops and the clock tree. LVT and SLVT go to critical paths.
+
+Control unit interfaces
+-----------------------
+
+The APB bridge and the register file meet at a four-phase handshake. The bridge
+raises ``req`` with the access held beside it, the register file answers with ``ack``
+and the answer held beside it, and each side drops its signal once it sees the other
+side's change. Each control signal passes a two-flop synchronizer into the other
+clock. The held fields are taken only under a synchronized control signal, so they
+cross as qualified data. The clk side of the handshake lives in ``regs``.
+
+============== ======== ====== =====================================================
+signal         from     width  meaning
+============== ======== ====== =====================================================
+req            bridge   1      an access is waiting, high until ``ack`` is seen
+req_write      bridge   1      held while ``req`` is high
+req_addr       bridge   12     byte address, held while ``req`` is high
+req_wdata      bridge   32     held while ``req`` is high
+req_strb       bridge   4      held while ``req`` is high
+ack            regs     1      the access is done, high until ``req`` is seen low
+ack_rdata      regs     32     held while ``ack`` is high, 0 for writes and errors
+ack_slverr     regs     1      held while ``ack`` is high
+busy           regs     1      high from taking a request until ``ack`` falls
+irq_level      regs     1      some STATUS bit is set with its IRQ_ENABLE bit
+============== ======== ====== =====================================================
+
+``apb_bridge`` has the APB pins of the top (``apb_*`` and ``irq``), ``pclk``,
+``presetn``, ``rst_n`` and the signals above. ``regs`` has ``clk``, ``rst``, the
+signals above, the parameter ``LANES`` and the ports of the internal contract:
+``frame_start``, ``err_sof``, ``err_lost``, ``err_pace``, ``err_blank``,
+``frame_busy``, ``line_period``, ``output_busy``, the weight write port (``wt_req``,
+``wt_sram``, ``wt_row``, ``wt_word``, ``wt_data``, ``wt_strb``, ``wt_ack``,
+``wt_pending``) and the active set (``act_full``, ``act_width``, ``act_height``,
+``act_shift1`` to ``act_shift3``, ``act_bias1`` to ``act_bias3``, ``act_slope1``,
+``act_slope2``, ``act_bank``).
+
+Normal access
+~~~~~~~~~~~~~
+
+The bridge launches an access on ``apb_psel`` alone, when it has nothing
+outstanding, sees the core out of reset and sees both ``ack`` and ``busy`` low. Its
+outputs come from flops. The register file takes a request at the edge after its
+synchronized copy of ``req`` rises, decodes the address at the next edge and
+executes at the one after, which also raises ``ack``. A register access took 6
+``pclk`` cycles from the setup phase to the end in simulation, and one more when it
+directly follows another.
+
+Shadow and active registers change only under their own write enables, so synthesis
+can gate their clocks. The active set is loaded at the edge that samples
+``frame_start`` with COMMIT pending, so it is valid from the cycle after the pulse.
+A COMMIT written at that same edge sets COMMIT again and waits for the next frame.
+A weight write holds ``wt_req`` and the fields (taken straight from the captured
+request) until ``wt_ack``, and only then raises ``ack``. A byte address with bits
+``[1:0]`` not zero is not in the register table and ends with PSLVERR.
+
+Resets
+~~~~~~
+
+``reset_sync`` samples the pin into two flops and adds a third flop that only delays
+the release. Every register in the domain uses its output synchronously. With the
+pin changing between edges, and counting edges from that change:
+
+===================================== ==========================================
+event                                 first edge that sees it
+===================================== ==========================================
+``rst_n`` falls                       3rd ``clk`` edge sees ``rst`` high
+``rst_n`` rises                       4th ``clk`` edge sees ``rst`` low
+``presetn`` falls                     3rd ``pclk`` edge sees the APB reset
+``presetn`` rises                     4th ``pclk`` edge sees the APB side running
+``rst_n`` falls, seen by the bridge   3rd ``pclk`` edge refuses with PSLVERR
+``rst_n`` rises, seen by the bridge   3rd ``pclk`` edge may launch again
+===================================== ==========================================
+
+The input capture therefore ignores a pixel sampled at the third edge after
+``rst_n`` rises, provided the capture flop of ``vin_valid`` takes the synchronous
+reset, and takes one sampled at the fourth. During a core reset the bridge ends an
+access in its access phase with PSLVERR and drops ``req``. After its reset the
+register file waits until it has seen ``req`` low before it takes a request, so a
+request from before the reset is never executed twice. This needs ``rst_n`` low long
+enough for the bridge to see it (the 40 ns minimum), because a shorter pulse can
+leave ``req`` high and the bridge waiting. After an APB reset the bridge holds the
+next access with ``apb_pready`` low until ``busy`` is seen low, so a write that was
+already taken completes once. The held request fields have no reset and keep their
+value through an APB reset for that reason.
+
+Wrappers and models
+~~~~~~~~~~~~~~~~~~~
+
+``sync_2ff`` has a synchronous clear, which the control units tie to 0. ``clock_gate``
+holds the kit's ``ICGx2_ASAP7_75t_R`` with ``SE`` on ``test_mode``. Sign-off
+simulation takes that cell from the kit, so it is not among the design files. Our own
+RTL simulations read ``rtl/sim/ICGx2_ASAP7_75t_R.v``, a latch open while the clock
+is low followed by an AND.
+
+The SRAM models in rtl/sim/ keep the kit's module and pin names and behave as follows,
+for the cycle after each edge:
+
+================================ ===================================================
+inputs at the edge               effect
+================================ ===================================================
+``ce_in`` 1, ``we_in`` 0         ``rd_out`` is the addressed word
+``ce_in`` 1, ``we_in`` 1         the word is written as given, ``rd_out`` unknown
+``ce_in`` 0                      ``rd_out`` unknown, memory kept
+unknown ``ce_in``, ``we_in`` or  whole memory and ``rd_out`` unknown
+write address
+================================ ===================================================
+
+The memory starts unknown. A read and a write never share a cycle on these single
+ports, so a write leaves ``rd_out`` unknown rather than returning the old or new
+word, and a design that relies on either fails in four-state simulation.
