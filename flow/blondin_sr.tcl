@@ -1,0 +1,63 @@
+# DESIGN
+set design blondin_sr
+set threads 8
+set macro_masters {fakeram7_2048x39 fakeram7_64x256}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# FLOORPLAN
+set core_utilization 52.0            ;# percent, cells with scan flops plus macros
+set core_aspect 0.75                 ;# height over width
+set core_size {}                     ;# {width height} in um once the outline is frozen
+set core_margin 2.16                 ;# die edge to core, eight rows
+set site_width 0.054
+set row_height 0.27
+
+# Strips from the west edge inwards and from the east edge inwards, with the
+# side their pins face. Each pattern names exactly one SRAM by its owner unit.
+set west_strips {
+    {*u_row_store*0*      east}
+    {*u_row_store*1*      west}
+    {*u_feature_store*1a* east}
+    {*u_feature_store*1b* west}
+}
+set east_strips {
+    {*u_output_store*1*   west}
+    {*u_output_store*0*   east}
+    {*u_feature_store*2b* west}
+    {*u_feature_store*2a* east}
+}
+set weight_west {*u_weight_store*0*}    ;# lanes 0 to 31
+set weight_east {*u_weight_store*1*}    ;# lanes 32 to 47
+set channel_width 12.96              ;# between facing strips
+set weight_channel_min 20.0          ;# between the weight SRAMs' pin edges
+set macro_halo 1.08                  ;# rows cut beside every macro edge
+set channel_density 50               ;# percent, partial blockage in the channels
+
+# PINS
+set pin_layer_side M4                ;# west and east edges
+set pin_layer_south M5
+set south_band_pins {vin_* vout_*}   ;# kept below the strips
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}        ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 1.0}
+set bump_pitch 50.0                      ;# per rail, VSS offset by half
+set bump_offset {12.5 12.5}              ;# first VDD bump from the core corner
+set mesh_width 1.6                       ;# M8 and M9 under the bumps
+set sram_strap {0.12 0.072 2.16 0.54}    ;# M5 over the SRAMs' M4 pins
+
+# SCAN
+set scan_chains 16                   ;# chain 0 is the pclk domain
+set scan_async_ports {rst_n presetn}
+set scan_cone_depth 6                ;# logic levels searched for a crossing
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,216 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+# NETLIST
+if {[info exists ::env(NETLIST)]} {
+    set netlist $::env(NETLIST)
+} else {
+    set netlist $build_dir/synth/$design.v
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Flops are counted at the size of their scan twin, since the swap follows.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
+    set core_width [expr {sqrt($core_area / $core_aspect)}]
+    set core_height [expr {$core_width * $core_aspect}]
+}
+# The strips, the channels and the weight SRAMs set a least width. A netlist
+# too small for it gets a wider core and misses the utilization target.
+set strip_width [expr {[[$db findMaster fakeram7_2048x39] getWidth] / double($dbu)}]
+set weight_width [expr {[[$db findMaster fakeram7_64x256] getWidth] / double($dbu)}]
+set least_width [expr {[llength [concat $west_strips $east_strips]] * $strip_width \
+    + 4 * $channel_width + 2 * $weight_width + $weight_channel_min}]
+if {$core_width < $least_width} {
+    puts "WARNING: core widened from [format %.1f $core_width] to [format %.1f $least_width] um to fit the macros"
+    set core_height [expr {$core_height * $least_width / $core_width}]
+    set core_width $least_width
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
+    -core_area [list $x0 $y0 $x1 $y1]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# MACROS
+proc find_sram {pattern} {
+    global macro_masters
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $macro_masters $master] >= 0 && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: pattern $pattern matches [llength $found] SRAMs"
+    }
+    return [lindex $found 0]
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# Pins of both SRAM types lie on the west edge in R0, so a strip whose pins
+# face east is mirrored about its vertical axis.
+proc place_sram {inst x y pins} {
+    set orient [expr {$pins eq "east" ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+set strip_height [expr {[[$db findMaster fakeram7_2048x39] getHeight] / double($dbu)}]
+set weight_height [expr {[[$db findMaster fakeram7_64x256] getHeight] / double($dbu)}]
+set strip_bottom [expr {$y1 - $strip_height}]
+set channel [snap $channel_width $site_width]
+
+# A strip whose pins face the next one leaves a channel before it, and one
+# that turns its back to the next abuts it.
+set x $x0
+foreach strip $west_strips {
+    lassign $strip pattern pins
+    place_sram [find_sram $pattern] $x $strip_bottom $pins
+    set x [expr {$x + $strip_width}]
+    if {$pins eq "east"} {
+        set x [expr {$x + $channel}]
+    }
+}
+set centre_x0 $x
+
+set x $x1
+foreach strip $east_strips {
+    lassign $strip pattern pins
+    set x [expr {$x - $strip_width}]
+    place_sram [find_sram $pattern] $x $strip_bottom $pins
+    if {$pins eq "west"} {
+        set x [expr {$x - $channel}]
+    }
+}
+set centre_x1 $x
+
+# The weight SRAMs lean against the backs of the inner strips and face each
+# other across the middle of the centre.
+place_sram [find_sram $weight_west] $centre_x0 [expr {$y1 - $weight_height}] east
+place_sram [find_sram $weight_east] [expr {$centre_x1 - $weight_width}] [expr {$y1 - $weight_height}] west
+set weight_gap [expr {$centre_x1 - $centre_x0 - 2 * $weight_width}]
+
+# CHANNEL BLOCKAGES
+# Partial blockages keep the channels from filling with logic that belongs
+# elsewhere, so that the SRAM pins keep room for their hold buffers. They
+# stop short of the endcaps, which the legality check would flag.
+proc channel_blockage {left bottom right top} {
+    global macro_halo channel_density tap_cell
+    set inset [expr {$macro_halo + 2 * [[[ord::get_db] findMaster $tap_cell] getWidth] / 1000.0}]
+    create_blockage -region [list [expr {$left + $inset}] $bottom [expr {$right - $inset}] $top] \
+        -max_density $channel_density
+}
+
+set x $x0
+foreach strip $west_strips {
+    set x [expr {$x + $strip_width}]
+    if {[lindex $strip 1] eq "east"} {
+        channel_blockage $x $strip_bottom [expr {$x + $channel}] $y1
+        set x [expr {$x + $channel}]
+    }
+}
+set x $x1
+foreach strip $east_strips {
+    set x [expr {$x - $strip_width}]
+    if {[lindex $strip 1] eq "west"} {
+        channel_blockage [expr {$x - $channel}] $strip_bottom $x $y1
+        set x [expr {$x - $channel}]
+    }
+}
+channel_blockage [expr {$centre_x0 + $weight_width}] [expr {$y1 - $weight_height}] \
+    [expr {$centre_x1 - $weight_width}] $y1
+
+# PINS
+# Video pins stay in the band below the strips, beside the input capture and
+# the output stage. Everything else enters from the south edge.
+set band_top [expr {$strip_bottom - 5.0}]
+set video_in {}
+set video_out {}
+set south {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[string match vin_* $name]} {
+        lappend video_in $name
+    } elseif {[string match vout_* $name]} {
+        lappend video_out $name
+    } elseif {$name ne "clk"} {
+        lappend south $name
+    }
+}
+set die_width [expr {$x1 + $core_margin}]
+place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names $video_in -region left:$y0-$band_top
+set_io_pin_constraint -pin_names $video_out -region right:$y0-$band_top
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -corner_avoidance 5.0 -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SCAN FLOPS
+scan_swap
+
+# REPORT
+set report [open $report_dir/floorplan.rpt w]
+puts $report "die [format %.3f [expr {$x1 + $core_margin}]] x [format %.3f [expr {$y1 + $core_margin}]] um"
+puts $report "core [format %.3f $core_width] x [format %.3f $core_height] um at $x0 $y0"
+puts $report "cells [format %.1f $cell_area] um2 with scan flops, macros [format %.1f $macro_area] um2"
+puts $report "utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] %"
+puts $report "centre [format %.3f $centre_x0] to [format %.3f $centre_x1] um, weight channel [format %.3f $weight_gap] um"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $report [format "%-40s %-18s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
+            [[$inst getMaster] getName] [$inst getOrient] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+close $report
+
+write_stage floorplan
