@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+read_stage pdn
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Stitched on the global placement, so that each chain runs through
+# neighbouring flops.
+scan_stitch
+
+# REPAIR
+# scan_en and test_mode are held by case analysis in mission mode, which
+# leaves their nets unbuffered unless -case_ports is given. This builds the
+# scan_en buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/placed_$mode.max.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_$mode.drv.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/placed_$mode.failing.tsv
+check_routability -report_file $report_dir/placed_congestion.rpt
+
+write_stage placed
