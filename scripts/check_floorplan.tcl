@@ -1,0 +1,386 @@
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source $root_dir/flow/blondin_sr.tcl
+source $root_dir/flow/scan.tcl
+
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+    set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set def_file $root_dir/build/$design/placed.def
+if {[info exists ::env(CHECK_DEF)]} {
+    set def_file $::env(CHECK_DEF)
+}
+
+# DESIGN
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $def_file
+
+# A bad case edits the design or the settings in memory before the checks.
+if {[info exists ::env(CHECK_DAMAGE)]} {
+    source $::env(CHECK_DAMAGE)
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set passed 0
+set failed 0
+
+proc check {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+proc near {a b} {
+    return [expr {abs($a - $b) < 0.002}]
+}
+
+# INSTANCES
+set macros {}
+set cells {}
+set flops {}
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+        lappend cells $inst
+        if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+            incr placed
+        }
+        if {[string match *DF* [$master getName]]} {
+            lappend flops $inst
+        }
+    }
+}
+set stage [expr {$placed > [llength $cells] / 2 ? "placed" : "floorplan"}]
+puts "checking $def_file at the $stage stage"
+
+# OUTLINE AND UTILIZATION
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_height / $core_width}]
+check outline [expr {abs($aspect - $core_aspect) < 0.01}] \
+    "core [format %.3f $core_width] x [format %.3f $core_height] um, height over width [format %.4f $aspect]"
+set cell_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$stage eq "floorplan"} {
+    check utilization [expr {abs($utilization - $core_utilization) < 0.5}] \
+        "[format %.2f $utilization] % of the core, target $core_utilization %"
+} else {
+    puts "INFO utilization [format %.2f $utilization] % after placement and repair"
+}
+
+# MACROS
+proc find_macro {pattern} {
+    global macros
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc check_macro {pattern x y pins} {
+    global dbu
+    set found [find_macro $pattern]
+    if {[llength $found] != 1} {
+        check "macro $pattern" 0 "[llength $found] instances match"
+        return
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set orient [expr {$pins eq "east" ? "MY" : "R0"}]
+    set ok [expr {[near [um [$box xMin]] $x] && [near [um [$box yMin]] $y] \
+        && [$inst getOrient] eq $orient && [$inst getPlacementStatus] in {FIRM LOCKED}}]
+    check "macro [$inst getName]" $ok \
+        "[$inst getOrient] at [format {%.3f %.3f} [um [$box xMin]] [um [$box yMin]]], planned $orient at [format {%.3f %.3f} $x $y], pins $pins, [$inst getPlacementStatus]"
+}
+
+set x0 [um [$core xMin]]
+set x1 [um [$core xMax]]
+set y1 [um [$core yMax]]
+set strip_master [[ord::get_db] findMaster fakeram7_2048x39]
+set weight_master [[ord::get_db] findMaster fakeram7_64x256]
+set strip_width [um [$strip_master getWidth]]
+set strip_bottom [expr {$y1 - [um [$strip_master getHeight]]}]
+set weight_width [um [$weight_master getWidth]]
+set weight_bottom [expr {$y1 - [um [$weight_master getHeight]]}]
+set channel [expr {round($channel_width / $site_width) * $site_width}]
+check "macro count" [expr {[llength $macros] == 10}] "[llength $macros] macros"
+
+set x $x0
+foreach strip $west_strips {
+    lassign $strip pattern pins
+    check_macro $pattern $x $strip_bottom $pins
+    set x [expr {$x + $strip_width + ($pins eq "east" ? $channel : 0)}]
+}
+set centre_x0 $x
+set x $x1
+foreach strip $east_strips {
+    lassign $strip pattern pins
+    set x [expr {$x - $strip_width}]
+    check_macro $pattern $x $strip_bottom $pins
+    set x [expr {$x - ($pins eq "west" ? $channel : 0)}]
+}
+set centre_x1 $x
+check_macro $weight_west $centre_x0 $weight_bottom east
+check_macro $weight_east [expr {$centre_x1 - $weight_width}] $weight_bottom west
+
+# KEEP-OUTS
+# No row and no cell may come within the halo of a macro.
+set halo [expr {round($macro_halo * $dbu)}]
+set intrusions {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    set boxes {}
+    foreach row [$block getRows] {
+        set rect [$row getBBox]
+        lappend boxes "row [$row getName]" [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+    foreach other $cells {
+        if {[$other getPlacementStatus] in {PLACED LOCKED FIRM}} {
+            set rect [$other getBBox]
+            lappend boxes [$other getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        }
+    }
+    foreach {name xmin ymin xmax ymax} $boxes {
+        if {$xmin < $right && $xmax > $left && $ymin < $top && $ymax > $bottom} {
+            lappend intrusions "$name at [$inst getName]"
+        }
+    }
+}
+check keep-outs [expr {[llength $intrusions] == 0}] \
+    "[llength $intrusions] rows or cells within $macro_halo um of a macro [lrange $intrusions 0 2]"
+set partial 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        incr partial
+    }
+}
+check "channel blockages" [expr {$partial == 5}] "$partial partial blockages, one for each channel"
+
+# PINS
+set misplaced {}
+set high_pins {}
+set limits [open $root_dir/signoff/$design.limits.toml]
+regexp {top_layer\s*=\s*"M([0-9]+)"} [read $limits] -> top_level
+close $limits
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$port getBBox]
+    foreach pin [$port getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high_pins $name
+            }
+        }
+    }
+    if {[string match vin_* $name]} {
+        set ok [expr {[$box xMin] == [$die xMin] && [um [$box yMax]] < $strip_bottom}]
+        set side "west below the strips"
+    } elseif {[string match vout_* $name]} {
+        set ok [expr {[$box xMax] == [$die xMax] && [um [$box yMax]] < $strip_bottom}]
+        set side "east below the strips"
+    } else {
+        set ok [expr {[$box yMin] == [$die yMin]}]
+        set side south
+        if {$name eq "clk"} {
+            set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+            set ok [expr {$ok && abs([$box xCenter] - $middle) < 5.0 * $dbu}]
+            set side "south middle"
+        }
+    }
+    if {!$ok} {
+        lappend misplaced "$name ($side)"
+    }
+}
+check "pin sides" [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their side [lrange $misplaced 0 3]"
+
+# ROUTING LAYERS
+# Routed wires are read from the DEF text, since the layer of each segment
+# is written there.
+set high_wires 0
+set def [open $def_file]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {match level} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M([0-9]+)} $line] {
+            if {$level > $top_level} {
+                incr high_wires
+            }
+        }
+    }
+}
+close $def
+set settings_ok 1
+foreach range [list $signal_layers $clock_layers] {
+    set top [lindex [split $range -] 1]
+    if {[regexp {^M([0-9]+)$} $top -> level] == 0 || $level > $top_level} {
+        set settings_ok 0
+    }
+}
+check "routing layers" [expr {$settings_ok && [llength $high_pins] == 0 && $high_wires == 0}] \
+    "signal $signal_layers, clock $clock_layers, [llength $high_pins] pins and $high_wires wires above M$top_level"
+
+# SCAN FLOPS
+set plain {}
+set loose {}
+foreach inst $flops {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        lappend plain [$inst getName]
+        continue
+    }
+    set root [clock_root [$inst findITerm SE]]
+    if {$root ne "scan_en"} {
+        lappend loose [$inst getName]
+    }
+}
+check "scan flops" [expr {[llength $plain] == 0}] "[llength $flops] flops, [llength $plain] without scan [lrange $plain 0 2]"
+check "scan enable" [expr {[llength $loose] == 0}] "[llength $loose] scan flops whose SE does not trace to scan_en"
+
+# SCAN CHAINS
+# Each chain is walked from scan_in through the SI pins to scan_out, across
+# buffers and inverters, counting inversions.
+proc chain_loads {net} {
+    set loads {}
+    set front [list [list $net 0]]
+    for {set level 0} {$level < 16 && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net parity
+            foreach port [$net getBTerms] {
+                if {[string match scan_out* [$port getName]]} {
+                    lappend loads [list port $port $parity]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        lappend loads [list flop $inst $parity]
+                    }
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lappend next [list [[$inst findITerm Y] getNet] $parity]
+                } elseif {[regexp {^INV} $master]} {
+                    lappend next [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+                }
+            }
+        }
+        set front {}
+        foreach entry $next {
+            if {[lindex $entry 0] ne "NULL"} {
+                lappend front $entry
+            }
+        }
+    }
+    return $loads
+}
+
+if {$stage eq "placed"} {
+    set lengths {}
+    set chain_faults {}
+    set stitched 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set root [expr {$chain == 0 ? "pclk" : "clk"}]
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net [$port getNet]
+        set parity 0
+        set length 0
+        set last ""
+        set ended 0
+        while {$net ne "NULL" && $length <= [llength $flops]} {
+            set loads [chain_loads $net]
+            if {[llength $loads] != 1} {
+                lappend chain_faults "chain $chain branches or stops after $length flops"
+                break
+            }
+            lassign [lindex $loads 0] kind object step
+            set parity [expr {$parity ^ $step}]
+            if {$kind eq "port"} {
+                if {[$object getName] ne "scan_out\[$chain\]"} {
+                    lappend chain_faults "chain $chain ends on [$object getName]"
+                }
+                set ended 1
+                break
+            }
+            if {[clock_root [$object findITerm CLK]] ne $root} {
+                lappend chain_faults "chain $chain holds [$object getName] outside $root"
+            }
+            set parity [expr {$parity ^ 1}]
+            set last $object
+            incr length
+            set net [[$object findITerm QN] getNet]
+        }
+        if {!$ended} {
+            lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+        }
+        if {$parity != 0} {
+            lappend chain_faults "chain $chain inverts"
+        }
+        if {$last ne "" && [first_stage $last $root]} {
+            lappend chain_faults "chain $chain ends on the first stage [$last getName]"
+        }
+        lappend lengths $length
+        incr stitched $length
+    }
+    set clk_lengths [lsort -integer [lrange $lengths 1 end]]
+    set shortest [lindex $clk_lengths 0]
+    set longest [lindex $clk_lengths end]
+    check "scan chains" [expr {[llength $chain_faults] == 0}] \
+        "lengths $lengths, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
+    check "scan coverage" [expr {$stitched == [llength $flops]}] "$stitched of [llength $flops] flops on a chain"
+    check "scan balance" [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
+        "clk chains from $shortest to $longest flops"
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
