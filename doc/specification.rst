@@ -241,9 +241,9 @@ The bridge launches an access on ``apb_psel`` alone, when it has nothing
 outstanding, sees the core out of reset and sees both ``ack`` and ``busy`` low. Its
 outputs come from flops. The register file takes a request at the edge after its
 synchronized copy of ``req`` rises, decodes the address at the next edge and
-executes at the one after, which also raises ``ack``. A register access took 6
-``pclk`` cycles from the setup phase to the end in simulation, and one more when it
-directly follows another.
+executes at the one after, which also raises ``ack``. A register access took 5
+``pclk`` cycles from the setup phase to the end in simulation, and 6 when it directly
+follows another.
 
 Shadow and active registers change only under their own write enables, so synthesis
 can gate their clocks. The active set is loaded at the edge that samples
