@@ -163,7 +163,7 @@ An access ends with PSLVERR, and has no effect (a read returns 0), when:
 - it writes a shadow register or the weight window while COMMIT is pending,
 - it writes FRAME_SIZE with a WIDTH that is not a multiple of 6 from 24 to 1920, or a
   HEIGHT outside 4 to 1080 (checked on the value after the byte strobes),
-- its address is not in the table.
+- its address is not in the table, or is not a multiple of 4.
 
 Writes to ID, STATE and LINE_PERIOD are ignored without an error. Reads of the weight
 window return 0 without an error.

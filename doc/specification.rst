@@ -168,8 +168,8 @@ SLVT cell), so we budget about 5% of full load for leakage and 5% for the free c
 and its logic, keep SLVT well under its 28% ceiling and keep it out of the always-on
 logic.
 
-``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a two-flop
-synchronizer in its own domain, and every register uses the synchronized reset
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a synchronizer
+in its own domain (two flops sample the pin and a third delays the release), and every register uses the synchronized reset
 synchronously. ``rst_n`` is also synchronized into ``pclk``, so that the bridge sees a
 core reset of any length, and a clk-side busy flag is synchronized into ``pclk``, so
 that a bridge leaving its own reset waits for a write still in flight on the clk side.
