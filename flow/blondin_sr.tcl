@@ -15,19 +15,19 @@ set row_height 0.27
 # Strips from the west edge inwards and from the east edge inwards, with the
 # side their pins face. Each pattern names exactly one SRAM by its owner unit.
 set west_strips {
-    {*u_row_store*0*      east}
-    {*u_row_store*1*      west}
-    {*u_feature_store*1a* east}
-    {*u_feature_store*1b* west}
+    {*row_store*rows0*      east}
+    {*row_store*rows1*      west}
+    {*feature_store*f1a*    east}
+    {*feature_store*f1b*    west}
 }
 set east_strips {
-    {*u_output_store*1*   west}
-    {*u_output_store*0*   east}
-    {*u_feature_store*2b* west}
-    {*u_feature_store*2a* east}
+    {*output_store*odd*     west}
+    {*output_store*even*    east}
+    {*feature_store*f2b*    west}
+    {*feature_store*f2a*    east}
 }
-set weight_west {*u_weight_store*0*}    ;# lanes 0 to 31
-set weight_east {*u_weight_store*1*}    ;# lanes 32 to 47
+set weight_west {*weight_store*w0*}  ;# lanes 0 to 31
+set weight_east {*weight_store*w1*}  ;# lanes 32 to 47
 set channel_width 12.96              ;# between facing strips
 set weight_channel_min 20.0          ;# between the weight SRAMs' pin edges
 set macro_halo 1.08                  ;# rows cut beside every macro edge

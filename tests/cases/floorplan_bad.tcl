@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 
 # weight SRAM turned to face the strip behind it
 foreach inst [$block getInsts] {
-    if {[string match *u_weight_store*0* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    if {[string match *weight_store*w0* [$inst getName]] && [[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
         $inst setOrient R0
         $inst setPlacementStatus FIRM
@@ -26,7 +26,7 @@ $pin setPlacementStatus PLACED
 
 # a cell dropped into the halo of a strip
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *u_row_store*1* [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match *row_store*rows1* [$inst getName]]} {
         set box [$inst getBBox]
     }
 }
