@@ -31,7 +31,6 @@ set weight_east {*weight_store*w1*}  ;# lanes 32 to 47
 set channel_width 12.96              ;# between facing strips
 set weight_channel_min 20.0          ;# between the weight SRAMs' pin edges
 set macro_halo 1.08                  ;# rows cut beside every macro edge
-set channel_density 50               ;# percent, partial blockage in the channels
 
 # PINS
 set pin_layer_side M4                ;# west and east edges

@@ -131,36 +131,6 @@ place_sram [find_sram $weight_west] $centre_x0 [expr {$y1 - $weight_height}] eas
 place_sram [find_sram $weight_east] [expr {$centre_x1 - $weight_width}] [expr {$y1 - $weight_height}] west
 set weight_gap [expr {$centre_x1 - $centre_x0 - 2 * $weight_width}]
 
-# CHANNEL BLOCKAGES
-# Partial blockages keep the channels from filling with logic that belongs
-# elsewhere, so that the SRAM pins keep room for their hold buffers. They
-# stop short of the endcaps, which the legality check would flag.
-proc channel_blockage {left bottom right top} {
-    global macro_halo channel_density tap_cell
-    set inset [expr {$macro_halo + 2 * [[[ord::get_db] findMaster $tap_cell] getWidth] / 1000.0}]
-    create_blockage -region [list [expr {$left + $inset}] $bottom [expr {$right - $inset}] $top] \
-        -max_density $channel_density
-}
-
-set x $x0
-foreach strip $west_strips {
-    set x [expr {$x + $strip_width}]
-    if {[lindex $strip 1] eq "east"} {
-        channel_blockage $x $strip_bottom [expr {$x + $channel}] $y1
-        set x [expr {$x + $channel}]
-    }
-}
-set x $x1
-foreach strip $east_strips {
-    set x [expr {$x - $strip_width}]
-    if {[lindex $strip 1] eq "west"} {
-        channel_blockage [expr {$x - $channel}] $strip_bottom $x $y1
-        set x [expr {$x - $channel}]
-    }
-}
-channel_blockage [expr {$centre_x0 + $weight_width}] [expr {$y1 - $weight_height}] \
-    [expr {$centre_x1 - $weight_width}] $y1
-
 # PINS
 # Video pins stay in the band below the strips, beside the input capture and
 # the output stage. Everything else enters from the south edge.

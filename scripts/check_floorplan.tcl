@@ -187,13 +187,6 @@ foreach inst $macros {
 }
 check keep-outs [expr {[llength $intrusions] == 0}] \
     "[llength $intrusions] rows or cells within $macro_halo um of a macro [lrange $intrusions 0 2]"
-set partial 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        incr partial
-    }
-}
-check "channel blockages" [expr {$partial == 5}] "$partial partial blockages, one for each channel"
 
 # PINS
 set misplaced {}
