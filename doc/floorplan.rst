@@ -1,0 +1,184 @@
+Blondin-SR floorplan and power grid
+===================================
+
+Blondin-SR is laid out as one flat block. Its ten SRAMs take four fifths of
+the core, so the floorplan is mostly the placement of eight tall 2048x39 strips
+and the two 64x256 weight SRAMs around the data flow, which runs from the video
+input on the west edge to the video output on the east edge. The flow scripts
+are in flow/ (settings in flow/blondin_sr.tcl) and find every macro by its
+master and the name of the unit that owns it.
+
+.. image:: layout_placed.png
+   :width: 600
+
+Outline
+-------
+
+The core is sized for 52% utilization, counted as standard cells plus macros
+over the core area, with a 4:3 aspect ratio and the long edge horizontal. The
+cell area is taken from the synthesized netlist with every flop counted at the
+size of its scan twin (SDFH), since the swap follows the floorplan.
+
+======================= ========= ===============================
+item                    count     area (um2)
+======================= ========= ===============================
+fakeram7_2048x39        8         8 x 20.33 x 166.6 = 27,095.8
+fakeram7_64x256         2         2 x 33.25 x 46.8 = 3,112.2
+standard cells          netlist   A\ :sub:`cells`
+======================= ========= ===============================
+
+The core area is (30,208 + A\ :sub:`cells`) / 0.52, the width is the square
+root of that area over 0.75, and the height is three quarters of the width.
+Both are rounded up, the width to the 0.054 um site and the height to the
+0.27 um row. The die adds a margin of 2.16 um (eight rows) on every side for
+the pins. With the planning estimate of 7,000 um2 of cells the core is about
+309 x 232 um.
+
+The macro plan sets a least core width of 8 x 20.33 + 4 x 12.96 + 2 x 33.25 +
+20 = 301 um, which the formula reaches at about 6,300 um2 of cells. A netlist
+that is smaller gets the least width and misses the utilization target, and
+the floorplan check then fails. The outline is fixed at RTL freeze by setting
+``core_size`` in the settings.
+
+Macro placement
+---------------
+
+The SRAMs' pins all lie on one long edge, on M4, which is a horizontal layer.
+The strips therefore stand upright and use only R0 (pins west) and MY (pins
+east). A quarter turn would put the M4 pins on a horizontal edge, where they
+could only be reached against the layer's direction.
+
+All eight strips stand flush with the north edge of the core, four on each
+side. A strip faces its pins toward the logic it serves, and two strips whose
+pins face each other share one channel that opens to the south band. Strips
+that turn their backs to each other abut. From west to east:
+
+============= ================ =========== =============== ====================
+position      instance         orientation pins face       neighbour
+============= ================ =========== =============== ====================
+west edge     row_store rows0  MY          east            channel
+              row_store rows1  R0          west            abuts F1A
+              feature F1A      MY          east            channel
+              feature F1B      R0          west            abuts W0
+centre        weight W0        MY          east            weight channel
+centre        weight W1        R0          west            abuts F2A
+              feature F2A      MY          east            channel
+              feature F2B      R0          west            abuts even
+              output even (O0) MY          east            channel
+east edge     output odd (O1)  R0          west
+============= ================ =========== =============== ====================
+
+The weight SRAMs sit flush with the north edge and lean against the backs of
+F1B and F2A, so that no sliver of rows is left between a weight SRAM and a
+strip. Their 520-pin edges face each other across the weight channel, which
+opens south into the MAC array. W0 feeds lanes 0 to 31, which take layers 1
+and 2 and read their windows from the west (window generator and F1), and W1
+feeds lanes 32 to 47, which take layer 3 and read F2 on the east. The centre
+below the weight SRAMs is open down to the south edge.
+
+The band below the strips is the core height less 166.6 um, about 65 um. The
+placer is not fenced. The input capture and window generator settle in the
+south-west beside the video input pins and the row SRAM channel, the bicubic
+filter and output stage in the south-east beside the output SRAMs and pins,
+and the clock gates, APB bridge and registers in the south centre beside the
+clock and APB pins.
+
+Channels and keep-outs
+----------------------
+
+A channel between two facing strips is 12.96 um wide. Rows stop 1.08 um short
+of every macro edge (the halo), which leaves row pieces of 10.8 um in the
+channels. Every row piece carries a tap cell at each end, because the tap cell
+also serves as the end cap, so the 30 um tap rule holds in the narrow rows as
+well. In wide rows taps stand every 25 um.
+
+Each 2048x39 SRAM has 52 inputs. Hold buffers at five an input take about
+19 um2 a strip, against about 1,800 um2 of channel. Each 64x256 SRAM has 265
+inputs, or about 97 um2 of hold buffers, in a weight channel of about
+1,200 um2. The channels carry no placement blockage. A partial blockage of 50%
+made the legalizer push the output store's logic out of its channel by up to
+138 um (runs/place_channel_blockages.rst), while without it global placement
+leaves the side channels less than a fifth full.
+
+Pins
+----
+
+============================================== ======= ===== ==================================
+ports                                          edge    layer placement
+============================================== ======= ===== ==================================
+vin_valid, vin_sof, vin_eol, vin_data          west    M4    in the south band
+vout_valid, vout_sof, vout_eol, vout_data      east    M4    in the south band
+clk                                            south   M5    middle of the edge
+rst_n, pclk, presetn, apb_*, irq, test_mode,   south   M5    placed by the pin placer
+scan_en, scan_in, scan_out
+============================================== ======= ===== ==================================
+
+Signals, pins included, use M1 to M7. Routing is limited to M2 to M7 for
+signals and M4 to M7 for clocks.
+
+Power grid
+----------
+
+The grid is built from M1 rails to an M8 and M9 mesh under the bumps. Each
+rail's bumps stand on a 50 um pitch, and the VSS bumps are offset from the VDD
+bumps by 25 um in both directions. Each bump lands on the crossing of an M8
+and an M9 strap of its own net.
+
+===== ========= ========== =========== ================================
+layer direction width (um) pitch (um)  role
+===== ========= ========== =========== ================================
+M1    rows      0.018      0.27        rails of the cell rows
+M2    rows      0.018      0.27        second rail, joined to M5
+M5    vertical  0.12       5.4         straps over the rows
+M5    vertical  0.12       2.16        straps over each SRAM's M4 pins
+M6    horizontal 0.288     5.4         straps
+M7    vertical  0.544      10.8        straps
+M8    horizontal 1.6       50 per net  mesh under the bumps
+M9    vertical  1.6        50 per net  mesh under the bumps, block pins
+===== ========= ========== =========== ================================
+
+The first VDD straps of M8 and M9 lie 12.5 um from the lower left corner of
+the core and the first VSS straps 37.5 um from it. The kit's rules want wider
+cut spacing than the default via arrays give above M6, so the M6 to M7 and M7
+to M8 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um. The
+SRAM grid joins each SRAM's horizontal M4 supply pins to its own M5 straps,
+which the core's M6 straps cross.
+
+The power grid stage writes the feed points for the drop analysis to
+build/blondin_sr/power_sources.toml: five points on the M9 strap under each
+bump, 3.6 um apart, so that the source spreads over a 16 um bump as it does on
+the die.
+
+Scan
+----
+
+Flops are swapped from DFFHQN to SDFH of the same drive and threshold after
+the floorplan. Both give only QN, so the function keeps its polarity. Their SE
+pins join scan_en at once and their SI pins stay open until the chains are
+stitched after global placement.
+
+Chain 0 holds the flops clocked from pclk, and chains 1 to 15 hold the flops
+clocked from clk, through the clock gates or not. Each domain's flops are
+ordered along a Hilbert curve over the core, and the clk flops are cut into 15
+chains of equal length, so each chain covers one compact area. A flop whose
+data comes within a few logic levels from an asynchronous port or a flop on
+the other clock is a synchronizer's first stage and never ends a chain.
+
+Every SDFH stores its SI and drives QN, so a chain inverts once a flop. A
+chain of odd length ends in an inverter, so that scan_out gives the bit that
+entered scan_in that many cycles earlier. repair_design builds the scan_en
+buffer tree after stitching.
+
+Floorplan check
+---------------
+
+scripts/check_floorplan.tcl reads a floorplan or placed DEF with the flow's
+settings and holds them to this plan: the outline and the 52% utilization at
+the floorplan, every macro at its planned position and orientation, no row or
+cell within the halo of a macro, every pin
+on its edge, no signal above M7 in the settings, pins or wires, every flop a
+scan flop on scan_en, and at the placed stage 16 chains from scan_in to
+scan_out with chain 0 on pclk, chains 1 to 15 on clk within 10% of each
+other's length, no inversion end to end and no chain ending on a first stage.
+tests/cases/floorplan_bad.tcl breaks six of these rules on a placed design,
+and the check must fail on it.
