@@ -83,6 +83,16 @@ filter and output stage in the south-east beside the output SRAMs and pins,
 and the clock gates, APB bridge and registers in the south centre beside the
 clock and APB pins.
 
+Clock entry
+-----------
+
+The clock pin stands at the middle of the south edge. The three root clock
+gates are fixed in one row, 1.08 um above the core edge and 4.32 um apart,
+centred on the pin, so that the free clock reaching them is short. Each
+gate's enable flop, with the inverter that turns its QN into the enable, is
+fixed in the rows just above its gate. The gate sees an early clock edge, so
+the enable must not cross the die to reach it.
+
 Channels and keep-outs
 ----------------------
 

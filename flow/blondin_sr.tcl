@@ -37,6 +37,10 @@ set pin_layer_side M4                ;# west and east edges
 set pin_layer_south M5
 set south_band_pins {vin_* vout_*}   ;# kept below the strips
 
+# CLOCK ENTRY
+set gate_spacing 4.32                ;# between root clock gates, um
+set gate_rows 4                      ;# rows between the core edge and the gates
+
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

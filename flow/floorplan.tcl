@@ -165,6 +165,70 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # SCAN FLOPS
 scan_swap
 
+# ROOT CLOCK GATES
+# The root gates stand in a row just above the clock pin, so that the free
+# clock reaching them stays short. Each gate's enable flop, and any buffer or
+# inverter between them, is fixed in the rows above it, because the gate sees
+# an early clock edge. Each spot steps right past any tap in the way and
+# takes the row's orientation.
+proc place_near {inst x y status} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+            set orient [$row getOrient]
+        }
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            set box [$other getBBox]
+            if {[$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+                set x [$box xMax]
+                set moved 1
+            }
+        }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    return [expr {$x + $width}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [list [$inst getName] $inst]
+    }
+}
+set gate_x [expr {round([snap [expr {$die_width / 2 - $gate_spacing * ([llength $gates] - 1) / 2.0}] $site_width] * $dbu)}]
+set gate_y [expr {round(($y0 + $gate_rows * $row_height) * $dbu)}]
+foreach entry [lsort -index 0 $gates] {
+    set gate [lindex $entry 1]
+    place_near $gate $gate_x $gate_y FIRM
+    set pin [$gate findITerm ENA]
+    set y $gate_y
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [net_driver [$pin getNet]]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set y [expr {$y + round($row_height * $dbu)}]
+        place_near $inst $gate_x $y FIRM
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set pin [$inst findITerm A]
+    }
+    set gate_x [expr {$gate_x + round($gate_spacing * $dbu)}]
+}
+
 # REPORT
 set report [open $report_dir/floorplan.rpt w]
 puts $report "die [format %.3f [expr {$x1 + $core_margin}]] x [format %.3f [expr {$y1 + $core_margin}]] um"
