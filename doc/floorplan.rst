@@ -31,8 +31,19 @@ The core area is (30,208 + A\ :sub:`cells`) / 0.52, the width is the square
 root of that area over 0.75, and the height is three quarters of the width.
 Both are rounded up, the width to the 0.054 um site and the height to the
 0.27 um row. The die adds a margin of 2.16 um (eight rows) on every side for
-the pins. With the planning estimate of 7,000 um2 of cells the core is about
-309 x 232 um.
+the pins.
+
+==================================== ======================
+figure                               first full netlist
+==================================== ======================
+cells, flops counted as scan flops   41,144 (8,895 flops)
+A\ :sub:`cells`                      6,731.4 um2
+core                                 307.80 x 230.85 um
+die                                  312.12 x 235.17 um
+utilization at the floorplan         51.99%
+centre between the inner strips      93.32 um
+weight channel                       26.82 um
+==================================== ======================
 
 The macro plan sets a least core width of 8 x 20.33 + 4 x 12.96 + 2 x 33.25 +
 20 = 301 um, which the formula reaches at about 6,300 um2 of cells. A netlist
@@ -53,20 +64,24 @@ side. A strip faces its pins toward the logic it serves, and two strips whose
 pins face each other share one channel that opens to the south band. Strips
 that turn their backs to each other abut. From west to east:
 
-============= ================ =========== =============== ====================
-position      instance         orientation pins face       neighbour
-============= ================ =========== =============== ====================
-west edge     row_store rows0  MY          east            channel
-              row_store rows1  R0          west            abuts F1A
-              feature F1A      MY          east            channel
-              feature F1B      R0          west            abuts W0
-centre        weight W0        MY          east            weight channel
-centre        weight W1        R0          west            abuts F2A
-              feature F2A      MY          east            channel
-              feature F2B      R0          west            abuts even
-              output even (O0) MY          east            channel
-east edge     output odd (O1)  R0          west
-============= ================ =========== =============== ====================
+============= ================ =========== =========== =========== ==============
+position      instance         orientation pins face   x, y (um)   neighbour
+============= ================ =========== =========== =========== ==============
+west edge     row_store rows0  MY          east        2.16        channel
+              row_store rows1  R0          west        35.45       abuts F1A
+              feature F1A      MY          east        55.78       channel
+              feature F1B      R0          west        89.07       abuts W0
+centre        weight W0        MY          east        109.40      weight channel
+centre        weight W1        R0          west        169.47      abuts F2A
+              feature F2A      MY          east        202.72      channel
+              feature F2B      R0          west        236.01      abuts even
+              output even (O0) MY          east        256.34      channel
+east edge     output odd (O1)  R0          west        289.63
+============= ================ =========== =========== =========== ==============
+
+The x column gives the lower left corner on the first full netlist. The strips'
+lower edge lies at y = 66.41 um and the weight SRAMs' at y = 186.21 um, so that
+every top edge meets the core's top edge at 233.01 um.
 
 The weight SRAMs sit flush with the north edge and lean against the backs of
 F1B and F2A, so that no sliver of rows is left between a weight SRAM and a
@@ -76,12 +91,26 @@ and 2 and read their windows from the west (window generator and F1), and W1
 feeds lanes 32 to 47, which take layer 3 and read F2 on the east. The centre
 below the weight SRAMs is open down to the south edge.
 
-The band below the strips is the core height less 166.6 um, about 65 um. The
-placer is not fenced. The input capture and window generator settle in the
-south-west beside the video input pins and the row SRAM channel, the bicubic
-filter and output stage in the south-east beside the output SRAMs and pins,
-and the clock gates, APB bridge and registers in the south centre beside the
-clock and APB pins.
+The band below the strips is the core height less 166.6 um, about 64 um. The
+placer is not fenced, and it gathers the logic where the SRAM pins and the
+MAC array pull it. On the first full netlist the centre below the weight SRAMs
+ends half full and the band below the strips stays almost empty:
+
+====================================== ============ ==============
+area                                   size (um2)   cell area
+====================================== ============ ==============
+row SRAM channel                       2,159        2.6%
+F1 channel                             2,159        1.4%
+weight channel                         1,255        42.2%
+centre below the weight SRAMs          11,180       49.8%
+F2 channel                             2,159        13.9%
+output SRAM channel                    2,159        17.6%
+band below the strips                  19,776       0.3%
+====================================== ============ ==============
+
+The band is the room that the utilization target leaves. We keep it free of
+fences, so that clock tree, hold buffers and later repairs find space near
+the pins.
 
 Clock entry
 -----------

@@ -17,6 +17,14 @@ scan_stitch
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# SETUP REPAIR
+# The placer's own repairs leave weak inverters on long enable nets, such as
+# slot_start into the row store. Sizing them here keeps the placed design
+# within its target. Logic and registers are kept one for one with the
+# netlist, so that equivalence holds register by register.
+repair_timing -setup -skip_pin_swap -copy_registers off
+detailed_placement
 check_placement
 global_connect
 check_power_grid -net VDD
