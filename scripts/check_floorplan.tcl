@@ -373,7 +373,8 @@ if {$stage eq "placed"} {
         "clk chains from $shortest to $longest flops"
 }
 
-puts "$passed passed, $failed failed"
 if {$failed > 0} {
+    puts "floorplan check failed: $failed of [expr {$passed + $failed}] rules broken"
     exit 1
 }
+puts "floorplan check passed: all $passed rules held"
