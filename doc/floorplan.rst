@@ -1,9 +1,9 @@
 Blondin-SR floorplan and power grid
 ===================================
 
-Blondin-SR is laid out as one flat block. Its ten SRAMs take four fifths of
-the core, so the floorplan is mostly the placement of eight tall 2048x39 strips
-and the two 64x256 weight SRAMs around the data flow, which runs from the video
+Blondin-SR is laid out as one flat block. Its ten SRAMs make up four fifths of
+the placed area, so the floorplan is mostly the placement of eight tall
+2048x39 strips and the two 64x256 weight SRAMs around the data flow, which runs from the video
 input on the west edge to the video output on the east edge. The flow scripts
 are in flow/ (settings in flow/blondin_sr.tcl) and find every macro by its
 master and the name of the unit that owns it.
@@ -65,7 +65,7 @@ pins face each other share one channel that opens to the south band. Strips
 that turn their backs to each other abut. From west to east:
 
 ============= ================ =========== =========== =========== ==============
-position      instance         orientation pins face   x, y (um)   neighbour
+position      instance         orientation pins face   x (um)      neighbour
 ============= ================ =========== =========== =========== ==============
 west edge     row_store rows0  MY          east        2.16        channel
               row_store rows1  R0          west        35.45       abuts F1A
@@ -86,9 +86,10 @@ every top edge meets the core's top edge at 233.01 um.
 The weight SRAMs sit flush with the north edge and lean against the backs of
 F1B and F2A, so that no sliver of rows is left between a weight SRAM and a
 strip. Their 520-pin edges face each other across the weight channel, which
-opens south into the MAC array. W0 feeds lanes 0 to 31, which take layers 1
-and 2 and read their windows from the west (window generator and F1), and W1
-feeds lanes 32 to 47, which take layer 3 and read F2 on the east. The centre
+opens south into the MAC array. W0 feeds lanes 0 to 31, which take all of
+layers 1 and 2 and read their windows from the west (window generator and
+F1), and W1 feeds lanes 32 to 47, which take only layer 3 and read F2 on the
+east. The centre
 below the weight SRAMs is open down to the south edge.
 
 The band below the strips is the core height less 166.6 um, about 64 um. The
@@ -214,10 +215,10 @@ Floorplan check
 scripts/check_floorplan.tcl reads a floorplan or placed DEF with the flow's
 settings and holds them to this plan: the outline and the 52% utilization at
 the floorplan, every macro at its planned position and orientation, no row or
-cell within the halo of a macro, every pin
-on its edge, no signal above M7 in the settings, pins or wires, every flop a
-scan flop on scan_en, and at the placed stage 16 chains from scan_in to
-scan_out with chain 0 on pclk, chains 1 to 15 on clk within 10% of each
-other's length, no inversion end to end and no chain ending on a first stage.
+cell within the halo of a macro, every pin on its edge, no signal above M7 in
+the settings, pins or wires, every flop a scan flop on scan_en, and at the
+placed stage 16 chains from scan_in to scan_out with chain 0 on pclk, chains 1
+to 15 on clk within 10% of each other's length, no inversion end to end and
+no chain ending on a first stage.
 tests/cases/floorplan_bad.tcl breaks six of these rules on a placed design,
 and the check must fail on it.
