@@ -28,6 +28,11 @@ if {$env(KEEP_UNITS) ne ""} {
 }
 read_sdc -read_dir /opt/signoff $env(SDC)
 
+# Port budgets count from the mean clock arrival at the registers, so the
+# tree delays neither side of a port path. Ideal clocks give gatesyn that
+# view, where its own tree estimate would charge outputs the whole latency.
+set_clock_latency 0 [all_clocks]
+
 # SYNTHESIS
 if {$env(KEEP_UNITS) eq ""} {
     synthesize -stages $out/stages
