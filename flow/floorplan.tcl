@@ -45,6 +45,7 @@ if {[llength $core_size] == 2} {
     set core_width [expr {sqrt($core_area / $core_aspect)}]
     set core_height [expr {$core_width * $core_aspect}]
 }
+
 # The strips, the channels and the weight SRAMs set a least width. A netlist
 # too small for it gets a wider core and misses the utilization target.
 set strip_width [expr {[[$db findMaster fakeram7_2048x39] getWidth] / double($dbu)}]
