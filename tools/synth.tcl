@@ -22,7 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top blondin_sr -parameter LANES=$env(LANES) {*}$env(RTL_FILES)
+set parameters {}
+if {$env(LANES) ne ""} {
+    set parameters [list -parameter LANES=$env(LANES)]
+}
+read_rtl -top blondin_sr {*}$parameters {*}$env(RTL_FILES)
 if {$env(KEEP_UNITS) ne ""} {
     set_keep_hierarchy {*}$env(KEEP_UNITS)
 }

@@ -42,7 +42,7 @@ endef
 define equivalence
 	rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
-	$(SYNTHESIS) ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(LIB_SS)) \
+	$(SYNTHESIS) ref --top $(DESIGN) $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(LIB_SS)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL)
 	python3 tools/drop_ports.py $(1) $(EQ_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
