@@ -2,8 +2,11 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
 DESIGN  := blondin_sr
-LANES   ?= 48
 THREADS := 8
+
+# Lanes of the MAC array for a trial synthesis. Empty keeps the RTL's own
+# default, which the testbench and sign-off also see.
+LANES ?=
 
 BUILD_DIR    := build/$(DESIGN)
 LIB_DIR      := build/lib
@@ -26,7 +29,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 
 export BUILD_DIR
 
-.PHONY: all libs synth synth-units floorplan place eqcheck early check-floorplan ci-flow clean
+.PHONY: all libs synth synth-units floorplan place eqcheck early check-floorplan report ci-flow clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -85,6 +88,10 @@ $(PLACED_NET): $(PLACED_DB)
 
 check-floorplan: $(PLACED_DB)
 	$(call layout,check_floorplan)
+
+# Timing of a saved stage in one mode, for example STAGE=placed MODE=shift.
+report:
+	$(call layout,report)
 
 # EQUIVALENCE
 # The placed netlist, with scan flops swapped and stitched, against the RTL.
