@@ -1,0 +1,8 @@
+run,stage,lanes,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slvt_pct,record
+synth-48,synthesis,48,1,,,,,35949,41144,0.0,first_synthesis.rst
+synth-42,synthesis,42,13,,,,,35573,38465,0.0,first_synthesis.rst
+synth-52,synthesis,52,12,,,,,36072,41746,0.0,first_synthesis.rst
+synth-54,synthesis,54,2,,,,,36122,41844,0.0,first_synthesis.rst
+synth-56,synthesis,56,1,,,,,36247,43096,0.0,first_synthesis.rst
+synth-48-slvt,synthesis,48,2,,,,,35868,40577,7.0,first_synthesis.rst
+placed-48,global placement,48,44.0,0.0,-232.4,,,37391,43852,2.0,first_synthesis.rst
