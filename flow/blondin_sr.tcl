@@ -64,3 +64,20 @@ set scan_cone_depth 6                ;# logic levels searched for a crossing
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30                ;# ps, port registers stay within 30 ps of the mean
+set sram_lead 40                     ;# ps before the registers at FF
+set lead_buffer BUFx16f_ASAP7_75t_R
+set lead_spacing 90.0                ;# um between repeaters of a lead branch
+
+# TIMING REPAIR
+set setup_margin 10                  ;# ps
+set hold_margin 15                   ;# ps, at FF
+
+# ROUTING
+set routing_adjustment 0.25          ;# global route capacity held back on M2 to M7
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -22,17 +22,30 @@ file mkdir $build_dir $report_dir
 set_thread_count $threads
 
 # LIBRARIES
-# Every timing step runs at the slow corner (SS, 0.63 V, 100 C). The SRAMs
-# have a typical view only, which the constraints derate.
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Floorplan and placement time at the slow corner (SS, 0.63 V, 100 C) alone.
+# From the clock tree on, a stage sets corners to {slow fast} before it
+# sources this file, so that hold is repaired at FF as well. The SRAMs have a
+# typical view only, which serves both corners and which the constraints derate.
+if {![info exists corners]} {
+    set corners slow
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+set corner_tags {slow SS fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$scene $lib_dir/$macro.lib
+    }
 }
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -56,16 +69,48 @@ proc read_stage {stage} {
     global build_dir sdc_file dont_use_cells platform_dir
     read_db $build_dir/$stage.odb
     read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_dont_use $dont_use_cells
     source $platform_dir/setRC.tcl
+    # The platform prices clock wires at 51 ohm/um. The tree is routed on M4
+    # to M7, and M5 (19 ohm/um) is a fair mean, so the tree is not overbuilt.
+    set_wire_rc -clock -layer M5
     # The platform gives the grid layers no resistance, which stops the
     # drop analysis, so they take the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Scan paths are repaired together with the mission paths. A clock gate held
+# open by test_mode passes no edge in the timer, so scan_en and test_mode are
+# freed rather than taken from the shift constraints, and every scan input is
+# timed against its own clock. Sign-off times shift mode on its own.
+proc free_test_controls {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 proc write_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
+}
+
+# Worst slack at each corner in the log, and the paths in the reports.
+proc report_stage {stage} {
+    global corners report_dir
+    report_design_area
+    report_tns -max
+    report_tns -min
+    foreach corner $corners {
+        puts "$stage: corner $corner"
+        report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+        report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+        report_checks -path_delay max -scenes $corner -group_path_count 20 -format full_clock_expanded \
+            > $report_dir/${stage}_$corner.max.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 20 -format full_clock_expanded \
+            > $report_dir/${stage}_$corner.min.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.drv.rpt
 }
