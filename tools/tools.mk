@@ -20,14 +20,16 @@ define synthesize
 endef
 
 # LAYOUT
+# $(1) script in flow/, $(2) environment words, $(3) log name if not $(1).
 # A constraint that names nothing is only a warning in the timer, so the log
 # is searched for it and the step fails.
 define layout
 	@mkdir -p $(BUILD_DIR)/logs
-	NETLIST=$(NETLIST) $(LAYOUT) -exit -no_splash -threads $(THREADS) \
-	    -log $(BUILD_DIR)/logs/$(1).log flow/$(1).tcl
-	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD_DIR)/logs/$(1).log; then \
+	NETLIST=$(NETLIST) $(2) $(LAYOUT) -exit -no_splash -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/$(or $(3),$(1)).log flow/$(1).tcl
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD_DIR)/logs/$(or $(3),$(1)).log; then \
 	    echo "$(1): a constraint matches nothing"; exit 1; fi
+
 endef
 
 # A layout stage's netlist for the equivalence check, without tap cells.
