@@ -24,12 +24,15 @@ FLOORPLAN_DB  := $(BUILD_DIR)/pdn.odb
 PLACED_DB     := $(BUILD_DIR)/placed.odb
 PLACED_DEF    := $(BUILD_DIR)/placed.def
 PLACED_NET    := $(BUILD_DIR)/placed.v
+CTS_DB        := $(BUILD_DIR)/cts.odb
+ROUTE_DB      := $(BUILD_DIR)/route.odb
+FINAL_DB      := $(BUILD_DIR)/final.odb
 EQ_DIR        := $(BUILD_DIR)/eq
 EARLY_DIR     := $(BUILD_DIR)/early
 
 export BUILD_DIR
 
-.PHONY: all libs synth synth-units floorplan place eqcheck early check-floorplan report ci-flow clean
+.PHONY: all libs synth synth-units floorplan place cts route final views eqcheck early check-floorplan report ci-flow clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -85,6 +88,27 @@ $(PLACED_DB) $(PLACED_DEF) &: $(FLOORPLAN_DB)
 
 $(PLACED_NET): $(PLACED_DB)
 	$(call export_netlist,$<,$@)
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DB)
+	$(call layout,cts)
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB)
+	$(call layout,route)
+
+# Timing ECO on the routed database.
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(ROUTE_DB)
+	$(call layout,eco)
+
+# Netlist, abstract, parasitics and one timing view a corner.
+views: $(FINAL_DB)
+	$(call layout,views)
+	$(foreach corner,slow fast,$(call layout,timing_view,VIEW_CORNER=$(corner),timing_view_$(corner)))
 
 check-floorplan: $(PLACED_DB)
 	$(call layout,check_floorplan)
