@@ -27,12 +27,15 @@ PLACED_NET    := $(BUILD_DIR)/placed.v
 CTS_DB        := $(BUILD_DIR)/cts.odb
 ROUTE_DB      := $(BUILD_DIR)/route.odb
 FINAL_DB      := $(BUILD_DIR)/final.odb
+FINAL_DEF     := $(BUILD_DIR)/final.def
+GDS           := $(BUILD_DIR)/final.gds
 EQ_DIR        := $(BUILD_DIR)/eq
 EARLY_DIR     := $(BUILD_DIR)/early
 
 export BUILD_DIR
 
-.PHONY: all libs synth synth-units floorplan place cts route final views eqcheck early check-floorplan report ci-flow clean
+.PHONY: all libs synth synth-units floorplan place cts route final gds views eqcheck early signoff \
+        check-floorplan report ci-flow clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -75,15 +78,17 @@ synth-units: $(LIB_SS)
 
 # LAYOUT
 # The floorplan stage ends with the power grid built.
+FLOW_SETUP := flow/setup.tcl flow/$(DESIGN).tcl flow/scan.tcl $(SDC_FILES)
+
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(NETLIST) $(wildcard flow/*.tcl)
+$(FLOORPLAN_DB): $(NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl
 	$(call layout,floorplan)
 	$(call layout,pdn)
 
 place: $(PLACED_DB)
 
-$(PLACED_DB) $(PLACED_DEF) &: $(FLOORPLAN_DB)
+$(PLACED_DB) $(PLACED_DEF) &: $(FLOORPLAN_DB) flow/place.tcl
 	$(call layout,place)
 
 $(PLACED_NET): $(PLACED_DB)
@@ -91,19 +96,38 @@ $(PLACED_NET): $(PLACED_DB)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB)
+$(CTS_DB): $(PLACED_DB) flow/cts.tcl
 	$(call layout,cts)
 
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(CTS_DB)
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl
 	$(call layout,route)
 
 # Timing ECO on the routed database.
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB)
+$(FINAL_DB) $(FINAL_DEF) &: $(ROUTE_DB) flow/eco.tcl
 	$(call layout,eco)
+
+# GDS
+# The kit's SRAMs have no layout of their own, so their cells stay empty.
+LEF_DIR := $(PLATFORM_DIR)/lef
+LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(LEF_DIR)/fakeram7_2048x39.lef $(LEF_DIR)/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(GDS)
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD_DIR)
+
+$(GDS): $(FINAL_DEF) $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py
 
 # Netlist, abstract, parasitics and one timing view a corner.
 views: $(FINAL_DB)
@@ -127,6 +151,10 @@ eqcheck: $(EQ_NETLIST)
 # EARLY SIGN-OFF
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+
+# SIGN-OFF
+signoff: $(FINAL_DB) $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # CI FLOW
 ci-flow:
