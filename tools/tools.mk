@@ -32,6 +32,15 @@ define layout
 
 endef
 
+# A layout script outside flow/: $(1) its path, $(2) environment words, $(3)
+# log name.
+define layout_script
+	@mkdir -p $(BUILD_DIR)/logs
+	NETLIST=$(NETLIST) $(2) $(LAYOUT) -exit -no_splash -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/$(3).log $(1)
+
+endef
+
 # A layout stage's netlist for the equivalence check, without tap cells.
 define export_netlist
 	STAGE_DB=$(1) STAGE_NETLIST=$(2) $(LAYOUT) -exit -no_splash tools/write_netlist.tcl
