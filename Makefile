@@ -35,7 +35,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 export BUILD_DIR
 
 .PHONY: all libs synth synth-units floorplan place cts route final gds views eqcheck early signoff \
-        check-floorplan report ci-flow clean
+        check-floorplan clock-report picture sram-power report ci-flow clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -135,7 +135,26 @@ views: $(FINAL_DB)
 	$(foreach corner,slow fast,$(call layout,timing_view,VIEW_CORNER=$(corner),timing_view_$(corner)))
 
 check-floorplan: $(PLACED_DB)
-	$(call layout,check_floorplan)
+	$(call layout_script,scripts/check_floorplan.tcl,,check_floorplan)
+
+# Skew and insertion delay by clock branch, port registers and SRAM lead.
+clock-report: $(FINAL_DB)
+	$(call layout_script,scripts/clock_report.tcl,,clock_report)
+
+# Picture of the routed block for the documents.
+picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_picture.tcl
+
+# SRAM POWER VIEWS
+# Sign-off reads these copies, without the kit's internal and leakage power,
+# so that the specification's SRAM figures carry the whole SRAM power.
+SRAM_POWER := $(LIB_DIR)/power/fakeram7_2048x39.lib $(LIB_DIR)/power/fakeram7_64x256.lib
+
+sram-power: $(SRAM_POWER)
+
+$(LIB_DIR)/power/%.lib: $(NLDM_DIR)/%.lib scripts/sram_power_view.tcl
+	tclsh scripts/sram_power_view.tcl $< $@
 
 # Timing of a saved stage in one mode, for example STAGE=placed MODE=shift.
 report:
@@ -153,8 +172,11 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # SIGN-OFF
-signoff: $(FINAL_DB) $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF_DIR := build/signoff-full
+
+signoff: $(FINAL_DB) $(GDS) $(SRAM_POWER)
+	$(MAKE) clock-report
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS)
 
 # CI FLOW
 ci-flow:
