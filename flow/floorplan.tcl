@@ -89,9 +89,26 @@ proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 
+# The SRAM pins lie on M4, which runs across them, and the router reaches a
+# pin only from a track through its centre. Each macro therefore moves down
+# to the nearest height that puts its clock pin on an M4 track, which puts
+# every pin on one.
+proc on_track {inst y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer M4]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set box [[lindex [[[$inst getMaster] findMTerm clk] getMPins] 0] getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set bottom [expr {round($y * $dbu)}]
+    set bottom [expr {$bottom - (($bottom + $centre - $origin) % $step)}]
+    return [expr {double($bottom) / $dbu}]
+}
+
 # Pins of both SRAM types lie on the west edge in R0, so a strip whose pins
 # face east is mirrored about its vertical axis.
 proc place_sram {inst x y pins} {
+    set y [on_track $inst $y]
     set orient [expr {$pins eq "east" ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

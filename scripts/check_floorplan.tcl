@@ -122,7 +122,7 @@ proc check_macro {pattern x y pins} {
     set inst [lindex $found 0]
     set box [$inst getBBox]
     set orient [expr {$pins eq "east" ? "MY" : "R0"}]
-    set ok [expr {[near [um [$box xMin]] $x] && [near [um [$box yMin]] $y] \
+    set ok [expr {[near [um [$box xMin]] $x] && [um [$box yMin]] < $y + 0.002 && [um [$box yMin]] > $y - 0.048 \
         && [$inst getOrient] eq $orient && [$inst getPlacementStatus] in {FIRM LOCKED}}]
     check "macro [$inst getName]" $ok \
         "[$inst getOrient] at [format {%.3f %.3f} [um [$box xMin]] [um [$box yMin]]], planned $orient at [format {%.3f %.3f} $x $y], pins $pins, [$inst getPlacementStatus]"
@@ -157,6 +157,23 @@ foreach strip $east_strips {
 set centre_x1 $x
 check_macro $weight_west $centre_x0 $weight_bottom east
 check_macro $weight_east [expr {$centre_x1 - $weight_width}] $weight_bottom west
+
+# Every SRAM pin must sit on an M4 track, or the router finds no access to it.
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] origin count step
+set off_track {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step != 0} {
+            lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+check "macro pins on M4 tracks" [expr {[llength $off_track] == 0}] \
+    "[llength $off_track] pins off the track grid [lrange $off_track 0 2]"
 
 # KEEP-OUTS
 # No row and no cell may come within the halo of a macro.

@@ -10,6 +10,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# output SRAM lifted half an M4 pitch, off the track grid
+foreach inst [$block getInsts] {
+    if {[string match *output_store*even* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [[$inst getBBox] xMin] [expr {[[$inst getBBox] yMin] + 24}]
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # video input pin moved to the north edge
 set port [$block findBTerm vin_valid]
 set pin [lindex [$port getBPins] 0]
