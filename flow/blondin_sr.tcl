@@ -69,8 +69,7 @@ set clock_layers M4-M7
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 30                ;# ps, port registers stay within 30 ps of the mean
-set sram_lead 40                     ;# ps before the registers at FF
-set lead_buffer BUFx16f_ASAP7_75t_R
+set lead_buffer BUFx16f_ASAP7_75t_L
 set lead_spacing 90.0                ;# um between repeaters of a lead branch
 
 # TIMING REPAIR
@@ -79,5 +78,7 @@ set hold_margin 15                   ;# ps, at FF
 
 # ROUTING
 set routing_adjustment 0.25          ;# global route capacity held back on M2 to M7
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Rows take the implant of the cells beside them, so every threshold has its
+# own fillers.
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

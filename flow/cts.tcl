@@ -30,60 +30,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 estimate_parasitics -placement
 
 # SRAM LEAD BRANCHES
-# Each SRAM hangs on a chain of repeaters from the deepest net of its gate's
-# tree that still gives it the lead at FF over the registers that launch its
-# inputs. The chain starts at that net's driver and runs to the clock pin.
-# Arrivals are the early ones, which the timer takes at FF.
-proc launch_arrival {sram} {
-    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
-    set arrivals {}
-    foreach start [get_fanin -to $inputs -startpoints_only] {
-        if {[get_property $start is_port] || ![get_property $start is_register_clock]} {
-            continue
-        }
-        set arrival [get_property $start arrival_min_rise]
-        if {$arrival < 1e6} {
-            lappend arrivals $arrival
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# Nets of the tree from the gate down to the leaf nearest a point, passing by
-# the lead branches already built.
-proc tree_path {net x y} {
-    set path {}
-    while {$net ne "NULL"} {
-        lappend path $net
-        set next NULL
-        set best 1e18
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]
-                || [string match sram_lead* [$inst getName]]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found load_x load_y
-            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-            if {$distance < $best} {
-                set best $distance
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        set net $next
-    }
-    return $path
-}
-
-proc build_lead {sram net} {
+# The tree reaches the far SRAM pins as fast as a chain of repeaters would,
+# so a lead needs a faster path. Each gate gets one lead root beside it, the
+# only load that the lead branches put on the gate, and each of its SRAMs a
+# chain of LVT repeaters from there to the clock pin.
+proc repeat_to {load from_x from_y to_x to_y} {
     global lead_buffer lead_spacing dbu
-    set pin [$sram findITerm clk]
-    $pin connect $net
-    lassign [[net_driver $net] getAvgXY] found from_x from_y
-    lassign [$pin getAvgXY] found to_x to_y
     set length [expr {(abs($from_x - $to_x) + abs($from_y - $to_y)) / $dbu}]
     set count [expr {max(1, int(ceil($length / $lead_spacing)))}]
-    set load [get_pins [$sram getName]/clk]
     set buffers {}
     for {set i 0} {$i < $count} {incr i} {
         set share [expr {double($i) / $count}]
@@ -91,48 +45,50 @@ proc build_lead {sram net} {
         set y [expr {($to_y + ($from_y - $to_y) * $share) / $dbu}]
         set buffer [insert_buffer -buffer_cell $lead_buffer -load_pins $load -location [list $x $y] \
             -buffer_name sram_lead -net_name sram_lead]
-        set name [get_full_name $buffer]
-        lappend buffers $name
-        set load [get_pins $name/A]
+        lappend buffers [get_full_name $buffer]
+        set load [get_pins [lindex $buffers end]/A]
     }
     return $buffers
 }
 
-proc remove_lead {sram buffers} {
-    set block [ord::get_db_block]
-    [$sram findITerm clk] disconnect
-    foreach name $buffers {
-        set inst [$block findInst $name]
-        set output [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
-            odb::dbNet_destroy $output
-        }
+set lead_buffers {}
+foreach gate [lsort -unique [dict values $sram_gates]] {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set srams [dict keys [dict filter $sram_gates value $gate]]
+    foreach sram $srams {
+        [$sram findITerm clk] connect $gate_net
+    }
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    set root [insert_buffer -buffer_cell $lead_buffer \
+        -load_pins [lmap sram $srams {get_pins [$sram getName]/clk}] \
+        -location [list [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu + 1.0}]] \
+        -buffer_name sram_lead_root -net_name sram_lead_root]
+    lappend lead_buffers [get_full_name $root]
+    lassign [[[$block findInst [get_full_name $root]] findITerm Y] getAvgXY] found root_x root_y
+    foreach sram $srams {
+        lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+        lappend lead_buffers {*}[repeat_to [get_pins [$sram getName]/clk] $root_x $root_y $pin_x $pin_y]
     }
 }
-
-set lead_report {}
-foreach {sram gate} $sram_gates {
-    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
-    set path [tree_path [[$gate findITerm GCLK] getNet] $pin_x $pin_y]
-    set launch [launch_arrival $sram]
-    for {set level [expr {[llength $path] - 2}]} {$level >= 0} {incr level -1} {
-        set net [lindex $path $level]
-        set buffers [build_lead $sram $net]
-        estimate_parasitics -placement
-        set lead [expr {$launch - [get_property [get_pins [$sram getName]/clk] arrival_min_rise]}]
-        if {$lead >= $sram_lead || $level == 0} {
-            break
-        }
-        remove_lead $sram $buffers
-    }
-    lappend lead_report [format "%-32s from %-28s level %d repeaters %d lead %.1f ps at FF" \
-        [$sram getName] [$net getName] $level [llength $buffers] $lead]
-    foreach name $buffers {
-        set_dont_touch [get_cells $name]
-    }
+foreach name $lead_buffers {
+    set_dont_touch [get_cells $name]
 }
 estimate_parasitics -placement
+
+# Lead of each SRAM at FF over the registers that launch its inputs.
+set lead_report {}
+foreach sram [dict keys $sram_gates] {
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+    set arrivals {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+            lappend arrivals [get_property $start arrival_min_rise]
+        }
+    }
+    set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set lead [expr {$launch - [get_property [get_pins [$sram getName]/clk] arrival_min_rise]}]
+    lappend lead_report [format "%-32s lead %6.1f ps at FF" [$sram getName] $lead]
+}
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the constraints are read
