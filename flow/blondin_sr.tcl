@@ -75,6 +75,7 @@ set lead_spacing 90.0                ;# um between repeaters of a lead branch
 # TIMING REPAIR
 set setup_margin 10                  ;# ps
 set hold_margin 15                   ;# ps, at FF
+set eco_hold_margin 10               ;# ps, repairs only what the routed stage left
 
 # ROUTING
 set routing_adjustment 0.25          ;# global route capacity held back on M2 to M7

@@ -1,0 +1,19 @@
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+read_stage final
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# NETLIST, ABSTRACT AND CONSTRAINTS
+write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $view_dir/$design.v
+write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+write_sdc $view_dir/$design.$mode.sdc
+
+# PARASITICS
+# The kit has one set of extraction rules, so the slow and fast files hold
+# the same extraction.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+    write_spef $view_dir/${design}_$corner.spef
+}
