@@ -6,7 +6,15 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # NETLIST, ABSTRACT AND CONSTRAINTS
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $view_dir/$design.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $view_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 write_sdc $view_dir/$design.$mode.sdc
 
