@@ -182,6 +182,7 @@ module blondin_sr_tb;
   sr_frame current;
   longint frames_started = 0;
   longint lines_sent = 0;
+  int lines_cut = 0;
   longint last_line_end = 0;
   longint workload_first_pair [$];
   longint workload_last_pair [$];
@@ -924,10 +925,12 @@ module blondin_sr_tb;
     for (int i = lines.size() - 1; i >= 0; i--) begin
       if (lines[i].start + 4 * lines[i].frame.width <= e)
         continue;
-      if (lines[i].start > e + RESET_STOP)
+      if (lines[i].start > e + RESET_STOP) begin
         lines.delete(i);
-      else
+      end else begin
         lines[i].stop_at = e + RESET_STOP;
+        lines_cut = lines_cut + 1;
+      end
     end
     in_flight = 1'b0;
     current = null;
@@ -1346,7 +1349,6 @@ module blondin_sr_tb;
       bicubic_params = random_params(0, 96, 6);
       write_params(bicubic_params);
       commit();
-      load_bank(full_params);
       first = soon(300);
       for (int i = 0; i < 5; i++) begin
         f = noise_frame(sizes[i][0], sizes[i][1]);
@@ -1355,6 +1357,8 @@ module blondin_sr_tb;
         wait_frame_start(first);
         if (f.params.full !== modes[i])
           fail($sformatf("frame %0d runs with mode %0d", i, f.params.full));
+        if (i == 0)
+          load_bank(full_params);
         if (i < 4) begin
           if (modes[i + 1]) begin
             full_params.width = sizes[i + 1][0];
@@ -1629,7 +1633,7 @@ module blondin_sr_tb;
         end
       join
       $display("weight write met by the core reset ended with PSLVERR %b", error);
-      if (lines.size() == 0)
+      if (lines_cut == 0)
         fail("bench: the core reset missed the output lines");
 
       // Accesses during the reset end with PSLVERR
@@ -1907,6 +1911,14 @@ module blondin_sr_tb;
       period = 600;
       p = random_params(1, 48, 8);
       prepare(p);
+
+      // Frame 0 on bank 1, then bank 0 loaded in idle
+      f = noise_frame(48, 8);
+      first = soon(200);
+      send_frame(f, first, period, last_row);
+      wait_quiet();
+      load_bank(p);
+      clear_status();
 
       // The source stops after row 4 with a COMMIT pending
       f = noise_frame(48, 8);
