@@ -135,7 +135,7 @@ views: $(FINAL_DB)
 	$(foreach corner,slow fast,$(call layout,timing_view,VIEW_CORNER=$(corner),timing_view_$(corner)))
 
 check-floorplan: $(PLACED_DB)
-	$(call layout_script,scripts/check_floorplan.tcl,,check_floorplan)
+	$(call layout_script,scripts/check_floorplan.tcl,CHECK_DEF=$(PLACED_DEF),check_floorplan)
 
 # Skew and insertion delay by clock branch, port registers and SRAM lead.
 clock-report: $(FINAL_DB)
