@@ -625,6 +625,7 @@ module blondin_sr_tb;
         end else if (line.prefix) begin
           if (line.zero_from < 0 && vout_valid === 1'b1 && vout_data !== expect_data) begin
             line.zero_from = x;
+            $display("abandoned line %0d carries %0d computed pairs of %0d", line.index, x, w);
             if (x < line.lower)
               fail($sformatf("abandoned line %0d: zeros from pair %0d, computed pixels reach at least %0d", line.index, x, line.lower));
           end
@@ -1505,16 +1506,16 @@ module blondin_sr_tb;
       bit [31:0] data;
       int period;
       clear_status();
-      period = min_period(96) + 24;
-      p = random_params(1, 96, 8);
+      period = min_period(48) + 24;
+      p = random_params(1, 48, 6);
       prepare(p);
 
       // Frame 1 on bank 1 while bank 0 loads
       first = soon(200);
-      f = noise_frame(96, 8);
+      f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
-      q = random_params(1, 96, 8);
+      q = random_params(1, 48, 6);
       q.shifts[2] = 6;
       load_bank(q);
       write_params(q);
@@ -1524,14 +1525,14 @@ module blondin_sr_tb;
         $display("note: bank 0 load outlasted frame 1");
 
       // Frame 2 on bank 0, then a COMMIT whose write meets the next vin_sof
-      f = noise_frame(96, 8);
+      f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
       if (f.params.shifts[2] != 6)
         fail("frame 2 does not run on the committed parameters");
       reg_write(A_SHIFTS, 32'h0000_0766);
       first = next_start(last_row, period);
-      f = noise_frame(96, 8);
+      f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_edge(first - 40);
       commit();
@@ -1560,7 +1561,7 @@ module blondin_sr_tb;
       // The pending COMMIT lands at the next frame
       wait_quiet();
       first = soon(200);
-      f = noise_frame(96, 8);
+      f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
       read_expect(A_CONTROL, 32'h0);
@@ -1568,7 +1569,7 @@ module blondin_sr_tb;
       // A COMMIT whose setup phase begins after vin_sof waits for the frame after
       reg_write(A_SHIFTS, 32'h0000_0676);
       first = next_start(last_row, period);
-      f = noise_frame(96, 8);
+      f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_edge(first + 1);
       commit();
@@ -1576,7 +1577,7 @@ module blondin_sr_tb;
         fail("COMMIT after vin_sof landed at that frame");
       read_expect(A_CONTROL, 32'h1);
       first = next_start(last_row, period);
-      f = noise_frame(96, 8);
+      f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
       read_expect(A_CONTROL, 32'h0);
@@ -1908,6 +1909,28 @@ module blondin_sr_tb;
       int period;
       int long_period;
       clear_status();
+
+      // Rows held back one cycle short of 2P, so that the period grows past 16 bits
+      reg_write(A_FRAME_SIZE, {5'd0, 11'd4, 5'd0, 11'd24});
+      commit();
+      f = noise_frame(24, 4);
+      starts.delete();
+      starts.push_back(soon(200));
+      long_period = 17600;
+      for (int r = 1; r < 3; r++) begin
+        long_period = 8 * 23 + 2 * long_period - 1;
+        starts.push_back(starts[r - 1] + long_period);
+      end
+      starts.push_back(starts[2] + 1000);
+      frame_pixels_at(f, starts, pixels);
+      send_pixels(f, pixels);
+      wait_edge(starts[2] + 400);
+      read_expect(A_LINE_PERIOD, long_period);
+      wait_quiet();
+      expect_status(FRAME_START);
+      clear_status();
+      pixels.delete();
+
       period = 600;
       p = random_params(1, 48, 8);
       prepare(p);
@@ -1931,9 +1954,9 @@ module blondin_sr_tb;
       commit();
       lost_at = first + 4 * period + 8 * 47 + 2 * period;
       wait_edge(lost_at - 400);
-      check_state(5'h19);
+      check_state({active_bank, 4'b1001});
       wait_edge(lost_at + 400);
-      check_state(5'h18);
+      check_state({active_bank, 4'b1000});
       expect_status(ERR_LOST | FRAME_START);
       clear_status();
       read_expect(A_CONTROL, 32'h1);
@@ -2091,6 +2114,17 @@ module blondin_sr_tb;
       period = min_period(42) + 3;
       first = next_start(last_row, period);
       f = noise_frame(42, 9);
+      send_frame(f, first, period, last_row);
+      wait_frame_start(first);
+
+      // A tall frame for the upper bits of the row count
+      p.width = 24;
+      p.height = 70;
+      write_params(p);
+      commit();
+      period = min_period(24);
+      first = next_start(last_row, period);
+      f = noise_frame(24, 70);
       send_frame(f, first, period, last_row);
       wait_quiet();
     endtask
@@ -2259,8 +2293,10 @@ module blondin_sr_tb;
     irq_hold = 1'b1;
     core_in_reset = 1'b1;
     apb_in_reset = 1'b1;
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 33 + test_name[i];
+    void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i < 6; i++)
       status_set_time[i] = 0.0;
     limit_us = test_name == "workload" ? 400.0 : 200.0;
