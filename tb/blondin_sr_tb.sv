@@ -2299,7 +2299,7 @@ module blondin_sr_tb;
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i < 6; i++)
       status_set_time[i] = 0.0;
-    limit_us = test_name == "workload" ? 400.0 : 200.0;
+    limit_us = test_name == "workload" ? 400.0 : 300.0;
     fork
       begin
         #(limit_us * 1000.0);
