@@ -37,7 +37,6 @@ module blondin_sr_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   longint clk_edge = 0;                      // index of the latest rising edge of clk
-  longint pclk_edge = 0;
 
   initial begin
     real half;
@@ -61,7 +60,6 @@ module blondin_sr_tb;
   initial begin
     #3.217;
     forever begin
-      pclk_edge = pclk_edge + 1;
       pclk = 1'b1;
       #5;
       pclk = 1'b0;
@@ -180,8 +178,6 @@ module blondin_sr_tb;
   longint row_end [$];
   int measured_period = 17600;
   sr_frame current;
-  longint frames_started = 0;
-  longint lines_sent = 0;
   int lines_cut = 0;
   longint last_line_end = 0;
   longint workload_first_pair [$];
@@ -191,7 +187,6 @@ module blondin_sr_tb;
   bit output_checks = 1'b0;
   bit workload_figures = 1'b0;
   realtime access_setup = 0.0;
-  realtime access_done = 0.0;
   int access_waits = 0;
   bit access_aborted = 1'b0;
   bit apb_start_now = 1'b0;
@@ -408,7 +403,6 @@ module blondin_sr_tb;
   task automatic start_frame(longint e, bit [9:0] data);
     sr_frame f;
     set_status(FRAME_START);
-    frames_started = frames_started + 1;
     if (!planned.exists(e)) begin
       fail($sformatf("bench: no frame planned for the vin_sof at edge %0d", e));
       f = new(active.width, active.height);
@@ -567,13 +561,6 @@ module blondin_sr_tb;
       end
   endtask
 
-  function automatic int find_pixel(ref pixel_t pixels [$], input longint at);
-    foreach (pixels[i])
-      if (pixels[i].at == at)
-        return i;
-    return -1;
-  endfunction
-
   // OUTPUT CHECKER
 
   always @(negedge clk) begin : output_checker
@@ -637,7 +624,6 @@ module blondin_sr_tb;
         if (x == w - 1) begin
           line.last_pair = e;
           last_line_end = e;
-          lines_sent = lines_sent + 1;
           if (workload_figures) begin
             workload_first_pair.push_back(line.first_pair);
             workload_last_pair.push_back(line.last_pair);
@@ -707,7 +693,6 @@ module blondin_sr_tb;
         fail($sformatf("read of %03h returned unknown bits", address));
       @(posedge pclk);
     end
-    access_done = $realtime;
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1162,15 +1147,6 @@ module blondin_sr_tb;
       while (in_flight || lines.size() > 0 || video_queue.size() > 0)
         @(posedge clk);
       repeat (20) @(posedge clk);
-    endtask
-
-    // Streams a frame in the given mode, waits for its last pair and checks the residual stimulus
-    static task run_frame(sr_frame f, int period, longint first = 0);
-      longint last_row;
-      if (first == 0)
-        first = soon(200);
-      send_frame(f, first, period, last_row);
-      wait_quiet();
     endtask
 
     static task check_stimulus(sr_frame f);
