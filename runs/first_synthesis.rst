@@ -136,6 +136,7 @@ The placed netlist, with 8,895 flops swapped to SDFH and stitched into 16
 chains, is equivalent to the RTL (scan_en held at 0, scan_out left out), and
 the early sign-off run on the placed DEF passed its lock, placement, sdc,
 constrained and exceptions checks in both modes. Not run here: the testbench,
-routing and the sign-off timing at the fast corner. The per-unit counts come
-from one hierarchical run and were not repeated with the network units
-committed.
+routing and the sign-off timing at the fast corner. A later synthesis of the
+working tree (8,999 registers, 41,059 cells, 3 ps to spare) moved every unit
+by less than 3%. The network units were still uncommitted at both runs, so
+neither count has been repeated on committed RTL.

@@ -6,3 +6,4 @@ synth-54,synthesis,54,2,,,,,36122,41844,0.0,first_synthesis.rst
 synth-56,synthesis,56,1,,,,,36247,43096,0.0,first_synthesis.rst
 synth-48-slvt,synthesis,48,2,,,,,35868,40577,7.0,first_synthesis.rst
 placed-48,global placement,48,44.0,0.0,-232.4,,,37391,43852,2.0,first_synthesis.rst
+synth-48-rerun,synthesis,48,3,,,,,35944,41059,0.0,first_synthesis.rst
