@@ -85,10 +85,9 @@ flops, which the plan wants in RVT.
 Clock tree in synthesis
 -----------------------
 
-The first run missed its estimate by 32 ps at the output ports::
-
-    the clock of 842 ps is missed by 32 ps, by an estimate of the layout
-    the latest path runs from u_output_store.vout_valid$_SDFF_PP0_/QN to vout_valid
+The first run missed its estimate by 32 ps, and the latest path ran from the
+vout_valid register of the output store (u_output_store.vout_valid) to the
+vout_valid port.
 
 Synthesis counted the port delays from the clock source, so each output lost
 the whole estimated tree latency. Our port budgets count from the mean clock
@@ -107,12 +106,14 @@ Timing
 ------
 
 The latest path starts at the MAC schedule phase register and ends at a lane
-accumulator::
+accumulator:
 
-    Path from u_mac_array.phase[3]$_SDFF_PP0_/QN
-      to u_mac_array.g_lane[1].u_lane.accumulator[15]$_DFFE_PP_/D: slack 0.768
-      INVx13_ASAP7_75t_L (left to layout)    fan-out 15
-      INVx6_ASAP7_75t_L (left to layout)     fan-out 30
+=============================== ============================================
+start                           u_mac_array.phase[3]
+end                             u_mac_array.g_lane[1].u_lane.accumulator[15]
+slack by the estimate           +0.8 ps
+fan-out on the way              15 and 30, through buffers left to layout
+=============================== ============================================
 
 The phase register drives the accumulate selects of all 48 lanes through a
 buffer tree before the accumulator add, so this path grows with the spread of
