@@ -70,6 +70,7 @@ module blondin_sr #(
     wire        frame_busy;
     wire        row_start;
     wire [11:0] row_index;
+    wire [2:0]  row_slot;
     wire [16:0] line_period;
     wire        slot_start;
     wire        slot_active;
@@ -107,6 +108,7 @@ module blondin_sr #(
         .frame_busy     (frame_busy),
         .row_start      (row_start),
         .row_index      (row_index),
+        .row_slot       (row_slot),
         .line_period    (line_period),
         .slot_start     (slot_start),
         .slot_active    (slot_active),
@@ -158,8 +160,8 @@ module blondin_sr #(
     row_store u_row_store (
         .clk         (clk_video),
         .rst         (rst),
-        .row_start   (row_start),
         .row_index   (row_index),
+        .row_slot    (row_slot),
         .slot_start  (slot_start),
         .slot_active (slot_active),
         .slot_col    (slot_col),

@@ -29,7 +29,7 @@ module output_store (
     // word it replaces, up to a width of 1920.
     localparam [10:0] LINE_STRIDE = 11'd1280;
     localparam [3:0]  LEAD        = 4'd8;      // cycles from line start to first pair
-    localparam [13:0] EVEN_DELAY  = 14'd244;   // plus 4*WIDTH, row start to line start
+    localparam [13:0] EVEN_DELAY  = 14'd245;   // plus 4*WIDTH, row start to line start
 
     wire [11:0] height = {1'b0, act_height};
 
@@ -216,7 +216,7 @@ module output_store (
     end
 
     // LINE TIMERS
-    // Line 2r starts LEAD cycles before its first pair, 4*WIDTH + 244 cycles
+    // Line 2r starts LEAD cycles before its first pair, 4*WIDTH + 245 cycles
     // after the row start of input row r+3, and line 2r+1 half a line period
     // after line 2r. Below a width of 32 line 2r can start after the next
     // row start, so two even timers take rows in turn.

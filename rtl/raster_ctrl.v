@@ -25,6 +25,7 @@ module raster_ctrl (
     output reg         frame_busy,
     output reg         row_start,
     output reg  [11:0] row_index,
+    output reg  [2:0]  row_slot,      // row_index mod 6
     output reg  [16:0] line_period,
 
     // slot timing
@@ -121,6 +122,8 @@ module raster_ctrl (
     wire start_flush_row = flush_rows & period_end & (flush_count != 2'd3);
     wire end_frame       = flush_rows & period_end & (flush_count == 2'd3);
 
+    wire [2:0] next_slot = (row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
+
     wire next_busy = restart | (frame_busy & ~abort & ~end_frame);
 
     // FRAME AND ROW STATE
@@ -131,6 +134,7 @@ module raster_ctrl (
             frame_busy  <= 1'b0;
             row_start   <= 1'b0;
             row_index   <= 12'd0;
+            row_slot    <= 3'd0;
             line_period <= PERIOD_RESET;
             line_open   <= 1'b0;
             row_waiting <= 1'b0;
@@ -159,6 +163,7 @@ module raster_ctrl (
 
             if (restart) begin
                 row_index   <= 12'd0;
+                row_slot    <= 3'd0;
                 line_open   <= 1'b1;
                 row_waiting <= 1'b0;
                 flush_rows  <= 1'b0;
@@ -169,6 +174,7 @@ module raster_ctrl (
                 flush_rows  <= 1'b0;
             end else if (accept_first) begin
                 row_index   <= row_index + 12'd1;
+                row_slot    <= next_slot;
                 line_period <= line_count;
                 line_open   <= 1'b1;
                 row_waiting <= 1'b0;
@@ -184,6 +190,7 @@ module raster_ctrl (
                 end
             end else if (start_flush_row) begin
                 row_index   <= row_index + 12'd1;
+                row_slot    <= next_slot;
                 flush_count <= flush_count + 2'd1;
                 line_count  <= 17'd1;
             end else if (end_frame) begin

@@ -3,8 +3,8 @@ module row_store (
     input  wire        clk,
     input  wire        rst,
 
-    input  wire        row_start,
     input  wire [11:0] row_index,
+    input  wire [2:0]  row_slot,
     input  wire        slot_start,
     input  wire        slot_active,
     input  wire [11:0] slot_col,
@@ -30,19 +30,6 @@ module row_store (
     // ROW SLOTS
     // Row i lives in slot i mod 6. A slot maps to SRAM slot[0] at base
     // 640 * slot[2:1].
-    reg [2:0] row_slot_held;
-
-    wire [2:0] row_slot = row_start ? ((row_index == 12'd0) ? 3'd0 :
-                                       (row_slot_held == 3'd5) ? 3'd0 : row_slot_held + 3'd1)
-                                    : row_slot_held;
-
-    always @(posedge clk) begin
-        if (rst)
-            row_slot_held <= 3'd0;
-        else
-            row_slot_held <= row_slot;
-    end
-
     function [2:0] slot_back;
         input [2:0] current;
         input [2:0] back;
