@@ -308,3 +308,111 @@ write address
 The memory starts unknown. A read and a write never share a cycle on these single
 ports, so a write leaves ``rd_out`` unknown rather than returning the old or new
 word, and a design that relies on either fails in four-state simulation.
+
+Network unit interfaces
+-----------------------
+
+The network units count the cycles of a slot from the cycle after ``l1_win_valid``,
+which is cycle 0. The weight read of MAC ``k`` goes out in cycle ``k``, and the lane
+registers the weight byte and its window byte together at the end of cycle ``k+1``.
+The multiplier registers a carry-save pair at the end of cycle ``k+2``, and the
+accumulator adds that pair at the end of cycle ``k+3``. Every window (the copy of
+``l1_win`` in ``mac_array`` and the layer 2 and layer 3 windows in ``feature_store``)
+loads at the end of cycle 0 and holds through cycle 8, so all fetches of a slot see
+one window. A lane registers its accumulator controls one cycle ahead, so the shared
+phase register does not fan out into every accumulator bit.
+
+The multiplier's rows are in Baugh-Wooley form, so its pair adds up to ``a*b + 2^15``,
+which is never negative. A lane runs at most eight products, so its accumulator needs
+19 bits and no sign. The output sums are 22 bits, and requant takes off the offset of
+``2^15`` for each product (9 for an output of layer 1, 36 for layers 2 and 3) together
+with the bias and the rounding constant.
+
+Every lane has finished its run in cycle ``C+3``, and no accumulator is overwritten
+before the end of cycle 11, where the next slot's first product lands. ``mac_array``
+therefore samples the twelve output trees in cycle ``C+3`` and hands requant the four
+channels of each layer one after the other. Requant shares its adder, shift,
+saturation and PReLU stages among the channels of a layer.
+
+The feature store keeps even rows in F1A and F2A and odd rows in F1B and F2B. In slot
+``s`` of row ``i`` it works as follows:
+
+- cycle 0 reads column ``s-3`` of a1 rows ``i-3`` and ``i-2`` and column ``s-7`` of
+  a2 rows ``i-4`` and ``i-3``, which become the newest window column of the next slot,
+- the end of cycle 0 shifts both windows by one column, taking the newest row's word
+  from a four-entry buffer that holds results by slot column, so gaps between slots
+  cannot shift them,
+- cycle 1 writes that newest word (a1 row ``i-1`` at column ``s-4``, a2 row ``i-2`` at
+  column ``s-8``) over the oldest row, which no window needs any more.
+
+A word enters a window as zero when its row or column lies outside the frame, which
+gives the zero padding. An SRAM is enabled only for a word inside the frame, and never
+without ``act_full``.
+
+The weight store takes a request when ``wt_req`` is high, ``wt_ack`` is low and no
+write is pending. Words 0 to 6 fill their staging bytes under ``wt_strb`` and are
+acknowledged in the next cycle. Word 7 fills its bytes and raises ``wt_pending``. The
+SRAM write then takes the first cycle with ``wt_free`` high, and ``wt_ack`` follows
+it. ``mac_array`` raises ``wt_free`` in every cycle without a weight read, which is
+cycle 7 at seven cycles a pixel, cycles 6 and 7 at six, and no cycle inside a row at
+eight.
+
+The signals between the network units are these. The contract's ports are listed
+after the table.
+
+================== ============= ===== ==================================================
+signal             from          width meaning
+================== ============= ===== ==================================================
+l2_win, l3_win     feature_store 288   windows, byte ``9n+t`` is input channel ``n`` at
+                                       tap ``t``, valid in cycles 1 to 8
+wt_read0, wt_read1 mac_array     1     read W0 or W1 in this cycle
+wt_read_addr       mac_array     6     ``{act_bank, 2'b00, k}``
+wt_free            mac_array     1     no weight read in this cycle, 1 after reset
+w0_rdata, w1_rdata weight_store  256   wrapper outputs, valid in the cycle after a read
+sum_start          mac_array     1     cycle ``C+3``, the output trees are sampled
+sum_tag            mac_array     3     slot tag at ``sum_start``: [2] layer 3 column and
+                                       row inside the frame, [1:0] slot column
+layer_sum,         mac_array     63    carry-save sum of channel ``q`` of layer ``l`` at
+layer_carry                            ``[21l+20:21l]``, in the ``q``-th cycle after
+                                       ``sum_start``, with the product offset
+a1_valid, a2_valid requant       1     one cycle, in cycle ``C+11``
+a1_tag, a2_tag     requant       2     slot column [1:0] of the result
+a1_data, a2_data   requant       32    a1 of column ``s-1`` of row ``i-1`` and a2 of
+                                       column ``s-5`` of row ``i-2``, channel ``c`` at
+                                       ``[8c+7:8c]``
+================== ============= ===== ==================================================
+
+Each unit has ``clk`` and ``rst``. ``weight_store`` runs on the weight clock and the
+others on the network clock. Beside the signals above:
+
+- ``mac_array`` (parameter ``LANES``) has ``act_full``, ``act_bank``, ``act_width``,
+  ``act_height``, ``l1_win_valid``, ``l1_win``, ``l1_win_row`` and ``l1_win_col``,
+- ``requant`` has ``act_shift1`` to ``act_shift3``, ``act_bias1`` to ``act_bias3``,
+  ``act_slope1``, ``act_slope2``, ``res_valid`` and ``res_data``,
+- ``feature_store`` has ``act_full``, ``act_width``, ``act_height``,
+  ``l1_win_valid``, ``l1_win_row`` and ``l1_win_col``,
+- ``weight_store`` has ``act_bank`` and the weight write port (``wt_req``,
+  ``wt_sram``, ``wt_row``, ``wt_word``, ``wt_data``, ``wt_strb``, ``wt_ack``,
+  ``wt_pending``),
+- ``mac_lane`` takes ``RUN`` and ``SPLIT`` from ``mac_array`` and has its operand
+  bytes, its weight byte, the one-hot ``fetch`` and ``multiply`` phases and its two
+  partial sums.
+
+The latencies below were measured in a simulation of the four network units at every
+``LANES`` from 42 to 56, against a bit-exact model of the arithmetic, with slots eight
+cycles apart. A result is readable by ``feature_store`` 13 cycles after the weight read
+of the last MAC of its column, so the margin is the budget of the MAC schedule minus 13.
+
+===== ============ ====================== ================= ============
+LANES cycles a     ``l1_win_valid`` to    budget to the     margin
+      pixel (C)    ``res_valid``          next window
+===== ============ ====================== ================= ============
+42-46 8            18                     17                4
+47-53 7            17                     18                5
+54-56 6            16                     19                6
+===== ============ ====================== ================= ============
+
+The ``res_valid`` of layer 3 column ``s-9`` comes in the cycle given, counted from
+the ``l1_win_valid`` of slot ``s``. The network clock must stay open for 20 cycles
+after the last ``l1_win_valid`` of a frame, so that its results leave and every SRAM
+enable it drives has returned to 0.
