@@ -24,25 +24,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.84175, "target_ns": 0.84175},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "blondin_sr_tb",
-    "files": ["tb/sr_model.sv", "tb/blondin_sr_tb.sv"],
+    "files": [
+      "tb/sr_model.sv",
+      "tb/blondin_sr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases/golden_noise.hex",
+      "tests/cases/golden_extreme.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bicubic",
+      "+test=idle",
+      "+test=weights_idle",
+      "+test=weights_stream",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=stream_errors",
+      "+test=lost_source",
+      "+test=small_frames",
+      "+test=regs"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/blondin_sr_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

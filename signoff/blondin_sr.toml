@@ -25,3 +25,34 @@ model = ["rtl/sim/fakeram7_2048x39.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/sim/fakeram7_64x256.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become SDFH after the floorplan and are stitched into 16 chains after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_regs.ack", "u_regs.busy", "u_regs.irq_level"]
+reason = "APB request into clk, acknowledge, clk-side busy and interrupt level into pclk, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into its domain by a reset synchronizer and rst_n also into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_strb"]
+reason = "request fields held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
+reason = "response fields held stable while the synchronized acknowledge is high"
