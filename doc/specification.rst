@@ -132,8 +132,9 @@ Arithmetic
 
 The arithmetic is given exactly in the interface document and in the reference
 model (model/blondin_sr_model.py), which the testbench's own model follows bit for
-bit. Accumulators are 22 bits, which holds the worst sum of 36 products of -128 by
--128 plus a 16-bit bias.
+bit. Output sums are 22 bits, which holds the worst sum of 36 products of -128 by
+-128 plus a 16-bit bias. A lane's own accumulator covers at most eight products
+and is narrower (see the network unit interfaces below).
 
 Clocks, resets and power modes
 ------------------------------
