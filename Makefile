@@ -35,7 +35,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 export BUILD_DIR
 
 .PHONY: all libs synth synth-units floorplan place cts route final gds views eqcheck early signoff \
-        check-floorplan clock-report picture sram-power report ci-flow clean
+        check-floorplan check-floorplan-bad clock-report picture sram-power report ci-flow ci model-test clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -185,6 +185,25 @@ ci-flow:
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# The floorplan check must fail on a placement damaged by a known bad case.
+check-floorplan-bad: $(PLACED_DB)
+	if CHECK_DAMAGE=tests/cases/floorplan_bad.tcl $(MAKE) check-floorplan; then \
+	    echo "check-floorplan passed a damaged placement"; exit 1; fi
+
+model-test:
+	python3 tests/model/test_model.py
+
+# CONTINUOUS INTEGRATION
+# The project's test command: function checks with mutants, the model's own
+# test, then the flow through placement with its equivalence and early checks.
+CI_SIGNOFF_DIR := build/signoff-ci
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR) -j $(THREADS)
+	$(MAKE) model-test
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
