@@ -52,29 +52,30 @@ module output_store (
     reg        cut;            // writes stopped by an abort
 
     // BASE QUEUE
-    // At full load each base waits here for the residual of its column.
-    reg [39:0] queue [0:7];
-    reg [2:0]  queue_head;
-    reg [2:0]  queue_tail;
-    reg [3:0]  queue_count;
+    // At full load each base waits here for the residual of its column. Four
+    // entries cover a residual up to 31 cycles behind its base.
+    reg [39:0] queue [0:3];
+    reg [1:0]  queue_head;
+    reg [1:0]  queue_tail;
+    reg [2:0]  queue_count;
 
     wire queue_push = base_valid & write_live & act_full;
-    wire queue_pop  = res_valid & write_live & act_full & (queue_count != 4'd0);
+    wire queue_pop  = res_valid & write_live & act_full & (queue_count != 3'd0);
 
     always @(posedge clk) begin
         if (rst | frame_abort) begin
-            queue_head  <= 3'd0;
-            queue_tail  <= 3'd0;
-            queue_count <= 4'd0;
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+            queue_count <= 3'd0;
         end else begin
             if (queue_push)
-                queue_tail <= queue_tail + 3'd1;
+                queue_tail <= queue_tail + 2'd1;
             if (queue_pop)
-                queue_head <= queue_head + 3'd1;
+                queue_head <= queue_head + 2'd1;
             if (queue_push & ~queue_pop)
-                queue_count <= queue_count + 4'd1;
+                queue_count <= queue_count + 3'd1;
             else if (queue_pop & ~queue_push)
-                queue_count <= queue_count - 4'd1;
+                queue_count <= queue_count - 3'd1;
         end
     end
 
@@ -84,9 +85,25 @@ module output_store (
     end
 
     // RESIDUAL ADD
-    wire        column_go   = act_full ? queue_pop : (base_valid & write_live);
-    wire [39:0] column_base = act_full ? queue[queue_head] : base_data;
-    wire [31:0] column_res  = act_full ? res_data : 32'd0;
+    reg        column_valid;
+    reg [39:0] column_base;
+    reg [31:0] column_res;
+
+    wire column_go = act_full ? queue_pop : (base_valid & write_live);
+
+    always @(posedge clk) begin
+        if (rst | frame_abort)
+            column_valid <= 1'b0;
+        else
+            column_valid <= column_go;
+    end
+
+    always @(posedge clk) begin
+        if (column_go) begin
+            column_base <= act_full ? queue[queue_head] : base_data;
+            column_res  <= act_full ? res_data : 32'd0;
+        end
+    end
 
     function [9:0] add_clamp;
         input [9:0] base;
@@ -113,11 +130,11 @@ module output_store (
         if (rst | frame_abort)
             sum_valid <= 1'b0;
         else
-            sum_valid <= column_go;
+            sum_valid <= column_valid;
     end
 
     always @(posedge clk) begin
-        if (column_go) begin
+        if (column_valid) begin
             pixel_tl <= add_clamp(column_base[9:0], column_res[7:0]);
             pixel_tr <= add_clamp(column_base[19:10], column_res[15:8]);
             pixel_bl <= add_clamp(column_base[29:20], column_res[23:16]);
@@ -493,6 +510,7 @@ module output_store (
     end
 
     assign output_busy = (|even_armed) | odd_armed | send_active | vout_valid |
+                         row_pending | write_open | column_valid | sum_valid |
                          write_pending | o0_ce | o1_ce | read_access | read_data;
 
 endmodule

@@ -97,8 +97,10 @@ module row_store (
     reg        access_from;
     reg [2:0]  access_tag;
 
-    wire [10:0] access_addr = slot_base(write_go ? row_slot[2:1] : slot[2:1]) + {1'b0, write_go ? slot_word : word};
-    wire        access_sram = write_go ? row_slot[0] : slot[0];
+    // Reads never fall in a phase 2 slot, so the address source follows the
+    // phase alone and stays off the frame size compares.
+    wire [10:0] access_addr = slot_base(write_slot ? row_slot[2:1] : slot[2:1]) + {1'b0, write_slot ? slot_word : word};
+    wire        access_sram = write_slot ? row_slot[0] : slot[0];
 
     always @(posedge clk) begin
         if (rst) begin
