@@ -417,3 +417,146 @@ The ``res_valid`` of layer 3 column ``s-9`` comes in the cycle given, counted fr
 the ``l1_win_valid`` of slot ``s``. The network clock must stay open for 20 cycles
 after the last ``l1_win_valid`` of a frame, so that its results leave and every SRAM
 enable it drives has returned to 0.
+
+Video path and top interfaces
+-----------------------------
+
+Everything in the video path counts from ``n``, the edge that samples the first pixel
+of input row ``i``. For a flush row, ``n`` is the row start set by the pacer, ``k*P``
+edges after row ``H-1``. The raster controller registers the pixel at edge ``n+1``, so
+slot ``s`` of the row occupies the eight cycles after edges ``n+1+8s`` to ``n+8+8s``.
+We number them slot cycles 0 to 7, and ``slot_start`` is high in cycle 0. Within a
+real line the next pixel must be in the capture flops in cycle 7, which is how the
+controller checks the pace of eight cycles. The nine flush slots and every slot of a
+flush row are paced by the same counter.
+
+The capture flops sit at the west pins with nothing in front of them. A flop of
+``raster_ctrl`` that leaves reset one edge after the others keeps out the pixel
+sampled at the third edge after ``rst_n`` rises.
+
+Raster outputs
+~~~~~~~~~~~~~~
+
+All outputs of ``raster_ctrl`` are registers on the free clock.
+
+=================== ===== ===========================================================
+signal              width meaning
+=================== ===== ===========================================================
+frame_start         1     pulse with slot 0 of row 0, also for an early ``vin_sof``
+frame_abort         1     pulse when a stream error abandons the frame
+frame_busy          1     frame in flight, up to ``4P`` after row ``H-1`` starts
+row_start           1     pulse with slot 0 of every real and flush row
+row_index           12    ``i``, 0 to ``H+2``, held for the row
+row_slot            3     ``i mod 6``, the row store slot of row ``i``
+line_period         17    ``P`` measured at the start of the row, frozen in flush rows
+slot_start          1     pulse in cycle 0 of every slot
+slot_active         1     a slot is running, low between rows and after an abort
+slot_col            12    ``s``, 0 to ``W+8``
+slot_cycle          3     cycle of the slot, 0 to 7
+slot_phase          2     ``s mod 3``
+slot_word           10    ``s / 3``
+slot_pixel          10    luma of column ``s`` (meaningful for real pixels only)
+err_sof ... blank   1     one pulse for each STATUS error bit
+video_enable        1     enable flop of the video gate
+network_enable      1     enable flop of the network gate
+weight_enable       1     enable flop of the weight gate
+=================== ===== ===========================================================
+
+Row store schedule
+~~~~~~~~~~~~~~~~~~
+
+Row ``i`` lives in slot ``i mod 6``. Slot ``k`` is in SRAM ``k mod 2`` at base
+``640 * (k / 2)``, and word ``g`` of a row holds columns ``3g`` to ``3g+2`` from the
+low bits up. The accesses repeat every three slots and never share a cycle, so each
+SRAM sees at most one access a cycle and is enabled only for it:
+
+=========== ============ =========================================================
+slot phase  slot cycle   access
+=========== ============ =========================================================
+0           1, 2         read rows ``i-2`` and ``i-1`` at word ``s/3`` (layer 1)
+0           3 to 7       read rows ``i-5`` to ``i-1`` at word ``s/3 - 2`` (bicubic)
+2           1            write the word of row ``i`` that column ``s`` completes
+=========== ============ =========================================================
+
+A read is skipped when its row or word lies outside the frame, or, for the bicubic
+reads, when ``i-3`` is not a row of the frame. The read word is registered in the
+cycle after the read and reaches ``window_gen`` with a tag two cycles after the read.
+
+Windows and bicubic timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``l1_win_valid`` is high in slot cycle 6 of every slot of rows 0 to ``H+2``, and
+``l1_win``, ``l1_win_row`` (``i``) and ``l1_win_col`` (``s``) hold for the eight cycles
+from there. Positions outside the frame carry 0.
+
+The bicubic window is split by direction. ``window_gen`` keeps one tap register per
+row ``r-2`` to ``r+2`` (``r = i-3``), and each loads from the read of its row clamped
+into the frame, so vertical replication costs no extra read. In slot ``s`` it hands
+column ``x = s-7`` to ``bicubic`` in cycle 3 (``bic_step``). ``bicubic`` forms the up
+and down vertical sums of that column in one shared engine and shifts them into two
+rows of five columns. Column 0 fills a whole row and the two steps past the right edge
+repeat the last column, which is the horizontal replication. The horizontal engine
+then takes the four phases in turn. Both engines use ``-3a + 29b + 111c - 9d`` as five
+shift-add products, two sums and a difference, one stage each, and the rounding
+constant 8192 enters with the horizontal sums.
+
+The base of column ``c`` of output row ``r`` (``base_valid``) comes 16 cycles after
+the ``slot_start`` of slot ``c+9``, which is 10 cycles after the ``l1_win_valid`` of
+that slot. The network
+delivers the residual of the same column 17 cycles after that ``l1_win_valid`` at 48
+lanes, so the residual trails its base by 7 cycles (8 at 42 to 46 lanes), as seen in
+the full-load workload run. The output store keeps the bases in a queue of four, which
+holds a residual up to 31 cycles behind its base.
+
+Output store
+~~~~~~~~~~~~
+
+A line word is written four cycles after the base (or, at full load, the residual)
+that completes it, after a registered column, the residual add and clamp, and the
+pixel shuffle. The even and odd lines of row ``r`` go to
+O0 and O1 at the same base address, and consecutive rows step that base by 1280 in a
+ring of 2048 words. The odd line of row ``r`` is still being read while row ``r+1``
+writes its odd line, and at a width of 1920 this step keeps each write 768 words behind
+the read it would overwrite. A write goes to both SRAMs in the cycle after its word is
+complete, ahead of any read.
+
+A row's writes start only after the previous row's last column is written, because
+at full load and minimum blanking the last residuals of a row can arrive after the
+next row has started.
+
+Line ``2r`` starts eight cycles before its first pair, with a timer loaded at the
+``row_start`` of input row ``r+3``. Below a width of 32 the line starts after the next
+row start, so two timers take rows in turn. Line ``2r+1`` starts ``floor(P/2)`` later.
+From the line start a prefetch buffer of four words reads ahead at up to one word a
+cycle, and a pair leaves every four cycles. The output flops are loaded at edge
+``n + 4*W + 256`` of row ``r+3`` and every fourth edge after it, which is the timing of
+the interface document.
+
+After an abort no line starts, and a line whose first pair has not gone out is
+dropped. A line in progress runs to its end, and its pixels from the first word that
+was not written before the abort go out as 0.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+Each enable is registered on the free clock from the next raster state, so a gated
+unit always sees the edge after a pulse from ``raster_ctrl``:
+
+- video: ``rst``, ``frame_busy`` or its next value, or ``output_busy``. The output
+  store is busy while a line timer runs, a line is sent, a row is being written or an
+  SRAM access is in flight.
+- network: ``rst``, ``frame_busy`` with ``act_full``, an accepted ``vin_sof``, and 64
+  cycles after the last of these. The network therefore sees every ``frame_start``,
+  and after the last ``l1_win_valid`` of a frame it keeps at least the 20 cycles that
+  it needs.
+- weight: the network's next value, ``wt_req`` or ``wt_pending``.
+
+Verification of the video path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A video-only bench in bicubic-only mode matched every output pair and its edge at
+widths 24, 30, 48, 96 and 1920, with line periods at and above the minimum, and found
+the video gate closed and no SRAM enabled afterwards. The top-level testbench passes
+all eleven of its runs on this RTL. Not checked yet: a residual later than 31 cycles,
+line periods that change from row to row by more than half (the line timers assume
+``floor(P/2)`` is shorter than the next line period), and the netlist.
