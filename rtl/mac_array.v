@@ -204,7 +204,9 @@ module mac_array #(
             wire [7:0]       weight;
 
             for (step = 0; step < RUN; step = step + 1) begin : g_operand
-                assign operands[8*step +: 8] = activations[8*source_of(FIRST + step) +: 8];
+                localparam SOURCE = source_of(FIRST + step);
+
+                assign operands[8*step +: 8] = activations[8*SOURCE +: 8];
             end
 
             if (lane < 32) begin : g_w0
@@ -248,7 +250,9 @@ module mac_array #(
             wire [20:0]         tree_carry;
 
             for (part = 0; part < COUNT; part = part + 1) begin : g_part
-                assign operands[21*part +: 21] = {2'b00, lane_partials[19*partial_source(out, part) +: 19]};
+                localparam SOURCE = partial_source(out, part);
+
+                assign operands[21*part +: 21] = {2'b00, lane_partials[19*SOURCE +: 19]};
             end
 
             carry_save_tree #(
