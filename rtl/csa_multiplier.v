@@ -12,22 +12,18 @@ module csa_multiplier (
     // and the offset is taken out once per output after all partials.
 
     // PARTIAL PRODUCT ROWS
-    reg [8*16-1:0] rows;
-    integer i;
-    integer j;
+    wire [8*16-1:0] rows;
 
-    always @* begin
-        rows = {8*16{1'b0}};
-        for (i = 0; i < 7; i = i + 1) begin
-            for (j = 0; j < 7; j = j + 1)
-                rows[16*i + i + j] = a[j] & b[i];
-            rows[16*i + 7 + i] = ~(a[7] & b[i]);
+    assign rows[15:0] = {7'd0, 1'b1, ~(a[7] & b[0]), a[6:0] & {7{b[0]}}};
+
+    genvar i;
+    generate
+        for (i = 1; i < 7; i = i + 1) begin : g_row
+            assign rows[16*i +: 16] = {8'd0, ~(a[7] & b[i]), a[6:0] & {7{b[i]}}} << i;
         end
-        for (j = 0; j < 7; j = j + 1)
-            rows[16*7 + 7 + j] = ~(a[j] & b[7]);
-        rows[16*7 + 14] = a[7] & b[7];
-        rows[8] = 1'b1;
-    end
+    endgenerate
+
+    assign rows[16*7 +: 16] = {1'b0, a[7] & b[7], ~(a[6:0] & {7{b[7]}}), 7'd0};
 
     // REDUCTION
     carry_save_tree #(
