@@ -94,10 +94,7 @@ foreach sram [dict keys $sram_gates] {
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree stands.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-free_test_controls
+read_constraints
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

@@ -2,7 +2,6 @@ set corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 read_stage route
-free_test_controls
 
 set block [ord::get_db_block]
 
@@ -26,7 +25,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use [get_lib_cells */HB*]

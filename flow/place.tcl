@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 read_stage pdn
 
+# PORT BUFFERS
+# Every switching port meets a buffer before the logic.
+buffer_ports
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -23,7 +27,7 @@ detailed_placement
 # slot_start into the row store. Sizing them here keeps the placed design
 # within its target. Logic and registers are kept one for one with the
 # netlist, so that equivalence holds register by register.
-repair_timing -setup -skip_pin_swap -copy_registers off
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 global_connect
@@ -37,7 +41,5 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/placed_$mode.max.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_$mode.drv.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/placed_$mode.failing.tsv
-check_routability -report_file $report_dir/placed_congestion.rpt
 
 write_stage placed

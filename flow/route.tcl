@@ -2,7 +2,6 @@ set corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 read_stage cts
-free_test_controls
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -68,10 +68,7 @@ set sdc_file $root_dir/constraints/$mode.sdc
 proc read_stage {stage} {
     global build_dir sdc_file dont_use_cells platform_dir
     read_db $build_dir/$stage.odb
-    read_sdc $sdc_file
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
-    }
+    read_constraints
     set_dont_use $dont_use_cells
     source $platform_dir/setRC.tcl
     # The platform prices clock wires at 51 ohm/um. The tree is routed on M4
@@ -83,12 +80,27 @@ proc read_stage {stage} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Scan paths are repaired together with the mission paths. A clock gate held
-# open by test_mode passes no edge in the timer, so scan_en and test_mode are
-# freed rather than taken from the shift constraints, and every scan input is
-# timed against its own clock. Sign-off times shift mode on its own.
-proc free_test_controls {} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
+# Once the tree stands and both corners are loaded, mission and shift mode
+# are timed together, so that repairs see the scan chains and the scan ports
+# with their shift budgets, which mission mode leaves out. Mission mode keeps
+# the corners' own scenes, and shift mode gets one scene a corner.
+proc read_constraints {} {
+    global sdc_file root_dir corners corner_tags macro_masters
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built || [llength $corners] < 2} {
+        read_sdc $sdc_file
+        return
+    }
+    read_sdc -mode func $root_dir/constraints/func.sdc
+    read_sdc -mode shift $root_dir/constraints/shift.sdc
+    foreach corner $corners {
+        set tag [dict get $corner_tags $corner]
+        set libraries [lmap library [get_libs *_${tag}_*] {get_name $library}]
+        define_scene shift_$corner -mode shift -liberty [concat $libraries $macro_masters]
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc write_stage {stage} {
@@ -99,18 +111,18 @@ proc write_stage {stage} {
 
 # Worst slack at each corner in the log, and the paths in the reports.
 proc report_stage {stage} {
-    global corners report_dir
+    global report_dir
     report_design_area
     report_tns -max
     report_tns -min
-    foreach corner $corners {
-        puts "$stage: corner $corner"
-        report_checks -path_delay max -scenes $corner -format end -group_path_count 1
-        report_checks -path_delay min -scenes $corner -format end -group_path_count 1
-        report_checks -path_delay max -scenes $corner -group_path_count 20 -format full_clock_expanded \
-            > $report_dir/${stage}_$corner.max.rpt
-        report_checks -path_delay min -scenes $corner -group_path_count 20 -format full_clock_expanded \
-            > $report_dir/${stage}_$corner.min.rpt
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        puts "$stage: scene $scene"
+        report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+        report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+        report_checks -path_delay max -scenes $scene -group_path_count 20 -format full_clock_expanded \
+            > $report_dir/${stage}_$scene.max.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 20 -format full_clock_expanded \
+            > $report_dir/${stage}_$scene.min.rpt
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.drv.rpt
 }

@@ -25,10 +25,20 @@ foreach macro $macro_masters {
 read_def $def_file
 
 # Supply nets and channel blockages hide the placement, so the picture shows
-# the macros, the pins and the placement density.
+# the macros, the pins and either the placement density or, once the block is
+# routed, its signal wires.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 set options {}
 foreach item {Nets/Power Nets/Ground Blockages/Placement} {
     lappend options -display_option [list $item false]
 }
-lappend options -display_option [list {Heat Maps/Placement Density} true]
-save_image {*}$options -width 900 $image
+if {!$routed} {
+    lappend options -display_option [list {Heat Maps/Placement Density} true]
+}
+save_image {*}$options -width 600 $image
