@@ -84,14 +84,39 @@ module mac_array #(
         end
     endfunction
 
+    function integer output_start;
+        input integer out;
+        begin
+            if (out < 4)
+                output_start = 9 * out;
+            else if (out < 8)
+                output_start = 36 + 36 * (out - 4);
+            else
+                output_start = 180 + 36 * (out - 8);
+        end
+    endfunction
+
+    function integer lane_of;
+        input integer mac;
+        begin
+            if (mac < LONG_LANES * CYCLES)
+                lane_of = mac / CYCLES;
+            else
+                lane_of = LONG_LANES + (mac - LONG_LANES * CYCLES) / (CYCLES - 1);
+        end
+    endfunction
+
+    // Runs are at most eight MACs and outputs at least nine, so a lane
+    // covers at most two outputs and the lanes of one output are consecutive.
     function integer split_of;
         input integer lane;
-        integer k;
+        integer out;
         begin
-            split_of = 0;
-            for (k = run_length(lane) - 1; k > 0; k = k - 1)
-                if (output_of(run_first(lane) + k) != output_of(run_first(lane)))
-                    split_of = k;
+            out = output_of(run_first(lane));
+            if (output_of(run_first(lane) + run_length(lane) - 1) != out)
+                split_of = output_start(out + 1) - run_first(lane);
+            else
+                split_of = 0;
         end
     endfunction
 
@@ -101,36 +126,19 @@ module mac_array #(
         input integer out;
         input integer index;
         integer lane;
-        integer found;
         begin
-            partial_source = 0;
-            found = 0;
-            for (lane = 0; lane < LANES; lane = lane + 1) begin
-                if (output_of(run_first(lane)) == out) begin
-                    if (found == index)
-                        partial_source = 2 * lane + ((split_of(lane) > 0) ? 0 : 1);
-                    found = found + 1;
-                end
-                if (split_of(lane) > 0 && output_of(run_first(lane) + run_length(lane) - 1) == out) begin
-                    if (found == index)
-                        partial_source = 2 * lane + 1;
-                    found = found + 1;
-                end
-            end
+            lane = lane_of(output_start(out)) + index;
+            if (split_of(lane) > 0 && output_of(run_first(lane)) == out)
+                partial_source = 2 * lane;
+            else
+                partial_source = 2 * lane + 1;
         end
     endfunction
 
     function integer partial_count;
         input integer out;
-        integer lane;
         begin
-            partial_count = 0;
-            for (lane = 0; lane < LANES; lane = lane + 1) begin
-                if (output_of(run_first(lane)) == out)
-                    partial_count = partial_count + 1;
-                if (split_of(lane) > 0 && output_of(run_first(lane) + run_length(lane) - 1) == out)
-                    partial_count = partial_count + 1;
-            end
+            partial_count = lane_of(output_start(out + 1) - 1) - lane_of(output_start(out)) + 1;
         end
     endfunction
 
