@@ -1,6 +1,6 @@
 // Blondin-SR top level: 2x luma super-resolution with a bicubic base and a residual network.
 module blondin_sr #(
-    parameter LANES = 48
+    parameter LANES = 56
 ) (
     input  wire        clk,
     input  wire        rst_n,

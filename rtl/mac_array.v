@@ -1,6 +1,6 @@
 // MAC lanes with their schedule, weight reads and per-output partial-sum trees.
 module mac_array #(
-    parameter LANES = 48                      // 42 to 56
+    parameter LANES = 56                      // 42 to 56
 ) (
     input  wire           clk,
     input  wire           rst,

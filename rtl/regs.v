@@ -1,6 +1,6 @@
 // Register file on the free clock, with the clk side of the APB handshake.
 module regs #(
-    parameter LANES = 48
+    parameter LANES = 56
 ) (
     input  wire         clk,
     input  wire         rst,
