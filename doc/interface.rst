@@ -180,9 +180,9 @@ whole staging word to row ``k`` of SRAM ``s`` in the inactive bank, taking ``s``
 staging word can be refilled at once. The staging word keeps its contents between rows
 and clears only on a core reset.
 
-The SRAM write takes a cycle in which the weight SRAMs are not read: cycle 7 of a
-slot at 47 lanes or more, or any cycle without a slot in progress. It therefore
-completes within two slots at 48 lanes, and within one active line (about 15,400
+The SRAM write takes a cycle in which the weight SRAMs are not read: cycles ``C`` to 7
+of a slot (cycles 6 and 7 at 56 lanes), or any cycle without a slot in progress. It
+therefore completes within two slots at 47 lanes or more, and within one active line (about 15,400
 cycles, 13 us) at 46 lanes or fewer. Weights load in every mode, idle included.
 
 Byte ``j`` (bits ``[8j+7:8j]``) of row ``k`` of SRAM ``s`` is the weight that lane
@@ -198,7 +198,7 @@ with output channel ``o`` and input channel ``n`` from 0 to 3 and tap ``t = 3*dy
 ``C = ceil(324/L)`` and ``N = 324 - L*(C-1)``, lane ``j < N`` takes MACs ``j*C`` to
 ``j*C + C - 1``, and lane ``j >= N`` takes ``N*C + (j-N)*(C-1)`` onwards, ``C-1`` of
 them. MAC ``m`` of lane ``j`` runs in cycle ``m - first(j)``. Bytes and rows that no MAC
-uses are ignored. At 48 lanes ``C`` is 7 and ``N`` is 36.
+uses are ignored. At 56 lanes ``C`` is 6 and ``N`` is 44.
 
 Arithmetic
 ----------

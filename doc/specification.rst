@@ -36,11 +36,12 @@ While input row ``i`` arrives:
 In slot ``s`` of a row (the slot of input column ``s``) the network therefore works on
 layer 1 column ``s-1``, layer 2 column ``s-5`` and layer 3 column ``s-9``. The
 four-column lag covers the result path of a layer. The last layer 1 MAC of a column
-issues in cycle 6 of its slot, and its requantized result must be in the layer 2
-window before cycle 0 of the slot three slots later, when some lanes first use that
-column as the newest one. That leaves 18 cycles for the multiplier, accumulator,
-partial-sum tree, requantization and PReLU, against the 16 we plan to use. A
-three-column lag would leave 10, which is too few.
+issues in cycle ``C-1`` of its slot (cycle 5 at 56 lanes, cycle 7 at 42), and its
+requantized result must be in the layer 2 window before cycle 0 of the slot three
+slots later, when some lanes first use that column as the newest one. That leaves 17
+to 19 cycles for the multiplier, accumulator, partial-sum tree, requantization and
+PReLU, against the 13 the network takes. A three-column lag would leave 9 to 11,
+which is too few.
 
 After each line the raster controller runs nine flush slots (columns ``w`` to
 ``w+8``) so that the lagging columns of layers 2 and 3 and the bicubic base complete.
@@ -113,8 +114,11 @@ layer 3. They are listed in the order layer, output channel, input channel, tap,
 tap ``t = 3*dy + dx`` (``dy`` from the upper row, ``dx`` from the left column). With
 ``LANES`` lanes each pixel takes ``C = ceil(324 / LANES)`` cycles. The first
 ``324 - LANES*(C-1)`` lanes take ``C`` consecutive MACs of the list and the rest take
-``C-1``. At the chosen 48 lanes, 36 lanes take seven MACs and 12 take six, so a pixel
-takes seven cycles and cycle 7 of every slot is free for a weight write.
+``C-1``. At the chosen 56 lanes, 44 lanes take six MACs and 12 take five, so a pixel
+takes six cycles and cycles 6 and 7 of every slot are free for weight writes. The
+lane count was chosen after the first synthesis as the one that comes nearest the
+planned 50,000 cells (runs/first_synthesis.rst). Every count from 42 up gives the
+same throughput, since the input sets eight cycles a pixel.
 
 Every output needs at least nine MACs and no run is longer than eight, so a lane
 covers at most two outputs. Its accumulator starts from the product or adds it, and
