@@ -1,0 +1,136 @@
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source $root_dir/flow/blondin_sr.tcl
+
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+    set platform_dir /opt/orfs/flow/platforms/asap7
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL power ratio: $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+# LIMITS
+# Standard-cell power over full load, from the specification's targets.
+set limits {idle 0.12 bicubic 0.35}
+
+# DESIGN
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+foreach library [setting LIB_FILES] {
+    read_liberty $library
+}
+set def_file [setting POWER_DEF]
+read_def $def_file
+read_sdc $root_dir/constraints/func.sdc
+
+# PARASITICS
+# Extracted parasitics when the stage has them, else estimates from the
+# placement with ideal clocks.
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    set_propagated_clock [all_clocks]
+    set parasitics "extracted ([file tail $::env(POWER_SPEF)])"
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, ideal clocks"
+}
+
+# ACTIVITY AND POWER
+# A window is NAME=VCD or NAME=VCD:WEIGHT. Windows of one mode are averaged
+# by weight, so that full load can be the mean of an active and a blanking
+# part of a line.
+proc window_power {vcd} {
+    read_vcd -scope blondin_sr_tb/dut $vcd
+    sta::with_output_to_variable annotation { report_activity_annotation }
+    if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
+        puts "FAIL power ratio: cannot read the annotation report of $vcd"
+        exit 1
+    }
+    set share [expr {100.0 * $annotated / ($annotated + $missing)}]
+    if {$share < 95.0} {
+        puts "FAIL power ratio: $vcd annotates only [format %.1f $share] % of the pins"
+        exit 1
+    }
+    sta::with_output_to_variable text { report_power -digits 4 }
+    set number {([-+0-9.eE]+)}
+    foreach group {Total Macro Pad} {
+        if {![regexp -line "^$group\\s+$number\\s+$number\\s+$number\\s+$number" $text -> \
+                internal switching leak total]} {
+            puts "FAIL power ratio: no $group line in the power report of $vcd"
+            exit 1
+        }
+        dict set report $group [list $total $leak]
+    }
+    lassign [dict get $report Total] total leakage
+    lassign [dict get $report Macro] macro macro_leakage
+    lassign [dict get $report Pad] pad
+    return [list [expr {$total - $macro - $pad}] [expr {$leakage - $macro_leakage}] $macro $share]
+}
+
+set power {}
+set lines {}
+foreach mode {full bicubic idle} {
+    set weights 0.0
+    set cells 0.0
+    set leakage 0.0
+    set count 0
+    foreach window [setting POWER_WINDOWS] {
+        if {![regexp {^([a-z]+)=([^:]+)(?::([0-9.]+))?$} $window -> name vcd weight] || $name ne $mode} {
+            continue
+        }
+        if {$weight eq ""} {
+            set weight 1.0
+        }
+        lassign [window_power $vcd] window_cells window_leakage window_macro share
+        lappend lines [format "%-8s %-28s %6.3f %9.3f %9.3f %9.3f %7.1f" $mode [file tail $vcd] $weight \
+            [expr {1e3 * $window_cells}] [expr {1e3 * $window_leakage}] [expr {1e3 * $window_macro}] $share]
+        set cells [expr {$cells + $weight * $window_cells}]
+        set leakage [expr {$leakage + $weight * $window_leakage}]
+        set weights [expr {$weights + $weight}]
+        incr count
+    }
+    if {$count == 0} {
+        puts "FAIL power ratio: no window for $mode"
+        exit 1
+    }
+    dict set power $mode [list [expr {$cells / $weights}] [expr {$leakage / $weights}]]
+}
+
+# REPORT
+puts "power at SS, 0.63 V, 100 C on $def_file, parasitics $parasitics"
+puts [format "%-8s %-28s %6s %9s %9s %9s %7s" mode window weight cells_mW leak_mW sram_mW pins_%]
+foreach line $lines {
+    puts $line
+}
+set full [lindex [dict get $power full] 0]
+set failed 0
+foreach mode {full bicubic idle} {
+    lassign [dict get $power $mode] cells leakage
+    set ratio [expr {$cells / $full}]
+    if {$mode eq "full"} {
+        puts [format "%-8s standard cells %.3f mW (leakage %.3f mW)" $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}]]
+        continue
+    }
+    set limit [dict get $limits $mode]
+    set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failed
+    }
+    puts [format "%s %-8s standard cells %.3f mW (leakage %.3f mW), %.1f %% of full load, limit %.0f %%" \
+        $verdict $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
+}
+if {$failed > 0} {
+    exit 1
+}
