@@ -61,3 +61,14 @@ define equivalence
 	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml
 endef
+
+# SIMULATION
+# One of the project's own benches in four states: $(1) file list, $(2) top
+# module, $(3) seed, $(4) plusargs, $(5) log.
+SIMULATION_THREADS ?= 3
+
+define simulate
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) --timescale 1ns/1ps \
+	    $(4) 2>&1 | tee $(5)
+
+endef
