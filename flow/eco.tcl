@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design_free
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $eco_hold_margin

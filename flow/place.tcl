@@ -3,8 +3,9 @@ source $flow_dir/scan.tcl
 read_stage pdn
 
 # PORT BUFFERS
-# Every switching port meets a buffer before the logic.
-buffer_ports
+# Every switching port meets a buffer before the logic. The buffers are RVT,
+# since the ports stay live in idle.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -11,7 +11,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_free
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin

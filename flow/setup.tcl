@@ -103,6 +103,23 @@ proc read_constraints {} {
     }
 }
 
+# A net held by case analysis gets no slew in the timer, yet sign-off holds
+# the scan_en and test_mode trees to their slew limits. They are repaired with
+# both ports free, and then held again as the mode constraints hold them
+# (0 in mission mode, 1 in shift mode).
+proc repair_design_free {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_case_analysis $test_ports
+    }
+    repair_design
+    foreach {mode value} {shift 1 func 0} {
+        set_mode $mode
+        set_case_analysis $value $test_ports
+    }
+}
+
 proc write_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb
