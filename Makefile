@@ -319,12 +319,13 @@ utilization-bad: $(FLOORPLAN_DB)
 	    echo "utilization passed a floorplan with oversized inverters"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-# The project's test command: function checks with mutants, the model's own
-# test, then the flow through placement with its equivalence and early checks.
+# The project's test command: function checks with coverage and mutants, the
+# model's own test, then the flow through placement with its equivalence and
+# early checks.
 CI_SIGNOFF_DIR := build/signoff-ci
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR) -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR) -j $(THREADS)
 	$(MAKE) model-test
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
