@@ -73,6 +73,11 @@ proc window_power {vcd} {
         }
         dict set report $group [list $total $leak]
     }
+    foreach line [split $text "\n"] {
+        if {[regexp {^(Sequential|Combinational|Clock|Macro)\s} $line]} {
+            puts "[file tail $vcd]: $line"
+        }
+    }
     lassign [dict get $report Total] total leakage
     lassign [dict get $report Macro] macro macro_leakage
     lassign [dict get $report Pad] pad
