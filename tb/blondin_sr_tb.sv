@@ -1088,6 +1088,7 @@ module blondin_sr_tb;
     static task load_bank(sr_params p, bit split_strobes = 0);
       bit [255:0] word;
       bit [31:0] data;
+      bit [31:0] lanes_on;
       bit [3:0] strobes;
       for (int sram = 0; sram < 2; sram++)
         for (int k = 0; k < cycles_per_pixel(lanes); k++) begin
@@ -1095,9 +1096,13 @@ module blondin_sr_tb;
           for (int d = 0; d < 8; d++) begin
             data = word[32 * d +: 32];
             if (split_strobes && d != 7) begin
+              // Each half carries inverted bytes in its masked lanes, so a
+              // byte written without its strobe spoils the weight
               strobes = 4'(random_value());
-              reg_write(A_WEIGHTS + 12'(12'h400 * sram + 12'h20 * k + 4 * d), data, strobes);
-              reg_write(A_WEIGHTS + 12'(12'h400 * sram + 12'h20 * k + 4 * d), data, ~strobes);
+              for (int b = 0; b < 4; b++)
+                lanes_on[8 * b +: 8] = {8{strobes[b]}};
+              reg_write(A_WEIGHTS + 12'(12'h400 * sram + 12'h20 * k + 4 * d), data ^ ~lanes_on, strobes);
+              reg_write(A_WEIGHTS + 12'(12'h400 * sram + 12'h20 * k + 4 * d), data ^ lanes_on, ~strobes);
             end else begin
               reg_write(A_WEIGHTS + 12'(12'h400 * sram + 12'h20 * k + 4 * d), data);
             end
@@ -1844,6 +1849,43 @@ module blondin_sr_tb;
       clear_status();
     endtask
 
+    // Weight row write at an abort
+    // Word 7 reaches the clk side just after a missing pixel abandons a
+    // full-load frame in mid-slot. Its SRAM write must still come within two
+    // slots, so it may take at most three wait states more than word 6 (two
+    // pclk cycles for 16 clk cycles, one for synchronizer phase).
+    static task abort_weight_write(sr_params p, int period);
+      sr_frame f;
+      pixel_t pixels [$];
+      longint first;
+      longint lost;
+      bit [255:0] word;
+      bit [11:0] address;
+      int index;
+      int reference;
+      f = noise_frame(p.width, p.height);
+      first = soon(200);
+      frame_pixels(f, first, period, pixels);
+      index = 2 * p.width + 10;
+      lost = pixels[index].at;
+      pixels.delete(index);
+      send_pixels(f, pixels);
+      word = bank_row(p, 1, 2);
+      address = A_WEIGHTS + 12'h400 + 12'h40;
+      for (int d = 0; d < 6; d++)
+        reg_write(address + 12'(4 * d), word[32 * d +: 32]);
+      wait_edge(lost - 200);
+      reg_write(address + 12'h18, word[223:192]);
+      reference = access_waits;
+      wait_edge(lost - 16);
+      reg_write(address + 12'h1C, word[255:224]);
+      if (lanes >= 47 && access_waits > reference + 3)
+        fail($sformatf("weight row write at an abort took %0d wait states, word 6 took %0d", access_waits, reference));
+      wait_quiet();
+      expect_status(ERR_PACE | FRAME_START);
+      clear_status();
+    endtask
+
     static task test_stream_errors();
       sr_params p;
       int period;
@@ -1860,6 +1902,7 @@ module blondin_sr_tb;
       error_frame(48, 6, period, 6, ERR_BLANK);
       error_frame(48, 6, period, 7, ERR_BLANK | ERR_PACE);
       error_frame(48, 6, period, 8, 6'h00);
+      abort_weight_write(p, period);
 
       // A wide frame for a line cut in mid-send
       p.width = 480;
