@@ -90,5 +90,5 @@ check_antennas -report_file $report_dir/eco_antennas.rpt
 write_stage final
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_stage $build_dir/final.spef
 report_stage final

@@ -12,7 +12,7 @@ if {$stage in {cts route final}} {
 source [file join [file dirname [info script]] setup.tcl]
 read_stage $stage
 if {$stage in {route final}} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_stage $report_dir/${stage}_$mode.spef
 } else {
     estimate_parasitics -placement
 }

@@ -42,6 +42,5 @@ check_antennas -report_file $report_dir/route_antennas.rpt
 write_stage route
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
+extract_stage $build_dir/route.spef
 report_stage route

@@ -120,6 +120,15 @@ proc repair_design_free {} {
     }
 }
 
+# With the shift scenes defined, extract_parasitics leaves the timer without
+# the result, so the extraction is written out and read back as SPEF.
+proc extract_stage {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
 proc write_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb

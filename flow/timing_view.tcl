@@ -26,5 +26,9 @@ foreach file [glob $root_dir/constraints/*.sdc] {
 set sdc_file $view_dir/sdc/$mode.sdc
 read_stage final
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# PARASITICS
+# The kit has one set of extraction rules, so the slow and fast files hold
+# the same extraction.
+extract_stage $view_dir/${design}_$view_corner.spef
+
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib

@@ -17,11 +17,3 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $view_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 write_sdc $view_dir/$design.$mode.sdc
-
-# PARASITICS
-# The kit has one set of extraction rules, so the slow and fast files hold
-# the same extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef $view_dir/${design}_$corner.spef
-}

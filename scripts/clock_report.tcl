@@ -1,0 +1,178 @@
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+set corners {slow fast}
+set clock_tree_built 1
+source $root_dir/flow/setup.tcl
+
+set stage final
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
+read_stage $stage
+if {$stage in {route final}} {
+    extract_stage $report_dir/clock_$stage.spef
+} else {
+    estimate_parasitics -placement
+}
+set block [ord::get_db_block]
+
+# BRANCHES
+# A register belongs to the root clock gate that its clock pin traces back
+# to, or to the free clock of its port.
+set branch_names {u_gate_video video u_gate_net network u_gate_wt weight clk free pclk pclk}
+
+proc branch_of {iterm} {
+    global branch_names
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [dict get $branch_names [$port getName]]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [dict get $branch_names [lindex [split [$inst getName] .] 0]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock_report: [[$iterm getInst] getName] has no clock root"
+}
+
+# Midway between early and late arrival of the rising edge at one corner.
+proc arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+        error "clock_report: no rising arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set registers {}
+foreach clock {clk pclk} {
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+        dict set registers [get_full_name $pin] [list $clock [branch_of $iterm] $pin]
+    }
+}
+
+set report [open $report_dir/clock_$stage.rpt w]
+proc output {line} {
+    global report
+    puts $line
+    puts $report $line
+}
+
+# INSERTION AND SKEW BY BRANCH
+set clock_mean {}
+output "Clock arrival by branch at stage $stage (ps, midway between early and late)"
+output [format "%-8s %-8s %6s %9s %9s %9s %7s" branch corner sinks earliest mean latest spread]
+foreach corner $corners {
+    set by_branch {}
+    dict for {name entry} $registers {
+        lassign $entry clock branch pin
+        set time [arrival $pin $corner]
+        dict lappend by_branch $branch $time
+        dict lappend by_clock $clock,$corner $time
+        dict set register_time $name,$corner $time
+    }
+    foreach branch {free video network weight pclk} {
+        set times [dict get $by_branch $branch]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest [tcl::mathfunc::max {*}$times]
+        output [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %7.1f" $branch $corner [llength $times] \
+            $earliest [mean $times] $latest [expr {$latest - $earliest}]]
+    }
+    foreach clock {clk pclk} {
+        dict set clock_mean $clock,$corner [mean [dict get $by_clock $clock,$corner]]
+    }
+}
+
+# PORT REGISTERS
+# Registers that capture a video or APB input or drive such an output,
+# against the mean arrival of their clock's registers at each corner. Scan
+# and test ports are left out, since mission mode holds them.
+set port_registers {}
+set inputs [get_ports -filter "direction == input" {vin_* apb_*}]
+set outputs [get_ports -filter "direction == output" {vout_* apb_* irq}]
+foreach end [get_fanout -from $inputs -endpoints_only] {
+    set cell [get_cells -of_objects $end]
+    foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+        dict set port_registers [get_full_name $pin] 1
+    }
+}
+foreach start [get_fanin -to $outputs -startpoints_only] {
+    if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+        dict set port_registers [get_full_name $start] 1
+    }
+}
+output ""
+output "Port registers against their clock's mean arrival (ps)"
+output [format "%-6s %-8s %6s %9s %9s" clock corner count worst_off register]
+foreach clock {clk pclk} {
+    foreach corner $corners {
+        set count 0
+        set worst 0.0
+        set worst_name ""
+        foreach name [dict keys $port_registers] {
+            if {![dict exists $registers $name] || [lindex [dict get $registers $name] 0] ne $clock} {
+                continue
+            }
+            incr count
+            set off [expr {[dict get $register_time $name,$corner] - [dict get $clock_mean $clock,$corner]}]
+            if {abs($off) > abs($worst)} {
+                set worst $off
+                set worst_name $name
+            }
+        }
+        output [format "%-6s %-8s %6d %9.1f %s" $clock $corner $count $worst $worst_name]
+    }
+}
+
+# SRAM CLOCK LEAD
+# Lead of each SRAM's clock over its branch and over the registers that
+# launch its inputs, at each corner.
+output ""
+output "SRAM clock lead (ps)"
+output [format "%-30s %-8s %-8s %9s %9s" sram branch corner "on branch" "on launch"]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set branch [branch_of [$inst findITerm clk]]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set launchers {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $start is_port] && [dict exists $registers [get_full_name $start]]} {
+            lappend launchers [get_full_name $start]
+        }
+    }
+    foreach corner $corners {
+        set sram_time [arrival [get_pins $name/clk] $corner]
+        set branch_times {}
+        dict for {register entry} $registers {
+            if {[lindex $entry 1] eq $branch} {
+                lappend branch_times [dict get $register_time $register,$corner]
+            }
+        }
+        set launch_times [lmap register $launchers {dict get $register_time $register,$corner}]
+        output [format "%-30s %-8s %-8s %9.1f %9.1f" $name $branch $corner \
+            [expr {[mean $branch_times] - $sram_time}] [expr {[mean $launch_times] - $sram_time}]]
+    }
+}
+close $report
