@@ -79,9 +79,13 @@ centre        weight W1        R0          west        169.47      abuts F2A
 east edge     output odd (O1)  R0          west        289.63
 ============= ================ =========== =========== =========== ==============
 
-The x column gives the lower left corner on the first full netlist. The strips'
-lower edge lies at y = 66.41 um and the weight SRAMs' at y = 186.21 um, so that
-every top edge meets the core's top edge at 233.01 um.
+The x column gives the lower left corner on the first full netlist. The
+SRAM pins are on M4, and the router reaches a pin only along a track through
+its centre, so each macro stands at the highest height below the core's top
+edge (233.01 um) that puts its pins on the 48 nm M4 track grid. The strips'
+lower edge lies at y = 66.384 um and the weight SRAMs' at y = 186.192 um,
+26 nm and 18 nm below flush. Flush with the core top, the first routing run
+found no access to any of the 1,586 SRAM pins.
 
 The weight SRAMs sit flush with the north edge and lean against the backs of
 F1B and F2A, so that no sliver of rows is left between a weight SRAM and a
@@ -209,6 +213,121 @@ chain of odd length ends in an inverter, so that scan_out gives the bit that
 entered scan_in that many cycles earlier. repair_design builds the scan_en
 buffer tree after stitching.
 
+Clock tree
+----------
+
+The clock tree is built after placement (flow/cts.tcl) from RVT buffers,
+BUFx4 to BUFx12, with a BUFx12 at the root. Estimates take the clock wires at
+M5's 19 ohm/um, since the tree is routed on M4 to M7 and the platform's own
+51 ohm/um overbuilds it. The skew bound of 30 ps is the window that the port
+registers must keep around the mean arrival.
+
+The SRAM clock pins are taken off the tree before it is built. An SRAM pin
+loads its net like fifty flops, and the builder clocked each SRAM about
+20 ps after its registers, the wrong side for its 50 ps hold. The pins lie at
+the north end of the strips, 230 to 360 um from the gates, and the tree's
+leaves there arrive as early as an RVT repeater chain would. Each gate
+therefore gets one lead root beside it, its only extra load, and each of its
+SRAMs a chain of LVT BUFx16f repeaters every 90 um to the clock pin. A chain
+hung on the gate output itself, one per SRAM, slowed the weak gate cell and
+its whole branch by 120 ps against the free clock.
+
+After the tree the constraints are read again, so that the port budgets count
+from the mean clock arrival. From then on every stage times mission and shift
+mode together, mission mode at SS and FF and shift mode in a scene of its own
+for each corner, and repairs setup and hold in all four. Shift mode must be
+among them, because mission mode's false paths hide the scan ports, and the
+ports of chain 0 need the 300 ps pclk hold uncertainty. The kit's hold cells
+(HB*) are allowed in hold repair alone, which meets that uncertainty with far
+fewer cells than buffers. Case analysis leaves the scan_en and test_mode trees
+without slew in the timer, so repair_design runs with both ports free.
+
+================================= ========= =====================================
+setting                           value     reason
+================================= ========= =====================================
+setup margin                      10 ps     wire growth from placement to routing
+hold margin at FF                 15 ps     room for the flow's extraction
+                                            against sign-off's (0.6 ps apart
+                                            on the routed block)
+ECO hold margin                   10 ps     repairs only what routing left
+lead repeater spacing             90 um     BUFx8 every 50 um was slower than
+                                            the tree
+================================= ========= =====================================
+
+scripts/clock_report.tcl reports the arrival of every branch on extracted
+parasitics, the port registers against the mean, and each SRAM's lead over
+its branch and over the registers that launch its inputs. On the netlist
+synthesized after the first sign-off run, routed and after the ECO:
+
+======== ====== ================ ===================== ================
+branch   sinks  mean SS / FF     spread SS / FF        SRAM lead at FF
+======== ====== ================ ===================== ================
+free     852    437.1 / 232.9    17.8 / 10.2
+video    2,364  439.1 / 236.6    14.5 / 15.0           66 to 76 ps
+network  5,430  450.4 / 239.5    8.8 / 9.6             32 to 33 ps
+weight   258    460.1 / 245.0    5.1 / 4.3             23 to 27 ps
+pclk     96     159.7 / 83.5     4.1 / 4.2
+======== ====== ================ ===================== ================
+
+Times are in ps, midway between early and late arrival, and the SRAM lead is
+taken over the registers that launch the SRAM's inputs. The feature and
+weight SRAMs fall short of the planned 40 ps, and hold buffers cover the
+rest. The video SRAMs lead by up to 185 ps at SS, which the setup of their
+address and data paths absorbs. The 36 clk port registers lie within 22.9 ps
+of the clk mean at SS and 9.5 ps at FF, and the 85 pclk port registers within
+2.5 ps. Sign-off measured 26.2 ps, 17.1 ps and 13.0 ps at SS, TT and FF for
+the clk port registers, inside its window of 5% of the period (42 ps), with
+a mean clk arrival of 454 ps at SS against the report's 447 ps.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, with a quarter of the
+global route capacity held back on every layer (flow/route.tcl). Setup and
+hold are repaired again on the global routes. Fill and decap cells of all
+three thresholds go in before detailed routing, so that the router sees them.
+The kit's technology LEF states no antenna rules, so check_antennas records
+that nothing needs repair. The database and DEF are written before
+extraction, which would drop the router's patches.
+
+flow/eco.tcl is the scripted ECO on the routed database. It reads the routed
+stage's extraction, or the sign-off run's, repairs with the untouched cells
+locked, strips the wires of every net on a new, resized or moved cell and
+routes them again. It writes final.odb and final.def, which sign-off reads.
+Its hold margin lies 5 ps under the stage margin, yet on a block that met
+hold its repair still added 382 hold cells to end the run with margin in
+hand.
+
+=========================== ========= ========= =========
+figure                      routed    ECO       sign-off
+=========================== ========= ========= =========
+global route overflow       0         0
+router violations           0         0
+setup WNS at SS (ps)        +58.6     +58.6     +55.3
+hold WNS at FF (ps)         +13.6     +15.3     +14.7
+hold WNS at FF, shift (ps)  +12.5     +15.3     +14.7
+hold cells added            867       382
+cells without fill and taps           47,930
+hold cells (HB)                       3,413
+SLVT share                            4.7%
+=========================== ========= ========= =========
+
+With the shift scenes defined, extract_parasitics leaves the timer without
+its result, so every stage that extracts writes the SPEF and reads it back.
+
+Hand-off views
+--------------
+
+flow/views.tcl and flow/timing_view.tcl write the views from the final
+database into build/blondin_sr/views: the netlist without fill, decap and tap
+cells, the LEF abstract, the SDC, a SPEF a corner and a Liberty model a
+corner. The kit has one set of extraction rules, so both SPEF files hold the
+same extraction. Each Liberty model is written in a session of its own, from
+constraints without set_driving_cell, because with several corners loaded the
+fast model takes the slow clock-to-output, and the port driver would be
+counted into every arc. The GDS merges the kit's cell layouts at run time,
+and the SRAM cells stay empty, since the kit has no layout for them.
+
 Floorplan check
 ---------------
 
@@ -220,5 +339,6 @@ the settings, pins or wires, every flop a scan flop on scan_en, and at the
 placed stage 16 chains from scan_in to scan_out with chain 0 on pclk, chains 1
 to 15 on clk within 10% of each other's length, no inversion end to end and
 no chain ending on a first stage.
-tests/cases/floorplan_bad.tcl breaks six of these rules on a placed design,
+It also holds every SRAM pin to an M4 track.
+tests/cases/floorplan_bad.tcl breaks seven of these rules on a placed design,
 and the check must fail on it.

@@ -7,3 +7,9 @@ synth-56,synthesis,56,1,,,,,36247,43096,0.0,first_synthesis.rst
 synth-48-slvt,synthesis,48,2,,,,,35868,40577,7.0,first_synthesis.rst
 placed-48,global placement,48,44.0,0.0,-232.4,,,37391,43852,2.0,first_synthesis.rst
 synth-48-rerun,synthesis,48,3,,,,,35944,41059,0.0,first_synthesis.rst
+eco-48,layout ECO,48,47.2,0.0,14.8,0,0,37807,47934,3.6,first_full_signoff.rst
+signoff-full-48,sign-off full run,48,44.9,0.0,-239.8,0,0,,47934,3.6,first_full_signoff.rst
+cts-48b,clock tree,48,32.6,0.0,15.0,,,37705,,,first_full_signoff.rst
+route-48b,detailed route,48,58.6,0.0,12.5,0,0,37774,,,first_full_signoff.rst
+eco-48b,layout ECO,48,58.6,0.0,15.3,0,0,37796,47930,4.7,first_full_signoff.rst
+signoff-timing-48b,sign-off timing checks,48,55.3,0.0,14.7,,,,47930,4.7,first_full_signoff.rst
