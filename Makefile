@@ -199,24 +199,39 @@ model-test:
 # reset, the idle and bicubic-only power ratios, the SLVT share and the
 # utilization at the floorplan. Each has a -bad twin that must fail.
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad \
-        power-ratio power-ratio-bad slvt-share slvt-share-bad utilization utilization-bad
+        power-ratio power-ratio-bad slvt-share slvt-share-bad utilization utilization-bad FORCE
 
 OWN_DIR     := build/owncheck
 CELL_MODELS := $(OWN_DIR)/cells/asap7_ss_cells.v
 SIM_MODELS  := $(CELL_MODELS) $(wildcard rtl/sim/*.v)
 
 # Netlist, DEF and parasitics of the final views once they are newer than the
-# placement, else of the placement with estimated parasitics.
+# placement, else of the placement with estimated parasitics. The checks
+# judge what the build holds and never rebuild the layout, so none of them
+# depends on a layout target.
 VIEW_DIR := $(BUILD_DIR)/views
 ifeq ($(shell test $(VIEW_DIR)/$(DESIGN).v -nt $(PLACED_DB) && echo final),final)
 OWN_NETLIST ?= $(VIEW_DIR)/$(DESIGN).v
 OWN_DEF     ?= $(FINAL_DEF)
 OWN_SPEF    ?= $(VIEW_DIR)/$(DESIGN)_slow.spef
 else
-OWN_NETLIST ?= $(PLACED_NET)
+OWN_NETLIST ?= $(OWN_DIR)/placed.v
 OWN_DEF     ?= $(PLACED_DEF)
 OWN_SPEF    ?=
 endif
+
+# The placed netlist is written again whenever the placed database changes.
+# A stamp of its time stands in for the database, whose rule reaches back
+# through the whole flow.
+$(OWN_DIR)/placed.stamp: FORCE
+	@mkdir -p $(@D)
+	@ls -l --time-style=full-iso $(PLACED_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OWN_DIR)/placed.v: $(OWN_DIR)/placed.stamp
+	$(call export_netlist,$(PLACED_DB),$@)
+
+FORCE:
 
 own-checks: scan-shift fourstate power-ratio slvt-share utilization
 
@@ -288,7 +303,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/files.f
 	grep -q 'power window: closed' $(POWER_DIR)/$*.log
 
 power-ratio: private THREADS := 3
-power-ratio: $(foreach window,full_active full_blank bicubic idle,$(POWER_DIR)/$(window).vcd) $(LIB_SS) $(OWN_DEF)
+power-ratio: $(foreach window,full_active full_blank bicubic idle,$(POWER_DIR)/$(window).vcd) $(LIB_SS)
 	$(call layout_script,scripts/power_ratio.tcl,LIB_FILES="$(LIB_SS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_WINDOWS="$(POWER_WINDOWS)",power_ratio)
 
 # Idle judged on the bicubic-only window must miss its limit.
@@ -297,10 +312,10 @@ power-ratio-bad:
 	    echo "power-ratio passed bicubic-only activity as idle"; exit 1; fi
 
 slvt-share: private THREADS := 3
-slvt-share: $(OWN_DEF)
+slvt-share:
 	$(call layout_script,scripts/slvt_share.tcl,CHECK_DEF=$(OWN_DEF),slvt_share)
 
-slvt-share-bad: $(OWN_DEF)
+slvt-share-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	sed -E 's/ ([A-Za-z0-9]+)_ASAP7_75t_R / \1_ASAP7_75t_SL /' $(OWN_DEF) > $(OWN_DIR)/bad/slvt.def
 	if $(MAKE) slvt-share OWN_DEF=$(OWN_DIR)/bad/slvt.def; then \
@@ -309,10 +324,10 @@ slvt-share-bad: $(OWN_DEF)
 UTILIZATION_DEF ?= $(BUILD_DIR)/pdn.def
 
 utilization: private THREADS := 3
-utilization: $(FLOORPLAN_DB)
+utilization:
 	$(call layout_script,scripts/utilization.tcl,CHECK_DEF=$(UTILIZATION_DEF),utilization)
 
-utilization-bad: $(FLOORPLAN_DB)
+utilization-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	sed -E 's/ (INVx1|BUFx2)_ASAP7_75t_R / INVx13_ASAP7_75t_R /' $(UTILIZATION_DEF) > $(OWN_DIR)/bad/oversized.def
 	if $(MAKE) utilization UTILIZATION_DEF=$(OWN_DIR)/bad/oversized.def; then \
