@@ -130,12 +130,19 @@ ended with no overflow (one gcell edge one track over the adjusted capacity,
 with free tracks), and detailed routing and the ECO's reroute of 713 nets
 left no violation.
 
+The RTL then moved to 56 lanes. A trial of the same flow on its netlist
+(41,886 cells from synthesis, in a build folder of its own) reached the ECO
+in 7 minutes: core 308.77 x 231.66 um at 51.97%, no overflow, no router
+violation, +25.8 ps of setup at SS and +15.4 ps of hold at FF in both modes
+on the flow's extraction, 48,761 cells without fill and taps and 2.3% SLVT.
+No sign-off check ran on it.
+
 Not run or not judged
 ---------------------
 
-The second and third passes ran the timing checks alone. A pass of
-placement, grid, routing, lvs, macros, structure and parasitics on the third
-layout was started afterwards, and drc, the logic checks, power and drop
+The second and third passes ran the timing checks alone. On the third layout
+a further pass ran placement, structure, grid, routing, lvs, parasitics and
+macros, which all passed (7 checks). drc, the logic checks, power and drop
 were not run again on it.
 
 Power and drop did not run in the full run, because the workload fails, so

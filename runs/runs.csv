@@ -13,3 +13,4 @@ cts-48b,clock tree,48,32.6,0.0,15.0,,,37705,,,first_full_signoff.rst
 route-48b,detailed route,48,58.6,0.0,12.5,0,0,37774,,,first_full_signoff.rst
 eco-48b,layout ECO,48,58.6,0.0,15.3,0,0,37796,47930,4.7,first_full_signoff.rst
 signoff-timing-48b,sign-off timing checks,48,55.3,0.0,14.7,,,,47930,4.7,first_full_signoff.rst
+trial-56,detailed route (ECO),56,25.8,0.0,15.4,0,0,38011,48761,2.3,first_full_signoff.rst
