@@ -302,7 +302,7 @@ hand.
 figure                      routed    ECO       sign-off
 =========================== ========= ========= =========
 global route overflow       0         0
-router violations           0         0
+router violations           0         0         0
 setup WNS at SS (ps)        +58.6     +58.6     +55.3
 hold WNS at FF (ps)         +13.6     +15.3     +14.7
 hold WNS at FF, shift (ps)  +12.5     +15.3     +14.7
