@@ -1,4 +1,4 @@
-include = "signoff/blondin_sr.limits.toml"
+include = ["signoff/blondin_sr.limits.toml", "signoff/blondin_sr.power.toml"]
 design = "design.json"
 
 [files]
@@ -21,10 +21,16 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/sim/fakeram7_2048x39.v"]
+# Run-time copy without the kit's internal and leakage power (make sram-power),
+# so that the specification's SRAM figure carries the whole SRAM power.
+lib = { slow = "build/lib/power/fakeram7_2048x39.lib", typical = "build/lib/power/fakeram7_2048x39.lib", fast = "build/lib/power/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/sim/fakeram7_64x256.v"]
+# Run-time copy without the kit's internal and leakage power (make sram-power),
+# so that the specification's SRAM figure carries the whole SRAM power.
+lib = { slow = "build/lib/power/fakeram7_64x256.lib", typical = "build/lib/power/fakeram7_64x256.lib", fast = "build/lib/power/fakeram7_64x256.lib" }
 
 # SCAN
 
