@@ -148,7 +148,11 @@ Second review
      - serious
      - A clk-side busy flag synchronized into pclk. After its reset the APB side
        holds PREADY low and raises no request until that flag is low.
-     - ``apb_reset``
+     - ``apb_reset`` (presetn during a weight row's last word, each write done
+       once). At the chosen 56 lanes a weight write waits at most two slots,
+       far less than the APB reset itself, so the long wait of the failing case
+       cannot be reproduced at the ports and the hold on the busy flag is not
+       exercised by the testbench.
    * - S4
      - With a three-column lag, layer 2 uses the newest layer 1 column up to six
        cycles before the 16-cycle result path delivers it. Layer 3 is the same.
