@@ -33,23 +33,29 @@ Both are rounded up, the width to the 0.054 um site and the height to the
 0.27 um row. The die adds a margin of 2.16 um (eight rows) on every side for
 the pins.
 
-==================================== ======================
-figure                               first full netlist
-==================================== ======================
-cells, flops counted as scan flops   41,144 (8,895 flops)
-A\ :sub:`cells`                      6,731.4 um2
-core                                 307.80 x 230.85 um
-die                                  312.12 x 235.17 um
-utilization at the floorplan         51.99%
-centre between the inner strips      93.32 um
-weight channel                       26.82 um
-==================================== ======================
+The outline was fixed at RTL freeze from the 56-lane netlist, and the
+settings now hold the core as numbers (``core_size``), so a later netlist no
+longer moves it:
+
+==================================== ==========================================
+figure                               56-lane netlist at RTL freeze
+==================================== ==========================================
+cells, flops counted as scan flops   41,876 (9,340 flops)
+A\ :sub:`cells`                      6,967.8 um2
+cells plus macros                    37,175.8 um2
+core area at 52%                     71,492.0 um2
+width, sqrt(area / 0.75)             308.744 um, rounded to 5,718 sites
+height, 0.75 x width                 231.558 um, rounded to 858 rows
+core                                 308.772 x 231.660 um (71,530.1 um2)
+die                                  313.092 x 235.980 um
+utilization at the floorplan         51.97%
+centre between the inner strips      94.29 um
+weight channel                       27.79 um
+==================================== ==========================================
 
 The macro plan sets a least core width of 8 x 20.33 + 4 x 12.96 + 2 x 33.25 +
-20 = 301 um, which the formula reaches at about 6,300 um2 of cells. A netlist
-that is smaller gets the least width and misses the utilization target, and
-the floorplan check then fails. The outline is fixed at RTL freeze by setting
-``core_size`` in the settings.
+20 = 301 um, which the formula reaches at about 6,300 um2 of cells. The flow
+still checks the fixed width against it.
 
 Macro placement
 ---------------
@@ -72,27 +78,28 @@ west edge     row_store rows0  MY          east        2.16        channel
               feature F1A      MY          east        55.78       channel
               feature F1B      R0          west        89.07       abuts W0
 centre        weight W0        MY          east        109.40      weight channel
-centre        weight W1        R0          west        169.47      abuts F2A
-              feature F2A      MY          east        202.72      channel
-              feature F2B      R0          west        236.01      abuts even
-              output even (O0) MY          east        256.34      channel
-east edge     output odd (O1)  R0          west        289.63
+centre        weight W1        R0          west        170.44      abuts F2A
+              feature F2A      MY          east        203.69      channel
+              feature F2B      R0          west        236.98      abuts even
+              output even (O0) MY          east        257.31      channel
+east edge     output odd (O1)  R0          west        290.60
 ============= ================ =========== =========== =========== ==============
 
-The x column gives the lower left corner on the first full netlist. The
+The x column gives the lower left corner in the fixed outline. The
 SRAM pins are on M4, and the router reaches a pin only along a track through
 its centre, so each macro stands at the highest height below the core's top
-edge (233.01 um) that puts its pins on the 48 nm M4 track grid. The strips'
-lower edge lies at y = 66.384 um and the weight SRAMs' at y = 186.192 um,
-26 nm and 18 nm below flush. Flush with the core top, the first routing run
+edge (233.82 um) that puts its pins on the 48 nm M4 track grid. The strips'
+lower edge lies at y = 67.200 um and the weight SRAMs' at y = 187.008 um,
+20 nm and 12 nm below flush. Flush with the core top, the first routing run
 found no access to any of the 1,586 SRAM pins.
 
 The weight SRAMs sit flush with the north edge and lean against the backs of
 F1B and F2A, so that no sliver of rows is left between a weight SRAM and a
 strip. Their 520-pin edges face each other across the weight channel, which
 opens south into the MAC array. W0 feeds lanes 0 to 31, which take all of
-layers 1 and 2 and read their windows from the west (window generator and
-F1), and W1 feeds lanes 32 to 47, which take only layer 3 and read F2 on the
+layers 1 and 2 (lanes 30 and 31 also the first twelve MACs of layer 3) and
+read their windows from the west (window generator and
+F1), and W1 feeds lanes 32 to 55, which take only layer 3 and read F2 on the
 east. The centre
 below the weight SRAMs is open down to the south edge.
 

@@ -7,7 +7,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 # FLOORPLAN
 set core_utilization 52.0            ;# percent, cells with scan flops plus macros
 set core_aspect 0.75                 ;# height over width
-set core_size {}                     ;# {width height} in um once the outline is frozen
+set core_size {308.772 231.66}       ;# um, fixed at RTL freeze
 set core_margin 2.16                 ;# die edge to core, eight rows
 set site_width 0.054
 set row_height 0.27
@@ -27,7 +27,7 @@ set east_strips {
     {*feature_store*f2a*    east}
 }
 set weight_west {*weight_store*w0*}  ;# lanes 0 to 31
-set weight_east {*weight_store*w1*}  ;# lanes 32 to 47
+set weight_east {*weight_store*w1*}  ;# lanes 32 to 55
 set channel_width 12.96              ;# between facing strips
 set weight_channel_min 20.0          ;# between the weight SRAMs' pin edges
 set macro_halo 1.08                  ;# rows cut beside every macro edge
