@@ -168,7 +168,7 @@ eqcheck: $(EQ_NETLIST)
 	$(call equivalence,$(EQ_NETLIST))
 
 # EARLY SIGN-OFF
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(SRAM_POWER)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # SIGN-OFF
