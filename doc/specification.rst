@@ -180,6 +180,15 @@ core reset of any length, and a clk-side busy flag is synchronized into ``pclk``
 that a bridge leaving its own reset waits for a write still in flight on the clk side.
 What each reset does alone is stated in the interface document.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 5fa13c1, which set the MAC array to 56 lanes after
+the first synthesis. Later RTL changes go through an ECO, with the frozen RTL
+and scripts left as they are. The outline was fixed then from the 56-lane
+netlist with scan flops, at 52% utilization and 4:3 (doc/floorplan.rst gives
+the derivation): a core of 308.772 x 231.660 um.
+
 Timing budgets
 --------------
 
