@@ -189,6 +189,20 @@ and scripts left as they are. The outline was fixed then from the 56-lane
 netlist with scan flops, at 52% utilization and 4:3 (doc/floorplan.rst gives
 the derivation): a core of 308.772 x 231.660 um.
 
+Sign-off
+--------
+
+The block is signed off by the sign-off command, configured in signoff/, in
+both timing modes (``func`` and ``shift``) at SS, TT and FF. The design is one
+flat level, so there is no hierarchy to time flat across and no budget to share
+out between levels. The drop limit of 3% at 1.25 times full-load power is 2.4%
+at full-load power, since static drop scales with current. The power and drop
+figures rest on the specification's SRAM estimates (1.5 mW for each 2048x39 and
+4 mW for each 64x256 at full load) and not on a model of the SRAMs, so they are
+estimates. The idle and bicubic-only power ratios, the SLVT share, utilization,
+scan shift and the four-state reset run are measured by the project's own
+scripts (runs/own_checks.rst).
+
 Timing budgets
 --------------
 
