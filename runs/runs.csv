@@ -14,3 +14,10 @@ route-48b,detailed route,48,58.6,0.0,12.5,0,0,37774,,,first_full_signoff.rst
 eco-48b,layout ECO,48,58.6,0.0,15.3,0,0,37796,47930,4.7,first_full_signoff.rst
 signoff-timing-48b,sign-off timing checks,48,55.3,0.0,14.7,,,,47930,4.7,first_full_signoff.rst
 trial-56,detailed route (ECO),56,25.8,0.0,15.4,0,0,38011,48761,2.3,first_full_signoff.rst
+synth-56-freeze,synthesis,56,1,,,,,36153,41886,0.0,final_signoff.rst
+placed-56,global placement,56,52.4,0.0,,,,37645,,,final_signoff.rst
+cts-56,clock tree,56,26.5,0.0,15.0,,,37938,,,final_signoff.rst
+route-56,detailed route,56,25.8,0.0,13.6,0,0,37996,,,final_signoff.rst
+eco-56,layout ECO,56,25.8,0.0,15.4,0,0,38011,48761,2.3,final_signoff.rst
+signoff-full-56,sign-off full run,56,35.0,0.0,14.9,0,0,,48761,2.3,final_signoff.rst
+signoff-record-56,sign-off full run (record),56,35.0,0.0,14.9,0,0,,48761,2.3,final_signoff.rst
