@@ -129,7 +129,7 @@ wrote runs/signoff.csv:
 
 The mutant run kept its four known survivors (output_store.v:65,
 mac_array.v:184, raster_ctrl.v:256 and row_store.v:86) at 90% of all
-mutants and 95% of control mutants, inside its limits.
+mutants and 95% of control mutants, and the check passed.
 
 Risks and what was not checked
 ------------------------------
@@ -147,7 +147,7 @@ Risks and what was not checked
 - The SRAM timing views are typical only, so sign-off marks paths through
   the SRAMs as estimates. The drop rests on the specification's SRAM power
   figures and is an estimate too.
-- The project's own checks (scan shift, four-state reset, power ratios, SLVT
-  share and utilization) were not run on these final views in this record.
-  The floorplan check passed on the placement, with chains of 96 and 616 or
-  617 flops.
+- Of the project's own checks we ran the SLVT share on final.def (2.29%,
+  pass) and the floorplan check on the placement (pass, chains of 96 and
+  616 or 617 flops). The scan shift, four-state, power ratio and
+  utilization checks were not run on these final views in this record.
