@@ -198,7 +198,11 @@ which the core's M6 straps cross.
 The power grid stage writes the feed points for the drop analysis to
 build/blondin_sr/power_sources.toml: five points on the M9 strap under each
 bump, 3.6 um apart, so that the source spreads over a 16 um bump as it does on
-the die.
+the die. It writes them as a whole TOML file, and its output for the fixed
+outline is committed as signoff/blondin_sr.power.toml. In that outline VDD
+has 30 bumps in five rows and VSS 24 in four, since the fifth VSS row would
+fall 6 um above the core. The top edge of the core lies 44 um from the last
+VSS row, and the worst VSS drop (2.39% against 2.4%) is found there.
 
 Scan
 ----
