@@ -62,3 +62,9 @@ reason = "request fields held stable while the synchronized request is high"
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
 reason = "response fields held stable while the synchronized acknowledge is high"
+
+# GENERATED FILES
+
+[[rebuilt]]
+committed = "signoff/blondin_sr.power.toml"
+built = "build/blondin_sr/power_sources.toml"
