@@ -131,6 +131,12 @@ The mutant run kept its four known survivors (output_store.v:65,
 mac_array.v:184, raster_ctrl.v:256 and row_store.v:86) at 90% of all
 mutants and 95% of control mutants, and the check passed.
 
+A third run (``make signoff``), meant to see the record check compare
+against runs/signoff.csv, was stopped after 54 minutes while the DRC deck
+ran, because it shared the machine with another whole run. Every check that
+had finished by then passed (26 of them, mutants and drop included). The
+record comparison itself has not run yet.
+
 Risks and what was not checked
 ------------------------------
 
