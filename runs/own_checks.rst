@@ -194,6 +194,35 @@ tree, routing and final views. Since commit bf1878f no own check depends on a
 layout target. They read what the build holds, and a missing input fails the
 check.
 
+Frozen 56-lane layout
+---------------------
+
+``make own-checks`` ran once more on the final views of the frozen 56-lane
+layout (final.def, views/blondin_sr.v and the slow SPEF, built from commit
+d744565), the database that the sign-off run with ``--record`` passed. Every
+check passed:
+
+==================== ========================== ===========================
+check                limit                      56 lanes, final
+==================== ========================== ===========================
+scan shift           every bit, every chain     pass (96 and 616 to 617)
+four-state           no unknown control output  pass, seeds 1 to 3
+idle power           12% of full load           7.6% (1.837 of 24.157 mW)
+bicubic-only power   35% of full load           28.9% (6.980 mW)
+SLVT share           28% of cells               2.29%
+utilization          52% at the floorplan       51.97%
+==================== ========================== ===========================
+
+::
+
+    full     standard cells 24.157 mW (leakage 0.188 mW)
+    PASS bicubic  standard cells 6.980 mW (leakage 0.232 mW), 28.9 % of full load, limit 35 %
+    PASS idle     standard cells 1.837 mW (leakage 0.207 mW), 7.6 % of full load, limit 12 %
+
+As the placed figures foretold, the clock tree raised both ratios, idle from
+6.3% to 7.6% and bicubic-only from 26.2% to 28.9%. The failing twins were not
+run again on this layout.
+
 Not covered
 -----------
 
