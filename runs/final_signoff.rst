@@ -157,3 +157,20 @@ Risks and what was not checked
   pass) and the floorplan check on the placement (pass, chains of 96 and
   616 or 617 flops). The scan shift, four-state, power ratio and
   utilization checks were not run on these final views in this record.
+
+Clean checkout
+--------------
+
+A fresh clone of commit 19e2945 rebuilt every result with ``make signoff``
+(synthesis to GDS, then the whole sign-off run) in 64 minutes, beside two
+other runs on the same machine. The run compared its figures with
+runs/signoff.csv for the first time:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS blondin_sr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check was not applicable there, because the clone had no locked
+limits beside it to compare with. The runs in the working tree compared them
+and passed.

@@ -15,8 +15,9 @@ The block is signed off: the whole run of the sign-off command on the frozen
 56-lane layout (`make signoff` with `--record`, build/signoff-record, at commit
 d744565) ended in SIGNOFF PASS, and the project's own checks (`make own-checks`)
 pass on the same final database. runs/final_signoff.rst and runs/own_checks.rst
-record both. A rebuild of every result from a clean checkout with `make signoff`
-is the confirmation run still to be recorded (see Status).
+record both. A rebuild of every result from a clean checkout of commit 19e2945
+with `make signoff` (64 minutes on a shared machine) gave SIGNOFF PASS again,
+with the `record` check holding its figures to runs/signoff.csv.
 
 ## Targets
 
