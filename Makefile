@@ -34,7 +34,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 
 export BUILD_DIR
 
-.PHONY: all libs synth synth-units floorplan place cts route final gds views eqcheck early signoff \
+.PHONY: all libs synth synth-units floorplan place cts route final gds views equivalence early signoff \
         check-floorplan check-floorplan-bad clock-report picture sram-power report ci-flow ci model-test clean
 .DELETE_ON_ERROR:
 
@@ -164,7 +164,7 @@ report:
 # The placed netlist, with scan flops swapped and stitched, against the RTL.
 EQ_NETLIST ?= $(PLACED_NET)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	$(call equivalence,$(EQ_NETLIST))
 
 # EARLY SIGN-OFF
@@ -182,7 +182,7 @@ signoff: $(FINAL_DB) $(GDS) $(SRAM_POWER)
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
