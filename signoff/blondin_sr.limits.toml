@@ -90,3 +90,9 @@ max = 2.0
 [[goal]]
 figure = "bench_output_line_lag"        # output line 2r after input line r, in input line times
 max = 4.0
+
+# OUTLINE, fixed at RTL freeze: 52% utilization and 4:3 give a 313.092 x 235.980 um die
+
+[[goal]]
+figure = "die_area_um2"
+max = 73884.0
