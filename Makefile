@@ -35,7 +35,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 export BUILD_DIR
 
 .PHONY: all libs synth synth-units floorplan place cts route final gds views equivalence early signoff \
-        check-floorplan check-floorplan-bad clock-report picture sram-power report ci-flow ci model-test clean
+        check-floorplan check-floorplan-bad clock-report picture sram-power report ci-flow ci function-checks model-test clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -175,13 +175,32 @@ signoff: $(FINAL_DB) $(GDS) $(SRAM_POWER)
 	$(MAKE) clock-report
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS)
 
+# CI STEPS
+# Each step prints when it starts and how long it took, and adds a row to the
+# step table that make ci prints at its end.
+CI_STEPS      := function-checks model-test synth place equivalence early check-floorplan check-floorplan-bad
+CI_STEP_TABLE := build/ci-steps.txt
+
+.PHONY: $(addprefix step-,$(CI_STEPS))
+
+$(addprefix step-,$(CI_STEPS)): step-%:
+	@echo "$$(date +%T) start $*"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $* || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi); \
+	echo "$$(date +%T) $$verdict $* after $$seconds s"; \
+	mkdir -p $(dir $(CI_STEP_TABLE)); \
+	printf '%-20s %s %6d s  %s\n' $* "$$(date -d @$$start +%T)" $$seconds $$verdict >> $(CI_STEP_TABLE); \
+	exit $$status
+
 # CI FLOW
 ci-flow:
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) step-synth
+	$(MAKE) step-place
+	$(MAKE) step-equivalence
+	$(MAKE) step-early
+	$(MAKE) step-check-floorplan
 
 # The floorplan check must fail on a placement damaged by a known bad case.
 check-floorplan-bad: $(PLACED_DB)
@@ -199,11 +218,18 @@ include mk/checks.mk
 # early checks.
 CI_SIGNOFF_DIR := build/signoff-ci
 
-ci:
+function-checks:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR) -j $(THREADS)
-	$(MAKE) model-test
-	$(MAKE) ci-flow
-	$(MAKE) check-floorplan-bad
+
+ci:
+	@rm -f $(CI_STEP_TABLE)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) step-function-checks && $(MAKE) step-model-test && $(MAKE) ci-flow && $(MAKE) step-check-floorplan-bad \
+	    || status=$$?; \
+	printf '%-20s %-8s %8s  %s\n' step start duration verdict; \
+	cat $(CI_STEP_TABLE); \
+	echo "make ci took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
