@@ -612,11 +612,17 @@ module blondin_sr_tb;
         end else if (line.prefix) begin
           if (line.zero_from < 0 && vout_valid === 1'b1 && vout_data !== expect_data) begin
             line.zero_from = x;
-            $display("abandoned line %0d carries %0d computed pairs of %0d", line.index, x, w);
+
+            // The prefix may end inside a pair, after its left pixel
+            if (vout_data[9:0] === expect_data[9:0] && vout_data[19:10] === 10'd0) begin
+              line.zero_from = x + 1;
+              expect_data[19:10] = 0;
+            end
+            $display("abandoned line %0d carries %0d computed pixels of %0d", line.index, x + line.zero_from, 2 * w);
             if (x < line.lower)
               fail($sformatf("abandoned line %0d: zeros from pair %0d, computed pixels reach at least %0d", line.index, x, line.lower));
           end
-          if (line.zero_from >= 0)
+          if (line.zero_from >= 0 && x >= line.zero_from)
             expect_data = 0;
         end
         if (x == 0)
