@@ -1892,6 +1892,84 @@ module blondin_sr_tb;
       clear_status();
     endtask
 
+    // Aborts around the first pair of a line
+    // Each offset gets a frame of its own, aborted from 12 edges before the
+    // first pair of the line up to its edge. Line 0 is cut by an early row 4
+    // (ERR_BLANK), line 1 by an early or missing pixel of row 4 (ERR_PACE).
+    // The interface document gives no time for the block to react to an
+    // abort, so the offset at which the line begins to go out is left open.
+    // A line sent at one offset must be sent at every later one, and it must
+    // be sent when the abort comes on the edge of its first pair.
+    static task abort_near_line(int width, int height, int period, int index);
+      sr_frame f;
+      pixel_t pixels [$];
+      out_line line;
+      longint first;
+      longint row_four;
+      longint due;
+      longint e;
+      int column;
+      int sent_from;
+      bit sent;
+      bit [5:0] bits;
+      sent_from = 1;
+      for (int offset = -12; offset <= 0; offset++) begin
+        f = noise_frame(width, height);
+        first = soon(200);
+        row_four = first + 4 * longint'(period);
+        due = first + 3 * longint'(period) + 4 * width + 256 + (index == 1 ? period / 2 : 0);
+        e = due + offset;
+        pixels.delete();
+        frame_pixels(f, first, period, pixels);
+
+        // Abort at edge e
+        if (index == 0) begin
+          if (e <= row_four - period + 8 * (width - 1) || e - (row_four - period + 8 * (width - 1)) >= 136)
+            fail("bench: line 0 is not due in the short blanking before row 4");
+          shift_rows(pixels, width, 4, int'(e - row_four));
+          bits = ERR_BLANK;
+        end else begin
+          column = int'((e - row_four + 7) / 8);
+          if (e <= row_four || column >= width - 1)
+            fail("bench: line 1 is not due inside row 4");
+          if (row_four + 8 * column == e)
+            pixels.delete(4 * width + column);
+          else
+            pixels[4 * width + column].at = e;
+          bits = ERR_PACE;
+        end
+        cut_from(pixels, e + 64);
+        send_pixels(f, pixels);
+
+        // The line as scheduled at the start of row 3
+        wait_edge(row_four - period + 2);
+        line = null;
+        foreach (lines[i])
+          if (lines[i].frame == f && lines[i].index == index)
+            line = lines[i];
+        if (line == null || line.start != due) begin
+          fail($sformatf("bench: line %0d not scheduled at edge %0d", index, due));
+          return;
+        end
+        wait_quiet();
+        expect_status(bits | FRAME_START);
+        clear_status();
+
+        // Outcome at this offset
+        sent = line.first_pair >= 0;
+        $display("abort %0d edges before the first pair of line %0d: line %s", -offset, index, sent ? "sent" : "not sent");
+        if (sent && line.last_pair != due + 4 * (width - 1))
+          fail($sformatf("line %0d, abort %0d edges before its first pair: line ended at edge %0d", index, -offset, line.last_pair));
+        if (sent && sent_from > 0)
+          sent_from = offset;
+        if (!sent && sent_from <= 0)
+          fail($sformatf("line %0d sent for an abort %0d edges before its first pair, but not for one %0d edges before",
+                         index, -sent_from, -offset));
+        if (!sent && offset == 0)
+          fail($sformatf("line %0d not sent for an abort on the edge of its first pair", index));
+      end
+    endtask
+
     static task test_stream_errors();
       sr_params p;
       int period;
@@ -1909,6 +1987,8 @@ module blondin_sr_tb;
       error_frame(48, 6, period, 7, ERR_BLANK | ERR_PACE);
       error_frame(48, 6, period, 8, 6'h00);
       abort_weight_write(p, period);
+      abort_near_line(48, 6, min_period(48) + 1, 0);
+      abort_near_line(48, 6, min_period(48) + 1, 1);
 
       // A wide frame for a line cut in mid-send
       p.width = 480;
