@@ -313,7 +313,7 @@ module output_store (
     reg [1:0]  fifo_tail;
     reg [29:0] fifo [0:3];
 
-    wire line_go   = even_fire | odd_fire;
+    wire line_go   = (even_fire | odd_fire) & ~frame_abort;   // a timer due with the abort starts no line
     wire tick      = send_active & (tick_wait == 4'd0);
     wire last_pair = (pair_count == send_width - 11'd1);
     wire pop       = tick & (offset != 2'd0);
