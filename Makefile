@@ -168,40 +168,6 @@ equivalence: $(EQ_NETLIST)
 early: $(PLACED_DEF) $(SRAM_POWER)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
-# SIGN-OFF
-SIGNOFF_DIR := build/signoff-full
-
-signoff: $(FINAL_DB) $(GDS) $(SRAM_POWER)
-	$(MAKE) clock-report
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS)
-
-# CI STEPS
-# Each step prints when it starts and how long it took, and adds a row to the
-# step table that make ci prints at its end.
-CI_STEPS      := function-checks model-test synth place equivalence early check-floorplan check-floorplan-bad
-CI_STEP_TABLE := build/ci-steps.txt
-
-.PHONY: $(addprefix step-,$(CI_STEPS))
-
-$(addprefix step-,$(CI_STEPS)): step-%:
-	@echo "$$(date +%T) start $*"
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory $* || status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	verdict=$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi); \
-	echo "$$(date +%T) $$verdict $* after $$seconds s"; \
-	mkdir -p $(dir $(CI_STEP_TABLE)); \
-	printf '%-20s %s %6d s  %s\n' $* "$$(date -d @$$start +%T)" $$seconds $$verdict >> $(CI_STEP_TABLE); \
-	exit $$status
-
-# CI FLOW
-ci-flow:
-	$(MAKE) step-synth
-	$(MAKE) step-place
-	$(MAKE) step-equivalence
-	$(MAKE) step-early
-	$(MAKE) step-check-floorplan
-
 # The floorplan check must fail on a placement damaged by a known bad case.
 check-floorplan-bad: $(PLACED_DB)
 	if CHECK_DAMAGE=tests/cases/floorplan_bad.tcl $(MAKE) check-floorplan; then \
@@ -213,23 +179,72 @@ model-test:
 include mk/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The project's test command: function checks with coverage and mutants, the
-# model's own test, then the flow through placement with its equivalence and
-# early checks.
+# The project's test command: the function checks with coverage and mutants,
+# the model's own test, and the flow through placement with its equivalence,
+# early and floorplan checks. The function checks run beside the flow, and
+# after placement its three checks run side by side, so CI takes up to three
+# times THREADS. With -k a failed step stops only the steps that need it.
 CI_SIGNOFF_DIR := build/signoff-ci
+CI_STEPS       := function-checks model-test synth place equivalence early check-floorplan check-floorplan-bad
+CI_STEP_TABLE  := build/ci-steps.txt
+
+.PHONY: ci-steps $(addprefix step-,$(CI_STEPS))
 
 function-checks:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR) -j $(THREADS)
 
+step-place: step-synth
+step-equivalence step-early step-check-floorplan: step-place
+step-check-floorplan-bad: step-check-floorplan
+
+ci-flow: step-synth step-place step-equivalence step-early step-check-floorplan
+
+ci-steps: step-function-checks step-model-test ci-flow step-check-floorplan-bad
+
 ci:
-	@rm -f $(CI_STEP_TABLE)
-	@start=$$(date +%s); status=0; \
-	$(MAKE) step-function-checks && $(MAKE) step-model-test && $(MAKE) ci-flow && $(MAKE) step-check-floorplan-bad \
-	    || status=$$?; \
-	printf '%-20s %-8s %8s  %s\n' step start duration verdict; \
-	cat $(CI_STEP_TABLE); \
+	@start=$$(date +%s); rm -f $(CI_STEP_TABLE); status=0; \
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=line ci-steps STEP_TABLE=$(CI_STEP_TABLE) || status=$$?; \
+	$(call step_summary,$(CI_STEPS),$(CI_STEP_TABLE)); \
 	echo "make ci took $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# SIGN-OFF
+SIGNOFF_DIR := build/signoff-full
+
+signoff: $(FINAL_DB) $(GDS) $(SRAM_POWER)
+	$(MAKE) clock-report
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS)
+
+# STEPS
+# A step makes one target in a make of its own, prints when it started and
+# how long it took, and adds a row to STEP_TABLE. make ci ends with the table
+# of its steps.
+STEP_TABLE ?= build/ci-steps.txt
+
+$(addprefix step-,$(CI_STEPS)): step-%:
+	@echo "$$(date +%T) start $*"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $* || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	cpu=$$(times | awk 'END { split($$0, t, /[ms ]+/); printf "%d", t[1] * 60 + t[2] + t[3] * 60 + t[4] }'); \
+	verdict=$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi); \
+	echo "$$(date +%T) $$verdict $* after $$seconds s"; \
+	mkdir -p $(dir $(STEP_TABLE)); \
+	printf '%-20s %-8s %7d %7d  %s\n' $* "$$(date -d @$$start +%T)" $$seconds $$cpu $$verdict >> $(STEP_TABLE); \
 	exit $$status
+
+# Table of the steps $(1) from the rows in $(2). A step without a row did not
+# run, and counts as failed.
+define step_summary
+	printf '%-20s %-8s %7s %7s  %s\n' step start seconds "cpu s" verdict; \
+	failed=0; \
+	for step in $(1); do \
+	    row=$$(grep "^$$step " $(2) 2>/dev/null | tail -1 || true); \
+	    if [ -z "$$row" ]; then row=$$(printf '%-20s %-8s %7s %7s  %s' $$step - - - "not run"); fi; \
+	    echo "$$row"; \
+	    case "$$row" in *" pass") ;; *) failed=1 ;; esac; \
+	done
+endef
 
 clean:
 	rm -rf $(BUILD_DIR)
