@@ -3,19 +3,23 @@
 set view_corner $::env(VIEW_CORNER)
 set corners [list $view_corner]
 set clock_tree_built 1
+set view_threads [thread_count]
 source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $view_threads
 
 set view_dir $build_dir/views
-file mkdir $view_dir/sdc
+set model_sdc_dir $view_dir/model_sdc_$view_corner
+file mkdir $model_sdc_dir
 
-# CONSTRAINTS FOR THE VIEW
+# CONSTRAINTS FOR THE MODEL
 # The model would count the slow library's port driver into every arc, so it
-# is timed from a copy of the constraints without set_driving_cell.
+# is timed from a copy of the constraints without set_driving_cell. The
+# hand-off SDC keeps the driver, so the SoC counts it once.
 foreach file [glob $root_dir/constraints/*.sdc] {
     set input [open $file r]
     set lines [split [read $input] \n]
     close $input
-    set output [open $view_dir/sdc/[file tail $file] w]
+    set output [open $model_sdc_dir/[file tail $file] w]
     foreach line $lines {
         if {![string match set_driving_cell* [string trim $line]]} {
             puts $output $line
@@ -23,12 +27,10 @@ foreach file [glob $root_dir/constraints/*.sdc] {
     }
     close $output
 }
-set sdc_file $view_dir/sdc/$mode.sdc
-read_stage final
 
-# PARASITICS
-# The kit has one set of extraction rules, so the slow and fast files hold
-# the same extraction.
-extract_stage $view_dir/${design}_$view_corner.spef
+read_db $build_dir/final.odb
+read_spef $view_dir/${design}_$view_corner.spef
+read_sdc $model_sdc_dir/func.sdc
 
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
+file delete -force $model_sdc_dir

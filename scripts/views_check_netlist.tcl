@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] port_timing.tcl]
+
+set design blondin_sr
+set view_dir $::env(CHECK_VIEWS)
+set check_dir $::env(CHECK_DIR)
+set corner $::env(CHECK_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_2048x39.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+read_verilog $view_dir/$design.v
+link_design $design
+read_spef $view_dir/${design}_$corner.spef
+read_sdc $view_dir/${design}_func_$corner.sdc
+
+write_port_timing $check_dir/arcs_netlist_$corner.txt
+
+set output [open $check_dir/netlist_cells.txt w]
+puts $output [llength [get_cells *]]
+close $output
