@@ -226,7 +226,9 @@ $(addprefix step-,$(CI_STEPS)): step-%:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $* || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	cpu=$$(times | awk 'END { split($$0, t, /[ms ]+/); printf "%d", t[1] * 60 + t[2] + t[3] * 60 + t[4] }'); \
+	times=$$(mktemp); times > $$times; \
+	cpu=$$(awk 'END { split($$0, t, /[ms ]+/); printf "%d", t[1] * 60 + t[2] + t[3] * 60 + t[4] }' $$times); \
+	rm -f $$times; \
 	verdict=$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi); \
 	echo "$$(date +%T) $$verdict $* after $$seconds s"; \
 	mkdir -p $(dir $(STEP_TABLE)); \
