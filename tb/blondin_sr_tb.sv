@@ -1957,7 +1957,10 @@ module blondin_sr_tb;
 
         // Outcome at this offset
         sent = line.first_pair >= 0;
-        $display("abort %0d edges before the first pair of line %0d: line %s", -offset, index, sent ? "sent" : "not sent");
+        if (sent)
+          $display("abort %0d edges before the first pair of line %0d: line sent", -offset, index);
+        else
+          $display("abort %0d edges before the first pair of line %0d: line not sent", -offset, index);
         if (sent && line.last_pair != due + 4 * (width - 1))
           fail($sformatf("line %0d, abort %0d edges before its first pair: line ended at edge %0d", index, -offset, line.last_pair));
         if (sent && sent_from > 0)
