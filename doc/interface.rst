@@ -91,6 +91,10 @@ has started is sent to its full width with ``vout_eol``. It carries the pixels
 computed before the frame was abandoned as a prefix, and zero after it. No later line
 of that frame starts, and ``vout_sof`` is raised only by a new frame.
 
+A line counts as started when its first pair is due at most two edges after the
+edge that samples the pixel that abandons the frame. A line due three or more edges
+after that edge is not sent at all.
+
 Video output
 ------------
 

@@ -184,10 +184,17 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 5fa13c1, which set the MAC array to 56 lanes after
-the first synthesis. Later RTL changes go through an ECO, with the frozen RTL
-and scripts left as they are. The outline was fixed then from the 56-lane
-netlist with scan flops, at 52% utilization and 4:3 (doc/floorplan.rst gives
-the derivation): a core of 308.772 x 231.660 um.
+the first synthesis. The outline was fixed then from the 56-lane netlist with
+scan flops, at 52% utilization and 4:3 (doc/floorplan.rst gives the
+derivation): a core of 308.772 x 231.660 um.
+
+One fix followed the first sign-off. The stream_errors run found that a line
+timer firing in the same cycle as a frame abort started the line, so an abort
+ten edges before a first pair let the whole line out while later aborts
+dropped it. Commit fea8fc6 holds the line start back in that cycle. The block
+was rebuilt from synthesis in the fixed outline, together with the new power
+grid, rather than patched. Further RTL changes go through an ECO, with the
+frozen RTL and scripts left as they are.
 
 Sign-off
 --------
