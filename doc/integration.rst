@@ -1,0 +1,264 @@
+Blondin-SR integration notes
+============================
+
+Blondin-SR is one flat hard block, ``blondin_sr``, in ASAP7 with ten of the
+kit's SRAMs (eight fakeram7_2048x39 and two fakeram7_64x256). It takes luma
+on the west edge, sends it on the east edge, and is programmed over APB on
+the south edge. Its ports, registers and behaviour are given in
+*Blondin-SR interface*.
+
+Outline and pins
+----------------
+
+=================== ============================ ===============================
+item                size (um)                    note
+=================== ============================ ===============================
+die                 313.092 x 235.980            the abstract's SIZE and the GDS
+core                308.772 x 231.660            2.16 um (eight rows) inside the
+                                                 die on every side
+=================== ============================ ===============================
+
+Every signal pin lies on the die edge:
+
+====== ===== ===== ==========================================================
+edge   layer pins  ports
+====== ===== ===== ==========================================================
+west   M4    13    vin_valid, vin_sof, vin_eol, vin_data
+east   M4    23    vout_valid, vout_sof, vout_eol, vout_data
+south  M5    124   clk (middle of the edge), rst_n, pclk, presetn, apb_*, irq,
+                   test_mode, scan_en, scan_in, scan_out
+====== ===== ===== ==========================================================
+
+The video pins sit in the band below the SRAM strips, near the south end of
+their edges. Exact positions are in the abstract.
+
+Signals inside the block use M1 to M7, so the abstract obstructs M1 to M7
+over the whole die and the SoC routes nothing there. M8 and M9 hold the
+block's supply mesh, whose straps are the VDD and VSS pins of the abstract.
+The rest of M8 and M9 is free in the abstract. A route over the block on
+those layers must keep clear of the straps, because the block's drop
+figures count them at the width drawn.
+
+Power grid and bumps
+--------------------
+
+The block has one supply, VDD, at 0.7 V at TT, with VSS as its ground. Its
+grid runs from the M1 rails to the M8 and M9 mesh, and the SoC joins it only
+at the mesh.
+
+Supply current
+~~~~~~~~~~~~~~
+
+The current for the drop analysis is that of full-load power. Its SRAM part
+is not taken from a model of the SRAMs but from the specification's
+figures: 1.5 mW for each 2048x39 and 4 mW for each 64x256 at full load, and
+0.05 mW for an SRAM that is disabled. At full load the ten SRAMs therefore
+count 20 mW. In idle none is enabled, and the ten count 0.5 mW.
+
+Bump alignment
+~~~~~~~~~~~~~~
+
+Bumps stand on a 50 um pitch for each rail. Each must land on a crossing of
+an M8 and an M9 strap of its own net, and the straps of the abstract give
+where those crossings are. The block's drop figures hold only for the bump
+positions they were computed with.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification limits the static drop to 3% of the supply on each rail
+at 1.25 times full-load power. The drops of the SoC grid and of the block
+add, so that limit is shared between the two levels. The block's drop rests
+on the SRAM figures above and moves with them.
+
+Clocks
+------
+
+============ ============ ================== ============ ========================
+clock        port         func mode          shift mode   uncertainty
+============ ============ ================== ============ ========================
+clk          clk          841.75 ps          10 ns        25 ps setup, 8 ps hold
+                          (1.188 GHz)        (100 MHz)
+pclk         pclk         10 ns (100 MHz)    10 ns        300 ps
+============ ============ ================== ============ ========================
+
+clk and pclk are asynchronous. Every crossing passes a two-flop
+synchronizer, and the constraints bound each direction to one clk period
+(841.75 ps) without clock latency and with no hold check, in both modes.
+The SoC must not time them as related clocks. On-chip variation is a derate
+of 5% early and late.
+
+Inside the block the port registers lie within 30 ps of the mean clock
+arrival, and the port budgets count from that mean. The models give the
+insertion at each corner as clock tree path arcs on clk and pclk, and the
+SoC balances the registers that face the block to it. The measured
+arrivals are in *Blondin-SR floorplan and power grid*, Clock tree.
+
+Constraints and port budgets
+----------------------------
+
+There is one SDC for each mode at each corner, in ps and fF:
+
+==================== ============================ ===================================
+mode                 files                        what it holds
+==================== ============================ ===================================
+func (mission)       blondin_sr_func_slow.sdc,    test_mode and scan_en at 0, scan
+                     blondin_sr_func_fast.sdc     ports false
+shift (scan shift)   blondin_sr_shift_slow.sdc,   test_mode and scan_en at 1, both
+                     blondin_sr_shift_fast.sdc    clocks at 100 MHz
+==================== ============================ ===================================
+
+The block was closed with its port delays counted from the mean clock
+arrival at its port registers. The hand-off files give each delay as a
+number against the clock edge at the block's clock port, which is why they
+differ by corner. Each number is the budget moved by the clock arrival at a
+register near the mean at that corner, the late arrival for input setup and
+output hold and the early one otherwise. Against the block's own timing this is pessimistic at outputs by
+the clock reconvergence credit, 2 to 14 ps in the last read-back (*Hand-off
+views and their read-back*).
+
+====== ========== ========== ============ ==============================================
+clock  max delay  min delay  environment  ports
+====== ========== ========== ============ ==============================================
+clk    340 ps in  0          BUFx4 driver vin_valid, vin_sof, vin_eol, vin_data
+clk    380 ps out 0          15 fF load   vout_valid, vout_sof, vout_eol, vout_data
+pclk   5 ns in    0          BUFx4 driver apb_psel, apb_penable, apb_pwrite, apb_paddr,
+                                          apb_pwdata, apb_pstrb
+pclk   5 ns out   0          5 fF load    apb_prdata, apb_pready, apb_pslverr, irq
+none   841.75 ps  no hold    BUFx4 driver rst_n, presetn
+clk    3 ns       0                       scan_in[1:15], scan_out[1:15], shift mode
+pclk   3 ns       0                       scan_in[0], scan_out[0], shift mode
+====== ========== ========== ============ ==============================================
+
+In shift mode every video port, test_mode and scan_en take 3 ns on clk and
+every APB port 3 ns on pclk. The driver is the kit's BUFx4_ASAP7_75t_R on
+every input, clocks included. The SoC's own drivers replace it, and then
+the set_driving_cell lines are left out.
+
+Timing models
+-------------
+
+blondin_sr_slow.lib and blondin_sr_fast.lib describe func mode at SS and FF.
+Each was written in a session with its corner alone, from the extracted
+parasitics, and without the port driver, which the hand-off SDC adds. Their
+delay arcs carry no on-chip variation, so the SoC derates them once as it
+does its own cells. They keep the clock-to-output arcs of scan_out, which
+carries no meaning in mission mode and should be false at the SoC too.
+
+Read with the hand-off SDC, the models gave the port slack of the hand-off
+netlist to within 3.5 ps (*Hand-off views and their read-back*).
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is synchronized inside
+in its own domain, and rst_n also into pclk. What each reset does alone is
+stated in *Blondin-SR interface*, Resets, and its timing in *Blondin-SR
+specification*, Control unit interfaces, Resets. In short:
+
+========= ========== ============================================ =================================================
+reset     least low  alone                                        first access after it
+========= ========== ============================================ =================================================
+rst_n     40 ns      clk side to its reset values, STATUS reads   the video input takes a pixel from the fourth clk
+                     0x01 and irq rises, bicubic-only mode, bank  edge after rst_n rises. APB accesses during the
+                     0, weights kept, frame in flight dropped,    reset end with PSLVERR, and one whose setup phase
+                     output line cut without vout_eol             begins within three pclk cycles of the rise may
+                                                                  end either way
+presetn   40 ns      APB side idle with apb_pready, apb_pslverr   an access whose setup phase begins in the first
+                     and irq low, core running on, a write        pclk cycle after presetn rises is served normally,
+                     already passed to clk completed once         after wait states until any such write is done
+========= ========== ============================================ =================================================
+
+rst_n must stay low for the 40 ns so that the APB side sees it.
+
+Scan
+----
+
+The block has 16 scan chains. Chain 0 holds the pclk flops and shifts on
+pclk, and chains 1 to 15 hold the clk flops and shift on clk. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``. Shift mode holds test_mode and
+scan_en at 1, which opens every root clock gate and selects the scan input
+of every flop, with both clocks at 100 MHz. In mission mode both are 0.
+
+=========== ====== =========================== ==============
+chains      clock  length (flops)              inversion
+=========== ====== =========================== ==============
+0           pclk   96                          none
+1 to 15     clk    616, and 617 in chains 4,   none
+                   8, 12 and 15
+=========== ====== =========================== ==============
+
+The lengths were traced from scan_out back to scan_in on the hand-off
+netlist of the last read-back (*Hand-off views and their read-back*), 9,340
+scan flops in all. A chain gives at scan_out the bit that entered its
+scan_in a chain length earlier, so loading every chain takes 617 shift
+cycles. The hand-off holds shift-mode
+constraints only. Scan capture was not simulated and no test patterns are
+delivered.
+
+Power by mode
+-------------
+
+The figures below are standard-cell power at SS, 0.63 V, 100 C, from
+gate-level simulations of the testbench on the final netlist with extracted
+parasitics. They leave out the SRAMs and glitches.
+
+============= ================================================ ========= ======== ====== ===========================
+mode          activity                                         power     of full  limit  run
+                                                               (mW)      load
+============= ================================================ ========= ======== ====== ===========================
+full load     workload run, an active and a blanking window    24.16                     own checks on the frozen
+              weighted by their share of the line                                        56-lane layout, commit
+                                                                                         d744565
+bicubic-only  bicubic run, 600 cycles in a line of the fifth   6.98      28.9%    35%    same
+              frame
+idle          idle run, 4,000 cycles after the start-up reads  1.84      7.6%     12%    same
+============= ================================================ ========= ======== ====== ===========================
+
+``make power-ratio`` measures them again from the hand-off netlist and the
+slow SPEF. The windows and their weights are in *Own checks on the 48-lane
+final design and the 56-lane placement*, Power ratios. The sign-off power of
+the full-load workload, with the SRAMs at the specification's figures, was
+40.79 mW, 20.33 mW of it SRAMs (*Sign-off of the frozen 56-lane layout*).
+
+What rests on an estimate
+-------------------------
+
+- SRAM timing. The kit gives the SRAMs a typical Liberty view only, which
+  serves both corners. The constraints derate its cell delays by 10% early
+  and late, twice the 5% of the characterized cells, and the models and
+  hand-off SDC carry that derate.
+- SRAM power and with it the drop. Every power and drop figure counts the
+  SRAMs at the specification's figures above. Sign-off reads copies of the
+  SRAM views without the kit's internal and leakage power (``make
+  sram-power``), so that those figures carry the whole SRAM power.
+- SRAM layout. The kit has no layout for its SRAMs, so their cells in the
+  GDS are empty, as the kit gives them. Their abstracts are the kit's
+  fakeram7 LEF files.
+
+Hand-off files
+--------------
+
+All lie under build/, and ``make views`` writes them from the final
+database. ``make views-check`` reads each back.
+
+=============================================== =================================== ===========
+file                                            content                             make target
+=============================================== =================================== ===========
+blondin_sr/final.gds                            layout, SRAM cells empty            gds
+blondin_sr/views/blondin_sr.lef                 abstract with the M8 and M9 pins    views
+blondin_sr/views/blondin_sr.v                   netlist without fill, decap, taps   views
+blondin_sr/views/blondin_sr_lvs.v               netlist with them and supplies      views
+blondin_sr/views/blondin_sr_slow.lib            timing model, func mode, SS         views
+blondin_sr/views/blondin_sr_fast.lib            timing model, func mode, FF         views
+blondin_sr/views/blondin_sr_slow.spef           parasitics                          views
+blondin_sr/views/blondin_sr_fast.spef           the same extraction                 views
+blondin_sr/views/blondin_sr_func_slow.sdc       constraints, mission mode, SS       views
+blondin_sr/views/blondin_sr_func_fast.sdc       constraints, mission mode, FF       views
+blondin_sr/views/blondin_sr_shift_slow.sdc      constraints, scan shift, SS         views
+blondin_sr/views/blondin_sr_shift_fast.sdc      constraints, scan shift, FF         views
+views-check/arcs.rst                            port timing of the block and views  views-check
+=============================================== =================================== ===========
+
+The netlists use the kit's standard cells in three thresholds and the two
+fakeram7 SRAMs.

@@ -1,0 +1,162 @@
+Hand-off views and their read-back
+==================================
+
+We wrote the hand-off views from the final database and read each of them
+back as the SoC will: ``make views views-check views-check-bad THREADS=4``
+with the scripts of commit 73ac26f. The database was the one in
+build/blondin_sr at the time, built from the tree of commit 9fdb0f0 (41,886
+cells from synthesis, 48,771 instances after the ECO with the ten SRAMs
+among them, and 151,273 fill, decap and tap cells). It predates the grid now being
+redesigned, so every figure below is to be taken again on the next final
+database.
+
+Views
+-----
+
+================================= ========= ===========================================
+file (build/blondin_sr/)          size      content
+================================= ========= ===========================================
+final.gds                         70.1 MB   layout, SRAM cells empty
+views/blondin_sr.lef              26 kB     abstract
+views/blondin_sr.v                6.0 MB    netlist without fill, decap and tap cells
+views/blondin_sr_lvs.v            17.5 MB   netlist with them and the supply pins
+views/blondin_sr_slow.lib         373 kB    timing model, func mode, SS
+views/blondin_sr_fast.lib         380 kB    timing model, func mode, FF
+views/blondin_sr_slow.spef        47.7 MB   parasitics (one extraction, two names)
+views/blondin_sr_fast.spef        47.7 MB
+views/blondin_sr_func_slow.sdc    49 kB     constraints, func mode, SS
+views/blondin_sr_func_fast.sdc    49 kB     constraints, func mode, FF
+views/blondin_sr_shift_slow.sdc   48 kB     constraints, shift mode, SS
+views/blondin_sr_shift_fast.sdc   48 kB     constraints, shift mode, FF
+================================= ========= ===========================================
+
+``make views`` took about a minute on four threads, the GDS apart.
+
+What the writers gave
+---------------------
+
+The abstract writer gave VDD and VSS only their six M9 straps each, and
+obstructed every layer from M1 to M9 over the whole die. The SoC grid would
+then find M8 blocked and no M8 pin to join. flow/views.tcl now replaces the
+writer's supply ports with every M8 and M9 strap of the net in the database
+and drops the M8 and M9 obstructions:
+
+================= ============================ ============================
+abstract          as written                   hand-off
+================= ============================ ============================
+VDD pin           6 M9 straps                  5 M8 and 6 M9 straps
+VSS pin           6 M9 straps                  4 M8 and 6 M9 straps
+obstructions      M1 to M9, implant layers     M1 to M7, implant layers
+================= ============================ ============================
+
+Until now the only SDC was the func mode's, and it gave each port delay
+with ``-reference_pin`` on a register inside the block, the one that the
+sign-off installation's helper, sourced by the constraints, finds nearest
+the mean clock arrival. The SoC has neither the helper nor the register. The
+hand-off SDC is now written by the timer for each mode at each corner, in a
+session of its own that reads the parasitics and then the constraints, and
+each of its 308 (func) or 312 (shift) port delays takes that register's clock
+arrival at the corner as a number. The files source nothing and name no pin
+inside the block. The clk reference register arrives at 376.8 to 438.3 ps
+at SS and 204.0 to 236.2 ps at FF (early to late), so for example::
+
+    set_input_delay 778.3070 -clock [get_clocks {clk}] -max -add_delay [get_ports {vin_valid}]
+    set_input_delay 376.7804 -clock [get_clocks {clk}] -min -add_delay [get_ports {vin_valid}]
+
+Read-back
+---------
+
+Every view was read, and every check passed::
+
+    abstract: 160 signal pins, 13 west, 23 east, 124 south
+    abstract: VDD shapes by layer: M8 5 M9 6
+    abstract: VSS shapes by layer: M8 4 M9 6
+    abstract: obstructions on M1 M2 M3 M4 M5 M6 M7
+    gds: outline 0.000 0.000 313.092 235.980, die 313.092 x 235.980 um
+    gds: 229 cells, empty: ['fakeram7_2048x39', 'fakeram7_64x256']
+    gds: 162 labels on layers ['40/2', '50/2', '90/2'], 160 signal ports in the netlist
+    netlists: timing netlist 48771 instances, LVS netlist 48771 and 151273 fill, decap and tap cells, 0 supply pins open
+
+The abstract and the LVS netlist were read in OpenROAD, the GDS in KLayout,
+and the models and the hand-off netlist in OpenSTA. Both models read with
+the hand-off SDC of both modes in a wrapper of the block's ports. The only
+warnings were the four derate lines on the SRAM cells, which the model
+hides.
+
+scripts/scan_shift.py traced the chains of the hand-off netlist as on the
+frozen layout: 96 flops on chain 0 (pclk), 616 on eleven clk chains and 617
+on chains 4, 8, 12 and 15, 9,340 in all, none inverting end to end.
+
+Port timing
+-----------
+
+The table gives the worst slack (ps) from or to each port in func mode:
+the block as it was closed (the final database, the ECO stage's extraction
+and constraints/func.sdc, in the router's timer), the hand-off netlist with
+its SPEF and the hand-off SDC (OpenSTA), and the model in a wrapper with the
+same SDC (OpenSTA).
+
+============= ===== ======== ========== ======== ======== ========== ========
+port          check SS block SS netlist SS model FF block FF netlist FF model
+============= ===== ======== ========== ======== ======== ========== ========
+vin_valid     setup 213.53   213.50     212.23   329.45   329.39     328.39
+vin_valid     hold  82.84    82.75      83.93    45.19    45.26      46.20
+vin_data[0]   setup 228.68   228.67     228.44   347.02   346.99     346.88
+vin_data[0]   hold  70.11    70.03      70.17    35.89    35.92      35.95
+vout_valid    setup 111.21   106.00     105.23   270.03   267.47     267.21
+vout_valid    hold  164.17   159.01     159.08   85.12    82.53      82.40
+vout_data[0]  setup 178.63   173.37     172.65   313.82   311.41     310.99
+vout_data[0]  hold  98.26    93.09      92.97    43.25    40.65      40.61
+apb_psel      setup 2921.89  2922.00    2923.47  3881.04  3881.23    3882.43
+apb_psel      hold  443.05   443.49     441.03   52.19    52.31      50.38
+apb_pwdata[0] setup 3658.09  3658.16    3655.04  4220.68  4220.74    4218.58
+apb_pwdata[0] hold  387.16   387.18     389.73   35.29    35.24      36.38
+apb_pready    setup 3709.90  3701.84    3698.31  4252.32  4245.71    4243.10
+apb_pready    hold  412.88   404.75     406.91   42.75    36.18      37.92
+apb_prdata[0] setup 3103.57  3090.42    3087.45  3955.57  3951.47    3949.35
+apb_prdata[0] hold  985.01   971.32     972.69   315.38   311.28     313.06
+============= ===== ======== ========== ======== ======== ========== ========
+
+At the inputs the hand-off SDC gives the block's slack to 0.5 ps. At the
+outputs it reads 2.4 to 5.3 ps less at the video ports and 4.1 to 13.7 ps
+less at the APB ports. With a reference register the timer credits the clock
+path that the launching register shares with it (5.15 ps on the vout_valid
+setup path at SS), and a number cannot carry that credit. The loss is
+pessimistic and largest on pclk, whose tree is shared deepest.
+
+The models stay within 3.5 ps of the hand-off netlist under the same
+constraints (apb_pready setup at SS is the largest gap). Their delay arcs
+hold no derate: with the hand-off SDC's derate set to 1.0 in the wrapper,
+the vout_valid arrival at SS fell from 708.30 to 674.57 ps, so the SoC's own
+derate applies to them once.
+
+``views-check`` fails when a model differs from the netlist by more than
+10 ps, or when the hand-off SDC gives more than 1 ps more slack than the
+block. Neither bound was approached.
+
+Failing twin
+------------
+
+``make views-check-bad`` runs the check on two copies of the views, each
+with one damaged file, and passed because both runs failed:
+
+================================== ==========================================================
+damage                             outcome
+================================== ==========================================================
+abstract without the vin_sof pin   ``abstract: FAIL port vin_sof has no pin``
+fast model cut off after 100 kB    ``blondin_sr_fast.lib line 2787, unterminated string constant``
+================================== ==========================================================
+
+Not checked
+-----------
+
+- The shift mode SDC was read on the model, which times func mode only, so
+  no shift-mode arc was compared.
+- The LVS netlist was linked against the kit's LEF but not run through LVS
+  at a higher level, and the GDS was not run through DRC here. Sign-off runs
+  both on the block.
+- The models keep the clock-to-output arcs of scan_out, which the func
+  constraints take out with a false path (the model writer leaves out
+  exceptions with ``-to``).
+- The SPEF was read only by the timer, and both names hold one extraction
+  because the kit has one set of rules.
