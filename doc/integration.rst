@@ -199,27 +199,32 @@ delivered.
 Power by mode
 -------------
 
-The figures below are standard-cell power at SS, 0.63 V, 100 C, from
-gate-level simulations of the testbench on the final netlist with extracted
-parasitics. They leave out the SRAMs and glitches.
+The figures are power at SS, 0.63 V, 100 C, from gate-level simulations of
+the testbench on the final netlist with extracted parasitics, without
+glitches. All but the last row are standard cells alone.
 
-============= ================================================ ========= ======== ====== ===========================
-mode          activity                                         power     of full  limit  run
-                                                               (mW)      load
-============= ================================================ ========= ======== ====== ===========================
-full load     workload run, an active and a blanking window    24.16                     own checks on the frozen
-              weighted by their share of the line                                        56-lane layout, commit
-                                                                                         d744565
-bicubic-only  bicubic run, 600 cycles in a line of the fifth   6.98      28.9%    35%    same
-              frame
-idle          idle run, 4,000 cycles after the start-up reads  1.84      7.6%     12%    same
-============= ================================================ ========= ======== ====== ===========================
+==================== ============================================== ========= ======== ====== ==========================
+mode                 activity                                       power     of full  limit  run
+                                                                    (mW)      load
+==================== ============================================== ========= ======== ====== ==========================
+full load            workload run, an active and a blanking window  24.16                     own checks on the frozen
+                     weighted by their share of the line                                      56-lane layout, commit
+                                                                                              d744565
+bicubic-only         bicubic run, 600 cycles in a line of the fifth 6.98      28.9%    35%    same
+                     frame
+idle                 idle run, 4,000 cycles after the start-up      1.84      7.6%     12%    same
+                     reads
+full load with SRAMs workload run, in the sign-off power check      40.79                     sign-off of the frozen
+                                                                                              56-lane layout, commit
+                                                                                              d744565
+==================== ============================================== ========= ======== ====== ==========================
 
-``make power-ratio`` measures them again from the hand-off netlist and the
-slow SPEF. The windows and their weights are in *Own checks on the 48-lane
-final design and the 56-lane placement*, Power ratios. The sign-off power of
-the full-load workload, with the SRAMs at the specification's figures, was
-40.79 mW, 20.33 mW of it SRAMs (*Sign-off of the frozen 56-lane layout*).
+``make power-ratio`` measures the first three rows again from the hand-off
+netlist and the slow SPEF, and the sign-off power check (``make signoff``)
+the last. The windows and their weights are in *Own checks on the 48-lane
+final design and the 56-lane placement*, Power ratios. In the last row the
+SRAMs count 20.33 mW at the specification's figures (*Sign-off of the frozen
+56-lane layout*).
 
 What rests on an estimate
 -------------------------
