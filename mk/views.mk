@@ -63,8 +63,8 @@ views-check:
 	tclsh scripts/compare_arcs.tcl $(CHECK_DIR) | tee $(CHECK_DIR)/arcs.log
 
 # The read-back must fail on an abstract that lost a pin and on a timing
-# model cut off part way. Each damaged set of views is a copy of links to the good
-# files with one file written anew.
+# model cut off part way. Each damaged set of views is a copy of links to
+# the good files with one file written anew.
 BAD_DIR := build/views-check/bad
 
 views-check-bad:
