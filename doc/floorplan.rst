@@ -170,39 +170,116 @@ signals and M4 to M7 for clocks.
 Power grid
 ----------
 
-The grid is built from M1 rails to an M8 and M9 mesh under the bumps. Each
-rail's bumps stand on a 50 um pitch, and the VSS bumps are offset from the VDD
-bumps by 25 um in both directions. Each bump lands on the crossing of an M8
-and an M9 strap of its own net.
+The grid runs from M1 rails to M9 straps under the bumps. Each rail's bumps
+stand on a 50 um pitch, and the VSS bumps are offset from the VDD bumps by
+25 um in both directions. M8 and M9 carry nothing but the grid.
 
-===== ========= ========== =========== ================================
-layer direction width (um) pitch (um)  role
-===== ========= ========== =========== ================================
-M1    rows      0.018      0.27        rails of the cell rows
-M2    rows      0.018      0.27        second rail, joined to M5
-M5    vertical  0.12       5.4         straps over the rows
-M5    vertical  0.12       2.16        straps over each SRAM's M4 pins
-M6    horizontal 0.288     5.4         straps
-M7    vertical  0.544      10.8        straps
-M8    horizontal 1.6       50 per net  mesh under the bumps
-M9    vertical  1.6        50 per net  mesh under the bumps, block pins
-===== ========= ========== =========== ================================
+===== ========== ========== =========== ======================================
+layer direction  width (um) pitch (um)  role
+===== ========== ========== =========== ======================================
+M1    rows       0.018      0.27        rails of the cell rows
+M2    rows       0.018      0.27        second rail, joined to M5
+M5    vertical   0.12       5.4         straps over the rows
+M5    vertical   0.12       2.16        straps over each SRAM's M4 pins
+M6    horizontal 0.288      5.4         straps
+M7    vertical   0.544      10.8        straps
+M8    horizontal 2.0        3.0         VDD and VSS alternate, 6.0 per net
+M9    vertical   6 x 1.8    4.0         one bundle under each bump column,
+                                        50 per net, block pins
+===== ========== ========== =========== ======================================
 
-The first VDD straps of M8 and M9 lie 12.5 um from the lower left corner of
-the core and the first VSS straps 37.5 um from it. The kit's rules want wider
-cut spacing than the default via arrays give above M6, so the M6 to M7 and M7
-to M8 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um. The
-SRAM grid joins each SRAM's horizontal M4 supply pins to its own M5 straps,
-which the core's M6 straps cross.
+A bump feeds the M9 bundle of its column, the bundle feeds every M8 strap of
+its net that it crosses, and M8 feeds M7 every 6 um. Current therefore runs
+along a column in M9 and across the columns in M8, and no point of the core
+is more than half a bump pitch from a column of either net.
+
+The kit's rules want wider cut spacing than the default via arrays give above
+M6, so the M6 to M7 and M7 to M8 vias use a cut pitch of 0.078 um and the M8
+to M9 vias 0.114 um. The SRAM grid joins each SRAM's horizontal M4 supply pins
+to its own M5 straps, which the core's M6 straps cross.
+
+Bump alignment
+~~~~~~~~~~~~~~
+
+VDD and VSS together form a 25 um lattice. The core is 231.66 um high, so ten
+rows fit, and they are centred: the first VDD row lies 3.33 um above the core's
+lower edge and the last VSS row 3.33 um below its upper edge. Each net then has
+five rows, and each net's far edge lies 28.33 um from its nearest row. Across
+the 308.772 um width twelve columns fit, centred with the first VDD column
+16.886 um from the core's left edge, so each net has six columns and its far
+edge lies 41.89 um from its nearest column. Both nets have 30 bumps over the
+block, and the coverage of one is the mirror image of the other's.
+
+The previous alignment put the first VDD bump 12.5 um from the core corner.
+It left VSS four rows against five for VDD, and the top 44 um of the core,
+where the weight SRAMs and their clock lead repeaters sit, had no VSS row.
+
+============================ ========================= =========================
+bump                         core coordinates (um)     die coordinates (um)
+============================ ========================= =========================
+first VDD bump               (16.886, 3.33)            (19.046, 5.49)
+first VSS bump               (41.886, 28.33)           (44.046, 30.49)
+pitch, each net              50 x 50                   50 x 50
+bumps over the block         30 VDD, 30 VSS
+============================ ========================= =========================
+
+The outer pads of the lowest VDD row and the highest VSS row overhang the die
+edge by about 2.5 um, which the SoC's bump map must allow for. The
+integration notes give this alignment as what the block needs of the SoC.
+
+Strap widths
+~~~~~~~~~~~~
+
+The widths follow from the current per bump and the strap resistance. At full
+load the sign-off power run gives 40.86 mW at SS (0.63 V), or 64.9 mA a rail,
+and 2.16 mA a bump with 30 bumps a net. The sign-off drop analysis prices M7,
+M8 and M9 at 0.401 ohm a square and a V8 cut at 6.3 ohm.
+
+Half of a bump's current, 1.08 mA, leaves it along its M9 column in each
+direction and is drawn off evenly over the 25 um to the midpoint between two
+bumps. A strap of width W then drops
+
+    dV = I L r / 2 = 1.08 mA x 25 um x (0.401 / W) ohm/um / 2 = 5.4 mV um / W
+
+At the former width of 1.6 um that is 3.4 mV, or 0.54% of the supply, before
+any current has left the mesh, and the former M8 straps, which ran only along
+the bump rows, added the same again, with M7 carrying the current the last
+25 um across the rows (2.2 mV more). The drop budget is 2.2% (13.9 mV), and
+the cells' own rails and vias take most of it where the MAC array is dense,
+so we hold each top layer to under 0.1% (0.63 mV):
+
+- M9 needs W of at least 5.4 / 0.63 = 8.6 um a column. The kit allows no
+  strap wider than 2 um, and the grid generator drops every second strap of
+  one net closer than about 2 um, so a column gets six straps of 1.8 um at a
+  4.0 um pitch: 10.8 um of metal in a 21.8 um bundle, 0.50 mV, with 3.2 um
+  left to the other net's bundle.
+- M8 straps alternate between the nets at 3.0 um, each 2.0 um wide with the
+  1.0 um space the kit asks of wide metal. One strap of a net serves a 6 um
+  by 50 um band, 0.26 mA, so each half carries 0.13 mA over 25 um and drops
+  0.13 mA x 25 um x 0.2 ohm/um / 2 = 0.33 mV.
+- M7 is fed by M8 every 6 um, so its own drop is a few microvolts.
+
+Feed points and drop
+~~~~~~~~~~~~~~~~~~~~
 
 The power grid stage writes the feed points for the drop analysis to
-build/blondin_sr/power_sources.toml: five points on the M9 strap under each
-bump, 3.6 um apart, so that the source spreads over a 16 um bump as it does on
-the die. It writes them as a whole TOML file, and its output for the fixed
-outline is committed as signoff/blondin_sr.power.toml. In that outline VDD
-has 30 bumps in five rows and VSS 24 in four, since the fifth VSS row would
-fall 6 um above the core. The top edge of the core lies 44 um from the last
-VSS row, and the worst VSS drop (2.39% against 2.4%) is found there.
+build/blondin_sr/power_sources.toml: on each of the four M9 straps under a
+16 um pad, at five heights 3.6 um apart, so that the source spreads over the
+pad as it does on the die. It writes them as a whole TOML file, and its
+output for the fixed outline is committed as signoff/blondin_sr.power.toml
+(552 points a net).
+
+The sign-off drop check on the same full-load activity, before and after the
+change (runs/power_grid.rst):
+
+====== ===================================== =====================================
+net    1.6 um mesh, first alignment          bundles, centred alignment
+====== ===================================== =====================================
+VDD    1.98%, 12.5 mV at a clock buffer      0.83%, 5.25 mV at an SRAM lead
+       (111.0, 185.5)                        repeater (279.5, 231.9)
+VSS    2.39%, 15.1 mV at an SRAM lead        0.83%, 5.25 mV at an SRAM lead
+       repeater (144.5, 232.7)               repeater (225.8, 232.2)
+====== ===================================== =====================================
 
 Scan
 ----

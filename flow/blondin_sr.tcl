@@ -50,9 +50,11 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}        ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
-set bump_pitch 50.0                      ;# per rail, VSS offset by half
-set bump_offset {12.5 12.5}              ;# first VDD bump from the core corner
-set mesh_width 1.6                       ;# M8 and M9 under the bumps
+set bump_pitch 50.0                      ;# per rail, VSS offset by half in x and y
+set bump_offset {16.886 3.33}            ;# first VDD bump from the core corner, centred
+set bump_pad 16.0                        ;# pad width that feeds the M9 straps below it
+set m8_strap {2.0 1.0 6.0 0.5}           ;# width spacing pitch offset, VDD and VSS alternate
+set m9_bundle {6 1.8 2.2}                ;# straps, width, spacing under each bump column
 set sram_strap {0.12 0.072 2.16 0.54}    ;# M5 over the SRAMs' M4 pins
 
 # SCAN
