@@ -114,7 +114,7 @@ number against the clock edge at the block's clock port, which is why they
 differ by corner. Each number is the budget moved by the clock arrival at a
 register near the mean at that corner, the late arrival for input setup and
 output hold and the early one otherwise. Against the block's own timing this is pessimistic at outputs by
-the clock reconvergence credit, 2 to 14 ps in the last read-back (*Hand-off
+the clock reconvergence credit, 2 to 15 ps in the last read-back (*Hand-off
 views and their read-back*).
 
 ====== ========== ========== ============ ==============================================
@@ -146,7 +146,7 @@ does its own cells. They keep the clock-to-output arcs of scan_out, which
 carries no meaning in mission mode and should be false at the SoC too.
 
 Read with the hand-off SDC, the models gave the port slack of the hand-off
-netlist to within 3.5 ps (*Hand-off views and their read-back*).
+netlist to within 3.6 ps (*Hand-off views and their read-back*).
 
 Resets
 ------

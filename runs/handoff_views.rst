@@ -2,16 +2,26 @@ Hand-off views and their read-back
 ==================================
 
 We wrote the hand-off views from the final database and read each of them
-back as the SoC will: ``make views views-check views-check-bad THREADS=4``
-with the scripts of commit 73ac26f. The database was the one in
-build/blondin_sr at the time, built from the tree of commit 9fdb0f0 (41,886
-cells from synthesis, 48,771 instances after the ECO with the ten SRAMs
-among them, and 151,273 fill, decap and tap cells). It predates the grid now being
-redesigned, so every figure below is to be taken again on the next final
-database.
+back as the SoC will, with ``make views views-check views-check-bad
+THREADS=4``, twice:
+
+- run 1, with the scripts of commit 73ac26f, on the database built from
+  11:27 to 11:32 from the tree of commit 9fdb0f0 (41,886 cells from
+  synthesis, 48,771 instances after the ECO with the ten SRAMs among them,
+  and 151,273 fill, decap and tap cells),
+- run 2, with the scripts of commit 2242491, on the database rebuilt from
+  12:05 to 12:11 from the tree after commit 9c47463, whose grid scripts
+  held the redesigned M8 and M9 mesh, not yet committed (49,050 instances
+  and 151,396 fill, decap and tap cells).
+
+Both runs passed. The sections below give run 1 in full and run 2 where it
+differs. Run 2's database is not the one that sign-off passed, so its
+figures are to be taken again on the final grid.
 
 Views
 -----
+
+Sizes are those of run 1.
 
 ================================= ========= ===========================================
 file (build/blondin_sr/)          size      content
@@ -90,7 +100,7 @@ on chains 4, 8, 12 and 15, 9,340 in all, none inverting end to end.
 Port timing
 -----------
 
-The table gives the worst slack (ps) from or to each port in func mode:
+The table gives, for run 1, the worst slack (ps) from or to each port in func mode:
 the block as it was closed (the final database, the ECO stage's extraction
 and constraints/func.sdc, in the router's timer), the hand-off netlist with
 its SPEF and the hand-off SDC (OpenSTA), and the model in a wrapper with the
@@ -134,11 +144,47 @@ derate applies to them once.
 10 ps, or when the hand-off SDC gives more than 1 ps more slack than the
 block. Neither bound was approached.
 
+Run 2 on the rebuilt grid
+-------------------------
+
+The rebuilt grid has many more M8 and M9 straps, and the abstract took them
+all as pins (39 M8 and 37 M9 shapes for VDD, 39 and 36 for VSS). Every other
+read-back line was as in run 1, with 49,050 instances in both netlists. The
+chains traced as before. The clk reference register arrives at 394.4 to
+458.4 ps at SS and 212.8 to 245.2 ps at FF.
+
+============= ===== ======== ========== ======== ======== ========== ========
+port          check SS block SS netlist SS model FF block FF netlist FF model
+============= ===== ======== ========== ======== ======== ========== ========
+vin_valid     setup 203.94   203.93     202.08   327.39   327.46     325.39
+vin_valid     hold  78.36    78.39      80.52    50.86    50.84      53.18
+vin_data[0]   setup 210.56   210.53     210.45   342.51   342.43     342.44
+vin_data[0]   hold  91.20    91.20      91.20    43.23    43.30      43.22
+vout_valid    setup 147.53   142.25     141.39   275.86   273.32     272.77
+vout_valid    hold  134.92   129.77     129.49   78.35    75.75      75.67
+vout_data[0]  setup 183.60   178.60     177.90   311.80   309.22     309.01
+vout_data[0]  hold  92.58    87.33      87.12    44.78    42.22      42.13
+apb_psel      setup 2367.55  2367.99    2369.01  3607.58  3607.84    3608.94
+apb_psel      hold  423.55   423.47     421.65   47.68    47.59      45.78
+apb_pwdata[0] setup 3621.76  3622.02    3623.03  4209.60  4209.69    4210.84
+apb_pwdata[0] hold  438.65   438.44     436.94   52.07    51.97      50.30
+apb_pready    setup 3693.43  3684.60    3681.02  4243.66  4236.47    4233.54
+apb_pready    hold  429.34   420.48     422.67   50.11    42.95      44.94
+apb_prdata[0] setup 3732.71  3717.98    3714.84  4241.76  4237.49    4234.70
+apb_prdata[0] hold  468.44   453.88     455.57   63.50    59.07      60.99
+============= ===== ======== ========== ======== ======== ========== ========
+
+The pattern is that of run 1. The hand-off SDC gives the block's input slack
+to 0.5 ps and reads 2.5 to 5.3 ps less at the video outputs and 4.3 to 14.7
+ps less at the APB outputs. The models stay within 3.6 ps of the hand-off
+netlist.
+
 Failing twin
 ------------
 
 ``make views-check-bad`` runs the check on two copies of the views, each
-with one damaged file, and passed because both runs failed:
+with one damaged file, and passed in both runs because every damaged copy
+failed. In run 1:
 
 ================================== ==========================================================
 damage                             outcome
