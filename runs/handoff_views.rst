@@ -100,11 +100,11 @@ on chains 4, 8, 12 and 15, 9,340 in all, none inverting end to end.
 Port timing
 -----------
 
-The table gives, for run 1, the worst slack (ps) from or to each port in func mode:
-the block as it was closed (the final database, the ECO stage's extraction
-and constraints/func.sdc, in the router's timer), the hand-off netlist with
-its SPEF and the hand-off SDC (OpenSTA), and the model in a wrapper with the
-same SDC (OpenSTA).
+The table gives, for run 1, the worst slack (ps) from or to each port in
+func mode: the block as it was closed (the final database, the ECO stage's
+extraction and constraints/func.sdc, in the router's timer), the hand-off
+netlist with its SPEF and the hand-off SDC (OpenSTA), and the model in a
+wrapper with the same SDC (OpenSTA).
 
 ============= ===== ======== ========== ======== ======== ========== ========
 port          check SS block SS netlist SS model FF block FF netlist FF model
