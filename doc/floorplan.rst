@@ -407,15 +407,18 @@ its result, so every stage that extracts writes the SPEF and reads it back.
 Hand-off views
 --------------
 
-flow/views.tcl and flow/timing_view.tcl write the views from the final
-database into build/blondin_sr/views: the netlist without fill, decap and tap
-cells, the LEF abstract, the SDC, a SPEF a corner and a Liberty model a
-corner. The kit has one set of extraction rules, so both SPEF files hold the
-same extraction. Each Liberty model is written in a session of its own, from
-constraints without set_driving_cell, because with several corners loaded the
-fast model takes the slow clock-to-output, and the port driver would be
-counted into every arc. The GDS merges the kit's cell layouts at run time,
-and the SRAM cells stay empty, since the kit has no layout for them.
+flow/views.tcl, flow/timing_view.tcl and flow/handoff_sdc.tcl write the
+views from the final database into build/blondin_sr/views: the netlist
+without fill, decap and tap cells and one with them for LVS, the LEF
+abstract with the M8 and M9 straps as supply pins, a SPEF, a Liberty model a
+corner and an SDC for each mode and corner that sources nothing. The kit has
+one set of extraction rules, so both SPEF files hold the same extraction.
+Each Liberty model is written in a session of its own, from constraints
+without set_driving_cell, because with several corners loaded the fast model
+takes the slow clock-to-output, and the port driver would be counted into
+every arc. The GDS merges the kit's cell layouts at run time, and the SRAM
+cells stay empty, since the kit has no layout for them. doc/integration.rst
+describes the hand-off, and ``make views-check`` reads every view back.
 
 Floorplan check
 ---------------

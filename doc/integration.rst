@@ -42,34 +42,56 @@ figures count them at the width drawn.
 Power grid and bumps
 --------------------
 
-The block has one supply, VDD, at 0.7 V at TT, with VSS as its ground. Its
-grid runs from the M1 rails to the M8 and M9 mesh, and the SoC joins it only
-at the mesh.
-
-Supply current
-~~~~~~~~~~~~~~
-
-The current for the drop analysis is that of full-load power. Its SRAM part
-is not taken from a model of the SRAMs but from the specification's
-figures: 1.5 mW for each 2048x39 and 4 mW for each 64x256 at full load, and
-0.05 mW for an SRAM that is disabled. At full load the ten SRAMs therefore
-count 20 mW. In idle none is enabled, and the ten count 0.5 mW.
+The block has one supply, VDD, with VSS as its ground. Its grid runs from the
+M1 rails to M9, and the SoC joins it only through bumps on the M9 straps.
+*Blondin-SR floorplan and power grid*, Power grid, gives the layers and the
+derivation of the widths.
 
 Bump alignment
 ~~~~~~~~~~~~~~
 
-Bumps stand on a 50 um pitch for each rail. Each must land on a crossing of
-an M8 and an M9 strap of its own net, and the straps of the abstract give
-where those crossings are. The block's drop figures hold only for the bump
-positions they were computed with.
+The block needs each rail's bumps on a 50 um pitch, with the VSS lattice
+offset from the VDD lattice by 25 um in both directions, and the lattice
+placed on the block as follows (origin at the die's lower left corner):
 
-Drop budget
-~~~~~~~~~~~
+================= ===================== ======================================
+bump              die coordinates (um)  lands on
+================= ===================== ======================================
+first VDD bump    (19.046, 5.49)        the VDD M9 bundle of column x = 19.046
+first VSS bump    (44.046, 30.49)       the VSS M9 bundle of column x = 44.046
+further bumps     + 50 um in x and y    30 VDD and 30 VSS over the block
+================= ===================== ======================================
+
+Each M9 bundle is six 1.8 um straps at a 4.0 um pitch, centred on its bump
+column, so a 16 um pad covers four of them. The pads of the lowest VDD row
+and the highest VSS row overhang the die edge by about 2.5 um. A bump map
+that is shifted against this lattice lands pads on the wrong net's straps,
+and a map with fewer bumps voids the drop figures below.
+
+Supply current and drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================================= =========== =============================
+figure                            value       source
+================================= =========== =============================
+full-load power, SS, 0.63 V       40.86 mW    sign-off power check
+supply current, each rail         64.9 mA     40.86 mW / 0.63 V
+current a bump (30 a rail)        2.16 mA     average
+static drop, VDD and VSS          0.83%       sign-off ir check at full load
+static drop at 1.25x full load    1.04%       scaled, against 3%
+================================= =========== =============================
 
 The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times full-load power. The drops of the SoC grid and of the block
-add, so that limit is shared between the two levels. The block's drop rests
-on the SRAM figures above and moves with them.
+add, so the SoC may take the rest of that 3% (about 1.9% at 1.25 times full
+load) for its own grid and bumps. The figures come from the run named in the
+README's targets table.
+
+The current rests on the specification's SRAM figures, not on a model of the
+SRAMs: 1.5 mW for each 2048x39 and 4 mW for each 64x256 at full load, and
+0.05 mW for an SRAM that is disabled. At full load the ten SRAMs count about
+20 mW of the total. In idle none is enabled, and the ten count 0.5 mW. The
+drop moves with those figures.
 
 Clocks
 ------
