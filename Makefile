@@ -209,19 +209,55 @@ ci:
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # SIGN-OFF
-SIGNOFF_DIR := build/signoff-full
+# The block is built to GDS with the ECO and the hand-off views. The sign-off
+# command then runs beside the own checks, which take the final views one
+# after another and end with their failing twins. With -k every check and
+# every twin runs whatever the others gave, and make signoff fails if any
+# step failed or did not run.
+# SIGNOFF_JOBS=1 runs the sign-off command alone first, for a machine that
+# cannot hold both.
+SIGNOFF_DIR   := build/signoff-full
+SIGNOFF_TABLE := build/signoff-steps.txt
+SIGNOFF_JOBS  ?= 2
+OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report own-checks-bad
+SIGNOFF_STEPS := block signoff-run $(OWN_STEPS)
 
-signoff: $(FINAL_DB) $(GDS) $(SRAM_POWER)
-	$(MAKE) clock-report
+# The own checks would otherwise choose between the final views and the
+# placement by file age.
+FINAL_VIEWS := OWN_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v OWN_DEF=$(FINAL_DEF) \
+               OWN_SPEF=$(BUILD_DIR)/views/$(DESIGN)_slow.spef
+
+.PHONY: block signoff-run signoff-checks own-check-steps $(addprefix step-,$(SIGNOFF_STEPS))
+
+block: $(GDS) $(SRAM_POWER) views
+
+signoff-run:
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS)
+
+# One at a time, because the power, SRAM enable and failing twin checks share
+# their simulations.
+own-check-steps:
+	for check in $(OWN_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
+
+signoff-checks: step-signoff-run own-check-steps
+
+signoff:
+	@start=$$(date +%s); rm -f $(SIGNOFF_TABLE); \
+	if $(MAKE) --no-print-directory -j 3 step-block STEP_TABLE=$(SIGNOFF_TABLE); then \
+	    $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-checks STEP_TABLE=$(SIGNOFF_TABLE) $(FINAL_VIEWS) || true; \
+	fi; \
+	$(call step_summary,$(SIGNOFF_STEPS),$(SIGNOFF_TABLE)); \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "make signoff took $$(( seconds / 60 )) min $$(( seconds % 60 )) s"; \
+	[ $$failed -eq 0 ]
 
 # STEPS
 # A step makes one target in a make of its own, prints when it started and
-# how long it took, and adds a row to STEP_TABLE. make ci ends with the table
-# of its steps.
+# how long it took, and adds a row to STEP_TABLE. make ci and make signoff end
+# with the table of their steps.
 STEP_TABLE ?= build/ci-steps.txt
 
-$(addprefix step-,$(CI_STEPS)): step-%:
+$(addprefix step-,$(sort $(CI_STEPS) $(SIGNOFF_STEPS))): step-%:
 	@echo "$$(date +%T) start $*"
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $* || status=$$?; \
