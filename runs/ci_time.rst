@@ -1,0 +1,143 @@
+Time of a CI run
+================
+
+CI runs ``make ci`` on every landing, and should take about 20 minutes. To
+see where the time goes, every step of ``make ci`` now prints when it starts
+and how long it took, and the run ends with a table of its steps (commits
+af0ad13 and f41ea5f). We measured in a fresh clone of the repository with an empty HOME, as CI does
+(``git clone``, then ``.ci/run``), with THREADS=4 because other jobs shared
+the 15-core machine. The load figures are the one-minute load average,
+sampled every 15 s during the run, and include the run itself.
+
+Where the time went
+-------------------
+
+Before the change, ``make ci`` ran its steps one after another. At commit
+af0ad13 it took 740 s at a mean load of 11.5:
+
+::
+
+    step                 start    duration  verdict
+    function-checks      11:36:09    370 s  pass
+    model-test           11:42:19      1 s  pass
+    synth                11:42:20     26 s  pass
+    place                11:42:46     41 s  pass
+    equivalence          11:43:27     28 s  pass
+    early                11:43:55    269 s  pass
+    check-floorplan      11:48:24      2 s  pass
+    check-floorplan-bad  11:48:26      3 s  pass
+    make ci took 740 s
+
+Two steps took 86% of the run, and both are runs of the sign-off command:
+
+- The function checks (lock, design, bench, coverage and mutants) took
+  370 s. Building the testbench took about a minute, and the bench and
+  coverage groups ended after 90 s. The mutant group then took each of its
+  51 mutants through the testbench runs until one failed, four at a time,
+  for 209 s, and ran its proofs for another 10 s. It ended at 367 s with
+  46 caught, one proved equal and the four known survivors.
+- The early checks took 269 s. The sign-off command exported the placed DEF
+  (8 s), then timed both modes at three corners in six single-threaded
+  sessions. With four jobs they ran in two waves of about a minute each.
+  Two audit sessions (func and shift, SS) then took 136 s on one thread
+  each.
+
+Synthesis, placement and the equivalence check took 95 s together. Nothing
+in the run was computed twice. The placed netlist is written once, for the
+equivalence check. The DEF export inside the early checks belongs to the
+sign-off command.
+
+The function checks need only the sources, and the flow needs neither their
+results nor the model test. After placement, the equivalence check, the
+early checks and the floorplan check each read the placement and nothing
+else.
+
+Change
+------
+
+``make ci`` now runs its steps in a make of its own with four jobs and
+``-k`` (commit 1628186):
+
+- The function checks and the model test start at once, beside synthesis.
+- Placement follows synthesis. Then the equivalence check, the early checks
+  and the floorplan check run side by side.
+- The failing twin of the floorplan check follows the floorplan check,
+  because both write the same log.
+- A failed step stops only the steps that need its result. The table lists
+  every step, and one that did not run counts as failed.
+- The output of each command is printed whole when it ends
+  (``--output-sync=line``), so the logs of steps running together do not
+  mix. The start and end lines of each step are printed at once.
+
+At most three steps use their full thread count at the same time (the
+function checks, the equivalence check and the early checks, for the half
+minute of the equivalence check). ``.ci/run`` therefore sets THREADS=5
+unless the environment gives another value, so that CI stays within 15
+cores. No check was dropped or changed. The sign-off command runs the same
+groups with the same mutant draw and coverage, the flow builds the same
+placement, and the equivalence check reads the same netlist.
+
+Results
+-------
+
+After the change, at commit f41ea5f, the run took 337 s at a mean load of
+10.5. The machine's busy cores averaged 9.3, of which the run itself used
+5.9 (1,995 s of processor time):
+
+::
+
+    step                 start    seconds   cpu s  verdict
+    function-checks      12:03:24     337    1227  pass
+    model-test           12:03:24       1       1  pass
+    synth                12:03:24      18      28  pass
+    place                12:03:42      30      85  pass
+    equivalence          12:04:12      28      53  pass
+    early                12:04:12     244     597  pass
+    check-floorplan      12:04:12       3       2  pass
+    check-floorplan-bad  12:04:15       2       2  pass
+    make ci took 337 s
+
+The load changed a lot while we measured, so we ran each version twice:
+
+====================== ========= ========== ========== ===============
+run                    commit    mean load  make ci    longest step
+====================== ========= ========== ========== ===============
+one step at a time     af0ad13   11.5       740 s      function, 370 s
+one step at a time     af0ad13   22.0       851 s      function, 469 s
+side by side           1628186   25.2       490 s      function, 490 s
+side by side           f41ea5f   10.5       337 s      function, 337 s
+====================== ========= ========== ========== ===============
+
+At about the same load, the run went from 740 s to 337 s. On the busier
+machine it went from 851 s to 490 s. Commit f41ea5f only fixed the processor
+time column, which read zero at 1628186.
+
+Step times per run:
+
+==================== ======== ======== ======== ========
+step (s)             af0ad13  af0ad13  1628186  f41ea5f
+==================== ======== ======== ======== ========
+function-checks      370      469      490      337
+model-test           1        1        2        1
+synth                26       20       28       18
+place                41       39       69       30
+equivalence          28       31       64       28
+early                269      285      361      244
+check-floorplan      2        3        5        3
+check-floorplan-bad  3        2        4        2
+whole run            740      851      490      337
+==================== ======== ======== ======== ========
+
+The function checks now set the length of a run. The flow beside them
+(synthesis, placement, then the early checks) took 292 s in the last run.
+
+Not measured
+------------
+
+- Every run used THREADS=4. CI itself now runs with THREADS=5, which was
+  not measured.
+- The early checks still time their six mode and corner sessions in two
+  waves at four or five jobs.
+- All four runs passed, so a failing step in the parallel run was seen only
+  in a dry run (``make -n ci``, in which the floorplan check's failing twin
+  fails because the dry check passes).
