@@ -6,9 +6,9 @@ see where the time goes, every step of ``make ci`` now prints when it starts
 and how long it took, and the run ends with a table of its steps (commits
 af0ad13 and f41ea5f). We measured in a fresh clone of the repository with an
 empty HOME, as CI does (``git clone``, then ``.ci/run``), with THREADS=4
-because other jobs shared the 15-core machine. The load figures are the one-
-minute load average, sampled every 15 s during the run, and include the run
-itself.
+because other jobs shared the 15-core machine. The load figures are the
+one-minute load average, sampled every 15 s during the run, and include the
+run itself.
 
 Where the time went
 -------------------
