@@ -219,7 +219,8 @@ ci:
 SIGNOFF_DIR   := build/signoff-full
 SIGNOFF_TABLE := build/signoff-steps.txt
 SIGNOFF_JOBS  ?= 2
-OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report own-checks-bad
+OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
+                 views-check own-checks-bad views-check-bad
 SIGNOFF_STEPS := block signoff-run $(OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the
@@ -231,8 +232,9 @@ FINAL_VIEWS := OWN_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v OWN_DEF=$(FINAL_DEF) \
 
 block: $(GDS) $(SRAM_POWER) views
 
+# RELEASE=1 holds the run to the release bars, under which nothing may be open.
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(if $(RELEASE),--release)
 
 # One at a time, because the power, SRAM enable and failing twin checks share
 # their simulations.
