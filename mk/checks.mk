@@ -1,9 +1,10 @@
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, four-state
-# reset, the idle and bicubic-only power ratios, the SLVT share and the
-# utilization at the floorplan. Each has a -bad twin that must fail.
+# reset, the idle and bicubic-only power ratios, the SRAM enables by mode,
+# the SLVT share and the utilization at the floorplan. Each has a -bad twin
+# that must fail.
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad \
-        power-ratio power-ratio-bad slvt-share slvt-share-bad utilization utilization-bad FORCE
+        power-ratio power-ratio-bad sram-enables sram-enables-bad slvt-share slvt-share-bad utilization utilization-bad FORCE
 
 OWN_DIR     := build/owncheck
 CELL_MODELS := $(OWN_DIR)/cells/asap7_ss_cells.v
@@ -37,9 +38,9 @@ $(OWN_DIR)/placed.v: $(OWN_DIR)/placed.stamp
 
 FORCE:
 
-own-checks: scan-shift fourstate power-ratio slvt-share utilization
+own-checks: scan-shift fourstate power-ratio sram-enables slvt-share utilization
 
-own-checks-bad: scan-shift-bad fourstate-bad power-ratio-bad slvt-share-bad utilization-bad
+own-checks-bad: scan-shift-bad fourstate-bad power-ratio-bad sram-enables-bad slvt-share-bad utilization-bad
 
 # Cell models from the slow Liberty files, which cover all three thresholds.
 # The clock gate has no function there and comes from rtl/sim.
@@ -80,40 +81,67 @@ fourstate-bad:
 	    FOURSTATE_RTL="$(filter-out rtl/output_store.v,$(RTL_FILES)) $(OWN_DIR)/fourstate_bad/output_store.v"; then \
 	    echo "fourstate passed an output store without its sender reset"; exit 1; fi
 
-# Activity windows of testbench runs on the netlist, in clk cycles from the
-# first pixel of input row 4. Full load is averaged over a 17,600-cycle line
-# from its active part (15,360 cycles) and its blanking. Bicubic-only is taken
+# Activity windows of testbench runs on the netlist, in clk cycles. Full load
+# is averaged over a 17,600-cycle line from its active part (15,360 cycles)
+# and its blanking, from the first pixel of input row 4. Bicubic-only is taken
 # inside the active part of a 96-pixel line of the fifth frame, which runs
-# bicubic-only after a full-load frame. Idle follows the start-up reads.
-# The copy of the testbench runs on past its first 20 failed checks, since
-# only its stimulus is needed here.
-POWER_DIR           := $(OWN_DIR)/power
+# bicubic-only after a full-load frame. The first idle window follows the
+# start-up reads, with much of the block still unknown. The second follows a
+# full-load frame (48 x 8, 600-cycle rows) whose source stops after row 4:
+# the frame is abandoned 1,200 edges after its last pixel, and the window
+# starts 100 edges later and ends 83 edges before the next frame.
+# Every run must end with the testbench passing.
+POWER_DIR           ?= $(OWN_DIR)/power
 WINDOW_full_active  := workload +window_row=4 +window_offset=2000 +window_cycles=4000
 WINDOW_full_blank   := workload +window_row=4 +window_offset=15400 +window_cycles=2000
 WINDOW_bicubic      := bicubic +window_frame=5 +window_row=4 +window_offset=100 +window_cycles=600
-WINDOW_idle         := idle +window_access=7 +window_offset=1200 +window_cycles=4000
-POWER_IDLE_WINDOW   ?= idle
+WINDOW_idle         := idle +window_access=7 +window_offset=1200 +window_cycles=4000 +window_idle
+WINDOW_idle_lost    := lost_source +window_frame=3 +window_stop=1300 +window_cycles=700 +window_idle
+POWER_IDLE_WINDOWS  ?= idle idle_lost
+POWER_RUNS          := full_active full_blank bicubic $(POWER_IDLE_WINDOWS)
 POWER_WINDOWS       := full=$(POWER_DIR)/full_active.vcd:0.8727 full=$(POWER_DIR)/full_blank.vcd:0.1273 \
-                       bicubic=$(POWER_DIR)/bicubic.vcd idle=$(POWER_DIR)/$(POWER_IDLE_WINDOW).vcd
+                       bicubic=$(POWER_DIR)/bicubic.vcd $(foreach window,$(POWER_IDLE_WINDOWS),idle=$(POWER_DIR)/$(window).vcd)
 
 $(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) tb/blondin_sr_tb.sv tb/sr_model.sv scripts/power_window.sv
 	@mkdir -p $(@D)
-	sed 's/if (failures >= 20)/if (failures >= 1000000)/' tb/blondin_sr_tb.sv > $(POWER_DIR)/blondin_sr_tb.sv
-	grep -q 'failures >= 1000000' $(POWER_DIR)/blondin_sr_tb.sv
-	printf '%s\n' $(SIM_MODELS) $(OWN_NETLIST) tb/sr_model.sv $(POWER_DIR)/blondin_sr_tb.sv scripts/power_window.sv > $@
+	printf '%s\n' $(SIM_MODELS) $(OWN_NETLIST) tb/sr_model.sv tb/blondin_sr_tb.sv scripts/power_window.sv > $@
 
+# The window ends with $dumpoff while the testbench runs on, and the file is
+# cut there, so that the unknown values written at the close and the run's last
+# time stamp stay out of the window.
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/files.f
 	$(call simulate,$<,blondin_sr_tb,1,+test=$(firstword $(WINDOW_$*)) +period_ns=0.84175 $(wordlist 2,9,$(WINDOW_$*)) +window_file=$@,$(POWER_DIR)/$*.log)
+	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
 	grep -q 'power window: closed' $(POWER_DIR)/$*.log
+	offset=$$(grep -b -m1 -x -F '$$dumpoff' $@ | cut -d: -f1); test -n "$$offset"; truncate -s $$offset $@
+
+# Unknown share and SRAM enables of a window, from one pass over its file.
+$(POWER_DIR)/%.summary: $(POWER_DIR)/%.vcd scripts/sram_enables.py
+	python3 scripts/sram_enables.py scan $< $(OWN_NETLIST) $@
 
 power-ratio: private THREADS := 3
-power-ratio: $(foreach window,full_active full_blank bicubic idle,$(POWER_DIR)/$(window).vcd) $(LIB_SS)
+power-ratio: $(foreach window,$(POWER_RUNS),$(POWER_DIR)/$(window).vcd $(POWER_DIR)/$(window).summary) $(LIB_SS)
 	$(call layout_script,scripts/power_ratio.tcl,LIB_FILES="$(LIB_SS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_WINDOWS="$(POWER_WINDOWS)",power_ratio)
 
-# Idle judged on the bicubic-only window must miss its limit.
+# Bicubic-only activity given as one of the idle windows must miss the idle
+# limit, since idle is judged on the higher window.
 power-ratio-bad:
-	if $(MAKE) power-ratio POWER_IDLE_WINDOW=bicubic; then \
+	if $(MAKE) power-ratio POWER_IDLE_WINDOWS="idle bicubic"; then \
 	    echo "power-ratio passed bicubic-only activity as idle"; exit 1; fi
+
+# SRAM ENABLES
+# Clock edges with each SRAM's chip enable high or unknown, from the same
+# windows.
+SRAM_IDLE_WINDOWS ?= idle idle_lost
+SRAM_WINDOWS      := full=full_active blank=full_blank bicubic=bicubic $(addprefix idle=,$(SRAM_IDLE_WINDOWS))
+
+sram-enables: $(foreach window,$(SRAM_WINDOWS),$(POWER_DIR)/$(lastword $(subst =, ,$(window))).summary)
+	python3 scripts/sram_enables.py check $(foreach window,$(SRAM_WINDOWS),$(subst =,=$(POWER_DIR)/,$(window)).summary) \
+	    | tee $(POWER_DIR)/sram_enables.log
+
+sram-enables-bad:
+	if $(MAKE) sram-enables SRAM_IDLE_WINDOWS=full_active; then \
+	    echo "sram-enables passed full-load activity as idle"; exit 1; fi
 
 slvt-share: private THREADS := 3
 slvt-share:

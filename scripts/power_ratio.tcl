@@ -48,9 +48,10 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 
 # ACTIVITY AND POWER
-# A window is NAME=VCD or NAME=VCD:WEIGHT. Windows of one mode are averaged
-# by weight, so that full load can be the mean of an active and a blanking
-# part of a line.
+# A window is NAME=VCD:WEIGHT or NAME=VCD. Windows of one mode with weights are
+# averaged by weight, so that full load can be the mean of an active and a
+# blanking part of a line. Of windows without a weight the mode takes the
+# highest, so that idle is judged on its worse window.
 proc window_power {vcd} {
     read_vcd -scope blondin_sr_tb/dut $vcd
     sta::with_output_to_variable annotation { report_activity_annotation }
@@ -84,48 +85,81 @@ proc window_power {vcd} {
     return [list [expr {$total - $macro - $pad}] [expr {$leakage - $macro_leakage}] $macro $share]
 }
 
+# Share of the netlist's net bits that are unknown over the window, from the
+# window's summary beside its waveform.
+proc unknown_share {vcd} {
+    set summary [file rootname $vcd].summary
+    if {[catch {open $summary} channel]} {
+        puts "FAIL power ratio: no summary $summary"
+        exit 1
+    }
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^unknown_share ([0-9.]+)$} $text -> share]} {
+        puts "FAIL power ratio: no unknown share in $summary"
+        exit 1
+    }
+    return [expr {100.0 * $share}]
+}
+
 set power {}
-set lines {}
+set rows {}
 foreach mode {full bicubic idle} {
     set weights 0.0
     set cells 0.0
     set leakage 0.0
-    set count 0
+    set highest {}
     foreach window [setting POWER_WINDOWS] {
-        if {![regexp {^([a-z]+)=([^:]+)(?::([0-9.]+))?$} $window -> name vcd weight] || $name ne $mode} {
+        if {![regexp {^([a-z]+)=([^:]+)(?::([0-9.]+))?$} $window -> name vcd weight]} {
+            puts "FAIL power ratio: cannot read the window $window"
+            exit 1
+        }
+        if {$name ne $mode} {
             continue
         }
-        if {$weight eq ""} {
-            set weight 1.0
-        }
         lassign [window_power $vcd] window_cells window_leakage window_macro share
-        lappend lines [format "%-8s %-28s %6.3f %9.3f %9.3f %9.3f %7.1f" $mode [file tail $vcd] $weight \
-            [expr {1e3 * $window_cells}] [expr {1e3 * $window_leakage}] [expr {1e3 * $window_macro}] $share]
-        set cells [expr {$cells + $weight * $window_cells}]
-        set leakage [expr {$leakage + $weight * $window_leakage}]
-        set weights [expr {$weights + $weight}]
-        incr count
+        set unknown [unknown_share $vcd]
+        lappend rows [list $mode [file tail $vcd] [expr {$weight eq "" ? "max" : $weight}] \
+            $window_cells $window_leakage $window_macro $share $unknown]
+        if {$weight eq ""} {
+            if {$highest eq "" || $window_cells > [lindex $highest 0]} {
+                set highest [list $window_cells $window_leakage [file tail $vcd]]
+            }
+        } else {
+            set cells [expr {$cells + $weight * $window_cells}]
+            set leakage [expr {$leakage + $weight * $window_leakage}]
+            set weights [expr {$weights + $weight}]
+        }
     }
-    if {$count == 0} {
+    if {$highest ne "" && $weights > 0.0} {
+        puts "FAIL power ratio: $mode mixes windows with and without a weight"
+        exit 1
+    }
+    if {$highest ne ""} {
+        dict set power $mode $highest
+    } elseif {$weights > 0.0} {
+        dict set power $mode [list [expr {$cells / $weights}] [expr {$leakage / $weights}] "weighted mean"]
+    } else {
         puts "FAIL power ratio: no window for $mode"
         exit 1
     }
-    dict set power $mode [list [expr {$cells / $weights}] [expr {$leakage / $weights}]]
 }
 
 # REPORT
 puts "power at SS, 0.63 V, 100 C on $def_file, parasitics $parasitics"
-puts [format "%-8s %-28s %6s %9s %9s %9s %7s" mode window weight cells_mW leak_mW sram_mW pins_%]
-foreach line $lines {
-    puts $line
-}
 set full [lindex [dict get $power full] 0]
+puts [format "%-8s %-20s %6s %9s %9s %9s %7s %9s %7s" mode window weight cells_mW leak_mW sram_mW pins_% unknown_% full_%]
+foreach row $rows {
+    lassign $row mode name weight cells leakage macro share unknown
+    puts [format "%-8s %-20s %6s %9.3f %9.3f %9.3f %7.1f %9.1f %7.1f" $mode $name $weight [expr {1e3 * $cells}] \
+        [expr {1e3 * $leakage}] [expr {1e3 * $macro}] $share $unknown [expr {100.0 * $cells / $full}]]
+}
 set failed 0
 foreach mode {full bicubic idle} {
-    lassign [dict get $power $mode] cells leakage
+    lassign [dict get $power $mode] cells leakage source
     set ratio [expr {$cells / $full}]
     if {$mode eq "full"} {
-        puts [format "%-8s standard cells %.3f mW (leakage %.3f mW)" $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}]]
+        puts [format "%-8s standard cells %.3f mW (leakage %.3f mW), %s" $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] $source]
         continue
     }
     set limit [dict get $limits $mode]
@@ -133,8 +167,8 @@ foreach mode {full bicubic idle} {
     if {$verdict eq "FAIL"} {
         incr failed
     }
-    puts [format "%s %-8s standard cells %.3f mW (leakage %.3f mW), %.1f %% of full load, limit %.0f %%" \
-        $verdict $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
+    puts [format "%s %-8s standard cells %.3f mW (leakage %.3f mW), %.1f %% of full load, limit %.0f %%, from %s" \
+        $verdict $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] [expr {100.0 * $ratio}] [expr {100.0 * $limit}] $source]
 }
 if {$failed > 0} {
     exit 1
