@@ -243,3 +243,185 @@ Not covered
   unknown on unloaded weights, and does not judge vout_data while vout_valid
   is high.
 - Scan capture was not simulated, only shift.
+
+Power runs on the passing testbench
+-----------------------------------
+
+The power windows now come from the testbench itself, which must pass in
+the same run, and a second idle window follows traffic. ``make power-ratio
+sram-enables`` ran on two states of build/blondin_sr, both built from the
+RTL of commit fea8fc6 (the line-start fix) with the testbench of commit
+3b9cbdd:
+
+- the placement (placed.def, with wires estimated from it and ideal clocks),
+- the final views (views/blondin_sr.v, final.def and the slow SPEF) of the
+  same build, which is not the frozen database that the sign-off record above
+  passed.
+
+Why the copy was there
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power rule ran a copy of the testbench that went on past its failed
+checks. We ran the testbench as it is in the simulator, in four states from
+unknown, with the cell models from the slow Liberty files. The four runs that
+the windows use (workload, bicubic, idle and lost_source) passed on the placed
+and final netlists of the build before commit fea8fc6 with no window bound,
+and again on both netlists of this build as the power runs below, each log
+ending in ``BENCH PASS``.
+
+So no unknown state outlives reset, no check reads an unknown value and no
+race at zero delay shows. The failures that the copy hid were those of the
+48-lane netlist, which was older than the testbench (see the first section).
+The copy also hid a fault of the window module. It ended the run with
+``$finish`` when the window closed, so no power run ever reached the
+testbench's verdict, and the rule looked only for the window's closing line.
+
+We changed the set-up, not the testbench:
+
+- the window module switches the dump off with ``$dumpoff`` and lets the run
+  go on to its verdict. The rule cuts the file at the ``$dumpoff`` line, since
+  the simulator writes every net as unknown there and adds a time stamp at the
+  end of the run,
+- the rule fails unless the simulator exits 0 and the log holds
+  ``BENCH PASS``,
+- the copy is gone, and the real tb/blondin_sr_tb.sv is compiled.
+
+A window run given a run name that the testbench does not know showed the
+rule failing after the window had closed::
+
+    power window: closed at 161.195 ns
+    BENCH FAIL
+    make: *** [mk/checks.mk:113: build/owncheck/power_failing/idle.vcd] Error 1
+    make: *** Deleting file 'build/owncheck/power_failing/idle.vcd'
+
+Windows
+~~~~~~~
+
+The second idle window comes from the lost_source run. Its third frame
+(48 x 8, full load, 600-cycle rows) stops after row 4, the block abandons it
+1,200 edges after the last pixel, and the window opens 100 edges after that.
+It closes 83 edges before the next frame. The window module gained
+``+window_stop=``, which opens a window once the input has been quiet for a
+number of edges in a given frame, and ``+window_idle``, which fails the run on
+any pixel in or pair out during the window.
+
+Unknown share is the share of the netlist's net bits at X or Z, averaged over
+the window:
+
+============== =========== ============================= ====== ======= =======
+window         run         window (clk cycles)           weight unknown unknown
+                                                                placed  final
+============== =========== ============================= ====== ======= =======
+full_active    workload    2,000 to 6,000 after row 4    0.8727 1.3%    1.2%
+full_blank     workload    15,400 to 17,400 after row 4  0.1273 4.0%    3.8%
+bicubic        bicubic     100 to 700 after row 4 of     alone  4.0%    3.8%
+                           the fifth frame
+idle           idle        4,000 from 1,200 after the    higher 51.0%   48.8%
+                           seventh APB access
+idle_lost      lost_source 700 from 1,300 after the last higher 4.1%    3.9%
+                           pixel of the third frame
+============== =========== ============================= ====== ======= =======
+
+Nearly all of the first idle window's unknown bits stay unknown for the whole
+window. After traffic the unknown share falls to that of the busy windows.
+At the end of the final idle_lost window 824 of the 2,132 unknown nets are SRAM
+read data, which the model makes unknown in every cycle without a read. The
+rest was not traced.
+
+Power ratios
+~~~~~~~~~~~~
+
+Idle is judged on the higher of the two idle windows:
+
+================================= ============= =============
+standard-cell power (mW)          placed        final
+================================= ============= =============
+full load, active part            22.187        25.795
+full load, blanking               13.316        17.009
+full load, line average           21.058        24.677
+bicubic-only                      5.537         7.315
+idle from reset                   1.316         2.102
+idle after a lost source          1.389         2.182
+bicubic-only over full load       26.3%         29.6%
+idle from reset over full load    6.2%          8.5%
+idle after loss over full load    6.6%          8.8%
+================================= ============= =============
+
+::
+
+    power at SS, 0.63 V, 100 C on build/blondin_sr/final.def, parasitics extracted (blondin_sr_slow.spef)
+    PASS bicubic  standard cells 7.315 mW (leakage 0.337 mW), 29.6 % of full load, limit 35 %, from bicubic.vcd
+    PASS idle     standard cells 2.182 mW (leakage 0.358 mW), 8.8 % of full load, limit 12 %, from idle_lost.vcd
+
+The window after traffic draws 0.08 mW more than the one from reset, and
+nearly all of it is leakage (0.358 against 0.280 mW). We take this to come
+from state-dependent leakage, which the power analysis weighs by the states
+in the window, while half the nets of the first window have no known state.
+The clock tree draws the same 0.79 mW in both. The final idle figure of 8.5% from reset is higher than the 7.6% of the
+frozen layout, mainly because this build's idle clock power is 0.79 mW against
+0.65 mW there.
+
+SRAM enables
+~~~~~~~~~~~~
+
+scripts/sram_enables.py takes each SRAM's ``ce_in`` as it stood before every
+rising edge of ``clk`` and counts the edges with it high or unknown, and among
+them the writes (``we_in`` high). Each 2048x39 and 64x256 macro has the one
+enable for reads and writes. The check passes only if no SRAM is enabled in
+either idle window, the feature SRAMs are never enabled in the bicubic-only
+window and the weight SRAMs there only to write, and every SRAM is enabled in
+the active part of a full-load line. The blanking window is listed without a
+bound. Both netlists gave the same counts, enabled edges with writes in
+parentheses:
+
+======================== ============ ========== ========= ===== =========
+SRAM                     full_active  full_blank bicubic   idle  idle_lost
+======================== ============ ========== ========= ===== =========
+u_row_store.u_rows0      665 (167)    0          100 (25)  0     0
+u_row_store.u_rows1      499          0          74        0     0
+u_feature_store.u_f1a    500          0          0         0     0
+u_feature_store.u_f1b    1000 (500)   0          0         0     0
+u_feature_store.u_f2a    1000 (500)   7 (4)      0         0     0
+u_feature_store.u_f2b    500          3          0         0     0
+u_output_store.u_even    334 (334)    37 (5)     64 (50)   0     0
+u_output_store.u_odd     1001 (334)   119 (5)    114 (50)  0     0
+u_weight_store.u_w0      3000         30         0         0     0
+u_weight_store.u_w1      3000         30         0         0     0
+clk edges                3999         1999       599       3999  699
+======================== ============ ========== ========= ===== =========
+
+No enable was unknown at an edge in any window. The weight SRAMs are read in
+six of every eight cycles at full load, as the 56-lane schedule says.
+
+Failing inputs and durations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ====================================== =================================
+check           damaged input                          outcome, placed and final
+=============== ====================================== =================================
+power ratio     bicubic-only window given as the       idle 26.3% (placed) and 29.6%
+                second idle window                     (final), over 12%
+SRAM enables    full-load active window given as the   all ten SRAMs enabled in idle,
+                idle window                            fail
+=============== ====================================== =================================
+
+On the final views the whole of ``make -j1 power-ratio sram-enables`` took
+23.6 minutes on a machine shared with a sign-off run (load about 15 on 15
+cores): 6.4 minutes for the full-load active run, which writes 1.5 GB, 5.2 for
+its scan, under 3 for each other run, and 4.5 for the power analysis. The
+failing twins took 4.8 minutes and under a second. The first attempt ran both
+twins at once with ``-j2``: their two sub-makes rewrote the placed netlist's
+stamp together, and one failed on that rather than on its check, so the twins
+are run one after the other.
+
+Not checked
+~~~~~~~~~~~
+
+- The bicubic-only window holds no weight write, since the bicubic run loads
+  its weights during its first frame. The weight-write exception is counted
+  but not exercised.
+- The second idle window is 700 cycles, because the lost_source run starts its
+  next frame 2,083 edges after the cut frame's last pixel. Four APB accesses
+  complete in it.
+- Enables are sampled at zero delay at the clk port's edges, so a glitch on
+  an enable between edges is not seen.
