@@ -21,3 +21,8 @@ route-56,detailed route,56,25.8,0.0,13.6,0,0,37996,,,final_signoff.rst
 eco-56,layout ECO,56,25.8,0.0,15.4,0,0,38011,48761,2.3,final_signoff.rst
 signoff-full-56,sign-off full run,56,35.0,0.0,14.9,0,0,,48761,2.3,final_signoff.rst
 signoff-record-56,sign-off full run (record),56,35.0,0.0,14.9,0,0,,48761,2.3,final_signoff.rst
+synth-56-fix,synthesis,56,,,,,,36169,42095,,power_grid.rst
+ir-before-grid,sign-off power and ir,56,,,,,,,,,power_grid.rst
+ir-trial-grid,sign-off power and ir,56,,,,,,,,,power_grid.rst
+eco-56-grid,layout ECO,56,,,15.1,0,0,38050,49040,4.24,final_signoff.rst
+signoff-full-grid,sign-off full run (record),56,60.0,0.0,15.0,0,0,,49040,4.24,final_signoff.rst
