@@ -344,29 +344,29 @@ lead repeater spacing             90 um     BUFx8 every 50 um was slower than
 
 scripts/clock_report.tcl reports the arrival of every branch on extracted
 parasitics, the port registers against the mean, and each SRAM's lead over
-its branch and over the registers that launch its inputs. On the frozen
-56-lane block after the ECO:
+its branch and over the registers that launch its inputs. On the block
+rebuilt with the line-start fix and the new grid (commit 0df0925), after the
+ECO:
 
 ======== ====== ================ ===================== ================
 branch   sinks  mean SS / FF     spread SS / FF        SRAM lead at FF
 ======== ====== ================ ===================== ================
-free     852    400.5 / 211.6    14.8 / 10.4
-video    2,274  402.6 / 219.5    24.1 / 15.9           45 to 58 ps
-network  5,860  410.1 / 221.3    9.1 / 7.5             37 to 39 ps
-weight   258    419.9 / 228.1    4.3 / 3.7             25 to 33 ps
-pclk     96     149.3 / 77.9     2.1 / 3.1
+free     852    414.8 / 218.8    18.3 / 11.7
+video    2,274  421.9 / 228.5    15.5 / 13.6           48 to 61 ps
+network  5,860  429.6 / 230.4    10.9 / 9.9            40 to 42 ps
+weight   258    436.9 / 235.9    2.3 / 2.5             29 to 32 ps
+pclk     96     166.1 / 86.3     4.2 / 3.6
 ======== ====== ================ ===================== ================
 
 Times are in ps, midway between early and late arrival, and the SRAM lead is
-taken over the registers that launch the SRAM's inputs. The feature and
-weight SRAMs fall short of the planned 40 ps, and hold buffers cover the
-rest. The video SRAMs lead by up to 148 ps at SS, which the setup of their
-address and data paths absorbs. The 36 clk port registers lie within 18.7 ps
-of the clk mean at SS and 16.2 ps at FF, and the 85 pclk port registers
-within 1.9 ps. Sign-off measured 21.0 ps, 19.7 ps and 19.2 ps at SS, TT and
-FF for the clk port registers, inside its window of 5% of the period
-(42 ps), with a mean clk arrival of 413 ps at SS against the report's
-408 ps over all clk branches.
+taken over the registers that launch the SRAM's inputs. The weight SRAMs fall
+short of the planned 40 ps, and hold buffers cover the rest. The video SRAMs
+lead by up to 168 ps at SS, which the setup of their address and data paths
+absorbs. The 36 clk port registers lie within 15.7 ps of the clk mean at SS
+and 14.3 ps at FF, and the 85 pclk port registers within 2.5 ps. Sign-off
+measured 15.6 ps, 13.3 ps and 13.3 ps at SS, TT and FF for the clk port
+registers in mission mode, inside its window of 5% of the period (42 ps),
+with a mean clk arrival of 427 ps at SS.
 
 Routing
 -------
@@ -384,21 +384,20 @@ stage's extraction, or the sign-off run's, repairs with the untouched cells
 locked, strips the wires of every net on a new, resized or moved cell and
 routes them again. It writes final.odb and final.def, which sign-off reads.
 Its hold margin lies 5 ps under the stage margin, yet on a block that met
-hold its repair still added 261 hold cells to end the run with margin in
-hand. On the frozen 56-lane block:
+hold its repair still added 332 hold cells to end the run with margin in
+hand. Detailed routing of the rebuilt block reached zero violations in its
+sixth pass (3,280, 621, 225, 54, 29, 0). On the block rebuilt with the line-start fix and the new grid
+(commit 0df0925):
 
 =========================== ========= ========= =========
 figure                      routed    ECO       sign-off
 =========================== ========= ========= =========
-global route overflow       0         0
 router violations           0         0         0
-setup WNS at SS (ps)        +25.8     +25.8     +35.0
-hold WNS at FF (ps)         +13.6     +15.4     +14.9
-hold WNS at FF, shift (ps)  +13.6     +15.4     +14.9
-hold cells added            1,044     261
-cells without fill and taps           48,761
-hold cells (HB)                       3,531
-SLVT share                            2.3%
+hold WNS at FF (ps)                   +15.1     +15.0
+setup WNS at SS (ps)                            +60.0
+hold cells added            1,091     332
+cells without fill and taps           49,040
+SLVT share                            4.24%
 =========================== ========= ========= =========
 
 With the shift scenes defined, extract_parasitics leaves the timer without

@@ -9,33 +9,33 @@ changes just after one.
 Ports
 -----
 
-=============================== === ===== ========= ==== ==========================================
-port                            dir width clock     edge notes
-=============================== === ===== ========= ==== ==========================================
-clk                             in  1               S    core clock, 1.188 GHz (100 MHz in shift)
-rst_n                           in  1     async     S    core reset, low for at least 40 ns
-vin_valid                       in  1     clk       W    one pixel
-vin_sof                         in  1     clk       W    with the first pixel of a frame
-vin_eol                         in  1     clk       W    with the last pixel of a line
-vin_data                        in  10    clk       W    luma
-vout_valid                      out 1     clk       E    one pair of pixels
-vout_sof                        out 1     clk       E    with the first pair of a frame
-vout_eol                        out 1     clk       E    with the last pair of a line
-vout_data                       out 20    clk       E    left pixel in [9:0], right pixel in [19:10]
-pclk                            in  1               S    APB clock, 100 MHz
-presetn                         in  1     async     S    APB reset, low for at least 40 ns
-apb_psel, apb_penable           in  1     pclk      S
-apb_pwrite                      in  1     pclk      S
-apb_paddr                       in  12    pclk      S    4 KB window, byte address
-apb_pwdata                      in  32    pclk      S
-apb_pstrb                       in  4     pclk      S    byte lanes of a write
-apb_prdata                      out 32    pclk      S
-apb_pready, apb_pslverr         out 1     pclk      S
-irq                             out 1     pclk      S    level
-test_mode                       in  1     static    S    1 in every test mode, 0 in mission mode
-scan_en                         in  1     static    S    shift enable
-scan_in, scan_out               in,out 16 shift     S    chain 0 holds the pclk domain
-=============================== === ===== ========= ==== ==========================================
+=============================== ====== ===== ========= ==== ==========================================
+port                            dir    width clock     edge notes
+=============================== ====== ===== ========= ==== ==========================================
+clk                             in     1               S    core clock, 1.188 GHz (100 MHz in shift)
+rst_n                           in     1     async     S    core reset, low for at least 40 ns
+vin_valid                       in     1     clk       W    one pixel
+vin_sof                         in     1     clk       W    with the first pixel of a frame
+vin_eol                         in     1     clk       W    with the last pixel of a line
+vin_data                        in     10    clk       W    luma
+vout_valid                      out    1     clk       E    one pair of pixels
+vout_sof                        out    1     clk       E    with the first pair of a frame
+vout_eol                        out    1     clk       E    with the last pair of a line
+vout_data                       out    20    clk       E    left pixel in [9:0], right pixel in [19:10]
+pclk                            in     1               S    APB clock, 100 MHz
+presetn                         in     1     async     S    APB reset, low for at least 40 ns
+apb_psel, apb_penable           in     1     pclk      S
+apb_pwrite                      in     1     pclk      S
+apb_paddr                       in     12    pclk      S    4 KB window, byte address
+apb_pwdata                      in     32    pclk      S
+apb_pstrb                       in     4     pclk      S    byte lanes of a write
+apb_prdata                      out    32    pclk      S
+apb_pready, apb_pslverr         out    1     pclk      S
+irq                             out    1     pclk      S    level
+test_mode                       in     1     static    S    1 in every test mode, 0 in mission mode
+scan_en                         in     1     static    S    shift enable
+scan_in, scan_out               in,out 16    shift     S    chain 0 holds the pclk domain
+=============================== ====== ===== ========= ==== ==========================================
 
 In mission mode ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` carries no
 meaning.
@@ -245,14 +245,14 @@ Bicubic base, with ``pc(y, x)`` the luma at the coordinates clamped into the fra
 where ``h`` is ``left`` or ``right`` applied along the row to ``up`` or ``down``
 (``v(x')`` = ``up(y, x')`` with ``x'`` clamped into the frame). The phases are:
 
-===== ======================== ============ ===================
-phase output pixel             base         residual channel
-===== ======================== ============ ===================
-TL    line 2y, column 2x       left of up   ``r[0]``
-TR    line 2y, column 2x+1     right of up  ``r[1]``
-BL    line 2y+1, column 2x     left of down ``r[2]``
+===== ======================== ============= ===================
+phase output pixel             base          residual channel
+===== ======================== ============= ===================
+TL    line 2y, column 2x       left of up    ``r[0]``
+TR    line 2y, column 2x+1     right of up   ``r[1]``
+BL    line 2y+1, column 2x     left of down  ``r[2]``
 BR    line 2y+1, column 2x+1   right of down ``r[3]``
-===== ======================== ============ ===================
+===== ======================== ============= ===================
 
 The output pixel is ``min(1023, max(0, base + 4*r))`` at full load and ``base`` in
 bicubic-only mode. The mode, the weights and every parameter are those active at the
