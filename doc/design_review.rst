@@ -140,8 +140,11 @@ Second review
      - serious
      - A started output line always runs to its full width with ``vout_eol``. Its
        computed pixels form a prefix and the rest are zero. No later line of the
-       aborted frame starts.
-     - ``stream_errors``, ``lost_source``
+       aborted frame starts. A line counts as started when its first pair is due
+       at most two edges after the abandoning pixel. A line timer due in the
+       cycle of the abort no longer starts the line (commit fea8fc6).
+     - ``stream_errors`` (an abort on each edge from 12 before to the first
+       pair of lines 0 and 1), ``lost_source``
    * - S3
      - After an APB reset, an acknowledge for a weight write still waiting on the clk
        side completes the next, different access.
