@@ -54,5 +54,30 @@ ir check time (s)              1,066        1,175
 
 Setup and hold were unchanged in the flow's own timer (the grid above M7
 takes no routing tracks), and detailed routing ended with no violations.
-The whole sign-off run of the rebuilt block gives the figures that the README
-quotes.
+
+Whole run
+---------
+
+The block was then rebuilt with the line-start fix of commit fea8fc6 and the
+new grid (layout flow at eight threads, the build that commit 0df0925
+records), and the whole sign-off run with ``--record`` ended in SIGNOFF PASS
+after 53 minutes. Its drop lines:
+
+::
+
+    drop/VDD  0.82492 % (at most 2.4), 5.2 mV at sram_lead4069 (279.45, 231.93)
+    drop/VSS  0.79175 % (at most 2.4), 4.99 mV at sram_lead4069 (279.45, 231.66)
+
+==================================== ========= =========
+figure                               VDD       VSS
+==================================== ========= =========
+drop at full load (41.25 mW)         0.82%     0.79%
+drop at 1.25x full load              1.03%     0.99%
+design bar at full load              2.2%      2.2%
+specification's limit at 1.25x       3%        3%
+==================================== ========= =========
+
+The worst point of both rails is now an SRAM clock lead repeater at the top
+edge of the core, above the east feature strips, where a row of LVT BUFx16f
+cells draws its current at the far end of M7 and M6. The MAC array in the
+centre, which held the worst VDD point before, no longer stands out.
