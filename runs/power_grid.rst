@@ -78,6 +78,6 @@ specification's limit at 1.25x       3%        3%
 ==================================== ========= =========
 
 The worst point of both rails is now an SRAM clock lead repeater at the top
-edge of the core, above the east feature strips, where a row of LVT BUFx16f
-cells draws its current at the far end of M7 and M6. The MAC array in the
+edge of the core, in the channel between the output SRAMs, where LVT BUFx16f
+repeaters draw their current at the far end of M7 and M6. The MAC array in the
 centre, which held the worst VDD point before, no longer stands out.
