@@ -26,3 +26,4 @@ ir-before-grid,sign-off power and ir,56,,,,,,,,,power_grid.rst
 ir-trial-grid,sign-off power and ir,56,,,,,,,,,power_grid.rst
 eco-56-grid,layout ECO,56,,,15.1,0,0,38050,49040,4.24,final_signoff.rst
 signoff-full-grid,sign-off full run (record),56,60.0,0.0,15.0,0,0,,49040,4.24,final_signoff.rst
+release-1.0,sign-off full run (release),56,60.0,0.0,15.0,0,0,,49040,4.24,release_1_0.rst
