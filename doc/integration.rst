@@ -74,18 +74,20 @@ Supply current and drop
 ================================= =========== =============================
 figure                            value       source
 ================================= =========== =============================
-full-load power, SS, 0.63 V       40.86 mW    sign-off power check
-supply current, each rail         64.9 mA     40.86 mW / 0.63 V
-current a bump (30 a rail)        2.16 mA     average
-static drop, VDD and VSS          0.83%       sign-off ir check at full load
-static drop at 1.25x full load    1.04%       scaled, against 3%
+full-load power, SS, 0.63 V       41.25 mW    sign-off power check
+supply current, each rail         65.5 mA     41.25 mW / 0.63 V
+current a bump (30 a rail)        2.18 mA     average
+static drop at full load          VDD 0.82%,  sign-off ir check
+                                  VSS 0.79%
+static drop at 1.25x full load    VDD 1.03%,  scaled, against 3%
+                                  VSS 0.99%
 ================================= =========== =============================
 
 The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times full-load power. The drops of the SoC grid and of the block
 add, so the SoC may take the rest of that 3% (about 1.9% at 1.25 times full
-load) for its own grid and bumps. The figures come from the run named in the
-README's targets table.
+load) for its own grid and bumps. The figures come from the release 1.0 run
+(commit 0df0925).
 
 The current rests on the specification's SRAM figures, not on a model of the
 SRAMs: 1.5 mW for each 2048x39 and 4 mW for each 64x256 at full load, and
@@ -223,30 +225,33 @@ Power by mode
 
 The figures are power at SS, 0.63 V, 100 C, from gate-level simulations of
 the testbench on the final netlist with extracted parasitics, without
-glitches. All but the last row are standard cells alone.
+glitches, each run ending with the testbench passing. All but the last row
+are standard cells alone. They come from the release 1.0 run (commit
+0df0925, *Release 1.0*).
 
-==================== ============================================== ========= ======== ====== ==========================
-mode                 activity                                       power     of full  limit  run
-                                                                    (mW)      load
-==================== ============================================== ========= ======== ====== ==========================
-full load            workload run, an active and a blanking window  24.16                     own checks on the frozen
-                     weighted by their share of the line                                      56-lane layout, commit
-                                                                                              d744565
-bicubic-only         bicubic run, 600 cycles in a line of the fifth 6.98      28.9%    35%    same
+==================== ================================================ ======= ======= ===== ========
+mode                 activity                                         power   of full limit unknown
+                                                                      (mW)    load          nets
+==================== ================================================ ======= ======= ===== ========
+full load            workload run, an active and a blanking window    24.68                 1.2% and
+                     weighted 0.873 and 0.127 by their share of the                         3.8%
+                     line
+bicubic-only         bicubic run, 600 cycles in a line of the fifth   7.32    29.6%   35%   3.8%
                      frame
-idle                 idle run, 4,000 cycles after the start-up      1.84      7.6%     12%    same
-                     reads
-full load with SRAMs workload run, in the sign-off power check      40.79                     sign-off of the frozen
-                                                                                              56-lane layout, commit
-                                                                                              d744565
-==================== ============================================== ========= ======== ====== ==========================
+idle after traffic   lost_source run, 700 cycles from 1,300 edges     2.18    8.8%    12%   3.9%
+                     after the last pixel of a full-load frame
+idle from reset      idle run, 4,000 cycles after the start-up reads  2.10    8.5%    12%   48.8%
+full load with SRAMs workload run, in the sign-off power check        41.25
+==================== ================================================ ======= ======= ===== ========
 
-``make power-ratio`` measures the first three rows again from the hand-off
-netlist and the slow SPEF, and the sign-off power check (``make signoff``)
-the last. The windows and their weights are in *Own checks on the 48-lane
-final design and the 56-lane placement*, Power ratios. In the last row the
-SRAMs count 20.33 mW at the specification's figures (*Sign-off of the frozen
-56-lane layout*).
+Idle is judged on the higher of its two windows. ``make power-ratio``
+measures the first four rows again from the hand-off netlist and the slow
+SPEF, ``make sram-enables`` counts the SRAM enables in the same windows (no
+SRAM enabled in either idle window, no feature or weight SRAM in
+bicubic-only), and the sign-off power check (``make signoff``) gives the
+last row. The windows are described in *Own checks*, Power runs on the
+passing testbench. In the last row the SRAMs count 20.38 mW at the
+specification's figures.
 
 What rests on an estimate
 -------------------------

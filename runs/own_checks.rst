@@ -1,5 +1,5 @@
-Own checks on the 48-lane final design and the 56-lane placement
-=================================================================
+Own checks
+==========
 
 These are the checks that sign-off does not make: a scan shift through every
 chain, a four-state run of the RTL after reset, the idle and bicubic-only
@@ -7,7 +7,7 @@ power ratios, the SLVT share and the utilization at the floorplan. ``make
 own-checks`` runs them and ``make own-checks-bad`` runs each against a damaged
 input, where it must fail.
 
-We ran them on two states of build/blondin_sr:
+The first runs took two states of build/blondin_sr:
 
 - the final views (views/blondin_sr.v, final.def and the slow SPEF) of the
   48-lane netlist that synthesis wrote from the tree of commit 8e623eb
