@@ -231,8 +231,9 @@ Strap widths
 ~~~~~~~~~~~~
 
 The widths follow from the current per bump and the strap resistance. At full
-load the sign-off power run gives 40.86 mW at SS (0.63 V), or 64.9 mA a rail,
-and 2.16 mA a bump with 30 bumps a net. The sign-off drop analysis prices M7,
+load the sign-off power run of the trial layout gave 40.86 mW at SS (0.63 V),
+or 64.9 mA a rail, and 2.16 mA a bump with 30 bumps a net (41.25 mW and
+2.18 mA in the release run, which moves the figures below by 1%). The sign-off drop analysis prices M7,
 M8 and M9 at 0.401 ohm a square and a V8 cut at 6.3 ohm.
 
 Half of a bump's current, 1.08 mA, leaves it along its M9 column in each
@@ -269,8 +270,9 @@ pad as it does on the die. It writes them as a whole TOML file, and its
 output for the fixed outline is committed as signoff/blondin_sr.power.toml
 (552 points a net).
 
-The sign-off drop check on the same full-load activity, before and after the
-change (runs/power_grid.rst):
+The sign-off drop check on the same full-load activity, before the change
+and on the trial layout after it (runs/power_grid.rst). The release run gave
+0.82% on VDD and 0.79% on VSS.
 
 ====== ===================================== =====================================
 net    1.6 um mesh, first alignment          bundles, centred alignment
