@@ -132,11 +132,31 @@ whole run            740      851      490      337
 The function checks now set the length of a run. The flow beside them
 (synthesis, placement, then the early checks) took 292 s in the last run.
 
+At five threads
+---------------
+
+A clean clone of commit 0df0925 then ran ``.ci/run`` as CI does, with an
+empty HOME and its default of THREADS=5, beside a whole ``make signoff`` on
+the same machine. It passed in 354 s:
+
+::
+
+    step                 start    seconds   cpu s  verdict
+    function-checks      13:14:36     327    1267  pass
+    model-test           13:14:36       1       1  pass
+    synth                13:14:36      22      30  pass
+    place                13:14:58      74      99  pass
+    equivalence          13:16:12      37      55  pass
+    early                13:16:12     257     596  pass
+    check-floorplan      13:16:12       3       2  pass
+    check-floorplan-bad  13:16:15       4       2  pass
+    make ci took 353 s
+
 Not measured
 ------------
 
-- Every run used THREADS=4. CI itself now runs with THREADS=5, which was
-  not measured.
+- The runs of the tables above used THREADS=4. Only the run at five threads
+  took CI's own setting.
 - The early checks still time their six mode and corner sessions in two
   waves at four or five jobs.
 - All four runs passed, so a failing step in the parallel run was seen only
