@@ -95,8 +95,9 @@ Closed:
   (runs/power_grid.rst, doc/floorplan.rst).
 - Power runs on the passing testbench, with idle judged after traffic as well
   as from reset, and the SRAM-enable check.
-- CI (`make ci`) runs its steps side by side and prints a table of step times
-  (runs/ci_time.rst).
+- CI (`make ci`) runs its steps side by side and prints a table of step times.
+  A clean clone of 0df0925 passed it in 354 s beside a whole sign-off run
+  (runs/ci_time.rst), against 740 s when the steps ran one after another.
 
 Open:
 
