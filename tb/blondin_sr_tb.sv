@@ -28,7 +28,7 @@ module blondin_sr_tb;
   localparam int REGISTER_WAITS = 12;
   localparam int MAX_ROWS = 64;
   localparam int RESET_STOP = 5;             // edges for a line to stop after rst_n falls
-  localparam int ABANDON_MARGIN = 16;        // edges around an abandon where a line may or may not start
+  localparam int STARTED_WITHIN = 2;         // a line due this many edges after the abandoning edge has started
 
   // CLOCKS AND RESETS
   real clk_period_ns = 0.84175;
@@ -157,7 +157,6 @@ module blondin_sr_tb;
     longint start;
     longint source_start;
     bit prefix;
-    bit optional_start;
     int lower;
     int zero_from;
     longint stop_at;
@@ -341,7 +340,6 @@ module blondin_sr_tb;
     line.source_start = source_start;
     line.start = source_start + 4 * current.width + 256 + (index % 2 == 1 ? period / 2 : 0);
     line.prefix = 0;
-    line.optional_start = 0;
     line.lower = current.width;
     line.zero_from = -1;
     line.stop_at = 0;
@@ -367,13 +365,13 @@ module blondin_sr_tb;
     for (int i = lines.size() - 1; i >= 0; i--) begin
       if (lines[i].frame != current || lines[i].start + 4 * w <= e)
         continue;
-      if (lines[i].start > e + ABANDON_MARGIN) begin
+      if (lines[i].start > e + STARTED_WITHIN) begin
+        $display("abandon %02h at edge %0d: line %0d due at edge %0d (%0d), dropped", bits, e, lines[i].index, lines[i].start, lines[i].start - e);
         lines.delete(i);
         continue;
       end
+      $display("abandon %02h at edge %0d: line %0d due at edge %0d (%0d), sent whole", bits, e, lines[i].index, lines[i].start, lines[i].start - e);
       lines[i].prefix = 1;
-      if (lines[i].start >= e - ABANDON_MARGIN)
-        lines[i].optional_start = 1;
       if (e >= lines[i].source_start + 8 * w + 200)
         lines[i].lower = w;
       else
@@ -476,6 +474,9 @@ module blondin_sr_tb;
         in_flight = 0;
         flight_time = $realtime;
       end
+
+      // A missing pixel abandons the frame on the edge it was due, and a lost
+      // source on the edge 2P after vin_eol, where a pixel would still be taken
       if (in_flight && !rows_done && !valid) begin
         if (column > 0 && e == last_pixel + 8)
           abandon(ERR_PACE, e);
@@ -585,10 +586,6 @@ module blondin_sr_tb;
     while (lines.size() > 0) begin
       line = lines[0];
       if (line.stop_at != 0 && e > line.stop_at) begin
-        void'(lines.pop_front());
-        continue;
-      end
-      if (line.optional_start && e == line.start && vout_valid !== 1'b1) begin
         void'(lines.pop_front());
         continue;
       end
@@ -1893,14 +1890,11 @@ module blondin_sr_tb;
     endtask
 
     // Aborts around the first pair of a line
-    // Each offset gets a frame of its own, aborted from 12 edges before the
-    // first pair of the line up to its edge. Line 0 is cut by an early row 4
-    // (ERR_BLANK), line 1 by an early or missing pixel of row 4 (ERR_PACE).
-    // The interface document gives no time for the block to react to an
-    // abort, so the offset at which the line begins to go out is left open.
-    // A line sent at one offset must be sent at every later one, and it must
-    // be sent when the abort comes on the edge of its first pair.
-    static task abort_near_line(int width, int height, int period, int index);
+    // Each offset gets a frame of its own, aborted from a number of edges
+    // before the first pair of the line up to its edge. Line 0 is cut by an
+    // early row 4 (ERR_BLANK), line 1 by an early or missing pixel of row 4
+    // (ERR_PACE). A pixel goes missing where the abort falls on its column.
+    static task abort_near_line(int width, int height, int period, int index, int earliest);
       sr_frame f;
       pixel_t pixels [$];
       out_line line;
@@ -1909,11 +1903,11 @@ module blondin_sr_tb;
       longint due;
       longint e;
       int column;
-      int sent_from;
       bit sent;
       bit [5:0] bits;
-      sent_from = 1;
-      for (int offset = -12; offset <= 0; offset++) begin
+      string cause;
+      string outcome;
+      for (int offset = -earliest; offset <= 0; offset++) begin
         f = noise_frame(width, height);
         first = soon(200);
         row_four = first + 4 * longint'(period);
@@ -1928,14 +1922,18 @@ module blondin_sr_tb;
             fail("bench: line 0 is not due in the short blanking before row 4");
           shift_rows(pixels, width, 4, int'(e - row_four));
           bits = ERR_BLANK;
+          cause = "early row";
         end else begin
           column = int'((e - row_four + 7) / 8);
           if (e <= row_four || column >= width - 1)
             fail("bench: line 1 is not due inside row 4");
-          if (row_four + 8 * column == e)
+          if (row_four + 8 * column == e) begin
             pixels.delete(4 * width + column);
-          else
+            cause = "missing pixel";
+          end else begin
             pixels[4 * width + column].at = e;
+            cause = "early pixel";
+          end
           bits = ERR_PACE;
         end
         cut_from(pixels, e + 64);
@@ -1958,18 +1956,14 @@ module blondin_sr_tb;
         // Outcome at this offset
         sent = line.first_pair >= 0;
         if (sent)
-          $display("abort %0d edges before the first pair of line %0d: line sent", -offset, index);
+          outcome = "sent";
         else
-          $display("abort %0d edges before the first pair of line %0d: line not sent", -offset, index);
+          outcome = "not sent";
+        $display("abort %0d edges before the first pair of line %0d (%s): line %s", -offset, index, cause, outcome);
         if (sent && line.last_pair != due + 4 * (width - 1))
           fail($sformatf("line %0d, abort %0d edges before its first pair: line ended at edge %0d", index, -offset, line.last_pair));
-        if (sent && sent_from > 0)
-          sent_from = offset;
-        if (!sent && sent_from <= 0)
-          fail($sformatf("line %0d sent for an abort %0d edges before its first pair, but not for one %0d edges before",
-                         index, -sent_from, -offset));
-        if (!sent && offset == 0)
-          fail($sformatf("line %0d not sent for an abort on the edge of its first pair", index));
+        if (sent != (-offset <= STARTED_WITHIN))
+          fail($sformatf("line %0d, abort %0d edges before its first pair: line %s", index, -offset, outcome));
       end
     endtask
 
@@ -1990,8 +1984,12 @@ module blondin_sr_tb;
       error_frame(48, 6, period, 7, ERR_BLANK | ERR_PACE);
       error_frame(48, 6, period, 8, 6'h00);
       abort_weight_write(p, period);
-      abort_near_line(48, 6, min_period(48) + 1, 0);
-      abort_near_line(48, 6, min_period(48) + 1, 1);
+      abort_near_line(48, 6, min_period(48) + 1, 0, 12);
+      abort_near_line(48, 6, min_period(48) + 1, 1, 12);
+
+      // Periods that put a missing pixel 3 and 2 edges before line 1
+      abort_near_line(48, 6, min_period(48) + 10, 1, 4);
+      abort_near_line(48, 6, min_period(48) + 12, 1, 4);
 
       // A wide frame for a line cut in mid-send
       p.width = 480;
