@@ -93,7 +93,9 @@ of that frame starts, and ``vout_sof`` is raised only by a new frame.
 
 A line counts as started when its first pair is due at most two edges after the
 edge that samples the pixel that abandons the frame. A line due three or more edges
-after that edge is not sent at all.
+after that edge is not sent at all. For a missing pixel the abandoning edge is the
+edge at which the pixel was due, 8 cycles after the pixel before, and for a lost
+source it is the edge ``2P`` cycles after the ``vin_eol`` pixel.
 
 Video output
 ------------

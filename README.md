@@ -109,8 +109,8 @@ Open:
   allowance for weight writes there is counted but never exercised. The idle
   window after traffic is 700 cycles long, and enables are sampled at the
   clock edges of a simulation without delays.
-- Abort cases other than the directed one accept a line whose first pair is
-  due within 16 edges of the abort either way.
+- The prefix of an abandoned line is checked against a lower bound, not
+  against the exact number of pixels computed before the abort.
 - Hand-off: the models cover mission mode only, so shift-mode timing was not
   compared with them. The LVS netlist was linked against the kit's LEFs but
   not run through LVS at a next level. No capture-mode constraints or test
