@@ -178,6 +178,8 @@ module blondin_sr_tb;
   int measured_period = 17600;
   sr_frame current;
   int lines_cut = 0;
+  int lines_planned = 0;                     // output lines of every frame queued whole
+  int lines_whole = 0;                       // output lines checked to their last pair, no prefix or stop
   longint last_line_end = 0;
   longint workload_first_pair [$];
   longint workload_last_pair [$];
@@ -627,6 +629,8 @@ module blondin_sr_tb;
         if (x == w - 1) begin
           line.last_pair = e;
           last_line_end = e;
+          if (!line.prefix && line.stop_at == 0)
+            lines_whole = lines_whole + 1;
           if (workload_figures) begin
             workload_first_pair.push_back(line.first_pair);
             workload_last_pair.push_back(line.last_pair);
@@ -989,6 +993,7 @@ module blondin_sr_tb;
     static task send_frame(sr_frame f, longint first, int period, output longint last_row);
       pixel_t pixels [$];
       planned[first] = f;
+      lines_planned = lines_planned + 2 * f.height;
       build_rows(f, first, period, 0, f.height, pixels);
       push_pixels(pixels);
       last_row = first + longint'(f.height - 1) * period;
@@ -2160,7 +2165,11 @@ module blondin_sr_tb;
       longint first;
       longint last_row;
       int period;
+      int planned_before;
+      int whole_before;
       clear_status();
+      planned_before = lines_planned;
+      whole_before = lines_whole;
       golden_frame("tests/cases/golden_noise.hex", noise_params, noise_case, noise_expected);
       golden_frame("tests/cases/golden_extreme.hex", extreme_params, extreme_case, extreme_expected);
 
@@ -2174,8 +2183,11 @@ module blondin_sr_tb;
       load_bank(extreme_params);
       write_params(extreme_params);
       commit();
-      period = min_period(24);
+
+      // Each frame is spaced from the line period of the frame before, which
+      // holds that frame in flight for four of its own periods after its last row
       first = next_start(last_row, period);
+      period = min_period(24);
       send_frame(extreme_case, first, period, last_row);
       wait_frame_start(first);
       check_golden(extreme_case, extreme_expected, "golden_extreme.hex");
@@ -2185,8 +2197,8 @@ module blondin_sr_tb;
       load_bank(p);
       write_params(p);
       commit();
-      period = min_period(24);
       first = next_start(last_row, period);
+      period = min_period(24);
       f = noise_frame(24, 4);
       send_frame(f, first, period, last_row);
       first = next_start(last_row, period);
@@ -2198,8 +2210,8 @@ module blondin_sr_tb;
       p.height = 5;
       write_params(p);
       commit();
-      period = min_period(96) + 33;
       first = next_start(last_row, period);
+      period = min_period(96) + 33;
       f = noise_frame(96, 5);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
@@ -2207,8 +2219,8 @@ module blondin_sr_tb;
       p.height = 7;
       write_params(p);
       commit();
-      period = min_period(30) + 1;
       first = next_start(last_row, period);
+      period = min_period(30) + 1;
       f = noise_frame(30, 7);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
@@ -2217,8 +2229,8 @@ module blondin_sr_tb;
       p.full = 0;
       write_params(p);
       commit();
-      period = min_period(42) + 3;
       first = next_start(last_row, period);
+      period = min_period(42) + 3;
       f = noise_frame(42, 9);
       send_frame(f, first, period, last_row);
       wait_frame_start(first);
@@ -2228,11 +2240,17 @@ module blondin_sr_tb;
       p.height = 70;
       write_params(p);
       commit();
-      period = min_period(24);
       first = next_start(last_row, period);
+      period = min_period(24);
       f = noise_frame(24, 70);
       send_frame(f, first, period, last_row);
       wait_quiet();
+
+      // Every line of every frame sent whole, and no stream error
+      if (lines_whole - whole_before != lines_planned - planned_before)
+        fail($sformatf("small_frames: %0d output lines checked whole, %0d planned",
+                       lines_whole - whole_before, lines_planned - planned_before));
+      expect_status(FRAME_START);
     endtask
 
     // REGISTERS
