@@ -85,7 +85,11 @@ fourstate-bad:
 # is averaged over a 17,600-cycle line from its active part (15,360 cycles)
 # and its blanking, from the first pixel of input row 4. Bicubic-only is taken
 # inside the active part of a 96-pixel line of the fifth frame, which runs
-# bicubic-only after a full-load frame. The first idle window follows the
+# bicubic-only after a full-load frame. The second bicubic-only window holds
+# the first 7,000 edges of that run's first frame, which runs bicubic-only
+# while software loads the full-load weights, so all 96 APB weight writes and
+# the 12 weight SRAM writes fall in it. Bicubic-only, like idle, is judged
+# on the higher of its windows. The first idle window follows the
 # start-up reads, with much of the block still unknown. The second follows a
 # full-load frame (48 x 8, 600-cycle rows) whose source stops after row 4:
 # the frame is abandoned 1,200 edges after its last pixel, and the window
@@ -95,12 +99,14 @@ POWER_DIR           ?= $(OWN_DIR)/power
 WINDOW_full_active  := workload +window_row=4 +window_offset=2000 +window_cycles=4000
 WINDOW_full_blank   := workload +window_row=4 +window_offset=15400 +window_cycles=2000
 WINDOW_bicubic      := bicubic +window_frame=5 +window_row=4 +window_offset=100 +window_cycles=600
+WINDOW_bicubic_load := bicubic +window_frame=1 +window_row=0 +window_offset=0 +window_cycles=7000
 WINDOW_idle         := idle +window_access=7 +window_offset=1200 +window_cycles=4000 +window_idle
 WINDOW_idle_lost    := lost_source +window_frame=3 +window_stop=1300 +window_cycles=700 +window_idle
 POWER_IDLE_WINDOWS  ?= idle idle_lost
-POWER_RUNS          := full_active full_blank bicubic $(POWER_IDLE_WINDOWS)
+POWER_RUNS          := full_active full_blank bicubic bicubic_load $(POWER_IDLE_WINDOWS)
 POWER_WINDOWS       := full=$(POWER_DIR)/full_active.vcd:0.8727 full=$(POWER_DIR)/full_blank.vcd:0.1273 \
-                       bicubic=$(POWER_DIR)/bicubic.vcd $(foreach window,$(POWER_IDLE_WINDOWS),idle=$(POWER_DIR)/$(window).vcd)
+                       bicubic=$(POWER_DIR)/bicubic.vcd bicubic=$(POWER_DIR)/bicubic_load.vcd \
+                       $(foreach window,$(POWER_IDLE_WINDOWS),idle=$(POWER_DIR)/$(window).vcd)
 
 $(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) tb/blondin_sr_tb.sv tb/sr_model.sv scripts/power_window.sv
 	@mkdir -p $(@D)
@@ -131,9 +137,13 @@ power-ratio-bad:
 
 # SRAM ENABLES
 # Clock edges with each SRAM's chip enable high or unknown, from the same
-# windows.
+# windows. A load window is judged as bicubic-only and must also hold a
+# weight write, so that a shift in the run's timing fails the check instead
+# of leaving the write allowance untested.
 SRAM_IDLE_WINDOWS ?= idle idle_lost
-SRAM_WINDOWS      := full=full_active blank=full_blank bicubic=bicubic $(addprefix idle=,$(SRAM_IDLE_WINDOWS))
+SRAM_LOAD_WINDOWS ?= bicubic_load
+SRAM_WINDOWS      := full=full_active blank=full_blank bicubic=bicubic \
+                     $(addprefix load=,$(SRAM_LOAD_WINDOWS)) $(addprefix idle=,$(SRAM_IDLE_WINDOWS))
 
 sram-enables: $(foreach window,$(SRAM_WINDOWS),$(POWER_DIR)/$(lastword $(subst =, ,$(window))).summary)
 	python3 scripts/sram_enables.py check $(foreach window,$(SRAM_WINDOWS),$(subst =,=$(POWER_DIR)/,$(window)).summary) \
@@ -142,6 +152,10 @@ sram-enables: $(foreach window,$(SRAM_WINDOWS),$(POWER_DIR)/$(lastword $(subst =
 sram-enables-bad:
 	if $(MAKE) sram-enables SRAM_IDLE_WINDOWS=full_active; then \
 	    echo "sram-enables passed full-load activity as idle"; exit 1; fi
+	if $(MAKE) sram-enables SRAM_LOAD_WINDOWS=full_active; then \
+	    echo "sram-enables passed full-load weight reads as a load window"; exit 1; fi
+	if $(MAKE) sram-enables SRAM_LOAD_WINDOWS=bicubic; then \
+	    echo "sram-enables passed a load window without a weight write"; exit 1; fi
 
 slvt-share: private THREADS := 3
 slvt-share:

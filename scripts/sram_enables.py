@@ -192,14 +192,15 @@ def read_summary(path):
 
 
 # An idle window may enable no SRAM. Bicubic-only may enable the feature SRAMs
-# never and the weight SRAMs only to write them. Full load must enable every
+# never and the weight SRAMs only to write them, and a load window is a
+# bicubic-only window that must hold weight writes. Full load must enable every
 # one. The blanking part of a full-load line is listed without a bound.
 def verdict(mode, kind, enabled, writes):
     if mode == "idle":
         return enabled == 0
-    if mode == "bicubic" and kind == "feature":
+    if mode in ("bicubic", "load") and kind == "feature":
         return enabled == 0
-    if mode == "bicubic" and kind == "weight":
+    if mode in ("bicubic", "load") and kind == "weight":
         return enabled == writes
     if mode == "full":
         return enabled > 0
@@ -211,7 +212,7 @@ def check(windows):
     print(f"{'mode':8} {'window':18} {'edges':>6} {'unknown_%':>9} {'all_window_%':>12}")
     summaries = []
     for window in windows:
-        match = re.match(r"^(full|blank|bicubic|idle)=(.+)$", window)
+        match = re.match(r"^(full|blank|bicubic|load|idle)=(.+)$", window)
         if not match:
             fail(f"cannot read the window '{window}' (MODE=SUMMARY)")
         mode, path = match.groups()
@@ -228,8 +229,24 @@ def check(windows):
             passed = verdict(mode, kind, enabled, writes)
             failed += not passed
             print(f"{mode:8} {label:18} {name:30} {kind:8} {enabled:8d} {writes:7d} {unknown:8d}  {'pass' if passed else 'FAIL'}")
-    if failed:
-        print(f"FAIL sram enables: {failed} SRAM windows out of bounds")
+
+    # WEIGHT WRITES IN BICUBIC-ONLY
+    print()
+    empty = 0
+    for mode, path, summary in summaries:
+        if mode not in ("bicubic", "load"):
+            continue
+        label = re.sub(r"\.summary$", "", path.split("/")[-1])
+        weights = {name: counts for name, counts in summary["srams"].items() if counts[0] == "weight"}
+        writes = sum(counts[2] for counts in weights.values())
+        reads = sum(counts[1] - counts[2] for counts in weights.values())
+        each = ", ".join(f"{name.split('.')[1]} {counts[2]}" for name, counts in sorted(weights.items()))
+        print(f"{mode:8} {label:18} weight writes {writes} ({each}), other weight enables {reads}")
+        if mode == "load" and writes == 0:
+            print(f"{mode:8} {label:18} holds no weight write  FAIL")
+            empty += 1
+    if failed or empty:
+        print(f"FAIL sram enables: {failed} SRAM windows out of bounds, {empty} load windows without a weight write")
         sys.exit(1)
     print("PASS sram enables")
 
