@@ -425,3 +425,134 @@ Not checked
   complete in it.
 - Enables are sampled at zero delay at the clk port's edges, so a glitch on
   an enable between edges is not seen.
+
+Bicubic-only window with weight writes
+--------------------------------------
+
+The bicubic-only window above holds no weight write, so the SRAM-enable
+check's allowance for weight writes in that mode was counted but never
+exercised. We added a second bicubic-only window in which software loads
+weights while video flows. ``make power-ratio sram-enables`` and both failing
+twins ran on the final views of the same build as the section above
+(views/blondin_sr.v, final.def and the slow SPEF), with the testbench of
+commit 27d1e3c and the scripts of commit 2211be0.
+
+Window
+~~~~~~
+
+The window is the first frame of the bicubic run (96 x 6, line period 928
+cycles). Before it the testbench writes MODE to 0 and sets COMMIT, checks at
+the frame's start that the frame runs with FULL at 0, and compares every
+output pair with the bicubic base. Right after the frame starts it loads the
+full-load weights for the next frame into the inactive bank: 96 APB writes,
+eight words for each of six rows of each weight SRAM, where every eighth word
+writes its row. The window opens on the frame's first pixel and lasts 7,000
+cycles (``+window_frame=1 +window_row=0 +window_offset=0
++window_cycles=7000``), so the window module needed no new plusarg.
+
+The interface document keeps the frame in flight until four line periods after
+the first pixel of its last row, 8,352 edges after its first pixel, so the
+whole window runs bicubic-only inside the frame. Counted from the frame's
+first pixel:
+
+============================== =======================
+event                          edges
+============================== =======================
+input pixels (rows 0 to 5)     0 to 5,400
+output pairs                   3,425 on
+APB weight writes completed    67 to 6,839
+weight SRAM row writes         526 to 6,799
+MODE and FRAME_SIZE shadow     6,910 and 6,981
+writes for the next frame
+============================== =======================
+
+These edges come from a probe bound into an RTL run of the same stimulus,
+which was not kept. The netlist run opened the window at 1,186.447 ns, the
+probe's edge of the frame's first pixel.
+
+SRAM enables
+~~~~~~~~~~~~
+
+Enabled edges, with writes in parentheses, over the 6,999 edges of the window:
+
+======================== ===============
+SRAM                     bicubic_load
+======================== ===============
+u_row_store.u_rows0      614 (96)
+u_row_store.u_rows1      571 (96)
+u_feature_store (all 4)  0
+u_output_store.u_even    546 (290)
+u_output_store.u_odd     540 (290)
+u_weight_store.u_w0      6 (6)
+u_weight_store.u_w1      6 (6)
+======================== ===============
+
+::
+
+    bicubic  bicubic            weight writes 0 (u_w0 0, u_w1 0), other weight enables 0
+    load     bicubic_load       weight writes 12 (u_w0 6, u_w1 6), other weight enables 0
+    PASS sram enables
+
+The check judges the new window (mode ``load``) by the bicubic-only rules and
+also requires at least one weight write in it. Every weight SRAM enable was a
+write, none was unknown, and no feature SRAM was enabled, also during the
+64-cycle network drain at the frame start. In the waveform the weight clock
+gate's output rose on 362 edges of the window (the drain and the APB weight
+requests) and the network gate's on 65, all at the frame start. Those two
+counts were taken by hand and are not part of the check.
+
+Power
+~~~~~
+
+::
+
+    mode     window               weight  cells_mW   leak_mW   sram_mW  pins_% unknown_%  full_%
+    bicubic  bicubic.vcd             max     7.315     0.337    14.095   100.0       3.8    29.6
+    bicubic  bicubic_load.vcd        max     6.785     0.268    14.536   100.0      38.4    27.5
+    PASS bicubic  standard cells 7.315 mW (leakage 0.337 mW), 29.6 % of full load, limit 35 %, from bicubic.vcd
+
+The new window draws less than the frame-5 window, so bicubic-only is still
+judged on bicubic.vcd. The new window averages over line blanking and over the
+first 3,425 edges, which have no output, and 38.4% of its net bits are
+unknown, because it starts 1.2 us after reset. At its end the unknown bits
+that a named unit drives lie in the MAC array (2,151 of 4,804), the feature
+store (1,147 of 1,183), the weight store's read data (512 of 770), the output
+store (238), the requantizer (197) and the row store (78). Those units sit
+behind the network and weight clock gates, which stay closed in bicubic-only
+mode apart from the drain and the weight writes, so the unknown bits mainly
+lower the leakage (0.268 against 0.337 mW). With that difference added the
+window would still be under the frame-5 window.
+
+Failing inputs and durations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ====================================== =================================
+check           damaged input                          outcome
+=============== ====================================== =================================
+power ratio     bicubic-only window given as the       idle 29.6%, over 12%
+                second idle window
+SRAM enables    full-load active window as idle        all ten SRAMs enabled, fail
+SRAM enables    full-load active window as the load    feature SRAMs enabled, 6,000
+                window                                 weight enables without a write,
+                                                       no weight write, fail
+SRAM enables    frame-5 bicubic-only window as the     no weight write, fail
+                load window
+=============== ====================================== =================================
+
+``make -j1 power-ratio sram-enables`` took 16.3 minutes with all six windows
+simulated again, because the testbench had changed, on a machine with a load
+of about 7 from other work. The new window's simulation took 1.7 minutes and
+wrote 188 MB, its scan 0.7 minutes, and the power analysis of the six windows
+4.2 minutes. ``power-ratio-bad`` took 4.1 minutes and ``sram-enables-bad``
+under a second. A first run straddled a testbench commit (its full-load active
+window was compiled with the testbench of commit e769f91), so it was run
+again whole. Both gave the same figures.
+
+Not checked
+~~~~~~~~~~~
+
+- The window's power rests on 38.4% unknown net bits, so it is a low estimate.
+- Only the weight load of the bicubic run is windowed. The bicubic-only load
+  of ``weights_idle``, which leaves some staging words from the row before, is
+  not.
+- Enables are still sampled at zero delay at the clk port's edges.
