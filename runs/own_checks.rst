@@ -466,8 +466,8 @@ MODE and FRAME_SIZE shadow     6,910 and 6,981
 writes for the next frame
 ============================== =======================
 
-These edges come from a probe bound into an RTL run of the same stimulus,
-which was not kept. The netlist run opened the window at 1,186.447 ns, the
+These edges come from a probe bound into an RTL run of the same stimulus with
+the same testbench, which was not kept. The netlist run opened the window at 1,186.447 ns, the
 probe's edge of the frame's first pixel.
 
 SRAM enables
@@ -498,8 +498,8 @@ also requires at least one weight write in it. Every weight SRAM enable was a
 write, none was unknown, and no feature SRAM was enabled, also during the
 64-cycle network drain at the frame start. In the waveform the weight clock
 gate's output rose on 362 edges of the window (the drain and the APB weight
-requests) and the network gate's on 65, all at the frame start. Those two
-counts were taken by hand and are not part of the check.
+requests) and the network gate's on 65, all in the drain after the frame
+start. Those two counts were taken by hand and are not part of the check.
 
 Power
 ~~~~~
