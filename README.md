@@ -44,7 +44,7 @@ clean checkout of 0df0925). Own-check figures come from the same run.
 | SLVT share | 28% of cells | 4.24% | own check, slvt-share |
 | idle standard-cell power, higher of two idle windows | 12% of full load | 8.8% after a lost source (2.18 of 24.68 mW), 8.5% from reset | own check, power-ratio |
 | bicubic-only standard-cell power | 35% of full load | 29.6% (7.32 mW) | own check, power-ratio |
-| SRAMs enabled in idle and bicubic-only | none in idle; in bicubic-only no feature or weight SRAM but for weight writes | none in either idle window; none of the six in bicubic-only | own check, sram-enables |
+| SRAMs enabled in idle and bicubic-only | none in idle; in bicubic-only no feature or weight SRAM but for weight writes | none in either idle window; none of the six in bicubic-only (since the release also 12 weight writes and no read in a load window) | own check, sram-enables |
 | static IR drop at full load | 2.2% per rail (design margin; the specification's 3% at 1.25x is 2.4% here) | VDD 0.82%, VSS 0.79% | sign-off ir |
 | static IR drop at 1.25x full load | 3% per rail | VDD 1.03%, VSS 0.99% | sign-off ir, scaled |
 | utilization at the floorplan | 52% | 51.99% | own check, utilization |
@@ -95,6 +95,13 @@ Closed:
   (runs/power_grid.rst, doc/floorplan.rst).
 - Power runs on the passing testbench, with idle judged after traffic as well
   as from reset, and the SRAM-enable check.
+- After the release, with the design unchanged: every abandoned frame in the
+  testbench is held to the exact line-start rule of the interface document,
+  small_frames keeps the frame spacing and checks all 220 of its lines, and a
+  second bicubic-only window exercises the weight writes that the SRAM-enable
+  check allows (tb/README.rst, runs/own_checks.rst). All eleven runs and the
+  own checks pass on them, the mutant check gives the same four survivors,
+  and CI passed on commit f4b1235 in 262 s.
 - CI (`make ci`) runs its steps side by side and prints a table of step times.
   A clean clone of 0df0925 passed it in 354 s beside a whole sign-off run
   (runs/ci_time.rst), against 740 s when the steps ran one after another.
@@ -105,10 +112,11 @@ Open:
 - The APB side's wait for a weight write still in flight after an APB reset
   cannot be reached at the ports at 56 lanes, so the testbench does not
   exercise it.
-- The bicubic-only window holds no weight write, so the SRAM-enable check's
-  allowance for weight writes there is counted but never exercised. The idle
-  window after traffic is 700 cycles long, and enables are sampled at the
-  clock edges of a simulation without delays.
+- The bicubic-only window with weight writes (added after the release: 12
+  SRAM writes, no read) starts 1.2 us after reset with 38% of net bits
+  unknown, so its 27.5% is a low estimate. Bicubic-only is judged on the
+  frame-5 window (29.6%). The idle window after traffic is 700 cycles long,
+  and enables are sampled at the clock edges of a simulation without delays.
 - The prefix of an abandoned line is checked against a lower bound, not
   against the exact number of pixels computed before the abort.
 - Hand-off: the models cover mission mode only, so shift-mode timing was not
