@@ -178,3 +178,6 @@ utilization-bad:
 	sed -E 's/ (INVx1|BUFx2)_ASAP7_75t_R / INVx13_ASAP7_75t_R /' $(UTILIZATION_DEF) > $(OWN_DIR)/bad/oversized.def
 	if $(MAKE) utilization UTILIZATION_DEF=$(OWN_DIR)/bad/oversized.def; then \
 	    echo "utilization passed a floorplan with oversized inverters"; exit 1; fi
+	grep -v '^ROW ROW_0 ' $(UTILIZATION_DEF) > $(OWN_DIR)/bad/short_core.def
+	if $(MAKE) utilization UTILIZATION_DEF=$(OWN_DIR)/bad/short_core.def; then \
+	    echo "utilization passed a core one row short of the frozen outline"; exit 1; fi

@@ -11,7 +11,7 @@ if {![info exists ::env(CHECK_DEF)] || ![file exists $::env(CHECK_DEF)]} {
     exit 1
 }
 set def_file $::env(CHECK_DEF)
-set tolerance 0.5                    ;# percentage points around core_utilization
+set tolerance 0.5                    ;# percentage points over core_utilization
 
 # DESIGN
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -52,18 +52,31 @@ if {$core_area <= 0.0 || [dict get $counts macros] != 10} {
     exit 1
 }
 
+# OUTLINE
+# The core was fixed at RTL freeze from the netlist of that time, at the
+# target utilization. A later netlist keeps the outline, so its utilization
+# may fall below the target but never rise above it.
+lassign $core_size frozen_width frozen_height
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    puts [format "FAIL utilization: core %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+        $core_width $core_height $frozen_width $frozen_height]
+    exit 1
+}
+
 # REPORT
 set utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas macros]) / $core_area}]
 set with_taps [expr {$utilization + 100.0 * [dict get $areas taps] / $core_area}]
-puts "$def_file: core [format %.2f [expr {[$core dx] / $dbu}]] x [format %.2f [expr {[$core dy] / $dbu}]] um, [format %.1f $core_area] um2"
+puts "$def_file: core [format %.3f $core_width] x [format %.3f $core_height] um (the frozen outline), [format %.1f $core_area] um2"
 foreach kind {cells macros taps spacers} {
     puts [format "%-8s %7d  %10.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
 puts [format "with tap cells %.2f %%" $with_taps]
-if {abs($utilization - $core_utilization) <= $tolerance} {
-    puts [format "PASS utilization: %.2f %% of the core, target %.0f %%" $utilization $core_utilization]
+if {$utilization <= $core_utilization + $tolerance} {
+    puts [format "PASS utilization: %.2f %% of the frozen core, %.0f %% at RTL freeze" $utilization $core_utilization]
 } else {
-    puts [format "FAIL utilization: %.2f %% of the core, target %.0f %% within %.1f points" \
+    puts [format "FAIL utilization: %.2f %% of the frozen core, over the %.0f %% of RTL freeze by more than %.1f points" \
         $utilization $core_utilization $tolerance]
     exit 1
 }
