@@ -177,15 +177,18 @@ model-test:
 	python3 tests/model/test_model.py
 
 include mk/checks.mk
+include mk/gating.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command: the function checks with coverage and mutants,
-# the model's own test, and the flow through placement with its equivalence,
-# early and floorplan checks. The function checks run beside the flow, and
-# after placement its three checks run side by side, so CI takes up to three
-# times THREADS. With -k a failed step stops only the steps that need it.
+# the model's own test, the lockstep against release 1.0 with its twin, and
+# the flow through placement with its equivalence, early and floorplan checks.
+# The function checks and the lockstep run beside the flow, and after
+# placement its three checks run side by side, so CI takes up to three times
+# THREADS. With -k a failed step stops only the steps that need it.
 CI_SIGNOFF_DIR := build/signoff-ci
-CI_STEPS       := function-checks model-test synth place equivalence early check-floorplan check-floorplan-bad
+CI_STEPS       := function-checks model-test gating-lockstep gating-lockstep-bad synth place equivalence early \
+                  check-floorplan check-floorplan-bad
 CI_STEP_TABLE  := build/ci-steps.txt
 
 .PHONY: ci-steps $(addprefix step-,$(CI_STEPS))
@@ -199,7 +202,7 @@ step-check-floorplan-bad: step-check-floorplan
 
 ci-flow: step-synth step-place step-equivalence step-early step-check-floorplan
 
-ci-steps: step-function-checks step-model-test ci-flow step-check-floorplan-bad
+ci-steps: step-function-checks step-model-test step-gating-lockstep step-gating-lockstep-bad ci-flow step-check-floorplan-bad
 
 ci:
 	@start=$$(date +%s); rm -f $(CI_STEP_TABLE); status=0; \
@@ -211,7 +214,8 @@ ci:
 # SIGN-OFF
 # The block is built to GDS with the ECO and the hand-off views. The sign-off
 # command then runs beside the own checks, which take the final views one
-# after another and end with their failing twins. With -k every check and
+# after another and end with their failing twins. The lockstep against
+# release 1.0 and its twin run on the RTL among them. With -k every check and
 # every twin runs whatever the others gave, and make signoff fails if any
 # step failed or did not run.
 # SIGNOFF_JOBS=1 runs the sign-off command alone first, for a machine that
@@ -220,7 +224,7 @@ SIGNOFF_DIR   := build/signoff-full
 SIGNOFF_TABLE := build/signoff-steps.txt
 SIGNOFF_JOBS  ?= 2
 OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
-                 views-check own-checks-bad views-check-bad
+                 views-check gating-lockstep own-checks-bad views-check-bad gating-lockstep-bad
 SIGNOFF_STEPS := block signoff-run $(OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the
