@@ -132,24 +132,24 @@ module blondin_sr #(
     wire clk_wt;
 
     clock_gate u_gate_video (
-        .clk_in    (clk),
-        .enable    (video_enable),
-        .test_mode (test_mode),
-        .clk_out   (clk_video)
+        .clk_in      (clk),
+        .enable      (video_enable),
+        .test_enable (test_mode),
+        .clk_out     (clk_video)
     );
 
     clock_gate u_gate_net (
-        .clk_in    (clk),
-        .enable    (network_enable),
-        .test_mode (test_mode),
-        .clk_out   (clk_net)
+        .clk_in      (clk),
+        .enable      (network_enable),
+        .test_enable (test_mode),
+        .clk_out     (clk_net)
     );
 
     clock_gate u_gate_wt (
-        .clk_in    (clk),
-        .enable    (weight_enable),
-        .test_mode (test_mode),
-        .clk_out   (clk_wt)
+        .clk_in      (clk),
+        .enable      (weight_enable),
+        .test_enable (test_mode),
+        .clk_out     (clk_wt)
     );
 
     // VIDEO PATH
