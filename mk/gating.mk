@@ -40,7 +40,7 @@ define gating_summary
 	done
 endef
 
-gating-lockstep: gating-release-copy
+gating-lockstep:
 	rm -rf $(GATING_DIR)/lockstep
 	$(call gating_files,$(GATING_DIR)/lockstep,$(RTL_FILES))
 	@start=$$(date +%s); \
@@ -81,5 +81,7 @@ gating-lockstep-bad:
 	done
 
 # The committed release copy must match a fresh one from the release commit.
+# It needs the release commit in the clone's history, so it is run by hand
+# and not by CI, whose checkout may be shallow.
 gating-release-copy:
 	python3 tests/cases/release_1_0/generate.py --check
