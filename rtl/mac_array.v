@@ -4,6 +4,7 @@ module mac_array #(
 ) (
     input  wire           clk,
     input  wire           rst,
+    input  wire           scan_en,            // holds the bank gates open
 
     // active parameters
     input  wire           act_full,
@@ -142,6 +143,31 @@ module mac_array #(
         end
     endfunction
 
+    // Lanes of one run length are gated in groups of four, the long lanes
+    // first. The last group of each length may be smaller.
+    localparam LONG_GROUPS = (LONG_LANES + 3) / 4;
+    localparam GROUPS      = LONG_GROUPS + (LANES - LONG_LANES + 3) / 4;
+
+    function integer group_of;
+        input integer lane;
+        begin
+            if (lane < LONG_LANES)
+                group_of = lane / 4;
+            else
+                group_of = LONG_GROUPS + (lane - LONG_LANES) / 4;
+        end
+    endfunction
+
+    function integer group_first;
+        input integer index;
+        begin
+            if (index < LONG_GROUPS)
+                group_first = 4 * index;
+            else
+                group_first = LONG_LANES + 4 * (index - LONG_GROUPS);
+        end
+    endfunction
+
     // SLOT PHASES
     wire              slot_go = l1_win_valid & act_full;
     reg  [PHASES-1:0] phase;                  // one-hot, cycle 0 follows l1_win_valid
@@ -197,6 +223,53 @@ module mac_array #(
 
     wire [81*8-1:0] activations = {l3_win, l2_win, l1_window};
 
+    // LANE GROUP CLOCKS
+    // Each enable is registered a cycle ahead from the phase, which shifts
+    // by one every cycle, so every gate sees a single flop. After a reset
+    // the enables may stay high one cycle longer than the cleared phase,
+    // which only opens banks that have no reset.
+    wire [GROUPS-1:0] clk_operand;
+    wire [GROUPS-1:0] clk_pair;
+    wire [GROUPS-1:0] clk_accumulate;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            localparam RUN = run_length(group_first(group));
+
+            reg operand_enable;               // fetch, phase[RUN:1]
+            reg pair_enable;                  // multiply, phase[RUN+1:2]
+            reg accumulate_enable;            // accumulate, phase[RUN+2:3]
+
+            always @(posedge clk) begin
+                operand_enable    <= |phase[RUN-1:0];
+                pair_enable       <= |phase[RUN:1];
+                accumulate_enable <= |phase[RUN+1:2];
+            end
+
+            clock_gate u_gate_operand (
+                .clk_in      (clk),
+                .enable      (operand_enable),
+                .test_enable (scan_en),
+                .clk_out     (clk_operand[group])
+            );
+
+            clock_gate u_gate_pair (
+                .clk_in      (clk),
+                .enable      (pair_enable),
+                .test_enable (scan_en),
+                .clk_out     (clk_pair[group])
+            );
+
+            clock_gate u_gate_accumulate (
+                .clk_in      (clk),
+                .enable      (accumulate_enable),
+                .test_enable (scan_en),
+                .clk_out     (clk_accumulate[group])
+            );
+        end
+    endgenerate
+
     // LANES
     wire [2*LANES*19-1:0] lane_partials;
 
@@ -227,13 +300,17 @@ module mac_array #(
                 .RUN   (RUN),
                 .SPLIT (SPLIT)
             ) u_lane (
-                .clk           (clk),
-                .operands      (operands),
-                .weight        (weight),
-                .fetch         (phase[RUN:1]),
-                .multiply      (phase[RUN+1:2]),
-                .partial_first (lane_partials[(2*lane)*19 +: 19]),
-                .partial_last  (lane_partials[(2*lane+1)*19 +: 19])
+                .clk            (clk),
+                .clk_operand    (clk_operand[group_of(lane)]),
+                .clk_pair       (clk_pair[group_of(lane)]),
+                .clk_accumulate (clk_accumulate[group_of(lane)]),
+                .scan_en        (scan_en),
+                .operands       (operands),
+                .weight         (weight),
+                .fetch          (phase[RUN:1]),
+                .multiply       (phase[RUN+1:2]),
+                .partial_first  (lane_partials[(2*lane)*19 +: 19]),
+                .partial_last   (lane_partials[(2*lane+1)*19 +: 19])
             );
         end
     endgenerate
@@ -243,6 +320,35 @@ module mac_array #(
     // is overwritten before the end of cycle 11, so all twelve trees sample
     // in that one cycle.
     assign sum_start = phase[CYCLES+3];
+
+    // OUTPUT SHIFT CLOCKS
+    // requant takes channel 0 of each layer in the four cycles after
+    // sum_start, so the shift loads at sum_start and in the three cycles
+    // after it, and holds from then to the next sum_start. Each layer's
+    // enable is registered a cycle ahead, from phase[CYCLES+2] for
+    // sum_start and from sum_start and its two delayed copies for the rest.
+    reg [1:0] sum_after;                      // sum_start one and two cycles back
+    wire [2:0] clk_shift;
+
+    always @(posedge clk)
+        sum_after <= {sum_after[0], sum_start};
+
+    genvar layer;
+    generate
+        for (layer = 0; layer < 3; layer = layer + 1) begin : g_layer
+            reg shift_enable;
+
+            always @(posedge clk)
+                shift_enable <= phase[CYCLES+2] | sum_start | (|sum_after);
+
+            clock_gate u_gate_shift (
+                .clk_in      (clk),
+                .enable      (shift_enable),
+                .test_enable (scan_en),
+                .clk_out     (clk_shift[layer])
+            );
+        end
+    endgenerate
 
     wire [12*21-1:0] chain_sum;
     wire [12*21-1:0] chain_carry;
@@ -277,13 +383,13 @@ module mac_array #(
             reg [20:0] held_carry;
 
             if (out % 4 == 3) begin : g_last
-                always @(posedge clk)
+                always @(posedge clk_shift[out/4])
                     if (sum_start) begin
                         held_sum   <= tree_sum;
                         held_carry <= tree_carry;
                     end
             end else begin : g_shift
-                always @(posedge clk)
+                always @(posedge clk_shift[out/4])
                     if (sum_start) begin
                         held_sum   <= tree_sum;
                         held_carry <= tree_carry;

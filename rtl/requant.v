@@ -2,6 +2,7 @@
 module requant (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,           // holds the bank gates open
 
     // active parameters
     input  wire [3:0]  act_shift1,
@@ -58,6 +59,42 @@ module requant (
     wire [3:0] slope_pick    = step[5:2];
     wire [3:0] store_pick    = step[6:3];
 
+    // PIPELINE CLOCKS
+    // Each stage loads only in the four cycles that carry channels 0 to 3 of
+    // the slot to the next stage, and holds in the other four.
+    wire clk_constant;
+    wire clk_value;
+    wire clk_level;
+    wire clk_product;
+
+    clock_gate u_gate_constant (
+        .clk_in      (clk),
+        .enable      (|constant_pick),
+        .test_enable (scan_en),
+        .clk_out     (clk_constant)
+    );
+
+    clock_gate u_gate_value (
+        .clk_in      (clk),
+        .enable      (|step[3:0]),
+        .test_enable (scan_en),
+        .clk_out     (clk_value)
+    );
+
+    clock_gate u_gate_level (
+        .clk_in      (clk),
+        .enable      (|result_pick),
+        .test_enable (scan_en),
+        .clk_out     (clk_level)
+    );
+
+    clock_gate u_gate_product (
+        .clk_in      (clk),
+        .enable      (|slope_pick),
+        .test_enable (scan_en),
+        .clk_out     (clk_product)
+    );
+
     always @(posedge clk) begin
         if (rst) begin
             feature_valid <= 1'b0;
@@ -97,7 +134,9 @@ module requant (
                     bias_word = bias_word | (bias[16*channel +: 16] & {16{constant_pick[channel]}});
             end
 
-            always @(posedge clk)
+            // Loads at the end of sum_start and step[0] to step[2], and the
+            // sum below reads it in step[0] to step[3].
+            always @(posedge clk_constant)
                 constant <= bias_offset + round_bit;
 
             // Sum
@@ -108,7 +147,9 @@ module requant (
                                | (term_b[20:0] & constant[20:0]);
             reg  [21:0] value;
 
-            always @(posedge clk)
+            // Loads at the end of step[0] to step[3], and res_data and the
+            // PReLU level read it in step[1] to step[4].
+            always @(posedge clk_value)
                 value <= half + {twice, 1'b0};
 
             // Shift and saturate
@@ -149,7 +190,9 @@ module requant (
                     slope_byte = slope_byte | (slope[8*channel +: 8] & {8{slope_pick[channel]}});
             end
 
-            always @(posedge clk)
+            // Loads at the end of step[1] to step[4], and the multiplier and
+            // level_delay read it in step[2] to step[5].
+            always @(posedge clk_level)
                 level <= saturated_bus[8*layer +: 8];
 
             csa_multiplier u_multiplier (
@@ -159,7 +202,9 @@ module requant (
                 .carry (pair_carry)
             );
 
-            always @(posedge clk) begin
+            // Loads at the end of step[2] to step[5], and the activation
+            // word reads the result in step[3] to step[6].
+            always @(posedge clk_product) begin
                 level_delay   <= level;
                 product_sum   <= pair_sum;
                 product_carry <= pair_carry;
