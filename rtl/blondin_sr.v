@@ -33,7 +33,7 @@ module blondin_sr #(
 
     // test
     input  wire        test_mode,
-    input  wire        scan_en,     // used by the stitched chains only
+    input  wire        scan_en,     // bank clock gates and the stitched chains
     input  wire [15:0] scan_in,     // used by the stitched chains only
     output wire [15:0] scan_out
 );
@@ -297,6 +297,7 @@ module blondin_sr #(
     ) u_mac_array (
         .clk          (clk_net),
         .rst          (rst),
+        .scan_en      (scan_en),
         .act_full     (act_full),
         .act_bank     (act_bank),
         .act_width    (act_width),
@@ -322,6 +323,7 @@ module blondin_sr #(
     requant u_requant (
         .clk         (clk_net),
         .rst         (rst),
+        .scan_en     (scan_en),
         .act_shift1  (act_shift1),
         .act_shift2  (act_shift2),
         .act_shift3  (act_shift3),
