@@ -2,6 +2,7 @@
 module bicubic (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        bic_step,
     input  wire        bic_first,
@@ -20,6 +21,9 @@ module bicubic (
 
     localparam VW = 20;   // vertical sums, two's complement
     localparam HW = 28;   // horizontal sums
+
+    // Each stage's data registers take a gated clock whose enable is their
+    // load condition, and the valid flops stay on clk.
 
     // VERTICAL INPUT
     reg          vin_valid;
@@ -40,6 +44,15 @@ module bicubic (
 
     wire second_half = vin_valid & ~vin_down;
 
+    wire clk_vin;
+
+    clock_gate u_gate_vin (
+        .clk_in      (clk),
+        .enable      (bic_step | second_half),
+        .test_enable (scan_en),
+        .clk_out     (clk_vin)
+    );
+
     always @(posedge clk) begin
         if (rst) begin
             vin_valid <= 1'b0;
@@ -50,7 +63,7 @@ module bicubic (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_vin) begin
         if (bic_step) begin
             vin_edge  <= bic_edge;
             vin_first <= bic_first;
@@ -94,14 +107,21 @@ module bicubic (
             v1_valid <= vin_valid;
     end
 
-    always @(posedge clk) begin
-        if (vin_valid) begin
-            v1_down  <= vin_down;
-            v1_edge  <= vin_edge;
-            v1_first <= vin_first;
-            v1_emit  <= vin_emit;
-        end
-        if (vin_valid & ~vin_edge) begin
+    wire clk_v1;
+
+    clock_gate u_gate_v1 (
+        .clk_in      (clk),
+        .enable      (vin_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_v1)
+    );
+
+    always @(posedge clk_v1) begin
+        v1_down  <= vin_down;
+        v1_edge  <= vin_edge;
+        v1_first <= vin_first;
+        v1_emit  <= vin_emit;
+        if (~vin_edge) begin
             v1_c112 <= (vc << 7) - (vc << 4);
             v1_b30  <= (vb << 5) - (vb << 1);
             v1_bc   <= vb + vc;
@@ -126,14 +146,21 @@ module bicubic (
             v2_valid <= v1_valid;
     end
 
-    always @(posedge clk) begin
-        if (v1_valid) begin
-            v2_down  <= v1_down;
-            v2_edge  <= v1_edge;
-            v2_first <= v1_first;
-            v2_emit  <= v1_emit;
-        end
-        if (v1_valid & ~v1_edge) begin
+    wire clk_v2;
+
+    clock_gate u_gate_v2 (
+        .clk_in      (clk),
+        .enable      (v1_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_v2)
+    );
+
+    always @(posedge clk_v2) begin
+        v2_down  <= v1_down;
+        v2_edge  <= v1_edge;
+        v2_first <= v1_first;
+        v2_emit  <= v1_emit;
+        if (~v1_edge) begin
             v2_plus  <= v1_c112 + v1_b30 - v1_bc;
             v2_minus <= v1_a3 + v1_d9;
         end
@@ -153,14 +180,21 @@ module bicubic (
             v3_valid <= v2_valid;
     end
 
-    always @(posedge clk) begin
-        if (v2_valid) begin
-            v3_down  <= v2_down;
-            v3_edge  <= v2_edge;
-            v3_first <= v2_first;
-            v3_emit  <= v2_emit;
-        end
-        if (v2_valid & ~v2_edge)
+    wire clk_v3;
+
+    clock_gate u_gate_v3 (
+        .clk_in      (clk),
+        .enable      (v2_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_v3)
+    );
+
+    always @(posedge clk_v3) begin
+        v3_down  <= v2_down;
+        v3_edge  <= v2_edge;
+        v3_first <= v2_first;
+        v3_emit  <= v2_emit;
+        if (~v2_edge)
             v3_sum <= v2_plus - v2_minus;
     end
 
@@ -184,21 +218,37 @@ module bicubic (
     wire [VW-1:0] up_new   = v3_edge ? up4 : v3_sum;
     wire [VW-1:0] down_new = v3_edge ? down4 : v3_sum;
 
-    always @(posedge clk) begin
-        if (shift_up) begin
-            up0 <= v3_first ? up_new : up1;
-            up1 <= v3_first ? up_new : up2;
-            up2 <= v3_first ? up_new : up3;
-            up3 <= v3_first ? up_new : up4;
-            up4 <= up_new;
-        end
-        if (shift_down) begin
-            down0 <= v3_first ? down_new : down1;
-            down1 <= v3_first ? down_new : down2;
-            down2 <= v3_first ? down_new : down3;
-            down3 <= v3_first ? down_new : down4;
-            down4 <= down_new;
-        end
+    wire clk_up_row;
+    wire clk_down_row;
+
+    clock_gate u_gate_up_row (
+        .clk_in      (clk),
+        .enable      (shift_up),
+        .test_enable (scan_en),
+        .clk_out     (clk_up_row)
+    );
+
+    clock_gate u_gate_down_row (
+        .clk_in      (clk),
+        .enable      (shift_down),
+        .test_enable (scan_en),
+        .clk_out     (clk_down_row)
+    );
+
+    always @(posedge clk_up_row) begin
+        up0 <= v3_first ? up_new : up1;
+        up1 <= v3_first ? up_new : up2;
+        up2 <= v3_first ? up_new : up3;
+        up3 <= v3_first ? up_new : up4;
+        up4 <= up_new;
+    end
+
+    always @(posedge clk_down_row) begin
+        down0 <= v3_first ? down_new : down1;
+        down1 <= v3_first ? down_new : down2;
+        down2 <= v3_first ? down_new : down3;
+        down3 <= v3_first ? down_new : down4;
+        down4 <= down_new;
     end
 
     // HORIZONTAL INPUT
@@ -246,36 +296,43 @@ module bicubic (
             hin_valid <= h_load;
     end
 
-    always @(posedge clk) begin
-        if (h_load) begin
-            hin_phase <= h_select;
-            case (h_select)
-                2'd0: begin
-                    hin_a <= widen(up0);
-                    hin_b <= widen(up1);
-                    hin_c <= widen(up2);
-                    hin_d <= widen(up3);
-                end
-                2'd1: begin
-                    hin_a <= widen(up4);
-                    hin_b <= widen(up3);
-                    hin_c <= widen(up2);
-                    hin_d <= widen(up1);
-                end
-                2'd2: begin
-                    hin_a <= widen(down0);
-                    hin_b <= widen(down1);
-                    hin_c <= widen(down2);
-                    hin_d <= widen(down3);
-                end
-                default: begin
-                    hin_a <= widen(down4);
-                    hin_b <= widen(down3);
-                    hin_c <= widen(down2);
-                    hin_d <= widen(down1);
-                end
-            endcase
-        end
+    wire clk_hin;
+
+    clock_gate u_gate_hin (
+        .clk_in      (clk),
+        .enable      (h_load),
+        .test_enable (scan_en),
+        .clk_out     (clk_hin)
+    );
+
+    always @(posedge clk_hin) begin
+        hin_phase <= h_select;
+        case (h_select)
+            2'd0: begin
+                hin_a <= widen(up0);
+                hin_b <= widen(up1);
+                hin_c <= widen(up2);
+                hin_d <= widen(up3);
+            end
+            2'd1: begin
+                hin_a <= widen(up4);
+                hin_b <= widen(up3);
+                hin_c <= widen(up2);
+                hin_d <= widen(up1);
+            end
+            2'd2: begin
+                hin_a <= widen(down0);
+                hin_b <= widen(down1);
+                hin_c <= widen(down2);
+                hin_d <= widen(down3);
+            end
+            default: begin
+                hin_a <= widen(down4);
+                hin_b <= widen(down3);
+                hin_c <= widen(down2);
+                hin_d <= widen(down1);
+            end
+        endcase
     end
 
     // HORIZONTAL PRODUCTS
@@ -294,15 +351,22 @@ module bicubic (
             h1_valid <= hin_valid;
     end
 
-    always @(posedge clk) begin
-        if (hin_valid) begin
-            h1_phase <= hin_phase;
-            h1_c112  <= (hin_c << 7) - (hin_c << 4);
-            h1_b30   <= (hin_b << 5) - (hin_b << 1);
-            h1_bc    <= hin_b + hin_c;
-            h1_a3    <= (hin_a << 1) + hin_a;
-            h1_d9    <= (hin_d << 3) + hin_d;
-        end
+    wire clk_h1;
+
+    clock_gate u_gate_h1 (
+        .clk_in      (clk),
+        .enable      (hin_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_h1)
+    );
+
+    always @(posedge clk_h1) begin
+        h1_phase <= hin_phase;
+        h1_c112  <= (hin_c << 7) - (hin_c << 4);
+        h1_b30   <= (hin_b << 5) - (hin_b << 1);
+        h1_bc    <= hin_b + hin_c;
+        h1_a3    <= (hin_a << 1) + hin_a;
+        h1_d9    <= (hin_d << 3) + hin_d;
     end
 
     // HORIZONTAL SUMS
@@ -321,12 +385,19 @@ module bicubic (
             h2_valid <= h1_valid;
     end
 
-    always @(posedge clk) begin
-        if (h1_valid) begin
-            h2_phase <= h1_phase;
-            h2_plus  <= h1_c112 + h1_b30 - h1_bc + ROUNDING;
-            h2_minus <= h1_a3 + h1_d9;
-        end
+    wire clk_h2;
+
+    clock_gate u_gate_h2 (
+        .clk_in      (clk),
+        .enable      (h1_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_h2)
+    );
+
+    always @(posedge clk_h2) begin
+        h2_phase <= h1_phase;
+        h2_plus  <= h1_c112 + h1_b30 - h1_bc + ROUNDING;
+        h2_minus <= h1_a3 + h1_d9;
     end
 
     reg          h3_valid;
@@ -340,11 +411,18 @@ module bicubic (
             h3_valid <= h2_valid;
     end
 
-    always @(posedge clk) begin
-        if (h2_valid) begin
-            h3_phase <= h2_phase;
-            h3_sum   <= h2_plus - h2_minus;
-        end
+    wire clk_h3;
+
+    clock_gate u_gate_h3 (
+        .clk_in      (clk),
+        .enable      (h2_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_h3)
+    );
+
+    always @(posedge clk_h3) begin
+        h3_phase <= h2_phase;
+        h3_sum   <= h2_plus - h2_minus;
     end
 
     // ROUND AND CLAMP
@@ -359,15 +437,22 @@ module bicubic (
             base_valid <= h3_valid & (h3_phase == 2'd3);
     end
 
-    always @(posedge clk) begin
-        if (h3_valid) begin
-            case (h3_phase)
-                2'd0:    base_data[9:0]   <= clamped;
-                2'd1:    base_data[19:10] <= clamped;
-                2'd2:    base_data[29:20] <= clamped;
-                default: base_data[39:30] <= clamped;
-            endcase
-        end
+    wire clk_base;
+
+    clock_gate u_gate_base (
+        .clk_in      (clk),
+        .enable      (h3_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_base)
+    );
+
+    always @(posedge clk_base) begin
+        case (h3_phase)
+            2'd0:    base_data[9:0]   <= clamped;
+            2'd1:    base_data[19:10] <= clamped;
+            2'd2:    base_data[29:20] <= clamped;
+            default: base_data[39:30] <= clamped;
+        endcase
     end
 
 endmodule

@@ -2,6 +2,7 @@
 module window_gen (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        row_start,
     input  wire [11:0] row_index,
@@ -48,15 +49,31 @@ module window_gen (
     reg [15:0] middle_prev;
     reg [23:0] middle_cur;
 
-    always @(posedge clk) begin
-        if (phase0 & (slot_cycle == 3'd3)) begin
-            upper_prev <= upper_cur[23:8];
-            upper_cur  <= read_high;
-        end
-        if (phase0 & (slot_cycle == 3'd4)) begin
-            middle_prev <= middle_cur[23:8];
-            middle_cur  <= read_high;
-        end
+    wire clk_upper;
+    wire clk_middle;
+
+    clock_gate u_gate_upper (
+        .clk_in      (clk),
+        .enable      (phase0 & (slot_cycle == 3'd3)),
+        .test_enable (scan_en),
+        .clk_out     (clk_upper)
+    );
+
+    clock_gate u_gate_middle (
+        .clk_in      (clk),
+        .enable      (phase0 & (slot_cycle == 3'd4)),
+        .test_enable (scan_en),
+        .clk_out     (clk_middle)
+    );
+
+    always @(posedge clk_upper) begin
+        upper_prev <= upper_cur[23:8];
+        upper_cur  <= read_high;
+    end
+
+    always @(posedge clk_middle) begin
+        middle_prev <= middle_cur[23:8];
+        middle_cur  <= read_high;
     end
 
     // newest row, one pixel a slot
@@ -64,12 +81,19 @@ module window_gen (
     reg [7:0] pixel_s1;
     reg [7:0] pixel_s2;
 
-    always @(posedge clk) begin
-        if (slot_start) begin
-            pixel_s0 <= slot_luma;
-            pixel_s1 <= pixel_s0;
-            pixel_s2 <= pixel_s1;
-        end
+    wire clk_pixel;
+
+    clock_gate u_gate_pixel (
+        .clk_in      (clk),
+        .enable      (slot_start),
+        .test_enable (scan_en),
+        .clk_out     (clk_pixel)
+    );
+
+    always @(posedge clk_pixel) begin
+        pixel_s0 <= slot_luma;
+        pixel_s1 <= pixel_s0;
+        pixel_s2 <= pixel_s1;
     end
 
     // LAYER 1 WINDOW
@@ -118,31 +142,39 @@ module window_gen (
             l1_win_valid <= window_load;
     end
 
-    always @(posedge clk) begin
-        if (window_load) begin
-            l1_win[7:0]   <= quantize(pick(upper_five, slot_phase, 2'd0), row_ok0 & col_ok0);
-            l1_win[15:8]  <= quantize(pick(upper_five, slot_phase, 2'd1), row_ok0 & col_ok1);
-            l1_win[23:16] <= quantize(pick(upper_five, slot_phase, 2'd2), row_ok0 & col_ok2);
-            l1_win[31:24] <= quantize(pick(middle_five, slot_phase, 2'd0), row_ok1 & col_ok0);
-            l1_win[39:32] <= quantize(pick(middle_five, slot_phase, 2'd1), row_ok1 & col_ok1);
-            l1_win[47:40] <= quantize(pick(middle_five, slot_phase, 2'd2), row_ok1 & col_ok2);
-            l1_win[55:48] <= quantize(pixel_s2, row_ok2 & col_ok0);
-            l1_win[63:56] <= quantize(pixel_s1, row_ok2 & col_ok1);
-            l1_win[71:64] <= quantize(pixel_s0, row_ok2 & col_ok2);
-            l1_win_row    <= row_index;
-            l1_win_col    <= slot_col;
-        end
+    wire clk_window;
+
+    clock_gate u_gate_window (
+        .clk_in      (clk),
+        .enable      (window_load),
+        .test_enable (scan_en),
+        .clk_out     (clk_window)
+    );
+
+    always @(posedge clk_window) begin
+        l1_win[7:0]   <= quantize(pick(upper_five, slot_phase, 2'd0), row_ok0 & col_ok0);
+        l1_win[15:8]  <= quantize(pick(upper_five, slot_phase, 2'd1), row_ok0 & col_ok1);
+        l1_win[23:16] <= quantize(pick(upper_five, slot_phase, 2'd2), row_ok0 & col_ok2);
+        l1_win[31:24] <= quantize(pick(middle_five, slot_phase, 2'd0), row_ok1 & col_ok0);
+        l1_win[39:32] <= quantize(pick(middle_five, slot_phase, 2'd1), row_ok1 & col_ok1);
+        l1_win[47:40] <= quantize(pick(middle_five, slot_phase, 2'd2), row_ok1 & col_ok2);
+        l1_win[55:48] <= quantize(pixel_s2, row_ok2 & col_ok0);
+        l1_win[63:56] <= quantize(pixel_s1, row_ok2 & col_ok1);
+        l1_win[71:64] <= quantize(pixel_s0, row_ok2 & col_ok2);
+        l1_win_row    <= row_index;
+        l1_win_col    <= slot_col;
     end
 
     // BICUBIC TAPS
     // Tap d holds row i-5+d clamped into the frame. Each tap loads from the
     // read of its source row, so a clamped tap copies a row that is read
-    // anyway.
-    reg [2:0] source0;
-    reg [2:0] source1;
-    reg [2:0] source2;
-    reg [2:0] source3;
-    reg [2:0] source4;
+    // anyway. A tap's source is kept as the tag of the read that carries it
+    // (source + 2), so that its gate enable compares two 3-bit registers.
+    reg [2:0] tap_tag0;
+    reg [2:0] tap_tag1;
+    reg [2:0] tap_tag2;
+    reg [2:0] tap_tag3;
+    reg [2:0] tap_tag4;
 
     function [2:0] source_of;
         input [11:0] row;
@@ -160,11 +192,11 @@ module window_gen (
 
     always @(posedge clk) begin
         if (row_start) begin
-            source0 <= source_of(row_index, height, 3'd0);
-            source1 <= source_of(row_index, height, 3'd1);
-            source2 <= source_of(row_index, height, 3'd2);
-            source3 <= source_of(row_index, height, 3'd3);
-            source4 <= source_of(row_index, height, 3'd4);
+            tap_tag0 <= source_of(row_index, height, 3'd0) + 3'd2;
+            tap_tag1 <= source_of(row_index, height, 3'd1) + 3'd2;
+            tap_tag2 <= source_of(row_index, height, 3'd2) + 3'd2;
+            tap_tag3 <= source_of(row_index, height, 3'd3) + 3'd2;
+            tap_tag4 <= source_of(row_index, height, 3'd4) + 3'd2;
         end
     end
 
@@ -174,21 +206,63 @@ module window_gen (
     reg [29:0] tap3;
     reg [29:0] tap4;
 
-    wire       tap_read = read_valid & (read_tag >= 3'd2);
-    wire [2:0] tap_row  = read_tag - 3'd2;
+    wire tap_read = read_valid & (read_tag >= 3'd2);
 
-    always @(posedge clk) begin
-        if (tap_read & (tap_row == source0))
-            tap0 <= read_word;
-        if (tap_read & (tap_row == source1))
-            tap1 <= read_word;
-        if (tap_read & (tap_row == source2))
-            tap2 <= read_word;
-        if (tap_read & (tap_row == source3))
-            tap3 <= read_word;
-        if (tap_read & (tap_row == source4))
-            tap4 <= read_word;
-    end
+    wire clk_tap0;
+    wire clk_tap1;
+    wire clk_tap2;
+    wire clk_tap3;
+    wire clk_tap4;
+
+    clock_gate u_gate_tap0 (
+        .clk_in      (clk),
+        .enable      (tap_read & (read_tag == tap_tag0)),
+        .test_enable (scan_en),
+        .clk_out     (clk_tap0)
+    );
+
+    clock_gate u_gate_tap1 (
+        .clk_in      (clk),
+        .enable      (tap_read & (read_tag == tap_tag1)),
+        .test_enable (scan_en),
+        .clk_out     (clk_tap1)
+    );
+
+    clock_gate u_gate_tap2 (
+        .clk_in      (clk),
+        .enable      (tap_read & (read_tag == tap_tag2)),
+        .test_enable (scan_en),
+        .clk_out     (clk_tap2)
+    );
+
+    clock_gate u_gate_tap3 (
+        .clk_in      (clk),
+        .enable      (tap_read & (read_tag == tap_tag3)),
+        .test_enable (scan_en),
+        .clk_out     (clk_tap3)
+    );
+
+    clock_gate u_gate_tap4 (
+        .clk_in      (clk),
+        .enable      (tap_read & (read_tag == tap_tag4)),
+        .test_enable (scan_en),
+        .clk_out     (clk_tap4)
+    );
+
+    always @(posedge clk_tap0)
+        tap0 <= read_word;
+
+    always @(posedge clk_tap1)
+        tap1 <= read_word;
+
+    always @(posedge clk_tap2)
+        tap2 <= read_word;
+
+    always @(posedge clk_tap3)
+        tap3 <= read_word;
+
+    always @(posedge clk_tap4)
+        tap4 <= read_word;
 
     // The word read in a phase 0 slot serves columns s-7 of the next three
     // slots, pixel 0 in phase 1, pixel 1 in phase 2, pixel 2 in phase 0.
@@ -204,9 +278,18 @@ module window_gen (
         end
     endfunction
 
-    wire out_row     = (row_index >= 12'd3) & (row_index < height + 12'd3);
-    wire column_load = slot_active & (slot_cycle == 3'd2) & out_row &
-                       (slot_col >= 12'd7) & (slot_col <= width + 12'd8);
+    // The frame size compares of a column load are registered in slot cycle
+    // 1. Cycle 2 is reached only from cycle 1 of the same slot, with no row
+    // start, abort or reset between, so the row, column and frame size are
+    // the same in both cycles.
+    wire out_row = (row_index >= 12'd3) & (row_index < height + 12'd3);
+
+    reg column_ready;
+
+    always @(posedge clk)
+        column_ready <= out_row & (slot_col >= 12'd7) & (slot_col <= width + 12'd8);
+
+    wire column_load = slot_active & (slot_cycle == 3'd2) & column_ready;
 
     always @(posedge clk) begin
         if (rst)
@@ -215,17 +298,24 @@ module window_gen (
             bic_step <= column_load;
     end
 
-    always @(posedge clk) begin
-        if (column_load) begin
-            bic_first  <= (slot_col == 12'd7);
-            bic_edge   <= (slot_col >= width + 12'd7);
-            bic_emit   <= (slot_col >= 12'd9);
-            bic_pixels <= {column_of(tap4, slot_phase),
-                           column_of(tap3, slot_phase),
-                           column_of(tap2, slot_phase),
-                           column_of(tap1, slot_phase),
-                           column_of(tap0, slot_phase)};
-        end
+    wire clk_column;
+
+    clock_gate u_gate_column (
+        .clk_in      (clk),
+        .enable      (column_load),
+        .test_enable (scan_en),
+        .clk_out     (clk_column)
+    );
+
+    always @(posedge clk_column) begin
+        bic_first  <= (slot_col == 12'd7);
+        bic_edge   <= (slot_col >= width + 12'd7);
+        bic_emit   <= (slot_col >= 12'd9);
+        bic_pixels <= {column_of(tap4, slot_phase),
+                       column_of(tap3, slot_phase),
+                       column_of(tap2, slot_phase),
+                       column_of(tap1, slot_phase),
+                       column_of(tap0, slot_phase)};
     end
 
 endmodule
