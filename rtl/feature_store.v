@@ -2,6 +2,7 @@
 module feature_store (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // active parameters
     input  wire         act_full,
@@ -190,13 +191,21 @@ module feature_store (
     reg [31:0] f2_old_word;
     reg [31:0] f2_mid_word;
 
-    always @(posedge clk)
-        if (stage) begin
-            f1_old_word <= odd_row ? f1a_rdata[31:0] : f1b_rdata[31:0];
-            f1_mid_word <= odd_row ? f1b_rdata[31:0] : f1a_rdata[31:0];
-            f2_old_word <= odd_row ? f2b_rdata[31:0] : f2a_rdata[31:0];
-            f2_mid_word <= odd_row ? f2a_rdata[31:0] : f2b_rdata[31:0];
-        end
+    wire clk_stage;
+
+    clock_gate u_gate_stage (
+        .clk_in      (clk),
+        .enable      (stage),
+        .test_enable (scan_en),
+        .clk_out     (clk_stage)
+    );
+
+    always @(posedge clk_stage) begin
+        f1_old_word <= odd_row ? f1a_rdata[31:0] : f1b_rdata[31:0];
+        f1_mid_word <= odd_row ? f1b_rdata[31:0] : f1a_rdata[31:0];
+        f2_old_word <= odd_row ? f2b_rdata[31:0] : f2a_rdata[31:0];
+        f2_mid_word <= odd_row ? f2a_rdata[31:0] : f2b_rdata[31:0];
+    end
 
     // NEWEST ROW BUFFERS
     // Results are kept by slot column until the window three slots later
@@ -204,12 +213,33 @@ module feature_store (
     reg [31:0] a1_buffer [0:3];
     reg [31:0] a2_buffer [0:3];
 
-    always @(posedge clk) begin
-        if (a1_valid)
-            a1_buffer[a1_tag] <= a1_data;
-        if (a2_valid)
-            a2_buffer[a2_tag] <= a2_data;
-    end
+    wire [3:0] clk_a1_buffer;
+    wire [3:0] clk_a2_buffer;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_buffer
+            clock_gate u_gate_a1_buffer (
+                .clk_in      (clk),
+                .enable      (a1_valid & (a1_tag == entry)),
+                .test_enable (scan_en),
+                .clk_out     (clk_a1_buffer[entry])
+            );
+
+            clock_gate u_gate_a2_buffer (
+                .clk_in      (clk),
+                .enable      (a2_valid & (a2_tag == entry)),
+                .test_enable (scan_en),
+                .clk_out     (clk_a2_buffer[entry])
+            );
+
+            always @(posedge clk_a1_buffer[entry])
+                a1_buffer[entry] <= a1_data;
+
+            always @(posedge clk_a2_buffer[entry])
+                a2_buffer[entry] <= a2_data;
+        end
+    endgenerate
 
     // WINDOWS
     // Columns shift by one in the first cycle of every slot. A word outside
@@ -224,11 +254,28 @@ module feature_store (
     reg [3*96-1:0] l2_columns;                // dx at [96dx+95:96dx], dy word at [32dy+31:32dy]
     reg [3*96-1:0] l3_columns;
 
-    always @(posedge clk)
-        if (load) begin
-            l2_columns <= {l2_column, l2_columns[287:96]};
-            l3_columns <= {l3_column, l3_columns[287:96]};
-        end
+    wire clk_l2_columns;
+    wire clk_l3_columns;
+
+    clock_gate u_gate_l2_columns (
+        .clk_in      (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .clk_out     (clk_l2_columns)
+    );
+
+    clock_gate u_gate_l3_columns (
+        .clk_in      (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .clk_out     (clk_l3_columns)
+    );
+
+    always @(posedge clk_l2_columns)
+        l2_columns <= {l2_column, l2_columns[287:96]};
+
+    always @(posedge clk_l3_columns)
+        l3_columns <= {l3_column, l3_columns[287:96]};
 
     assign l2_newest_word = l2_columns[2*96+64 +: 32];
     assign l3_newest_word = l3_columns[2*96+64 +: 32];

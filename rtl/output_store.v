@@ -2,6 +2,7 @@
 module output_store (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     input  wire        frame_abort,
     input  wire        row_start,
@@ -79,10 +80,22 @@ module output_store (
         end
     end
 
-    always @(posedge clk) begin
-        if (queue_push)
-            queue[queue_tail] <= base_data;
-    end
+    wire [3:0] clk_queue;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+            clock_gate u_gate_queue (
+                .clk_in      (clk),
+                .enable      (queue_push & (queue_tail == entry)),
+                .test_enable (scan_en),
+                .clk_out     (clk_queue[entry])
+            );
+
+            always @(posedge clk_queue[entry])
+                queue[entry] <= base_data;
+        end
+    endgenerate
 
     // RESIDUAL ADD
     reg        column_valid;
@@ -98,7 +111,18 @@ module output_store (
             column_valid <= column_go;
     end
 
-    always @(posedge clk) begin
+    // The gate leaves out the queue count of column_go to stay within two
+    // levels, so the registers keep their own condition.
+    wire clk_column;
+
+    clock_gate u_gate_column (
+        .clk_in      (clk),
+        .enable      (write_live & (act_full ? res_valid : base_valid)),
+        .test_enable (scan_en),
+        .clk_out     (clk_column)
+    );
+
+    always @(posedge clk_column) begin
         if (column_go) begin
             column_base <= act_full ? queue[queue_head] : base_data;
             column_res  <= act_full ? res_data : 32'd0;
@@ -133,13 +157,20 @@ module output_store (
             sum_valid <= column_valid;
     end
 
-    always @(posedge clk) begin
-        if (column_valid) begin
-            pixel_tl <= add_clamp(column_base[9:0], column_res[7:0]);
-            pixel_tr <= add_clamp(column_base[19:10], column_res[15:8]);
-            pixel_bl <= add_clamp(column_base[29:20], column_res[23:16]);
-            pixel_br <= add_clamp(column_base[39:30], column_res[31:24]);
-        end
+    wire clk_pixel;
+
+    clock_gate u_gate_pixel (
+        .clk_in      (clk),
+        .enable      (column_valid),
+        .test_enable (scan_en),
+        .clk_out     (clk_pixel)
+    );
+
+    always @(posedge clk_pixel) begin
+        pixel_tl <= add_clamp(column_base[9:0], column_res[7:0]);
+        pixel_tr <= add_clamp(column_base[19:10], column_res[15:8]);
+        pixel_bl <= add_clamp(column_base[29:20], column_res[23:16]);
+        pixel_br <= add_clamp(column_base[39:30], column_res[31:24]);
     end
 
     // PIXEL SHUFFLE
@@ -158,30 +189,42 @@ module output_store (
     wire row_done    = pack & (write_columns == write_width - 11'd1);
     wire open_next   = row_pending & (~write_open | row_done);
 
-    always @(posedge clk) begin
-        if (pack) begin
-            case (fill)
-                2'd0: begin
-                    even_part <= {pixel_tr, pixel_tl};
-                    odd_part  <= {pixel_br, pixel_bl};
-                end
-                2'd2: begin
-                    even_part[9:0] <= pixel_tr;
-                    odd_part[9:0]  <= pixel_br;
-                end
-                default: begin
-                end
-            endcase
+    wire clk_part;
+    wire clk_word;
+
+    // Parts load at fill 0 and 2, the upper half at fill 0 only
+    clock_gate u_gate_part (
+        .clk_in      (clk),
+        .enable      (pack & ~fill[0]),
+        .test_enable (scan_en),
+        .clk_out     (clk_part)
+    );
+
+    clock_gate u_gate_word (
+        .clk_in      (clk),
+        .enable      (word_done),
+        .test_enable (scan_en),
+        .clk_out     (clk_word)
+    );
+
+    always @(posedge clk_part) begin
+        if (fill == 2'd0) begin
+            even_part <= {pixel_tr, pixel_tl};
+            odd_part  <= {pixel_br, pixel_bl};
+        end else begin
+            even_part[9:0] <= pixel_tr;
+            odd_part[9:0]  <= pixel_br;
         end
-        if (word_done) begin
-            write_addr <= write_base + write_words;
-            if (fill == 2'd2) begin
-                even_word <= {pixel_tl, even_part};
-                odd_word  <= {pixel_bl, odd_part};
-            end else begin
-                even_word <= {pixel_tr, pixel_tl, even_part[9:0]};
-                odd_word  <= {pixel_br, pixel_bl, odd_part[9:0]};
-            end
+    end
+
+    always @(posedge clk_word) begin
+        write_addr <= write_base + write_words;
+        if (fill == 2'd2) begin
+            even_word <= {pixel_tl, even_part};
+            odd_word  <= {pixel_bl, odd_part};
+        end else begin
+            even_word <= {pixel_tr, pixel_tl, even_part[9:0]};
+            odd_word  <= {pixel_br, pixel_bl, odd_part[9:0]};
         end
     end
 
@@ -192,7 +235,6 @@ module output_store (
             write_live    <= 1'b0;
             write_open    <= 1'b0;
             row_pending   <= 1'b0;
-            ring          <= 11'd0;
             write_pending <= 1'b0;
             cut           <= 1'b0;
         end else if (frame_abort) begin
@@ -210,18 +252,13 @@ module output_store (
                 write_columns <= write_columns + 11'd1;
             end
             if (out_row) begin
-                write_live    <= 1'b1;
-                row_pending   <= 1'b1;
-                pending_base  <= ring;
-                pending_width <= act_width;
-                ring          <= ring + LINE_STRIDE;
+                write_live  <= 1'b1;
+                row_pending <= 1'b1;
             end else if (open_next) begin
                 row_pending <= 1'b0;
             end
             if (open_next) begin
                 write_open    <= 1'b1;
-                write_base    <= pending_base;
-                write_width   <= pending_width;
                 write_columns <= 11'd0;
                 write_words   <= 11'd0;
                 fill          <= 2'd0;
@@ -229,6 +266,44 @@ module output_store (
             end else if (row_done) begin
                 write_open <= 1'b0;
             end
+        end
+    end
+
+    // LINE BASES
+    // out_row and open_next are too deep for a gate enable. The gates take
+    // row_start and row_pending, which cover them, and the registers keep
+    // their own conditions.
+    wire clk_pending;
+    wire clk_write;
+
+    clock_gate u_gate_pending (
+        .clk_in      (clk),
+        .enable      (row_start | rst),
+        .test_enable (scan_en),
+        .clk_out     (clk_pending)
+    );
+
+    clock_gate u_gate_write (
+        .clk_in      (clk),
+        .enable      (row_pending),
+        .test_enable (scan_en),
+        .clk_out     (clk_write)
+    );
+
+    always @(posedge clk_pending) begin
+        if (rst) begin
+            ring <= 11'd0;
+        end else if (out_row & ~frame_abort) begin
+            pending_base  <= ring;
+            pending_width <= act_width;
+            ring          <= ring + LINE_STRIDE;
+        end
+    end
+
+    always @(posedge clk_write) begin
+        if (open_next & ~rst & ~frame_abort) begin
+            write_base  <= pending_base;
+            write_width <= pending_width;
         end
     end
 
@@ -276,24 +351,73 @@ module output_store (
     end
 
     always @(posedge clk) begin
-        if (out_row) begin
-            even_wait[even_select]  <= {1'b0, act_width, 2'b00} + EVEN_DELAY;
-            even_width[even_select] <= act_width;
-            even_base[even_select]  <= ring;
-            even_gap[even_select]   <= half_period;
-            even_first[even_select] <= (row_index == 12'd3);
-        end
+        if (out_row)
+            even_wait[even_select] <= {1'b0, act_width, 2'b00} + EVEN_DELAY;
         if (even_armed[0] & ~even_due[0] & ~(out_row & ~even_select))
             even_wait[0] <= even_wait[0] - 14'd1;
         if (even_armed[1] & ~even_due[1] & ~(out_row & even_select))
             even_wait[1] <= even_wait[1] - 14'd1;
-        if (even_fire) begin
-            odd_wait  <= even_gap[fired] - 16'd1;
-            odd_width <= even_width[fired];
-            odd_base  <= even_base[fired];
-        end else if (odd_armed & ~odd_fire) begin
+        if (even_fire)
+            odd_wait <= even_gap[fired] - 16'd1;
+        else if (odd_armed & ~odd_fire)
             odd_wait <= odd_wait - 16'd1;
+    end
+
+    // An entry's gate opens on row_start in its turn. out_row is too deep
+    // for the enable, so the registers keep it as their own condition.
+    wire [1:0] clk_even;
+
+    generate
+        for (entry = 0; entry < 2; entry = entry + 1) begin : g_even
+            clock_gate u_gate_even (
+                .clk_in      (clk),
+                .enable      (row_start & (even_select == entry)),
+                .test_enable (scan_en),
+                .clk_out     (clk_even[entry])
+            );
+
+            always @(posedge clk_even[entry]) begin
+                if (out_row) begin
+                    even_width[entry] <= act_width;
+                    even_base[entry]  <= ring;
+                    even_gap[entry]   <= half_period;
+                    even_first[entry] <= (row_index == 12'd3);
+                end
+            end
         end
+    endgenerate
+
+    // TIMERS ONE CYCLE AHEAD
+    // even_fire and odd_fire compare 14 and 16 bit counters, too deep for a
+    // gate enable, so both are formed a cycle early from the timers' next
+    // state. A timer fires next cycle when it counts down from 1, or when
+    // odd_wait is reloaded from an even_gap of 1. An even reload is at least
+    // 245, and a reset or abort disarms every timer.
+    wire [1:0] even_next_due = {even_armed[1] & (even_wait[1] == 14'd1) & ~(out_row & even_select),
+                                even_armed[0] & (even_wait[0] == 14'd1) & ~(out_row & ~even_select)};
+    wire       odd_next_due  = even_fire ? (even_gap[fired] == 16'd1) :
+                                           (odd_armed & (odd_wait == 16'd1));
+
+    reg odd_load;                             // even_fire, a cycle early
+    reg send_load;                            // even_fire | odd_fire, a cycle early
+
+    always @(posedge clk) begin
+        odd_load  <= ~rst & ~frame_abort & (|even_next_due);
+        send_load <= ~rst & ~frame_abort & ((|even_next_due) | odd_next_due);
+    end
+
+    wire clk_odd;
+
+    clock_gate u_gate_odd (
+        .clk_in      (clk),
+        .enable      (odd_load),
+        .test_enable (scan_en),
+        .clk_out     (clk_odd)
+    );
+
+    always @(posedge clk_odd) begin
+        odd_width <= even_width[fired];
+        odd_base  <= even_base[fired];
     end
 
     // SENDER STATE
@@ -381,11 +505,18 @@ module output_store (
     reg [29:0] o0_wdata;
     reg [29:0] o1_wdata;
 
-    always @(posedge clk) begin
-        if (write_pending) begin
-            o0_wdata <= even_word;
-            o1_wdata <= odd_word;
-        end
+    wire clk_wdata;
+
+    clock_gate u_gate_wdata (
+        .clk_in      (clk),
+        .enable      (write_pending),
+        .test_enable (scan_en),
+        .clk_out     (clk_wdata)
+    );
+
+    always @(posedge clk_wdata) begin
+        o0_wdata <= even_word;
+        o1_wdata <= odd_word;
     end
 
     wire [38:0] o0_rdata;
@@ -410,10 +541,21 @@ module output_store (
     );
 
     // PREFETCH BUFFER
-    always @(posedge clk) begin
-        if (read_data)
-            fifo[fifo_tail] <= data_sram ? o1_rdata[29:0] : o0_rdata[29:0];
-    end
+    wire [3:0] clk_fifo;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_fifo
+            clock_gate u_gate_fifo (
+                .clk_in      (clk),
+                .enable      (read_data & (fifo_tail == entry)),
+                .test_enable (scan_en),
+                .clk_out     (clk_fifo[entry])
+            );
+
+            always @(posedge clk_fifo[entry])
+                fifo[entry] <= data_sram ? o1_rdata[29:0] : o0_rdata[29:0];
+        end
+    endgenerate
 
     // PAIR ASSEMBLY
     // A pixel past the last word written before an abort goes out as 0.
@@ -445,6 +587,22 @@ module output_store (
     end
 
     // SENDER
+    // The enable is line_go outside reset.
+    wire clk_send;
+
+    clock_gate u_gate_send (
+        .clk_in      (clk),
+        .enable      (send_load & ~frame_abort & ~rst),
+        .test_enable (scan_en),
+        .clk_out     (clk_send)
+    );
+
+    always @(posedge clk_send) begin
+        send_base  <= odd_fire ? odd_base : even_base[fired];
+        send_width <= odd_fire ? odd_width : even_width[fired];
+        send_first <= even_fire & even_first[fired];
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             send_active <= 1'b0;
@@ -454,9 +612,6 @@ module output_store (
         end else if (line_go) begin
             send_active  <= 1'b1;
             send_sram    <= odd_fire;
-            send_base    <= odd_fire ? odd_base : even_base[fired];
-            send_width   <= odd_fire ? odd_width : even_width[fired];
-            send_first   <= even_fire & even_first[fired];
             fetch_pixels <= 12'd0;
             fetch_word   <= 11'd0;
             level        <= 3'd0;
