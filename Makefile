@@ -178,6 +178,7 @@ model-test:
 
 include mk/checks.mk
 include mk/gating.mk
+include mk/commit.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command: the function checks with coverage and mutants,

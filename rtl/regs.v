@@ -253,16 +253,18 @@ module regs #(
 
     // COMMIT
     // A frame start takes the commit that was pending at its edge. A COMMIT
-    // written in that same cycle stays pending for the next frame.
-    wire take_commit = frame_start & commit_pending;
+    // written in that same cycle sets it again, so the write wins over the
+    // take and waits for the next frame.
+    wire take_commit  = frame_start & commit_pending;
+    wire commit_write = sel_control & byte_write[0] & cmd_wdata[0];
 
     always @(posedge clk) begin
         if (rst)
             commit_pending <= 1'b0;
+        else if (commit_write)
+            commit_pending <= 1'b1;
         else if (take_commit)
             commit_pending <= 1'b0;
-        else if (sel_control & byte_write[0] & cmd_wdata[0])
-            commit_pending <= 1'b1;
     end
 
     // SHADOW REGISTERS
