@@ -4,6 +4,7 @@ module regs #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // request from the bridge (pclk domain, held while req is high)
     input  wire         req,
@@ -78,13 +79,20 @@ module regs #(
 
     // The request fields are stable while req is high, so they are taken
     // once, in the cycle the synchronized request is first seen.
-    always @(posedge clk) begin
-        if (start) begin
-            cmd_write <= req_write;
-            cmd_addr  <= req_addr;
-            cmd_wdata <= req_wdata;
-            cmd_strb  <= req_strb;
-        end
+    wire clk_command;
+
+    clock_gate u_gate_command (
+        .clk_in      (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .clk_out     (clk_command)
+    );
+
+    always @(posedge clk_command) begin
+        cmd_write <= req_write;
+        cmd_addr  <= req_addr;
+        cmd_wdata <= req_wdata;
+        cmd_strb  <= req_strb;
     end
 
     // ADDRESS DECODE
@@ -131,21 +139,28 @@ module regs #(
     wire [9:0] word = cmd_addr[11:2];
     wire [2:0] coeff_index = cmd_addr[4:2] ^ 3'd4;
 
-    always @(posedge clk) begin
-        if (decode_step) begin
-            sel_id          <= aligned & (word == 10'h000);
-            sel_control     <= aligned & (word == 10'h001);
-            sel_status      <= aligned & (word == 10'h002);
-            sel_irq_enable  <= aligned & (word == 10'h003);
-            sel_state       <= aligned & (word == 10'h004);
-            sel_line_period <= aligned & (word == 10'h005);
-            sel_mode        <= aligned & (word == 10'h008);
-            sel_size        <= aligned & (word == 10'h009);
-            sel_shifts      <= aligned & (word == 10'h00A);
-            sel_coeff       <= {8{aligned & (word >= 10'h00C) & (word <= 10'h013)}} & (8'd1 << coeff_index);
-            sel_weight      <= aligned & word[9];
-            size_ok         <= width_ok & height_ok;
-        end
+    wire clk_decode;
+
+    clock_gate u_gate_decode (
+        .clk_in      (clk),
+        .enable      (decode_step),
+        .test_enable (scan_en),
+        .clk_out     (clk_decode)
+    );
+
+    always @(posedge clk_decode) begin
+        sel_id          <= aligned & (word == 10'h000);
+        sel_control     <= aligned & (word == 10'h001);
+        sel_status      <= aligned & (word == 10'h002);
+        sel_irq_enable  <= aligned & (word == 10'h003);
+        sel_state       <= aligned & (word == 10'h004);
+        sel_line_period <= aligned & (word == 10'h005);
+        sel_mode        <= aligned & (word == 10'h008);
+        sel_size        <= aligned & (word == 10'h009);
+        sel_shifts      <= aligned & (word == 10'h00A);
+        sel_coeff       <= {8{aligned & (word >= 10'h00C) & (word <= 10'h013)}} & (8'd1 << coeff_index);
+        sel_weight      <= aligned & word[9];
+        size_ok         <= width_ok & height_ok;
     end
 
     // ACCESS
@@ -199,8 +214,6 @@ module regs #(
             execute_step <= 1'b0;
             wt_req       <= 1'b0;
             ack          <= 1'b0;
-            ack_slverr   <= 1'b0;
-            ack_rdata    <= 32'd0;
         end else begin
             if (~req_seen)
                 armed <= 1'b1;
@@ -208,11 +221,6 @@ module regs #(
                 busy <= 1'b1;
             decode_step  <= start;
             execute_step <= decode_step;
-
-            if (execute_step) begin
-                ack_slverr <= refused;
-                ack_rdata  <= (cmd_write | refused) ? 32'd0 : read_word;
-            end
 
             if (weight_start)
                 wt_req <= 1'b1;
@@ -225,6 +233,26 @@ module regs #(
                 ack  <= 1'b0;
                 busy <= 1'b0;
             end
+        end
+    end
+
+    // ANSWER
+    wire clk_answer;
+
+    clock_gate u_gate_answer (
+        .clk_in      (clk),
+        .enable      (execute_step | rst),
+        .test_enable (scan_en),
+        .clk_out     (clk_answer)
+    );
+
+    always @(posedge clk_answer) begin
+        if (rst) begin
+            ack_slverr <= 1'b0;
+            ack_rdata  <= 32'd0;
+        end else begin
+            ack_slverr <= refused;
+            ack_rdata  <= (cmd_write | refused) ? 32'd0 : read_word;
         end
     end
 
@@ -268,7 +296,19 @@ module regs #(
     end
 
     // SHADOW REGISTERS
-    always @(posedge clk) begin
+    // Every shadow write is an accepted write with COMMIT clear, so the gates
+    // open on that and on rst, and each register keeps its own condition.
+    wire shadow_open = execute_step & cmd_write & ~commit_pending;
+    wire clk_shadow;
+
+    clock_gate u_gate_shadow (
+        .clk_in      (clk),
+        .enable      (shadow_open | rst),
+        .test_enable (scan_en),
+        .clk_out     (clk_shadow)
+    );
+
+    always @(posedge clk_shadow) begin
         if (rst) begin
             shadow_full   <= 1'b0;
             shadow_width  <= WIDTH_RESET;
@@ -292,10 +332,21 @@ module regs #(
         end
     end
 
+    wire [7:0] clk_coeff;
+
     genvar index;
     generate
+        for (index = 0; index < 8; index = index + 1) begin : g_coeff_word
+            clock_gate u_gate_coeff (
+                .clk_in      (clk),
+                .enable      ((sel_coeff[index] & shadow_open) | rst),
+                .test_enable (scan_en),
+                .clk_out     (clk_coeff[index])
+            );
+        end
+
         for (index = 0; index < 32; index = index + 1) begin : g_coeff_byte
-            always @(posedge clk) begin
+            always @(posedge clk_coeff[index/4]) begin
                 if (rst)
                     shadow_coeff[8*index+7:8*index] <= 8'd0;
                 else if (sel_coeff[index/4] & byte_write[index%4])
@@ -305,7 +356,16 @@ module regs #(
     endgenerate
 
     // ACTIVE SET
-    always @(posedge clk) begin
+    wire clk_active;
+
+    clock_gate u_gate_active (
+        .clk_in      (clk),
+        .enable      (take_commit | rst),
+        .test_enable (scan_en),
+        .clk_out     (clk_active)
+    );
+
+    always @(posedge clk_active) begin
         if (rst) begin
             act_full     <= 1'b0;
             act_width    <= WIDTH_RESET;
@@ -315,7 +375,7 @@ module regs #(
             act_shift3   <= 4'd0;
             active_coeff <= 256'd0;
             act_bank     <= 1'b0;
-        end else if (take_commit) begin
+        end else begin
             act_full     <= shadow_full;
             act_width    <= shadow_width;
             act_height   <= shadow_height;

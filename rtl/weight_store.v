@@ -2,6 +2,7 @@
 module weight_store (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         act_bank,
 
     // weight writes from regs
@@ -28,14 +29,26 @@ module weight_store (
     // take in the cycle before regs drops wt_req.
     wire        take = wt_req & ~wt_ack & ~wt_pending;
     wire [255:0] staging;
+    wire [7:0]   clk_staging;
 
     genvar index;
     generate
+        for (index = 0; index < 8; index = index + 1) begin : g_word
+            localparam [2:0] WORD = index;
+
+            clock_gate u_gate_staging (
+                .clk_in      (clk),
+                .enable      ((take & (wt_word == WORD)) | rst),
+                .test_enable (scan_en),
+                .clk_out     (clk_staging[index])
+            );
+        end
+
         for (index = 0; index < 32; index = index + 1) begin : g_byte
             localparam integer WORD = index / 4;
             reg [7:0] staged;
 
-            always @(posedge clk)
+            always @(posedge clk_staging[WORD])
                 if (rst)
                     staged <= 8'd0;
                 else if (take && wt_word == WORD[2:0] && wt_strb[index % 4])
