@@ -189,6 +189,7 @@ module blondin_sr #(
     window_gen u_window_gen (
         .clk          (clk_video),
         .rst          (rst),
+        .scan_en      (scan_en),
         .row_start    (row_start),
         .row_index    (row_index),
         .slot_start   (slot_start),
@@ -219,6 +220,7 @@ module blondin_sr #(
     bicubic u_bicubic (
         .clk        (clk_video),
         .rst        (rst),
+        .scan_en    (scan_en),
         .bic_step   (bic_step),
         .bic_first  (bic_first),
         .bic_edge   (bic_edge),
@@ -234,6 +236,7 @@ module blondin_sr #(
     output_store u_output_store (
         .clk         (clk_video),
         .rst         (rst),
+        .scan_en     (scan_en),
         .frame_abort (frame_abort),
         .row_start   (row_start),
         .row_index   (row_index),
@@ -265,6 +268,7 @@ module blondin_sr #(
     feature_store u_feature_store (
         .clk          (clk_net),
         .rst          (rst),
+        .scan_en      (scan_en),
         .act_full     (act_full),
         .act_width    (act_width),
         .act_height   (act_height),
@@ -357,6 +361,7 @@ module blondin_sr #(
     weight_store u_weight_store (
         .clk          (clk_wt),
         .rst          (rst),
+        .scan_en      (scan_en),
         .act_bank     (act_bank),
         .wt_req       (wt_req),
         .wt_sram      (wt_sram),
@@ -417,6 +422,7 @@ module blondin_sr #(
     ) u_regs (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .req         (req),
         .req_write   (req_write),
         .req_addr    (req_addr),
