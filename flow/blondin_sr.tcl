@@ -38,6 +38,7 @@ set pin_layer_south M5
 set south_band_pins {vin_* vout_*}   ;# kept below the strips
 
 # CLOCK ENTRY
+set root_gates {u_gate_net.u_icg u_gate_video.u_icg u_gate_wt.u_icg}  ;# bank gates are placed with their flops
 set gate_spacing 4.32                ;# between root clock gates, um
 set gate_rows 4                      ;# rows between the core edge and the gates
 

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     }
     set pin [$inst findITerm clk]
     set gate [[net_driver [$pin getNet]] getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {[$gate getName] ni $root_gates} {
         error "cts: [$inst getName] is clocked from [$gate getName], not from a root clock gate"
     }
     dict set sram_gates $inst $gate

@@ -219,10 +219,12 @@ proc place_near {inst x y status} {
 }
 
 set gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates [list [$inst getName] $inst]
+foreach name $root_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "floorplan: no root clock gate $name"
     }
+    lappend gates [list $name $inst]
 }
 set gate_x [expr {round([snap [expr {$die_width / 2 - $gate_spacing * ([llength $gates] - 1) / 2.0}] $site_width] * $dbu)}]
 set gate_y [expr {round(($y0 + $gate_rows * $row_height) * $dbu)}]
