@@ -21,7 +21,8 @@ set block [ord::get_db_block]
 set branch_names {u_gate_video video u_gate_net network u_gate_wt weight clk free pclk pclk}
 
 proc branch_of {iterm} {
-    global branch_names
+    global branch_names banked
+    set banked 0
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach port [$net getBTerms] {
@@ -38,7 +39,13 @@ proc branch_of {iterm} {
         }
         set inst [$driver getInst]
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            return [dict get $branch_names [lindex [split [$inst getName] .] 0]]
+            set name [lindex [split [$inst getName] .] 0]
+            if {[dict exists $branch_names $name]} {
+                return [dict get $branch_names $name]
+            }
+            set banked 1
+            set net [[$inst findITerm CLK] getNet]
+            continue
         }
         set net [[$inst findITerm A] getNet]
     }
@@ -66,7 +73,8 @@ foreach clock {clk pclk} {
             continue
         }
         set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
-        dict set registers [get_full_name $pin] [list $clock [branch_of $iterm] $pin]
+        set branch [branch_of $iterm]
+        dict set registers [get_full_name $pin] [list $clock $branch $pin $banked]
     }
 }
 
@@ -80,22 +88,34 @@ proc output {line} {
 # INSERTION AND SKEW BY BRANCH
 set clock_mean {}
 output "Clock arrival by branch at stage $stage (ps, midway between early and late)"
-output [format "%-8s %-8s %6s %9s %9s %9s %7s" branch corner sinks earliest mean latest spread]
+output [format "%-13s %-8s %6s %9s %9s %9s %7s" branch corner sinks earliest mean latest spread]
 foreach corner $corners {
     set by_branch {}
     dict for {name entry} $registers {
-        lassign $entry clock branch pin
+        lassign $entry clock branch pin gated
         set time [arrival $pin $corner]
         dict lappend by_branch $branch $time
+        if {$gated} {
+            dict lappend by_branch "$branch bank" $time
+        } else {
+            dict lappend by_branch "$branch root" $time
+        }
         dict lappend by_clock $clock,$corner $time
         dict set register_time $name,$corner $time
     }
+    # Registers behind a bank gate and those on the root net of each branch
+    # are given apart, since the tree balances the two only coarsely.
     foreach branch {free video network weight pclk} {
-        set times [dict get $by_branch $branch]
+      foreach part [list $branch "$branch root" "$branch bank"] {
+        if {$part ne $branch && ![dict exists $by_branch "$branch bank"]} {
+            continue
+        }
+        set times [dict get $by_branch $part]
         set earliest [tcl::mathfunc::min {*}$times]
         set latest [tcl::mathfunc::max {*}$times]
-        output [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %7.1f" $branch $corner [llength $times] \
+        output [format "%-13s %-8s %6d %9.1f %9.1f %9.1f %7.1f" $part $corner [llength $times] \
             $earliest [mean $times] $latest [expr {$latest - $earliest}]]
+      }
     }
     foreach clock {clk pclk} {
         dict set clock_mean $clock,$corner [mean [dict get $by_clock $clock,$corner]]
@@ -148,7 +168,7 @@ foreach clock {clk pclk} {
 # launch its inputs, at each corner.
 output ""
 output "SRAM clock lead (ps)"
-output [format "%-30s %-8s %-8s %9s %9s" sram branch corner "on branch" "on launch"]
+output [format "%-30s %-8s %-8s %9s %9s %9s" sram branch corner "on branch" "on launch" "on first"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -171,8 +191,9 @@ foreach inst [$block getInsts] {
             }
         }
         set launch_times [lmap register $launchers {dict get $register_time $register,$corner}]
-        output [format "%-30s %-8s %-8s %9.1f %9.1f" $name $branch $corner \
-            [expr {[mean $branch_times] - $sram_time}] [expr {[mean $launch_times] - $sram_time}]]
+        output [format "%-30s %-8s %-8s %9.1f %9.1f %9.1f" $name $branch $corner \
+            [expr {[mean $branch_times] - $sram_time}] [expr {[mean $launch_times] - $sram_time}] \
+            [expr {[tcl::mathfunc::min {*}$launch_times] - $sram_time}]]
     }
 }
 close $report
