@@ -184,12 +184,12 @@ include mk/commit.mk
 # The project's test command: the function checks with coverage and mutants,
 # the model's own test, the lockstep against release 1.0 with its twin, and
 # the flow through placement with its equivalence, early and floorplan checks.
-# The function checks and the lockstep run beside the flow, and after
+# The function checks, the lockstep and the COMMIT race run beside the flow, and after
 # placement its three checks run side by side, so CI takes up to three times
 # THREADS. With -k a failed step stops only the steps that need it.
 CI_SIGNOFF_DIR := build/signoff-ci
-CI_STEPS       := function-checks model-test gating-lockstep gating-lockstep-bad synth place equivalence early \
-                  check-floorplan check-floorplan-bad
+CI_STEPS       := function-checks model-test gating-lockstep gating-lockstep-bad commit-race commit-race-bad \
+                  synth place equivalence early check-floorplan check-floorplan-bad
 CI_STEP_TABLE  := build/ci-steps.txt
 
 .PHONY: ci-steps $(addprefix step-,$(CI_STEPS))
@@ -203,7 +203,8 @@ step-check-floorplan-bad: step-check-floorplan
 
 ci-flow: step-synth step-place step-equivalence step-early step-check-floorplan
 
-ci-steps: step-function-checks step-model-test step-gating-lockstep step-gating-lockstep-bad ci-flow step-check-floorplan-bad
+ci-steps: step-function-checks step-model-test step-gating-lockstep step-gating-lockstep-bad step-commit-race \
+          step-commit-race-bad ci-flow step-check-floorplan-bad
 
 ci:
 	@start=$$(date +%s); rm -f $(CI_STEP_TABLE); status=0; \
@@ -225,7 +226,8 @@ SIGNOFF_DIR   := build/signoff-full
 SIGNOFF_TABLE := build/signoff-steps.txt
 SIGNOFF_JOBS  ?= 2
 OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
-                 views-check gating-lockstep own-checks-bad views-check-bad gating-lockstep-bad
+                 views-check gating-lockstep commit-race own-checks-bad views-check-bad gating-lockstep-bad \
+                 commit-race-bad
 SIGNOFF_STEPS := block signoff-run $(OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the
