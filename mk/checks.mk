@@ -80,6 +80,13 @@ fourstate-bad:
 	if $(MAKE) fourstate FOURSTATE_DIR=$(OWN_DIR)/fourstate_bad/run \
 	    FOURSTATE_RTL="$(filter-out rtl/output_store.v,$(RTL_FILES)) $(OWN_DIR)/fourstate_bad/output_store.v"; then \
 	    echo "fourstate passed an output store without its sender reset"; exit 1; fi
+	sed -E 's/^( *odd_load +<= ).*;$$/\1odd_load;/' rtl/output_store.v > $(OWN_DIR)/fourstate_bad/output_store_gate.v
+	@if cmp -s rtl/output_store.v $(OWN_DIR)/fourstate_bad/output_store_gate.v; then \
+	    echo "fourstate-bad: the edit of the odd line gate's enable matched nothing"; exit 1; fi
+	if $(MAKE) fourstate FOURSTATE_DIR=$(OWN_DIR)/fourstate_bad/gate \
+	    FOURSTATE_RTL="$(filter-out rtl/output_store.v,$(RTL_FILES)) $(OWN_DIR)/fourstate_bad/output_store_gate.v"; then \
+	    echo "fourstate passed a clock gate whose enable never leaves the unknown state"; exit 1; fi
+	grep -q '^GATE ENABLE UNKNOWN .*u_gate_odd' $(OWN_DIR)/fourstate_bad/gate/seed1.log
 
 # Activity windows of testbench runs on the netlist, in clk cycles. Full load
 # is averaged over a 17,600-cycle line from its active part (15,360 cycles)

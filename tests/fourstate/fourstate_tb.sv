@@ -152,6 +152,15 @@ module fourstate_tb;
       sample(IRQ, $isunknown(irq));
     end
 
+  // CLOCK GATE ENABLES
+  // Each gate's enable must be known at every edge of its parent clock once
+  // the core's reset has been applied, or the bank's clock goes unknown.
+  // gate_enable_monitor, bound into every clock_gate, counts into these.
+  localparam int MIN_GATES = 100;
+  int gates_sampled = 0;
+  int gate_samples = 0;
+  int gate_unknown = 0;
+
   // APB MASTER
   int accesses = 0;
   int refused = 0;
@@ -364,6 +373,13 @@ module fourstate_tb;
       $display("the run sent too few output lines to judge");
       failed++;
     end
+    $display("clock gate enables: %0d gates sampled, %0d samples, %0d unknown", gates_sampled, gate_samples,
+             gate_unknown);
+    if (gate_unknown > 0 || gates_sampled < MIN_GATES) begin
+      $display("the enables of %0d gates were sampled, at least %0d expected, %0d samples unknown",
+               gates_sampled, MIN_GATES, gate_unknown);
+      failed++;
+    end
     if (failed > 0) begin
       $error("%0d control outputs were unknown after reset or never sampled", failed);
       $display("FOURSTATE FAIL");
@@ -380,3 +396,29 @@ module fourstate_tb;
     $finish;
   end
 endmodule
+
+module gate_enable_monitor (
+  input wire clk_in,
+  input wire enable
+);
+  bit sampled = 0;
+
+  always @(posedge clk_in)
+    if (fourstate_tb.core_checked) begin
+      if (!sampled) begin
+        sampled = 1;
+        fourstate_tb.gates_sampled++;
+      end
+      fourstate_tb.gate_samples++;
+      if ($isunknown(enable)) begin
+        if (fourstate_tb.gate_unknown < 5)
+          $display("GATE ENABLE UNKNOWN %m at %0.3f ns", $realtime);
+        fourstate_tb.gate_unknown++;
+      end
+    end
+endmodule
+
+bind clock_gate gate_enable_monitor u_enable_monitor (
+  .clk_in (clk_in),
+  .enable (enable)
+);
