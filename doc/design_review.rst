@@ -163,3 +163,117 @@ Second review
      - Four-column lag between layers, so layer 3 and the bicubic base run nine
        columns behind the input, with nine flush slots after each line.
      - every full-load run, first and last columns included
+
+Clock gating review
+-------------------
+
+The register clock gating of release 1.1 (doc/clock_gating.rst) was reviewed
+before its RTL was written, by a reviewer who had no part in the block or the
+change and worked from the requirements, the change and the release 1.0 RTL.
+Each case was worked by hand, cycle by cycle. The rows below give what it
+showed and what was done. ``gating-lockstep`` is the own check that runs every
+testbench run with the release 1.0 RTL bound beside the design on the same
+inputs and compares every output port and the listed register banks at every
+edge (tests/gating/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A bank gate's clock arrives ahead of its flops by the subtree below it,
+       about 300 ps for a bank that spans the MAC array, while several enables
+       in the table come from wide compares, muxes or another unit.
+     - minor
+     - Enables are flop outputs or at most two levels of simple logic on flops.
+       Deeper conditions are registered one cycle ahead. The MAC banks are
+       split into groups of four lanes, each with its own enable flops.
+     - sign-off clock-gating checks in both modes, ``signoff run --early`` in CI
+   * - G2
+     - The output-store row gave ``write_pending`` for the SRAM addresses,
+       which also load on ``read_go``, and ``out_row`` for line bases that load
+       on ``even_fire``, ``line_go`` and ``open_next``. Every pair would be read
+       from a stale address. ``ring`` has a reset that the row left out.
+     - serious
+     - The addresses stay ungated. Each group of bases and widths gets its own
+       gate on its own load condition, and ``ring`` has ``rst`` in its enable.
+     - ``workload``, ``bicubic``, ``small_frames`` and ``gating-lockstep``
+   * - G3
+     - The bicubic row gated the vertical input stage on ``vin_valid``, one cycle
+       after its loads, and put the edge flags in banks gated by "valid and not
+       edge", so the edge columns would take new sums.
+     - serious
+     - Each stage is gated on the valid of the stage before (the vertical input
+       on ``bic_step | second_half``). Data registers keep their own condition
+       inside the bank. The valid flops stay ungated.
+     - ``bicubic``, ``small_frames``, ``gating-lockstep``
+   * - G4
+     - No flop in the MAC array is high in the three cycles after
+       ``sum_start``, and the next slot's phase is absent after the last slot
+       of a row, so the output shift would stop early there.
+     - serious
+     - Three flops extend ``sum_start``, and the output shift banks open on
+       ``sum_start`` and those three.
+     - ``workload``, ``small_frames``, ``gating-lockstep`` (ports)
+   * - G5
+     - One requant bank gated on ``step`` alone misses the load of ``constant``
+       at the end of the ``sum_start`` cycle, and as one bank its duty is 7/8.
+     - serious
+     - Four banks with exact enables: ``constant`` on ``sum_start`` and
+       ``step[2:0]``, ``value`` on ``step[3:0]``, ``level`` on ``step[4:1]``,
+       the products on ``step[5:2]``.
+     - ``workload``, ``small_frames``, ``gating-lockstep`` (ports)
+   * - G6
+     - An enable flop with a synchronous reset closes its gate during reset, so
+       reset values never reach the bank. An enable registered from ``rst``
+       releases one edge late.
+     - minor
+     - Banks with a reset value have ``rst`` itself in their enable, not a
+       registered copy. Registered enables have no reset and only serve banks
+       without one.
+     - ``core_reset``, ``idle``, the four-state own check
+   * - G7
+     - About 88% of the flops move behind bank gates while the port registers
+       stay on the root nets. If the banks end up later, the mean clock
+       arrival moves and the port registers can leave the 5% skew limit.
+     - serious
+     - The tree builder balances branches behind gates against the rest. The
+       clock report gives the root-net and banked registers of each branch
+       apart, and the earliest launch register of each SRAM, after every run.
+     - sign-off clocks and hold, the clock report
+   * - G8
+     - With ``test_mode`` on the test enable, every bank gate is open in scan
+       capture, so its enable logic is never observed.
+     - minor
+     - Bank gates take ``scan_en`` on the test enable, so they are open in
+       shift and follow their enables in capture. The root gates keep
+       ``test_mode``.
+     - scan shift own check (shift reaches every flop). No capture patterns
+       are run.
+   * - G9
+     - The tree step accepted any clock gate as the driver of an SRAM clock
+       pin, so an SRAM moved under a bank gate would pass.
+     - note
+     - The tree step and the floorplan name the three root gates.
+     - the tree step stops otherwise
+   * - G10
+     - In release 1.0 a COMMIT write that executes in the cycle in which a
+       pending COMMIT is taken at a frame start is lost, while the
+       specification has it set COMMIT again for the next frame.
+     - note
+     - Confirmed by a directed bench, which the release 1.0 RTL fails in
+       every trial with the write at the take. The write now wins over the
+       take, so the bank changes at this frame start and again at the next.
+     - ``commit-race`` (123 trials across the take), with its failing twin
+       on the release 1.0 copy
+   * - G11
+     - The change did not say whether release 1.1 is an ECO patch or a new
+       synthesis.
+     - note
+     - Release 1.1 is a new synthesis in the outline fixed at RTL freeze.
+     - the sign-off outline goal and the utilization own check
