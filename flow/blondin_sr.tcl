@@ -76,7 +76,7 @@ set lead_buffer BUFx16f_ASAP7_75t_L
 set lead_spacing 90.0                ;# um between repeaters of a lead branch
 
 # TIMING REPAIR
-set setup_margin 10                  ;# ps
+set setup_margin 40                  ;# ps, the 35 ps target and 5 ps for extraction
 set hold_margin 15                   ;# ps, at FF
 set eco_hold_margin 10               ;# ps, repairs only what the routed stage left
 
