@@ -128,3 +128,27 @@
 `LOCKSTEP_REGISTER(u_mac_array.g_lane[55].u_lane.accumulator,         u_mac_array.g_lane[55].u_lane.accumulator)
 `LOCKSTEP_REGISTER(u_mac_array.g_lane[1].u_lane.g_split.first_copy,   u_mac_array.g_lane[1].u_lane.g_split.first_copy)
 `LOCKSTEP_REGISTER(u_mac_array.g_lane[48].u_lane.g_split.first_copy,  u_mac_array.g_lane[48].u_lane.g_split.first_copy)
+// Raster controller, unchanged since release 1.0, with the root gate enables
+`LOCKSTEP_REGISTER(u_raster_ctrl.network_hold,                        u_raster_ctrl.network_hold)
+`LOCKSTEP_REGISTER(u_raster_ctrl.video_enable,                        u_raster_ctrl.video_enable)
+`LOCKSTEP_REGISTER(u_raster_ctrl.network_enable,                      u_raster_ctrl.network_enable)
+`LOCKSTEP_REGISTER(u_raster_ctrl.weight_enable,                       u_raster_ctrl.weight_enable)
+// Bank gate enables against the release 1.0 condition they stand for. A gate
+// that opens more often changes no register behind it, so only its enable
+// shows it.
+`LOCKSTEP_COMPARE("u_output_store.u_gate_column.enable",
+    u_release.u_output_store.write_live & (u_release.u_output_store.act_full ? u_release.u_output_store.res_valid : u_release.u_output_store.base_valid),
+    u_output_store.u_gate_column.enable)
+`define LOCKSTEP_STAGING(W) \
+    `LOCKSTEP_COMPARE(`"u_weight_store.g_word[W].u_gate_staging.enable`", \
+        (u_release.u_weight_store.take & (u_release.u_weight_store.wt_word == 3'd``W)) | u_release.u_weight_store.rst, \
+        u_weight_store.g_word[W].u_gate_staging.enable)
+`LOCKSTEP_STAGING(0)
+`LOCKSTEP_STAGING(1)
+`LOCKSTEP_STAGING(2)
+`LOCKSTEP_STAGING(3)
+`LOCKSTEP_STAGING(4)
+`LOCKSTEP_STAGING(5)
+`LOCKSTEP_STAGING(6)
+`LOCKSTEP_STAGING(7)
+`undef LOCKSTEP_STAGING
