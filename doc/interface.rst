@@ -299,6 +299,9 @@ COMMIT and the start of a frame    a COMMIT whose write has completed before the
                                    whose setup phase begins after that edge lands at
                                    the next frame. One in between lands at one of the
                                    two, and CONTROL reads 0 once it has landed.
+a COMMIT write and the take of a   the write wins: the pending COMMIT lands at this
+pending COMMIT in the same cycle   frame, CONTROL reads 1 again and a second bank
+                                   change lands at the next frame
 weight SRAM write and MAC reads    the write waits for a cycle without a read, so no
                                    MAC ever sees a lost or changed weight
 shadow or weight write and COMMIT  refused with PSLVERR while COMMIT is pending

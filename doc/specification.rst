@@ -158,6 +158,12 @@ beside the gate, because the gate sees the clock earlier than the registers it f
 Every gate is open while the core is in reset, since resets are synchronous, and
 while ``test_mode`` is high.
 
+Behind the root gates, and on the free clock in the register file, 124 bank gates
+clock each bank of registers only in the cycles in which it loads (doc/clock_gating.rst,
+from release 1.1). They are the same ``clock_gate`` wrapper, held open by ``scan_en``
+in scan shift. The SRAM clock pins and the port registers stay on the root gates and
+the free clock.
+
 ============= ========== ================= =============== ========================
 mode          video gate network, weights  SRAMs enabled   standard-cell power
 ============= ========== ================= =============== ========================
@@ -193,8 +199,16 @@ timer firing in the same cycle as a frame abort started the line, so an abort
 ten edges before a first pair let the whole line out while later aborts
 dropped it. Commit fea8fc6 holds the line start back in that cycle. The block
 was rebuilt from synthesis in the fixed outline, together with the new power
-grid, rather than patched. Further RTL changes go through an ECO, with the
-frozen RTL and scripts left as they are.
+grid, rather than patched. Release 1.0 is this RTL.
+
+Release 1.1 changes how the block spends its clock, not its function. The
+register clock gating of doc/clock_gating.rst, reviewed before it was written
+(doc/design_review.rst, Clock gating review), follows the power breakdown of
+release 1.0 in runs/power_recovery.rst. The same review found a COMMIT write
+lost when it executes in the cycle that takes a pending COMMIT, and the write
+now wins. Both went into a new synthesis in the fixed outline, not a patch of
+the 1.0 layout. Every port is cycle-exact with release 1.0 in every testbench
+run (the ``gating-lockstep`` own check), the COMMIT case aside.
 
 Sign-off
 --------
@@ -280,8 +294,8 @@ executes at the one after, which also raises ``ack``. A register access took 5
 ``pclk`` cycles from the setup phase to the end in simulation, and 6 when it directly
 follows another.
 
-Shadow and active registers change only under their own write enables, so synthesis
-can gate their clocks. The active set is loaded at the edge that samples
+Shadow and active registers change only under their own write enables, and each
+bank of them has its own clock gate. The active set is loaded at the edge that samples
 ``frame_start`` with COMMIT pending, so it is valid from the cycle after the pulse.
 A COMMIT written at that same edge sets COMMIT again and waits for the next frame.
 A weight write holds ``wt_req`` and the fields (taken straight from the captured
