@@ -4,7 +4,7 @@
 # the SLVT share and the utilization at the floorplan. Each has a -bad twin
 # that must fail.
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad \
-        power-ratio power-ratio-bad sram-enables sram-enables-bad slvt-share slvt-share-bad utilization utilization-bad FORCE
+        power-ratio power-ratio-bad power-breakdown power-breakdown-bad sram-enables sram-enables-bad slvt-share slvt-share-bad utilization utilization-bad FORCE
 
 OWN_DIR     := build/owncheck
 CELL_MODELS := $(OWN_DIR)/cells/asap7_ss_cells.v
@@ -188,3 +188,49 @@ utilization-bad:
 	grep -v '^ROW ROW_0 ' $(UTILIZATION_DEF) > $(OWN_DIR)/bad/short_core.def
 	if $(MAKE) utilization UTILIZATION_DEF=$(OWN_DIR)/bad/short_core.def; then \
 	    echo "utilization passed a core one row short of the frozen outline"; exit 1; fi
+
+# POWER BREAKDOWN
+# Standard-cell power by unit and by kind, for the sign-off workload (its own
+# activity script, layout and parasitics) and for each power window. Not an
+# own check: it measures and fails only on a missing input or on rows that do
+# not add up to their session's total. Run it with -j 4, since the sessions
+# are independent and the full-load window alone takes minutes.
+BREAKDOWN_DIR      ?= $(OWN_DIR)/breakdown
+BREAKDOWN_WORK     ?= build/breakdown_work
+BREAKDOWN_SIGNOFF  ?= $(SIGNOFF_DIR)
+BREAKDOWN_DEF      ?= $(OWN_DEF)
+BREAKDOWN_SPEF     ?= $(OWN_SPEF)
+BREAKDOWN_VCDS     ?= $(POWER_DIR)
+BREAKDOWN_SESSIONS := idle idle_lost bicubic bicubic_load full_blank full_active signoff
+BREAKDOWN_WEIGHTS  := full_active=0.8727 full_blank=0.1273
+
+breakdown_def      = $(if $(filter signoff,$(1)),$(BREAKDOWN_SIGNOFF)/layout/final.def,$(BREAKDOWN_DEF))
+breakdown_spef     = $(if $(filter signoff,$(1)),$(BREAKDOWN_SIGNOFF)/parasitics/SS.spef,$(BREAKDOWN_SPEF))
+breakdown_activity = $(if $(filter signoff,$(1)),$(BREAKDOWN_SIGNOFF)/activity/activity.tcl,$(BREAKDOWN_VCDS)/$(1).vcd)
+
+# Each session runs again on every call, so that a table never mixes inputs.
+$(BREAKDOWN_WORK)/%.summary: private THREADS := 1
+$(BREAKDOWN_WORK)/%.summary: private BUILD_DIR := $(BREAKDOWN_WORK)
+$(BREAKDOWN_WORK)/%.summary: FORCE $(LIB_SS)
+	rm -f $@
+	$(call layout_script,scripts/power_breakdown.tcl,LIB_FILES="$(LIB_SS)" BREAKDOWN_DEF=$(call breakdown_def,$*) \
+	    BREAKDOWN_SPEF=$(call breakdown_spef,$*) BREAKDOWN_ACTIVITY=$(call breakdown_activity,$*) BREAKDOWN_OUTPUT=$(BREAKDOWN_WORK)/$*,breakdown_$*)
+	test -s $@
+
+power-breakdown: $(foreach session,$(BREAKDOWN_SESSIONS),$(BREAKDOWN_WORK)/$(session).summary)
+	python3 scripts/power_breakdown.py tables --work $(BREAKDOWN_WORK) --out $(BREAKDOWN_DIR) \
+	    --crossings signoff/$(DESIGN).toml --weights $(BREAKDOWN_WEIGHTS) --instances $(BREAKDOWN_SIGNOFF)/power/instances.tsv
+
+# Both twins must fail: windows from a folder without waveforms, and a
+# full-load session that lost its hundred most powerful instances.
+power-breakdown-bad:
+	@mkdir -p $(BREAKDOWN_WORK)/bad/empty
+	rm -rf $(BREAKDOWN_WORK)/bad/short
+	if $(MAKE) power-breakdown BREAKDOWN_VCDS=$(BREAKDOWN_WORK)/bad/empty BREAKDOWN_WORK=$(BREAKDOWN_WORK)/bad/missing \
+	    BREAKDOWN_DIR=$(BREAKDOWN_WORK)/bad/missing/tables; then \
+	    echo "power-breakdown passed without waveforms"; exit 1; fi
+	mkdir -p $(BREAKDOWN_WORK)/bad/short && cp $(BREAKDOWN_WORK)/*.tsv $(BREAKDOWN_WORK)/*.summary $(BREAKDOWN_WORK)/bad/short
+	python3 scripts/power_breakdown.py drop $(BREAKDOWN_WORK)/full_active.power.tsv $(BREAKDOWN_WORK)/bad/short/full_active.power.tsv 100
+	if python3 scripts/power_breakdown.py tables --work $(BREAKDOWN_WORK)/bad/short --out $(BREAKDOWN_WORK)/bad/short/tables \
+	    --crossings signoff/$(DESIGN).toml --weights $(BREAKDOWN_WEIGHTS); then \
+	    echo "power-breakdown passed a session whose rows fall short of its total"; exit 1; fi
