@@ -1,0 +1,207 @@
+Power recovery
+==============
+
+Release 1.0 (commit 0df0925) draws 20.87 mW in its standard cells at full
+load in the sign-off run (41.255 mW in all, less 20.377 mW of SRAM
+estimates). Release 1.1 adds register-level clock gating to cut this. Its
+goals are:
+
+- at most 17.7 mW of standard-cell power at sign-off,
+- at most 20.98 mW at full load in the power-ratio check,
+- idle at most 2.18 mW and 12% of full load,
+- bicubic-only at most 6.22 mW and 35% of full load.
+
+Where the power goes
+--------------------
+
+Every figure below comes from release 1.0 as built by its release run. The
+sign-off workload is build/signoff-full of that run (final layout, SS
+parasitics and the sign-off activity script). The windows are the own power
+windows of the same build (final.def, the slow SPEF and the gate-level VCD
+windows of the power-ratio check), with full load the 0.8727/0.1273 mean of
+its active and blanking windows. ``make -j4 power-breakdown`` with
+BREAKDOWN_SIGNOFF, BREAKDOWN_DEF, BREAKDOWN_SPEF and BREAKDOWN_VCDS pointed at
+the preserved copies of that build wrote the tables in
+build/owncheck/breakdown.
+
+Each session loads the layout with the mission constraints and propagated
+clocks, sets the activity and reads every instance's power. The sign-off
+session reproduces the sign-off power check exactly: 20.878 mW of standard
+cells, and 11.417, 4.022 and 5.439 mW in the sequential, combinational and
+clock groups. The windows reproduce the power-ratio check (24.677, 2.102,
+2.182, 7.315 and 6.785 mW). The script fails when an input is missing or when
+its rows miss the session's own total by more than 0.5%.
+
+How the power is split:
+
+- Flops carry their register's name, so they go to their unit. A
+  combinational cell is traced forward through its fan-out to the first
+  register, SRAM or clock gate pins and output ports, and goes to the unit
+  of most of what it reaches. A cell that reaches mostly clock pins goes to
+  the clock tree (42 cells, among them the SRAM clock leads).
+- Clock tree is the clkbuf cells, the three root gates and those traced
+  cells, with the switching of the clock nets, which the tool charges to
+  their drivers.
+- Flop clock is the flop internal power left when every flop's D, SI, SE
+  and QN pin is set to zero transitions at its own duty cycle. Flop data is
+  the rest of the flop internal power plus the switching of the QN nets.
+- Hold cells are HB1xp67 to HB4xp67 (3,510). The 64 buffers that the hold
+  fix also placed count as combinational.
+- Leakage is every cell's leakage and is kept out of the other kinds.
+- Enable flops are those that synthesis named $_DFFE_ or $_SDFFE_.
+  The others ($_DFF_P_, $_SDFF_) are free-running.
+
+Sign-off workload by unit and kind (mW):
+
+=============================== ===== ========== ========== ========= ====== ===== ====== ======
+row                             flops clock tree flop clock flop data  comb.  hold  leak.  total
+=============================== ===== ========== ========== ========= ====== ===== ====== ======
+u_raster_ctrl                     143                 0.161     0.022  0.043        0.013  0.240
+u_regs                            706                 0.818     0.000  0.000        0.014  0.833
+u_apb_bridge                       96                 0.009     0.000  0.000        0.001  0.010
+u_row_store                       117                 0.117     0.009  0.040        0.006  0.173
+u_window_gen                      420                 0.419     0.016  0.061        0.014  0.509
+u_bicubic                         798                 0.820     0.104  0.213        0.018  1.155
+u_mac_array operand registers     896                 0.877     0.677  0.166        0.006  1.727
+u_mac_array multiplier pipeline  1792                 1.814     0.395  1.232        0.024  3.465
+u_mac_array accumulator, split   1124                 1.105     0.403  1.148        0.088  2.744
+u_mac_array lane control          112                 0.132     0.066  0.013        0.008  0.220
+u_mac_array output shift          504                 0.489     0.087  0.328        0.005  0.910
+u_mac_array rest                   97                 0.096     0.015  0.015        0.001  0.128
+u_requant                         336                 0.329     0.099  0.269        0.020  0.716
+u_feature_store                   999                 0.965     0.048  0.144        0.009  1.166
+u_weight_store                    258                 0.266     0.000  0.004        0.002  0.273
+u_output_store                    939                 0.954     0.037  0.089        0.023  1.104
+u_reset_sync                        3                 0.005     0.000  0.000        0.000  0.005
+root clock gates                           0.008                                    0.000  0.008
+clock tree                                 5.426                                    0.004  5.431
+hold cells                                                                   0.035  0.002  0.036
+output ports                                                           0.025        0.001  0.026
+total                            9340      5.434      9.377     1.978  3.793 0.035  0.260 20.878
+=============================== ===== ========== ========== ========= ====== ===== ====== ======
+
+Own power windows by unit (mW):
+
+=============================== ======= ====== ====== ========= ======= ============
+row                             signoff full   idle   idle_lost bicubic bicubic_load
+=============================== ======= ====== ====== ========= ======= ============
+u_raster_ctrl                     0.240  0.252  0.217     0.217   0.256        0.248
+u_regs                            0.833  0.840  0.840     0.838   0.840        0.840
+u_apb_bridge                      0.010  0.010  0.010     0.011   0.010        0.013
+u_row_store                       0.173  0.209  0.009     0.009   0.217        0.186
+u_window_gen                      0.509  0.568  0.017     0.018   0.579        0.532
+u_bicubic                         1.155  1.410  0.018     0.027   1.475        1.147
+u_mac_array operand registers     1.727  2.086  0.007     0.007   0.007        0.016
+u_mac_array multiplier pipeline   3.465  4.560  0.032     0.032   0.032        0.051
+u_mac_array accumulator, split    2.744  3.546  0.083     0.135   0.135        0.093
+u_mac_array lane control          0.220  0.243  0.009     0.009   0.009        0.010
+u_mac_array output shift          0.910  1.101  0.005     0.009   0.009        0.009
+u_mac_array rest                  0.128  0.144  0.001     0.002   0.002        0.002
+u_requant                         0.716  0.803  0.023     0.027   0.027        0.026
+u_feature_store                   1.166  1.322  0.009     0.011   0.013        0.020
+u_weight_store                    0.273  0.299  0.002     0.002   0.002        0.018
+u_output_store                    1.104  1.248  0.023     0.028   1.238        1.076
+u_reset_sync                      0.005  0.005  0.005     0.005   0.005        0.005
+root clock gates                  0.008  0.009  0.001     0.001   0.003        0.004
+clock tree                        5.431  5.931  0.785     0.785   2.413        2.457
+hold cells                        0.036  0.047  0.007     0.008   0.016        0.016
+output ports                      0.026  0.044  0.001     0.001   0.027        0.016
+total                            20.878 24.677  2.102     2.182   7.315        6.785
+=============================== ======= ====== ====== ========= ======= ============
+
+The same windows by kind (mW):
+
+============== ======= ====== ====== ========= ======= ============
+kind           signoff full   idle   idle_lost bicubic bicubic_load
+============== ======= ====== ====== ========= ======= ============
+clock tree       5.434  5.935  0.776     0.776   2.409        2.453
+flop clock       9.377 10.044  1.008     1.004   3.441        3.400
+flop data        1.978  2.823  0.012     0.013   0.321        0.181
+combinational    3.793  5.564  0.022     0.025   0.793        0.467
+hold             0.035  0.045  0.004     0.006   0.014        0.015
+leakage          0.260  0.264  0.280     0.358   0.337        0.268
+============== ======= ====== ====== ========= ======= ============
+
+Free-running and enable flops, all their power (mW):
+
+=============== ===== ======== ====== ====== ========= =======
+flops           count sign-off full   idle   idle_lost bicubic
+=============== ===== ======== ====== ====== ========= =======
+free-running     3545    4.925  5.744  0.084     0.084   0.166
+enable           5795    6.491  7.186  1.002     0.997   3.659
+=============== ===== ======== ====== ====== ========= =======
+
+The free-running flops are the MAC lanes' operand registers and multiplier
+pipeline (2,688), the output shift (378), u_requant (237) and 242 others.
+At sign-off their clock pins draw 3.55 mW and those of the enable flops
+5.82 mW, about 1.0 uW a flop either way.
+
+Hold cells of the final layout by the endpoint they feed, traced forward
+through any logic to the first register, SRAM or port pins. A crossing is a
+path whose start registers or ports lie in the other clock domain than its
+endpoint (each flop's domain is traced back from its clock pin to clk or
+pclk), or start at rst_n or presetn. Power is from the sign-off instances
+table:
+
+============ ===== ==========
+class        cells power (uW)
+============ ===== ==========
+scan input    1859       23.4
+crossing       504        0.3
+other flop D   468        9.7
+SRAM input     458        2.8
+output port    221        0.2
+total         3510       36.4
+============ ===== ==========
+
+What the tables show:
+
+- Clocking dominates. At sign-off the flop clock pins draw 9.38 mW and the
+  clock tree 5.43 mW, 71% of the standard-cell power together. Flop data
+  (1.98 mW) and logic (3.79 mW) are small beside them.
+- In both idle windows 852 flops stay clocked: u_regs (706),
+  u_raster_ctrl (143) and u_reset_sync (3), which sit on the clock ahead
+  of the root gates. They draw 1.020 mW in the idle window, 1.008 mW of it
+  clock-pin internal power (1.18 uW a flop). The 512 coefficient registers
+  of u_regs (active_coeff, shadow_coeff) draw 0.585 mW of that while holding
+  still. The rest of idle is the ungated part of the clock tree (0.785 mW)
+  and leakage (0.28 mW).
+- In the bicubic window the flop clock pins draw 3.44 mW and the clock tree
+  2.41 mW, against 0.79 mW of logic. After the coefficient registers, the
+  largest clock-pin loads are u_output_store's queue and fifo (0.31 mW),
+  u_window_gen's l1_win and bic_pixels (0.13 mW) and u_row_store's wdata
+  (0.04 mW).
+- At full load the MAC array takes 11.68 mW, its accumulators and
+  multiplier pipeline alone 8.1 mW.
+
+The five statements made before the breakdown, checked against it:
+
+1. Idle, about 852 free-clock flops at about 1.10 mW, almost all clock-pin
+   power, about 1.3 uW a flop: holds in count and kind. The measured power
+   is lower, 1.020 mW and 1.18 uW a flop in the idle window, 1.017 mW in
+   idle_lost.
+2. 9,340 flops clocked every cycle of an open root gate, of the order of
+   12 mW: holds. All flops draw 11.42 mW at sign-off (9.38 mW of it at the
+   clock pins) and 12.93 mW at full load in the windows.
+3. 5,795 enable flops and about 5,000 AO32x1 feedback muxes: the count of
+   enable flops holds. The netlist has 5,029 AO32x1 cells, of which 3,540
+   drive an enable flop's D pin directly, so about 5,000 holds only as the
+   number of AO32x1 cells.
+4. 3,510 hold cells: holds (HB1xp67 to HB4xp67). Another 24 cells carry a
+   hold name but are buffers.
+5. Leakage a few tenths of a milliwatt: holds, 0.26 mW at sign-off and 0.26
+   to 0.36 mW in the windows.
+
+Not done in this run: the tables were made on the preserved 1.0 copies
+only, not on the current build, and the crossing class was not compared with
+the sign-off crossing report.
+
+Changes
+-------
+
+The changes follow.
+
+Before and after
+----------------
+
+The comparison follows the changes.
