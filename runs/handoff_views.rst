@@ -206,3 +206,59 @@ Not checked
   exceptions with ``-to``).
 - The SPEF was read only by the timer, and both names hold one extraction
   because the kit has one set of rules.
+
+Release 1.1 candidate
+---------------------
+
+On the release 1.1 candidate (database built at 16:31, views written from
+it at 16:47) ``views-check`` fails on one row::
+
+    arcs: FAIL apb_psel hold at slow: hand-off constraints give 443.64 against the block's 442.58
+
+In release 1.0 the same row read 443.49 against 443.05. We timed the path
+again with the views of that build and found that the hand-off constraints
+are not the cause. Both sessions launch apb_psel at 105.1975 ps, the early
+arrival of the pclk reference register, and both capture at 407.65 ps. The
+whole 1.06 ps difference sits in one cell:
+
+================================== ======================== ========================
+hold path from apb_psel, SS        router's timer           OpenSTA
+================================== ======================== ========================
+input external delay               105.1975                 105.1975
+min rise slew at _71186_/Y (AO32)  11.44 ps                 14.66 ps
+hold8215/Y (HB1) delay             26.11 ps                 27.18 ps
+data arrival                       850.23                   851.29
+slack                              442.58                   443.64
+================================== ======================== ========================
+
+The input slews of the AO32 agree to 0.05 ps between the two timers, and
+the derate and the case analysis do not change its output slew. The
+difference is therefore in how the two timers compute the min slew at that
+output. The same path gives the same slack within each timer, whatever the
+design and constraints:
+
+=================================================== ========= =============
+netlist, parasitics, constraints                    timer     apb_psel hold
+=================================================== ========= =============
+database, final extraction, constraints/func.sdc    router    442.5845
+database, final extraction, hand-off SDC            router    442.5845
+hand-off netlist, hand-off SPEF, hand-off SDC       router    442.5845
+hand-off netlist, hand-off SPEF, constraints/func   OpenSTA   443.6283
+hand-off netlist, hand-off SPEF, hand-off SDC       OpenSTA   443.6402
+=================================================== ========= =============
+
+We also compared the worst setup and hold slack at every one of the 158
+data ports, on the database in the router's timer, with the block's own
+constraints and with the hand-off SDC of each mode and corner. The hand-off
+SDC never gave more than 0.0005 ps more slack (apb_paddr[0] setup, func at
+SS), so every port delay of the hand-off SDC is at most as optimistic as
+the block's. flow/handoff_sdc.tcl is unchanged and the check still fails.
+
+Not done:
+
+- The hand-off SDCs of build/blondin_sr were not written again and
+  ``views-check`` was not run again there, because nothing changed.
+- No guard band was added to the hand-off port delays. It would hide a
+  difference between timers, not one in the constraints.
+- The cause of the slew difference inside the two timers was not traced
+  below the output slew of the AO32.
