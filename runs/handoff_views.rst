@@ -234,8 +234,8 @@ slack                              442.58                   443.64
 The input slews of the AO32 agree to 0.05 ps between the two timers, and
 the derate and the case analysis do not change its output slew. The
 difference is therefore in how the two timers compute the min slew at that
-output. The same path gives the same slack within each timer, whatever the
-design and constraints:
+output. Within each timer the path gives the same slack whichever netlist
+and constraints it reads:
 
 =================================================== ========= =============
 netlist, parasitics, constraints                    timer     apb_psel hold
@@ -247,8 +247,9 @@ hand-off netlist, hand-off SPEF, constraints/func   OpenSTA   443.6283
 hand-off netlist, hand-off SPEF, hand-off SDC       OpenSTA   443.6402
 =================================================== ========= =============
 
-We also compared the worst setup and hold slack at every one of the 158
-data ports, on the database in the router's timer, with the block's own
+We also compared the worst setup and hold slack at each of the 158 ports
+other than the two clocks (246 constrained checks in func mode, 310 in
+shift mode), on the database in the router's timer, with the block's own
 constraints and with the hand-off SDC of each mode and corner. The hand-off
 SDC never gave more than 0.0005 ps more slack (apb_paddr[0] setup, func at
 SS), so every port delay of the hand-off SDC is at most as optimistic as
