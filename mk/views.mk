@@ -27,6 +27,8 @@ CHECK_VIEWS ?= $(BUILD_DIR)/views
 CHECK_GDS   ?= $(GDS)
 CHECK_ENV    = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(CHECK_VIEWS)
 TIMER       := sta -no_splash -exit -threads $(THREADS)
+# The block itself is timed as sign-off times it, from the DEF.
+BLOCK_TIMER := openroad -no_splash -exit -threads $(THREADS)
 
 # The model hides the SRAMs, so the derate that the constraints put on them
 # names nothing there. Every other warning on a constraint fails, and so do
@@ -36,9 +38,9 @@ define check_timer_log
 	    echo "views-check: $(1) has warnings"; exit 1; fi
 endef
 
-# $(1) script, $(2) environment words, $(3) log name
+# $(1) script, $(2) environment words, $(3) log name, $(4) timer if not TIMER
 define check_timer
-	$(CHECK_ENV) $(2) $(TIMER) $(1) > $(CHECK_DIR)/$(3).log 2>&1 || { tail -n 20 $(CHECK_DIR)/$(3).log; exit 1; }
+	$(CHECK_ENV) $(2) $(or $(4),$(TIMER)) $(1) > $(CHECK_DIR)/$(3).log 2>&1 || { tail -n 20 $(CHECK_DIR)/$(3).log; exit 1; }
 	$(call check_timer_log,$(CHECK_DIR)/$(3).log)
 
 endef
@@ -59,7 +61,7 @@ views-check:
 	    $(call check_timer,scripts/views_check_netlist.tcl,CHECK_CORNER=$(corner),netlist_$(corner)))
 	$(CHECK_ENV) openroad -no_splash -exit scripts/check_netlists.tcl | tee $(CHECK_DIR)/netlists.log
 	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call layout_script,scripts/views_check_block.tcl,$(CHECK_ENV) CHECK_CORNER=$(corner),views_check_block_$(corner)))
+	    $(call check_timer,scripts/views_check_block.tcl,CHECK_CORNER=$(corner) BUILD_DIR=$(BUILD_DIR),block_$(corner),$(BLOCK_TIMER)))
 	tclsh scripts/compare_arcs.tcl $(CHECK_DIR) | tee $(CHECK_DIR)/arcs.log
 
 # The read-back must fail on an abstract that lost a pin and on a timing

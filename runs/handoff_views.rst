@@ -263,3 +263,29 @@ Not done:
   difference between timers, not one in the constraints.
 - The cause of the slew difference inside the two timers was not traced
   below the output slew of the AO32.
+
+The block column of the check came from the router's timer on the
+database, while sign-off, and the SoC with the hand-off netlist, time with
+OpenSTA. It now comes from OpenSTA in OpenROAD on the final DEF and
+extraction with the block's own constraints, as sign-off times it, so that
+the comparison charges the constraints alone. ``make views-check`` and
+``views-check-bad THREADS=4`` on the same views then gave (SS columns):
+
+============= ===== ============== ======== ========
+port          check block (router) block    netlist
+============= ===== ============== ======== ========
+apb_psel      hold  442.58         443.63   443.64
+vout_valid    setup 176.70         246.10   171.62
+vout_valid    hold  90.31          159.52   85.33
+apb_pready    setup 3632.55        3632.86  3615.89
+============= ===== ============== ======== ========
+
+``arcs: PASS, model within 10.0 ps of the netlist, hand-off constraints
+within 1.0 ps of the block or below``, and views-check-bad failed on both
+damaged views as it should. The outputs now read 70 to 75 ps more slack in
+the block than in the hand-off views. OpenSTA captures an output's budget
+at the reference register's late arrival (497.0 ps at SS for vout_valid),
+where flow/handoff_sdc.tcl takes its early arrival (422.8 ps) for setup and
+its late one for hold, so the hand-off constraints give the SoC up to
+75 ps less on the video outputs than sign-off gives the block. That is on
+the safe side, and we left it.

@@ -5,9 +5,16 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set_thread_count $check_threads
 source [file join [file dirname [info script]] port_timing.tcl]
 
-# The block as it was closed: the final database, the extraction of its last
-# stage and the constraints themselves.
-read_db $build_dir/final.odb
+# The block as it was signed off: the final layout, the extraction of its
+# last stage and the constraints themselves, in the timer that sign-off
+# uses. The layout tool's own timer put one cell's output slew 3 ps apart
+# from it, 1 ps of hold on an APB input, which the comparison with the
+# hand-off views would charge to the constraints.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $build_dir/final.def
 read_spef $build_dir/final.spef
 read_sdc $root_dir/constraints/func.sdc
 
