@@ -199,9 +199,135 @@ the sign-off crossing report.
 Changes
 -------
 
-The changes follow.
+Every change below went into one new synthesis of the whole block in the
+outline fixed at RTL freeze, built with ``make final`` at 16:27 from the tree
+of commit 1396d76 (the RTL of commit 11a10e2, the flow with the setup margin
+of 40 ps). Its sign-off figures come from the whole sign-off run of that
+build (build/signoff-full, recorded in runs/signoff.csv), its window figures
+from the power-ratio own check on its final views, and the breakdown tables
+from ``make power-breakdown`` on both (build/breakdown_11). The savings are
+measured, by row of the first table, between the release 1.0 tables above
+and those of this build.
+
+Register clock gating (doc/clock_gating.rst). The flop clock row showed
+9.38 mW for flops that mostly load once a slot or less, and the clock tree
+row 5.43 mW for a tree that reached every one of them every cycle. 124 bank
+gates now clock each bank only when it loads. The change was reviewed before
+its RTL was written (doc/design_review.rst, Clock gating review), and every
+port is cycle-exact with release 1.0 in all eleven testbench runs
+(``gating-lockstep``). By row, at sign-off:
+
+================================= ======== ======== ====== ========================================
+row                               1.0 (mW) 1.1 (mW) saved  expected, and what it came from
+================================= ======== ======== ====== ========================================
+u_mac_array operand registers        1.727    1.370  0.357 a quarter of 0.88 mW of clock pins; the
+                                                           held operands also stop the multiplier
+                                                           toggling in idle cycles
+u_mac_array multiplier pipeline      3.465    2.594  0.871 a quarter of 1.81 mW of clock pins, and
+                                                           all of it in blanking
+u_mac_array accumulator, split       2.744    1.939  0.805 a quarter of 1.11 mW, and 1,064 feedback
+                                                           multiplexers
+u_mac_array output shift             0.910    0.594  0.316 half of 0.49 mW of clock pins
+u_mac_array lane control             0.220    0.111  0.109 the 56 ``active`` flops, now the group
+                                                           enables
+u_requant                            0.716    0.517  0.199 half of 0.33 mW
+u_feature_store                      1.166    0.237  0.929 seven eighths of 0.97 mW
+u_bicubic                            1.155    0.415  0.740 half to three quarters of 0.82 mW
+u_window_gen                         0.509    0.097  0.412 seven eighths of 0.42 mW
+u_output_store                       1.104    0.383  0.721 most of 0.95 mW
+u_regs                               0.833    0.040  0.793 all but 0.03 mW, also in idle
+u_weight_store                       0.273    0.009  0.264 all but writes
+clock tree                           5.431    3.579  1.852 the leaf nets and buffers below closed
+                                                           gates
+root clock gates (all 127 gates)     0.008    0.135 -0.127 about 1 uW a gate clocked every cycle
+u_mac_array rest                     0.128    0.199 -0.071 45 enable flops and 2 ``sum_after``
+                                                           flops, clocked every cycle
+hold cells                           0.036    0.095 -0.059 not expected, see below
+other rows                           0.444    0.455 -0.011
+total                               20.878   12.777  8.101
+================================= ======== ======== ====== ========================================
+
+The same windows by kind in release 1.1 (mW, build/breakdown_11):
+
+============== ======= ====== ====== ========= ======= ============
+kind           signoff full   idle   idle_lost bicubic bicubic_load
+============== ======= ====== ====== ========= ======= ============
+clock tree       3.706  4.097  0.336     0.336   1.481        1.406
+flop clock       3.855  4.253  0.209     0.209   0.931        0.756
+flop data        1.939  2.746  0.013     0.014   0.359        0.206
+combinational    3.000  4.460  0.026     0.028   0.577        0.350
+hold             0.093  0.124  0.005     0.006   0.032        0.024
+leakage          0.186  0.191  0.209     0.242   0.229        0.200
+total           12.777 15.870  0.798     0.836   3.610        2.942
+============== ======= ====== ====== ========= ======= ============
+
+In idle the coefficient banks (0.585 mW of clock pins in release 1.0) and the
+free clock's tree below them are gone, so idle is now mostly leakage and the
+root of the tree. The flop clock kind fell from 9.38 to 3.86 mW, the clock tree from 5.43 to
+3.71 mW (gates included) and the combinational kind from 3.79 to 3.00 mW.
+The MAC rows saved more than the duty of 6/8 suggests, because the network
+root gate stays open in horizontal blanking and for 64 cycles after each
+frame, where the bank enables stay low.
+
+The tree builder placed 821 clock buffers on clk where release 1.0 had 525,
+and the latency it reports at SS rose from 437.8 to 442.9 ps to 465.1 to
+490.1 ps (tree step logs), since each bank gate roots a subtree that it
+balances against the root net. The clock report gives the
+banked and root-net registers of each branch within 4 ps of each other in
+mean arrival, and the port registers at most 24.4 ps from the mean at SS
+(limit 42 ps).
+
+Hold cells rose from 3,510 to 5,573. By class they are scan input 3,738
+(was 1,859), other flop D 1,126 (468), crossing 480 (504), output port 216
+(221) and SRAM input 13 (458). The scan chains are stitched by location
+across bank subtrees, whose clocks now differ by up to the spread of a
+branch, so shift mode at FF needs more delay between neighbouring flops.
+They draw 0.095 mW, so we left them.
+
+Setup margin. With a repair margin of 10 ps, the first build of the gated
+RTL (make final at 16:08) met setup at sign-off by 38.5 ps (build/so-t1), on
+a lane's ``restart`` flop to its accumulator: the lane control flops stayed
+on the root net and ended up 72 ps later than the accumulator's gated leaf.
+That met the 35 ps target with 3.5 ps to spare. The repair margin of the
+tree, route and ECO stages is now 40 ps, the target plus 5 ps, and setup at
+sign-off is 58.8 ps. The cost is 0.10 mW (12.676 against 12.777 mW at
+sign-off).
+
+COMMIT at the take. The review of the change found that a COMMIT write in
+the cycle that takes a pending COMMIT was lost in release 1.0. The write now
+wins (doc/design_review.rst, G10), which costs no power.
 
 Before and after
 ----------------
 
-The comparison follows the changes.
+Release 1.0 figures come from its release run (runs/release_1_0.rst) and the
+breakdown above. Release 1.1 figures come from the build of commit 1396d76:
+the whole sign-off run (build/signoff-full) and the own checks on its final
+views (build/own-steps.txt).
+
+======================================== =============== =============== ========================
+figure                                   release 1.0     release 1.1     target of 1.1
+======================================== =============== =============== ========================
+standard cells at full load, sign-off    20.87 mW        12.78 mW        at most 17.7 mW
+standard cells at full load, power ratio 24.68 mW        15.87 mW        at most 20.98 mW
+idle, higher of two windows              2.18 mW, 8.8%   0.84 mW, 5.3%   at most 2.18 mW and 12%
+idle from reset                          2.10 mW, 8.5%   0.80 mW, 5.0%   (judged with the above)
+bicubic-only, higher of two windows      7.32 mW, 29.6%  3.61 mW, 22.7%  at most 6.22 mW and 35%
+SRAMs enabled in idle and bicubic-only   as specified    as specified    sram-enables passes
+setup at SS, both modes                  +60.0 ps        +58.8 ps        at least +35 ps
+hold at FF, both modes                   +15.0 ps        +14.6 ps        at least +10 ps
+static drop at full load, VDD and VSS    0.82%, 0.79%    0.88%, 0.81%    at most 2.2%
+SLVT share                               4.24%           2.14%           at most 28%
+utilization at the floorplan             51.99%          51.31%          outline unchanged
+die                                      313.092 x       313.092 x       the same
+                                         235.980 um      235.980 um
+======================================== =============== =============== ========================
+
+Every power target is met on the first attempt. The drop rose by 0.06 and
+0.02 points although the total fell from 41.26 to 33.31 mW. The worst point
+of both rails is at the top edge of the channel between the two weight
+SRAMs (144.5, 233.6 um), where the lanes sit between two 4 mW SRAMs. The
+placement differs from release 1.0's, and we did not trace the rise further.
+
+Not measured: glitch power (the activity comes from simulations without
+delays), and any SRAM power beyond the specification's estimates.

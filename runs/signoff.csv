@@ -2,16 +2,16 @@ name,figure,value
 blondin_sr,bench_cycles_per_input_pixel,8
 blondin_sr,bench_cycles_per_output_pixel,2
 blondin_sr,bench_output_line_lag,3.4509
-blondin_sr,cell_area_um2,7582.72
+blondin_sr,cell_area_um2,7207.74
 blondin_sr,core_area_um2,71530.1
 blondin_sr,die_area_um2,73883.5
 blondin_sr,excepted_endpoints,388
 blondin_sr,exceptions,12
-blondin_sr,hold_slack_ns,0.015035
+blondin_sr,hold_slack_ns,0.014584
 blondin_sr,max_delays_ns,0.84175
 blondin_sr,period_ns,0.84175
-blondin_sr,power_mw,41.2549
-blondin_sr,setup_slack_ns,0.060003
-blondin_sr,synth_cells,42085
-blondin_sr,timed_endpoints,38676
-blondin_sr,wire_length_um,300758
+blondin_sr,power_mw,33.3092
+blondin_sr,setup_slack_ns,0.058757
+blondin_sr,synth_cells,37513
+blondin_sr,timed_endpoints,38890
+blondin_sr,wire_length_um,300501
