@@ -71,23 +71,25 @@ and a map with fewer bumps voids the drop figures below.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================================= =========== =============================
-figure                            value       source
-================================= =========== =============================
-full-load power, SS, 0.63 V       41.25 mW    sign-off power check
-supply current, each rail         65.5 mA     41.25 mW / 0.63 V
-current a bump (30 a rail)        2.18 mA     average
-static drop at full load          VDD 0.82%,  sign-off ir check
-                                  VSS 0.79%
-static drop at 1.25x full load    VDD 1.03%,  scaled, against 3%
-                                  VSS 0.99%
-================================= =========== =============================
+================================= =========== =========== =============================
+figure                            release 1.1 release 1.0 source
+================================= =========== =========== =============================
+full-load power, SS, 0.63 V       33.31 mW    41.25 mW    sign-off power check
+supply current, each rail         52.9 mA     65.5 mA     power / 0.63 V
+current a bump (30 a rail)        1.76 mA     2.18 mA     average
+static drop at full load          VDD 0.88%,  VDD 0.82%,  sign-off ir check
+                                  VSS 0.81%   VSS 0.79%
+static drop at 1.25x full load    VDD 1.10%,  VDD 1.03%,  scaled, against 3%
+                                  VSS 1.01%   VSS 0.99%
+================================= =========== =========== =============================
 
 The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times full-load power. The drops of the SoC grid and of the block
 add, so the SoC may take the rest of that 3% (about 1.9% at 1.25 times full
-load) for its own grid and bumps. The figures come from the release 1.0 run
-(commit 0df0925).
+load) for its own grid and bumps. The release 1.1 figures come from the
+whole sign-off run of its build (runs/power_recovery.rst), the release 1.0
+figures from the release 1.0 run (commit 0df0925). In release 1.1 the worst
+point of both rails lies at the top edge between the two weight SRAMs.
 
 The current rests on the specification's SRAM figures, not on a model of the
 SRAMs: 1.5 mW for each 2048x39 and 4 mW for each 64x256 at full load, and
@@ -137,9 +139,11 @@ arrival at its port registers. The hand-off files give each delay as a
 number against the clock edge at the block's clock port, which is why they
 differ by corner. Each number is the budget moved by the clock arrival at a
 register near the mean at that corner, the late arrival for input setup and
-output hold and the early one otherwise. Against the block's own timing this is pessimistic at outputs by
-the clock reconvergence credit, 2 to 15 ps in the last read-back (*Hand-off
-views and their read-back*).
+output hold and the early one otherwise. Against the block as sign-off
+times it, this is pessimistic at the video outputs by 70 to 75 ps, since
+sign-off's timer takes the reference register's late arrival for an output
+budget in setup, and by up to 17 ps at the APB outputs (*Hand-off views and
+their read-back*, Release 1.1 candidate).
 
 ====== ========== ========== ============ ==============================================
 clock  max delay  min delay  environment  ports
@@ -201,22 +205,24 @@ Scan
 The block has 16 scan chains. Chain 0 holds the pclk flops and shifts on
 pclk, and chains 1 to 15 hold the clk flops and shift on clk. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``. Shift mode holds test_mode and
-scan_en at 1, which opens every root clock gate and selects the scan input
-of every flop, with both clocks at 100 MHz. In mission mode both are 0.
+scan_en at 1, which opens every root clock gate and every bank clock gate and
+selects the scan input of every flop, with both clocks at 100 MHz. In
+mission mode both are 0. Since release 1.1, scan_en alone holds the bank
+gates open, so with test_mode at 1 and scan_en at 0 (capture) the root gates
+stay open while each bank gate follows its enable.
 
 =========== ====== =========================== ==============
 chains      clock  length (flops)              inversion
 =========== ====== =========================== ==============
 0           pclk   96                          none
-1 to 15     clk    616, and 617 in chains 4,   none
-                   8, 12 and 15
+1 to 15     clk    616, and 615 in chains 1    none
+                   and 8
 =========== ====== =========================== ==============
 
 The lengths were traced from scan_out back to scan_in on the hand-off
-netlist of the last read-back (*Hand-off views and their read-back*), 9,340
-scan flops in all. A chain gives at scan_out the bit that entered its
-scan_in a chain length earlier, so loading every chain takes 617 shift
-cycles. The hand-off holds shift-mode
+netlist of release 1.1's build by the scan shift own check, 9,334 scan
+flops in all. A chain gives at scan_out the bit that entered its scan_in a
+chain length earlier, so loading every chain takes 616 shift cycles. The hand-off holds shift-mode
 constraints only. Scan capture was not simulated and no test patterns are
 delivered.
 
@@ -226,23 +232,24 @@ Power by mode
 The figures are power at SS, 0.63 V, 100 C, from gate-level simulations of
 the testbench on the final netlist with extracted parasitics, without
 glitches, each run ending with the testbench passing. All but the last row
-are standard cells alone. They come from the release 1.0 run (commit
-0df0925, *Release 1.0*).
+are standard cells alone. The release 1.1 figures come from the own checks on
+the views of its build (runs/power_recovery.rst), the release 1.0 figures
+from the release 1.0 run (commit 0df0925).
 
-==================== ================================================ ======= ======= ===== ========
-mode                 activity                                         power   of full limit unknown
-                                                                      (mW)    load          nets
-==================== ================================================ ======= ======= ===== ========
-full load            workload run, an active and a blanking window    24.68                 1.2% and
-                     weighted 0.873 and 0.127 by their share of the                         3.8%
+==================== ================================================ ============== ============== ===== ========
+mode                 activity                                         release 1.1    release 1.0    limit unknown
+                                                                      (mW, of full)  (mW, of full)        nets, 1.1
+==================== ================================================ ============== ============== ===== ========
+full load            workload run, an active and a blanking window    15.87          24.68                1.3% and
+                     weighted 0.873 and 0.127 by their share of the                                       2.6%
                      line
-bicubic-only         bicubic run, 600 cycles in a line of the fifth   7.32    29.6%   35%   3.8%
+bicubic-only         bicubic run, 600 cycles in a line of the fifth   3.61, 22.7%    7.32, 29.6%    35%   2.5%
                      frame
-idle after traffic   lost_source run, 700 cycles from 1,300 edges     2.18    8.8%    12%   3.9%
+idle after traffic   lost_source run, 700 cycles from 1,300 edges     0.84, 5.3%     2.18, 8.8%     12%   2.6%
                      after the last pixel of a full-load frame
-idle from reset      idle run, 4,000 cycles after the start-up reads  2.10    8.5%    12%   48.8%
-full load with SRAMs workload run, in the sign-off power check        41.25
-==================== ================================================ ======= ======= ===== ========
+idle from reset      idle run, 4,000 cycles after the start-up reads  0.80, 5.0%     2.10, 8.5%     12%   53.3%
+full load with SRAMs workload run, in the sign-off power check        33.31          41.25
+==================== ================================================ ============== ============== ===== ========
 
 Idle is judged on the higher of its two windows. ``make power-ratio``
 measures the first four rows again from the hand-off netlist and the slow
@@ -250,8 +257,8 @@ SPEF, ``make sram-enables`` counts the SRAM enables in the same windows (no
 SRAM enabled in either idle window, no feature or weight SRAM in
 bicubic-only), and the sign-off power check (``make signoff``) gives the
 last row. The windows are described in *Own checks*, Power runs on the
-passing testbench. In the last row the SRAMs count 20.38 mW at the
-specification's figures.
+passing testbench. In the last row the SRAMs count 20.53 mW (20.38 mW in
+release 1.0) at the specification's figures and their pins.
 
 What rests on an estimate
 -------------------------
