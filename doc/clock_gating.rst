@@ -194,6 +194,13 @@ clocked every cycle of its root gate, cost some 0.2 mW back. In idle only the
 free clock runs, and the two coefficient banks are half its flops. In
 bicubic-only the video units' banks give most of the saving.
 
+Measured on the build of release 1.1 (runs/power_recovery.rst), the
+standard cells draw 12.78 mW at full load in the sign-off power check, down
+from 20.88 mW. The flop clock pins fell from 9.38 to 3.86 mW, the clock tree
+with its gates from 5.43 to 3.71 mW and the logic from 3.79 to 3.00 mW. Idle
+fell from 2.18 to 0.84 mW and bicubic-only from 7.32 to 3.61 mW in the own
+power windows.
+
 Timing
 ------
 
@@ -203,3 +210,8 @@ under the gate. A bank gate's clock is also the root of a subtree that the
 tree builder balances against the flops left on the root gate's net, so the
 skew between gated and free flops is read from the tree report after each
 run.
+
+In the build of release 1.1 every gate enable met its check with the rest
+of the design at sign-off, setup at SS was +58.8 ps and the banked and
+root-net registers of each branch lay within 6 ps of each other in mean
+arrival (clock report).

@@ -273,9 +273,10 @@ The tree builder placed 821 clock buffers on clk where release 1.0 had 525,
 and the latency it reports at SS rose from 437.8 to 442.9 ps to 465.1 to
 490.1 ps (tree step logs), since each bank gate roots a subtree that it
 balances against the root net. The clock report gives the
-banked and root-net registers of each branch within 4 ps of each other in
-mean arrival, and the port registers at most 24.4 ps from the mean at SS
-(limit 42 ps).
+banked and root-net registers of each branch within 6 ps of each other in
+mean arrival at SS (free clock 450.4 and 455.9 ps, video 453.2 and 452.6,
+network 459.8 and 463.3), and the port registers at most 24.4 ps from the
+mean at SS (sign-off: 25.7 ps, limit 42 ps).
 
 Hold cells rose from 3,510 to 5,573. By class they are scan input 3,738
 (was 1,859), other flop D 1,126 (468), crossing 480 (504), output port 216

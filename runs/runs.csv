@@ -27,3 +27,7 @@ ir-trial-grid,sign-off power and ir,56,,,,,,,,,power_grid.rst
 eco-56-grid,layout ECO,56,,,15.1,0,0,38050,49040,4.24,final_signoff.rst
 signoff-full-grid,sign-off full run (record),56,60.0,0.0,15.0,0,0,,49040,4.24,final_signoff.rst
 release-1.0,sign-off full run (release),56,60.0,0.0,15.0,0,0,,49040,4.24,release_1_0.rst
+gating-eco-margin10,layout ECO,56,27.7,0.0,15.0,0,0,37675,,,power_recovery.rst
+signoff-t1-margin10,sign-off timing and power only,56,38.5,0.0,15.0,0,,,,,power_recovery.rst
+gating-eco-margin40,layout ECO,56,61.8,0.0,15.0,0,0,37675,46429,2.14,power_recovery.rst
+signoff-full-1.1,sign-off full run (record),56,58.8,0.0,14.6,0,0,,46429,2.14,power_recovery.rst
