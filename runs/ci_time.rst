@@ -152,6 +152,33 @@ the same machine. It passed in 354 s:
     check-floorplan-bad  13:16:15       4       2  pass
     make ci took 353 s
 
+Release 1.1
+-----------
+
+Release 1.1 added the lockstep with release 1.0 and the COMMIT race, each
+with its failing twin, beside the function checks. A clean clone of commit
+6dfca22 ran ``.ci/run`` with an empty HOME and THREADS=3, beside the whole
+``make signoff RELEASE=1`` of the release. It passed in 408 s:
+
+::
+
+    step                 start    seconds   cpu s  verdict
+    function-checks      17:31:46     295     603  pass
+    model-test           17:31:46       2       1  pass
+    gating-lockstep      17:31:46      20     105  pass
+    gating-lockstep-bad  17:31:46      10      15  pass
+    commit-race          17:31:48       2       1  pass
+    commit-race-bad      17:31:50       1       1  pass
+    synth                17:31:51      30      26  pass
+    place                17:32:21      45      76  pass
+    equivalence          17:33:06      36      45  pass
+    early                17:33:06     328     470  pass
+    check-floorplan      17:33:06       3       1  pass
+    check-floorplan-bad  17:33:09       3       1  pass
+    make ci took 408 s
+
+The four new steps take 33 s of the 408 and end before synthesis does.
+
 Not measured
 ------------
 
