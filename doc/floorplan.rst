@@ -335,7 +335,8 @@ without slew in the timer, so repair_design runs with both ports free.
 ================================= ========= =====================================
 setting                           value     reason
 ================================= ========= =====================================
-setup margin                      10 ps     wire growth from placement to routing
+setup margin                      40 ps     the 35 ps setup target of release 1.1
+                                            and 5 ps of extraction
 hold margin at FF                 15 ps     room for the flow's extraction
                                             against sign-off's (0.6 ps apart
                                             on the routed block)
@@ -369,6 +370,36 @@ and 14.3 ps at FF, and the 85 pclk port registers within 2.5 ps. Sign-off
 measured 15.6 ps, 13.3 ps and 13.3 ps at SS, TT and FF for the clk port
 registers in mission mode, inside its window of 5% of the period (42 ps),
 with a mean clk arrival of 427 ps at SS.
+
+Release 1.1 puts 124 bank clock gates behind the root gates and on the free
+clock (doc/clock_gating.rst). The placer places them with their flops, and
+only the three root gates stand at the clock entry. The tree builder roots a
+subtree at each gate and balances the gated subtrees against the registers
+left on the root nets, with 821 buffers on clk. On release 1.1's build, after
+the ECO (clock report of the views of 17:02):
+
+============= ====== ================ ===================== ================
+branch        sinks  mean SS / FF     spread SS / FF        SRAM lead at FF
+============= ====== ================ ===================== ================
+free          852    454.8 / 241.2    28.5 / 14.4
+(bank, root)  684,   455.9, 450.4
+              168
+video         2,277  452.7 / 246.2    25.1 / 14.9           69 to 82 ps
+(bank, root)  1,929, 452.6, 453.2
+              348
+network       5,851  463.1 / 247.1    25.7 / 17.0           56 to 58 ps
+(bank, root)  5,501, 463.3, 459.8
+              350
+weight        258    473.9 / 256.1    5.8 / 5.1             23 to 26 ps
+pclk          96     113.7 / 59.4     1.5 / 1.4
+============= ====== ================ ===================== ================
+
+Here the SRAM lead is taken over the earliest register that launches an
+input. The registers' insertion rose by about 40 ps while the lead branches
+stayed, so the video and feature SRAMs lead by more than their 50 ps of hold
+and the SRAM inputs need 13 hold cells where release 1.0 had 458. The 36 clk
+port registers lie within 24.4 ps of the clk mean at SS and 12.1 ps at FF.
+Sign-off measured 25.7 ps.
 
 Routing
 -------

@@ -283,7 +283,10 @@ Hold cells rose from 3,510 to 5,573. By class they are scan input 3,738
 (221) and SRAM input 13 (458). The scan chains are stitched by location
 across bank subtrees, whose clocks now differ by up to the spread of a
 branch, so shift mode at FF needs more delay between neighbouring flops.
-They draw 0.095 mW, so we left them.
+The SRAM inputs need fewer, because the registers' insertion rose by about
+40 ps while the SRAM clock leads stayed, so the video and feature SRAMs now
+lead their earliest launching register by 56 to 82 ps at FF. The hold cells
+draw 0.095 mW, so we left them.
 
 Setup margin. With a repair margin of 10 ps, the first build of the gated
 RTL (make final at 16:08) met setup at sign-off by 38.5 ps (build/so-t1), on
