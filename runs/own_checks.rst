@@ -556,3 +556,39 @@ Not checked
   of ``weights_idle``, which leaves some staging words from the row before, is
   not.
 - Enables are still sampled at zero delay at the clk port's edges.
+
+Release 1.1
+-----------
+
+The release run of release 1.1 (runs/release_1_1.rst) ran every own check on
+the views of its build, one after another beside the sign-off command, with
+the new ones of the release: the lockstep with release 1.0, the COMMIT race
+and the gate enables of the four-state run.
+
+==================== ========================================= ===============
+check                limit                                     release 1.1
+==================== ========================================= ===============
+scan shift           every bit, every chain                    pass, 9,334
+                                                               flops on 16
+                                                               chains
+four-state           no unknown control output, no unknown     pass, 127 gates
+                     gate enable                               sampled
+power ratio, idle    12% of full load                          5.3% (0.84 mW)
+power ratio,         35% of full load                          22.7% (3.61 mW)
+bicubic-only
+SRAM enables         none in idle, none of the six in          pass
+                     bicubic-only but weight writes
+SLVT share           28% of cells                              2.14%
+utilization          at most 52% of the frozen core            51.31%
+views read-back      hand-off within 1 ps of the block or      pass
+                     below, model within 10 ps
+lockstep             every port and listed bank equal to       pass, 11 runs
+                     release 1.0 at every edge
+COMMIT race          COMMIT set again after a write at the     pass, 123
+                     take                                      trials
+==================== ========================================= ===============
+
+Every failing twin failed as it should. The power windows are those of
+release 1.0. The unknown shares of release 1.1's windows are 1.3% and 2.6%
+at full load, 2.5% in the bicubic window, 43.7% in the bicubic load window,
+53.3% in the idle window from reset and 2.6% after a lost source.
