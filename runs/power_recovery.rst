@@ -267,7 +267,10 @@ root of the tree. The flop clock kind fell from 9.38 to 3.86 mW, the clock tree 
 3.71 mW (gates included) and the combinational kind from 3.79 to 3.00 mW.
 The MAC rows saved more than the duty of 6/8 suggests, because the network
 root gate stays open in horizontal blanking and for 64 cycles after each
-frame, where the bank enables stay low.
+frame, where the bank enables stay low. The blanking window of a full-load
+line shows it: its standard cells drew 17.01 mW in release 1.0, where the
+root gates were open on every edge with nothing to compute, and draw
+3.89 mW in release 1.1 (the full_blank sessions of the two breakdowns).
 
 The tree builder placed 821 clock buffers on clk where release 1.0 had 525,
 and the latency it reports at SS rose from 437.8 to 442.9 ps to 465.1 to
