@@ -144,6 +144,19 @@ module lockstep_release_1_0 #(
         `LOCKSTEP_PORT(scan_out)
     endtask
 
+    // RELEASE 1.0 HISTORY FOR THE GATE ENABLES
+    // The enables of the lane group and output shift gates are registered a
+    // cycle ahead from the phase, so after a reset they may be high for one
+    // edge where release 1.0's condition is already low. Those gates are
+    // compared only at edges whose previous edge saw the reset low.
+    logic       reset_before = 1'b1;          // 1.0's rst at the previous clk edge
+    logic [2:0] sum_start_before;             // 1.0's sum_start at the three previous clk edges
+
+    always @(posedge clk) begin
+        reset_before     <= u_release.u_mac_array.rst;
+        sum_start_before <= {sum_start_before[1:0], u_release.u_mac_array.sum_start};
+    end
+
     task automatic compare_registers();
         `include "lockstep_registers.svh"
     endtask

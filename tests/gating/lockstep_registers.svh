@@ -152,3 +152,62 @@
 `LOCKSTEP_STAGING(6)
 `LOCKSTEP_STAGING(7)
 `undef LOCKSTEP_STAGING
+// Gates with new enables. Their banks reload every cycle in release 1.0, so
+// only the enable can be compared, against the condition formed from
+// release 1.0's phase, split and step registers.
+`define LOCKSTEP_GROUP(G, RUN) \
+    if (reset_before === 1'b0) begin \
+        `LOCKSTEP_COMPARE(`"u_mac_array.g_group[G].u_gate_operand.enable`", \
+            |u_release.u_mac_array.phase[RUN:1], u_mac_array.g_group[G].u_gate_operand.enable) \
+        `LOCKSTEP_COMPARE(`"u_mac_array.g_group[G].u_gate_pair.enable`", \
+            |u_release.u_mac_array.phase[RUN+1:2], u_mac_array.g_group[G].u_gate_pair.enable) \
+        `LOCKSTEP_COMPARE(`"u_mac_array.g_group[G].u_gate_accumulate.enable`", \
+            |u_release.u_mac_array.phase[RUN+2:3], u_mac_array.g_group[G].u_gate_accumulate.enable) \
+    end
+// Lanes 0 to 43 run 6 MACs, lanes 44 to 55 run 5
+`LOCKSTEP_GROUP(0, 6)
+`LOCKSTEP_GROUP(1, 6)
+`LOCKSTEP_GROUP(2, 6)
+`LOCKSTEP_GROUP(3, 6)
+`LOCKSTEP_GROUP(4, 6)
+`LOCKSTEP_GROUP(5, 6)
+`LOCKSTEP_GROUP(6, 6)
+`LOCKSTEP_GROUP(7, 6)
+`LOCKSTEP_GROUP(8, 6)
+`LOCKSTEP_GROUP(9, 6)
+`LOCKSTEP_GROUP(10, 6)
+`LOCKSTEP_GROUP(11, 5)
+`LOCKSTEP_GROUP(12, 5)
+`LOCKSTEP_GROUP(13, 5)
+`undef LOCKSTEP_GROUP
+`define LOCKSTEP_SPLIT(L) \
+    `LOCKSTEP_COMPARE(`"u_mac_array.g_lane[L].u_lane.g_split.u_gate_first.enable`", \
+        u_release.u_mac_array.g_lane[L].u_lane.g_split.split_now, \
+        u_mac_array.g_lane[L].u_lane.g_split.u_gate_first.enable)
+`LOCKSTEP_SPLIT(1)
+`LOCKSTEP_SPLIT(4)
+`LOCKSTEP_SPLIT(48)
+`undef LOCKSTEP_SPLIT
+// Output shift, sum_start and the three cycles after it
+`define LOCKSTEP_SHIFT(LAYER) \
+    if (reset_before === 1'b0) begin \
+        `LOCKSTEP_COMPARE(`"u_mac_array.g_layer[LAYER].u_gate_shift.enable`", \
+            u_release.u_mac_array.sum_start | (|sum_start_before), \
+            u_mac_array.g_layer[LAYER].u_gate_shift.enable) \
+    end
+`LOCKSTEP_SHIFT(0)
+`LOCKSTEP_SHIFT(1)
+`LOCKSTEP_SHIFT(2)
+`undef LOCKSTEP_SHIFT
+`LOCKSTEP_COMPARE("u_requant.u_gate_constant.enable",
+    u_release.u_requant.sum_start | (|u_release.u_requant.step[2:0]),
+    u_requant.u_gate_constant.enable)
+`LOCKSTEP_COMPARE("u_requant.u_gate_value.enable",
+    |u_release.u_requant.step[3:0],
+    u_requant.u_gate_value.enable)
+`LOCKSTEP_COMPARE("u_requant.u_gate_level.enable",
+    |u_release.u_requant.step[4:1],
+    u_requant.u_gate_level.enable)
+`LOCKSTEP_COMPARE("u_requant.u_gate_product.enable",
+    |u_release.u_requant.step[5:2],
+    u_requant.u_gate_product.enable)

@@ -141,15 +141,16 @@ Open:
 
 - Eight mutants survive the mutant check of release 1.1, which passes at 26
   of 30 and 16 of 20 (release 1.0: 27 and 19). The lockstep with release 1.0
-  catches four of them (a bicubic load condition, the network hold count, the
-  column and staging gate enables), and three change nothing that any check
-  reads.
+  catches five of them (a bicubic load condition, the network hold count, the
+  column, staging and output shift gate enables), and two change nothing that
+  any check reads.
   Bit 3 of layer 2's requantized value is never checked, because every test
   frame uses a layer 2 shift of 6 or more; only a change of the locked
   testbench could catch it (tb/README.rst).
-- One of those three holds the output shift gates open on every edge
-  (``sum_after[1]`` stuck at 1). It costs the clock of 504 flops at full load,
-  and no check fails on it.
+- One of them holds the output shift gates open on every edge
+  (``sum_after[1]`` stuck at 1). It costs the clock of 504 flops at full load.
+  The lockstep now fails on it, since it compares the enables of the MAC
+  array and requantization gates with conditions formed from release 1.0.
 - The hand-off constraints give the SoC up to 75 ps less on the video outputs
   than sign-off gives the block, because they take the reference register's
   early arrival for output setup (runs/handoff_views.rst).
