@@ -47,9 +47,11 @@ release bars and every own check with its failing twin, and passed
     SIGNOFF PASS blondin_sr: 30 passed; not applicable: frozen, antenna, levels, faults
     make signoff took 47 min 3 s
 
-That commit still builds. Its sign-off lock check now fails, since the lock
-holds the testbench as it stood after the release, with the stricter abort
-rule and small_frames spacing.
+That commit still builds: a clean checkout of it ran `make final` after
+release 1.1 and wrote a final DEF equal byte for byte to that of release
+1.0's build. Its sign-off lock check now fails on tb/blondin_sr_tb.sv, since
+the lock holds the testbench as it stood after the release, with the
+stricter abort rule and small_frames spacing.
 
 ## Targets
 
