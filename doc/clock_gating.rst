@@ -11,8 +11,8 @@ clock pin's own. Most registers load far less often than that: once a slot
 only on a register write.
 
 Release 1.1 adds a second level of gates, one for each bank of registers that
-load together. The function at the ports, the cycle of every register load,
-the SRAMs and their enables stay as they are.
+load together. The function at the ports, every register load that a reader
+uses, the SRAMs and their enables stay as they are.
 
 Gates
 -----
@@ -56,7 +56,8 @@ freeze, not a patch of the 1.0 layout.
 Banks
 -----
 
-Release 1.1 has 124 bank gates over 8,384 of its 9,336 flops. Duty is
+Release 1.1 has 124 bank gates over 8,384 flops of the RTL, of which synthesis
+keeps 8,370 of its 9,334 (clock report). Duty is
 the share of the parent clock's edges with the enable high in a full-load
 line. Enables marked exact are the release 1.0 load condition. A wider enable
 covers the condition, which the registers keep inside.
