@@ -192,9 +192,10 @@ The five statements made before the breakdown, checked against it:
 5. Leakage a few tenths of a milliwatt: holds, 0.26 mW at sign-off and 0.26
    to 0.36 mW in the windows.
 
-Not done in this run: the tables were made on the preserved 1.0 copies
-only, not on the current build, and the crossing class was not compared with
-the sign-off crossing report.
+The tables above were made on the preserved copies of release 1.0's build.
+The crossing class of the hold cells was not compared with the sign-off
+crossing report. Rows are rounded, so a column can miss its total by a few
+microwatts.
 
 Changes
 -------
@@ -243,7 +244,7 @@ root clock gates (all 127 gates)     0.008    0.135 -0.127 about 1 uW a gate clo
 u_mac_array rest                     0.128    0.199 -0.071 45 enable flops and 2 ``sum_after``
                                                            flops, clocked every cycle
 hold cells                           0.036    0.095 -0.059 not expected, see below
-other rows                           0.444    0.455 -0.011
+other rows                           0.454    0.465 -0.011
 total                               20.878   12.777  8.101
 ================================= ======== ======== ====== ========================================
 
