@@ -71,6 +71,7 @@
       "+test=stream_errors",
       "+test=lost_source",
       "+test=small_frames",
+      "+test=shallow_shift",
       "+test=regs"
     ]
   },

@@ -2253,6 +2253,67 @@ module blondin_sr_tb;
       expect_status(FRAME_START);
     endtask
 
+    // SHALLOW LAYER 2 SHIFT
+    // Layer 1 shifts by 8 and layer 2 weights stay small, so that most layer 2
+    // values fit in 8 bits and their low bits reach the residual.
+    static function sr_params shallow_params(int shift, int weight_limit, int bias_limit);
+      sr_params p;
+      p = random_params(1, 96, 6);
+      p.shifts[0] = 8;
+      p.shifts[1] = shift;
+      p.shifts[2] = 4;
+      for (int m = 36; m < 180; m++)
+        p.weights[m] = random_range(-weight_limit, weight_limit);
+      for (int m = 180; m < MACS; m++)
+        p.weights[m] = random_range(-4, 4);
+      for (int c = 0; c < 4; c++) begin
+        p.biases[1][c] = random_range(-bias_limit, bias_limit);
+        p.biases[2][c] = random_range(-100, 100);
+      end
+      return p;
+    endfunction
+
+    static task test_shallow_shift();
+      sr_params p;
+      sr_frame frames [2];
+      int shifts [2] = '{3, 0};
+      int weight_limits [2] = '{8, 1};
+      int bias_limits [2] = '{60, 20};
+      longint first;
+      longint last_row;
+      int period;
+      int values;
+      clear_status();
+      period = min_period(96) + 11;
+      for (int i = 0; i < 2; i++) begin
+        p = shallow_params(shifts[i], weight_limits[i], bias_limits[i]);
+        if (i == 0) begin
+          prepare(p);
+          first = soon(200);
+        end else begin
+          load_bank(p);
+          write_params(p);
+          commit();
+          first = next_start(last_row, period);
+        end
+        frames[i] = noise_frame(96, 6);
+        send_frame(frames[i], first, period, last_row);
+        wait_frame_start(first);
+      end
+      wait_quiet();
+
+      // Layer 2 clipping and residual spread
+      foreach (frames[i]) begin
+        values = 4 * frames[i].width * frames[i].height;
+        $display("shallow_shift: S2 %0d, layer 2 clipped %0d of %0d, residual moved %0d, saturated %0d",
+                 frames[i].params.shifts[1], frames[i].clipped[1], values, frames[i].changed, frames[i].saturated);
+        if (frames[i].clipped[1] > values / 10)
+          fail($sformatf("shallow_shift: %0d of %0d layer 2 values clipped", frames[i].clipped[1], values));
+        check_stimulus(frames[i]);
+      end
+      expect_status(FRAME_START);
+    endtask
+
     // REGISTERS
     static task test_regs();
       bit [31:0] data;
@@ -2400,6 +2461,7 @@ module blondin_sr_tb;
         "stream_errors":  test_stream_errors();
         "lost_source":    test_lost_source();
         "small_frames":   test_small_frames();
+        "shallow_shift":  test_shallow_shift();
         "regs":           test_regs();
         default:          fail($sformatf("no run named %s", name));
       endcase

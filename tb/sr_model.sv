@@ -122,6 +122,7 @@ package sr_model;
     sr_params params;
     int saturated;                       // residuals at -128 or 127
     int changed;                         // pixels that the residual moved
+    int clipped[3];                      // values of each layer that sat8 clipped
 
     local int maps[];                    // a1, a2 and r, four channels each
 
@@ -132,6 +133,8 @@ package sr_model;
       ready = 0;
       saturated = 0;
       changed = 0;
+      foreach (clipped[i])
+        clipped[i] = 0;
     endfunction
 
     function int feature(int layer, int channel, int y, int x);
@@ -155,7 +158,10 @@ package sr_model;
             for (int n = 0; n < inputs; n++)
               for (int t = 0; t < 9; t++)
                 acc += params.weights[mac_index(layer, o, n, t)] * feature(layer - 1, n, y + t / 3 - 1, x + t % 3 - 1);
-            value = sat8(rnd(acc, params.shifts[layer - 1]));
+            value = rnd(acc, params.shifts[layer - 1]);
+            if (value != sat8(value))
+              clipped[layer - 1]++;
+            value = sat8(value);
             if (layer < 3)
               value = prelu(value, params.slopes[layer - 1][o]);
             index = ((layer - 1) * 4 + o) * height * width + y * width + x;
@@ -192,6 +198,8 @@ package sr_model;
       params = active.copy();
       params.width = width;
       params.height = height;
+      foreach (clipped[i])
+        clipped[i] = 0;
       if (params.full) begin
         maps = new[12 * width * height];
         for (int layer = 1; layer <= 3; layer++)
