@@ -277,3 +277,66 @@ edge (tests/gating/README.rst).
      - note
      - Release 1.1 is a new synthesis in the outline fixed at RTL freeze.
      - the sign-off outline goal and the utilization own check
+
+Output CRC review
+-----------------
+
+The output CRC of release 1.2 (interface document, Output frame CRC, and the
+specification's Output CRC section) was reviewed before its RTL was written,
+by a reviewer who had no part in the block or the change and worked from the
+requirements, the change and the release 1.1 RTL. The timing cases were run in
+the simulator on the release 1.1 RTL with a behavioural model of the planned
+unit beside it. No fault was shown in six of the cases asked for: a frame's
+end at minimum blanking with a FRAME_SIZE swap (the last pair leaves 36 cycles
+before the next ``vin_sof`` at 24x4 and 7,620 at 1920 wide), an abort on each
+edge around the last pair (``frame_abort`` one edge after the abandoning edge,
+as planned), a read at the load, each reset alone, the new gate's enable
+against the early clock (about 770 ps of setup budget) and scan shift and
+capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - At 1920x6 and ``P`` = 17,600, one row starting 19,860 cycles after the
+       one before cuts output line 3 before its ``vout_eol``, and at 24x4 with
+       ``P`` = 320 one period of 800 drops line 3. No STATUS bit is set, the
+       frame has 11 ends of line and never loads, while the plan called it
+       complete.
+     - moderate
+     - A frame is complete only with ``2*H`` lines ended by ``vout_eol``, as the
+       line count of the unit already required. The interface now states the
+       input rule (a line period of at least ``floor(P/2) + 4*WIDTH`` after one
+       of ``P``) and that such a frame loads nothing.
+     - testbench case with a shortened line period, which must load nothing
+   * - C2
+     - The plan put loads at least eight line periods apart. Two 24x4 frames at
+       periods 320 and 800 loaded 5,680 cycles apart (7.1 periods), and with an
+       early ``vin_sof`` 2,524 cycles apart.
+     - minor
+     - The bound is given in time, about 2,500 cycles (2.1 us), against about
+       210 cycles for the three reads that match a CRC to its frame.
+     - the read sweep and the three-read sequence in the testbench
+   * - C3
+     - The plan did not say how the new flops join the scan chains. All 93 in
+       one chain would make it 709 flops long, over the floorplan check's
+       limit of 1.1 times the shortest (676), and an odd count turns the chain's
+       polarity.
+     - minor
+     - Two segments of 47 and 46 flops in different chains beside the unit,
+       the two select flops in a third, and an inverter after a segment of odd
+       length.
+     - ``scan-shift`` on the ECO build, through every chain
+   * - C4
+     - ID cannot change, so software cannot tell release 1.2 from 1.1, and a
+       read of 0x018 or 0x01C on release 1.1 ends with PSLVERR.
+     - minor
+     - The interface states the detection: OUTPUT_FRAMES read once after
+       reset, PSLVERR meaning no CRC, or the release from the SoC's records.
+     - the ``regs`` run on release 1.1 (unmapped offsets end with PSLVERR)

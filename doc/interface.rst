@@ -128,31 +128,33 @@ APB accesses take wait states while the request crosses into ``clk`` and back, a
 most 12 ``pclk`` cycles for a register. The weight window's last word of a staging
 row waits for its SRAM write (see below). Writes honour ``apb_pstrb`` by byte.
 
-====== ============ ====== ================ ===========================================
-offset name         access reset            fields
-====== ============ ====== ================ ===========================================
-0x000  ID           RO     0x4253_01xx      [31:16] 0x4253, [15:8] 0x01, [7:0] LANES
-0x004  CONTROL      RW1S   0                [0] COMMIT, reads 1 while pending
-0x008  STATUS       RW1C   0x01             [0] CORE_RESET, [1] ERR_SOF, [2] ERR_LOST,
-                                            [3] ERR_PACE, [4] ERR_BLANK, [5] FRAME_START
-0x00C  IRQ_ENABLE   RW     0x1F             [5:0] one bit for each STATUS bit
-0x010  STATE        RO     0                [0] FRAME_BUSY, [1] OUTPUT_BUSY,
-                                            [2] WRITE_PENDING, [3] ACTIVE_FULL,
-                                            [4] ACTIVE_BANK
-0x014  LINE_PERIOD  RO     17600            [16:0] measured line period in cycles
-0x020  MODE         RW sh  0                [0] FULL (1 full load, 0 bicubic-only)
-0x024  FRAME_SIZE   RW sh  0x0438_0780      [10:0] WIDTH, [26:16] HEIGHT
-0x028  SHIFTS       RW sh  0                [3:0] S1, [7:4] S2, [11:8] S3
-0x030  BIAS1_01     RW sh  0                [15:0] B1[0], [31:16] B1[1]
-0x034  BIAS1_23     RW sh  0                [15:0] B1[2], [31:16] B1[3]
-0x038  BIAS2_01     RW sh  0                B2[0], B2[1] as above
-0x03C  BIAS2_23     RW sh  0                B2[2], B2[3]
-0x040  BIAS3_01     RW sh  0                B3[0], B3[1]
-0x044  BIAS3_23     RW sh  0                B3[2], B3[3]
-0x048  SLOPE1       RW sh  0                [8c+7:8c] A1[c] for c = 0 to 3
-0x04C  SLOPE2       RW sh  0                A2[c] as above
-0x800  WEIGHTS      WO     none             weight window, 0x800 to 0xFFF
-====== ============ ====== ================ ===========================================
+====== ============= ====== ================ ===========================================
+offset name          access reset            fields
+====== ============= ====== ================ ===========================================
+0x000  ID            RO     0x4253_01xx      [31:16] 0x4253, [15:8] 0x01, [7:0] LANES
+0x004  CONTROL       RW1S   0                [0] COMMIT, reads 1 while pending
+0x008  STATUS        RW1C   0x01             [0] CORE_RESET, [1] ERR_SOF, [2] ERR_LOST,
+                                             [3] ERR_PACE, [4] ERR_BLANK, [5] FRAME_START
+0x00C  IRQ_ENABLE    RW     0x1F             [5:0] one bit for each STATUS bit
+0x010  STATE         RO     0                [0] FRAME_BUSY, [1] OUTPUT_BUSY,
+                                             [2] WRITE_PENDING, [3] ACTIVE_FULL,
+                                             [4] ACTIVE_BANK
+0x014  LINE_PERIOD   RO     17600            [16:0] measured line period in cycles
+0x018  OUTPUT_CRC    RO     0                [31:0] CRC of the last complete output frame
+0x01C  OUTPUT_FRAMES RO     0                [15:0] complete output frames, modulo 2^16
+0x020  MODE          RW sh  0                [0] FULL (1 full load, 0 bicubic-only)
+0x024  FRAME_SIZE    RW sh  0x0438_0780      [10:0] WIDTH, [26:16] HEIGHT
+0x028  SHIFTS        RW sh  0                [3:0] S1, [7:4] S2, [11:8] S3
+0x030  BIAS1_01      RW sh  0                [15:0] B1[0], [31:16] B1[1]
+0x034  BIAS1_23      RW sh  0                [15:0] B1[2], [31:16] B1[3]
+0x038  BIAS2_01      RW sh  0                B2[0], B2[1] as above
+0x03C  BIAS2_23      RW sh  0                B2[2], B2[3]
+0x040  BIAS3_01      RW sh  0                B3[0], B3[1]
+0x044  BIAS3_23      RW sh  0                B3[2], B3[3]
+0x048  SLOPE1        RW sh  0                [8c+7:8c] A1[c] for c = 0 to 3
+0x04C  SLOPE2        RW sh  0                A2[c] as above
+0x800  WEIGHTS       WO     none             weight window, 0x800 to 0xFFF
+====== ============= ====== ================ ===========================================
 
 "sh" marks a shadow register. Software writes the shadow registers and the inactive
 weight bank, then sets COMMIT. At the next frame start the shadow values become
@@ -171,7 +173,8 @@ An access ends with PSLVERR, and has no effect (a read returns 0), when:
   HEIGHT outside 4 to 1080 (checked on the value after the byte strobes),
 - its address is not in the table, or is not a multiple of 4.
 
-Writes to ID, STATE and LINE_PERIOD are ignored without an error. Reads of the weight
+Writes to ID, STATE, LINE_PERIOD, OUTPUT_CRC and OUTPUT_FRAMES are ignored without
+an error. OUTPUT_CRC and OUTPUT_FRAMES exist from release 1.2 on. Reads of the weight
 window return 0 without an error.
 
 Weights
@@ -205,6 +208,59 @@ with output channel ``o`` and input channel ``n`` from 0 to 3 and tap ``t = 3*dy
 ``j*C + C - 1``, and lane ``j >= N`` takes ``N*C + (j-N)*(C-1)`` onwards, ``C-1`` of
 them. MAC ``m`` of lane ``j`` runs in cycle ``m - first(j)``. Bytes and rows that no MAC
 uses are ignored. At 56 lanes ``C`` is 6 and ``N`` is 44.
+
+Output frame CRC
+----------------
+
+From release 1.2 the block keeps a signature of every complete output frame, so that
+system test can compare the video path's output with a value computed off-line.
+
+An output frame begins with the pair that carries ``vout_sof``. Its height ``H`` is
+the active HEIGHT at the edge that presents that pair, and it has ``2*H`` lines. The
+frame is complete when ``2*H`` of its lines have ended with ``vout_eol`` and the frame
+was not abandoned at an edge before the one that presents its last pair. A frame whose
+abandoning edge (see Stream errors) is the edge that presents its last pair, or a
+later one, is complete.
+
+The signature is a CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no
+reflection of input or output and no final inversion. It runs over every pair of the
+frame in output order, each pair as its left pixel (``vout_data[9:0]``) and then its
+right pixel (``vout_data[19:10]``), each pixel most significant bit first, 20 bits a
+pair. For the bytes of the text ``123456789`` fed most significant bit first, this
+CRC gives 0x0376E6E7.
+
+- At the edge after the last pair of a complete frame is presented, OUTPUT_CRC takes
+  the frame's CRC and OUTPUT_FRAMES steps by one, wrapping from 0xFFFF to 0.
+- An abandoned frame loads nothing, and neither does a frame cut by a core reset.
+- The next pair with ``vout_sof`` starts a new CRC from 0xFFFFFFFF, whether or not
+  the frame before it completed.
+- An abort while an output frame is open abandons that frame, whichever input frame
+  the abort belongs to. Under the input rules (five line periods from the last row
+  of a frame to the next frame) no other input frame is in flight before the last
+  pair of the frame before it leaves, so this matters only for a source that breaks
+  the blanking rule.
+- A core reset clears both registers to 0 and drops the CRC in progress. An APB reset
+  alone changes neither.
+- A line period shorter than ``floor(P/2) + 4*WIDTH`` cycles, where ``P`` is the
+  period of the line before it, leaves no room for that line's odd output line. The
+  odd line is then cut without ``vout_eol`` or never starts, no STATUS bit is set, and
+  the frame loads nothing because it has fewer than ``2*H`` lines. A source must keep
+  each line period above that bound.
+
+A read of either register returns its value at one ``clk`` edge within the access.
+A read that meets a load returns the whole value from before that edge or the whole
+value after it, never a mix, and OUTPUT_CRC and OUTPUT_FRAMES always change at the
+same edge. To tell which frame a CRC belongs to, software reads OUTPUT_FRAMES, then
+OUTPUT_CRC, then OUTPUT_FRAMES again. If both counts are equal to ``n``, the CRC is
+that of the ``n``-th complete frame since the core reset (modulo 2^16). Loads are at
+least about 2,500 ``clk`` cycles (2.1 us) apart, even for 24x4 frames and a source that
+breaks the blanking rule, against about 210 for the three reads, so a second try
+succeeds.
+
+Release 1.1 and earlier have no OUTPUT_CRC or OUTPUT_FRAMES, and ID is the same in
+every release. Software that needs the CRC reads OUTPUT_FRAMES once after reset: it
+ends with PSLVERR on an earlier release. Software that must not take a bus error
+takes the release from the SoC's own records.
 
 Arithmetic
 ----------
@@ -271,6 +327,7 @@ A core reset (``rst_n``) alone:
   contents.
 - drops any frame in flight. An output line in progress stops at once without
   ``vout_eol``, and ``vout_valid`` stays 0 until a new frame's output.
+- clears OUTPUT_CRC and OUTPUT_FRAMES and drops the output CRC in progress.
 - ignores the video input until the fourth edge of ``clk`` after ``rst_n`` rises.
   A ``vin_sof`` sampled earlier is ignored, and so is the rest of its frame.
 - ends every APB access that the APB side sees during the reset with PSLVERR. An
@@ -282,7 +339,8 @@ An APB reset (``presetn``) alone:
 
 - returns the APB side to idle, with ``apb_pready`` and ``apb_pslverr`` low and
   ``irq`` low,
-- leaves the core running with its parameters, status and weights,
+- leaves the core running with its parameters, status, weights, OUTPUT_CRC and
+  OUTPUT_FRAMES,
 - completes a write already passed to the clk side there, exactly once. After its
   reset the APB side holds the next access (``apb_pready`` low) until that write is
   done, then serves it normally. An access whose setup phase begins in the first
@@ -306,5 +364,10 @@ weight SRAM write and MAC reads    the write waits for a cycle without a read, s
                                    MAC ever sees a lost or changed weight
 shadow or weight write and COMMIT  refused with PSLVERR while COMMIT is pending
 status set and write 1 to clear    in the same cycle, the bit stays set
+a read of OUTPUT_CRC or            the read returns the whole value from before the
+OUTPUT_FRAMES and a CRC load       load or the whole value after it
+abort and the last pair of an      the frame loads if the abandoning edge is the edge
+output frame                       that presents its last pair or later, and loads
+                                   nothing if it is earlier
 two stream errors at once          both bits are set
 ================================== ==================================================

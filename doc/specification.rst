@@ -210,6 +210,61 @@ now wins. Both went into a new synthesis in the fixed outline, not a patch of
 the 1.0 layout. Every port is cycle-exact with release 1.0 in every testbench
 run (the ``gating-lockstep`` own check), the COMMIT case aside.
 
+Output CRC
+----------
+
+Release 1.2 adds a CRC-32 of every complete output frame, which software reads as
+OUTPUT_CRC together with a count of complete frames, OUTPUT_FRAMES (interface
+document, Output frame CRC). It is one new unit, ``output_crc``, beside the output
+store, and a read path in ``regs``. Release 1.1's layout is kept: the change is a
+functional ECO on its routed database (runs/eco_output_crc.rst), so no existing
+register, port or clock gate changes.
+
+``output_crc`` watches the output flops (``vout_valid``, ``vout_sof``, ``vout_eol``,
+``vout_data``) and also takes ``frame_abort``, ``act_height`` and ``rst``. It holds:
+
+================ ===== ========================================================
+register         width loads
+================ ===== ========================================================
+crc              32    every pair. A pair with ``vout_sof`` starts from
+                       0xFFFFFFFF, any other continues from ``crc``.
+lines_left       12    a ``vout_sof`` pair, with ``2*act_height - 1``, and every
+                       ``vout_eol`` pair, with one less
+open             1     set by a ``vout_sof`` pair, cleared by the load, by
+                       ``frame_abort`` and by ``rst``
+output_crc       32    the load, and ``rst`` (to 0)
+output_frames    16    the load (plus one), and ``rst`` (to 0)
+================ ===== ========================================================
+
+The load is a pair with ``vout_eol`` while ``open`` is set, ``lines_left`` is 0 and
+``frame_abort`` is low. ``frame_abort`` wins over a ``vout_sof`` pair in the same
+cycle, so such a frame never opens. A frame whose first pair comes a cycle later does
+open, but no line follows its first after an abort, so it never loads. Taking the height at ``vout_sof`` keeps the line
+count right when the next frame's start swaps in another FRAME_SIZE. The CRC step
+over a pair's 20 bits is one XOR network, with at most 24 terms for any bit, and it
+feeds both ``crc`` and ``output_crc`` in the cycle after the pair.
+
+``frame_abort`` leaves ``raster_ctrl`` one edge after the abandoning edge and reaches
+``open`` at the next one, which sees the pair presented at the edge after the
+abandoning edge. A last pair presented at the abandoning edge or earlier has
+therefore been loaded by then, and one presented later is refused, which is the
+interface's rule.
+
+The whole unit is clocked by one ``clock_gate`` on the video gate's clock, with the
+enable ``rst | vout_valid | frame_abort`` and ``scan_en`` on its test enable. Its 93
+flops are scan flops in the existing chains. In idle, with the video gate closed,
+the unit takes no clock at all.
+
+The chains hold 615 or 616 clk flops each, and the floorplan check allows the longest
+to be 1.1 times the shortest (676). The 93 flops are therefore split by place into
+two segments of 47 and 46, each cut into a different chain beside it, and the two
+new select flops of ``regs`` join a third chain beside them. Every SDFH inverts, so a
+segment of odd length ends in an inverter and each chain keeps its polarity.
+
+``regs`` decodes offsets 0x018 and 0x01C into two more select flops beside the
+others, ORs them into the selects that make an access valid, and adds the two
+registers to the read word. A write to either is accepted and changes nothing.
+
 Sign-off
 --------
 

@@ -204,3 +204,29 @@ def output_pairs(out):
     """vout_data words of every output line."""
     out = np.asarray(out, dtype=np.int64)
     return out[:, 0::2] | (out[:, 1::2] << 10)
+
+
+# OUTPUT CRC
+
+CRC_POLY = 0x04C11DB7
+CRC_INIT = 0xFFFFFFFF
+
+
+def crc_bits(crc, value, width):
+    """CRC-32 step over the low width bits of value, most significant first."""
+    for bit in range(width - 1, -1, -1):
+        top = ((crc >> 31) ^ (value >> bit)) & 1
+        crc = (crc << 1) & 0xFFFFFFFF
+        if top:
+            crc ^= CRC_POLY
+    return crc
+
+
+def frame_crc(out):
+    """OUTPUT_CRC of a complete output frame: each pair left pixel first."""
+    crc = CRC_INIT
+    for word in np.asarray(output_pairs(out)).ravel():
+        word = int(word)
+        crc = crc_bits(crc, word & 0x3FF, 10)
+        crc = crc_bits(crc, word >> 10, 10)
+    return crc

@@ -194,5 +194,22 @@ class Frames(unittest.TestCase):
         self.assertEqual(sr.output_pairs(out).tolist(), [[0 | 1 << 10, 2 | 3 << 10], [4 | 5 << 10, 6 | 7 << 10]])
 
 
+class OutputCrc(unittest.TestCase):
+    def test_check_value(self):
+        crc = sr.CRC_INIT
+        for byte in b"123456789":
+            crc = sr.crc_bits(crc, byte, 8)
+        self.assertEqual(crc, 0x0376E6E7)
+
+    def test_pair_order(self):
+        out = np.array([[1, 2, 3, 4]] * 2)
+        crc = sr.CRC_INIT
+        for _ in range(2):
+            for pixel in (1, 2, 3, 4):
+                crc = sr.crc_bits(crc, pixel, 10)
+        self.assertEqual(sr.frame_crc(out), crc)
+        self.assertNotEqual(sr.frame_crc(out[:, ::-1]), crc)
+
+
 if __name__ == "__main__":
     unittest.main()
