@@ -130,6 +130,7 @@ $(GDS): $(FINAL_DEF) $(BUILD_DIR)/klayout.lyt
 	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py
 
 include mk/views.mk
+include mk/eco.mk
 
 check-floorplan: $(PLACED_DB)
 	$(call layout_script,scripts/check_floorplan.tcl,CHECK_DEF=$(PLACED_DEF),check_floorplan)
