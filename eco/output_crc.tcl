@@ -46,7 +46,12 @@ proc net_driver {net} {
     return NULL
 }
 
+# A net may not share its name with a cell: the netlist readers of sign-off
+# refuse it.
 proc new_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "eco: net $name would share its name with a cell"
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
         error "eco: net $name exists"
@@ -55,6 +60,9 @@ proc new_net {name} {
 }
 
 proc new_cell {master_name name x y} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "eco: cell $name would share its name with a net"
+    }
     set cell [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
     if {$cell eq "NULL"} {
         error "eco: instance $name exists"
@@ -207,28 +215,28 @@ proc flop_net {name pin} {
 
 set read_select [flop_net $sel_crc_register QN]      ;# low when selected
 set frame_select [flop_net $sel_frames_register QN]
-set out_of_reset [new_net eco_out_of_reset]
+set out_of_reset [new_net eco_out_of_reset_net]
 set gate [new_cell NOR2x1_ASAP7_75t_R eco_out_of_reset $ref_x $ref_y]
 [$gate findITerm A] connect [flop_net [lindex $reset_registers 0] QN]
 [$gate findITerm B] connect [flop_net [lindex $reset_registers 1] QN]
 [$gate findITerm Y] connect $out_of_reset
 lappend new_cells $gate
 
-set read_enable_n [new_net eco_read_enable_n]
+set read_enable_n [new_net eco_read_enable_n_net]
 set gate [new_cell NAND2x1_ASAP7_75t_R eco_read_enable $ref_x $ref_y]
 [$gate findITerm A] connect $out_of_reset
 [$gate findITerm B] connect [flop_net $cmd_write_register QN]
 [$gate findITerm Y] connect $read_enable_n
 lappend new_cells $gate
 
-set crc_off [new_net eco_crc_read_n]
+set crc_off [new_net eco_crc_read_n_net]
 set gate [new_cell OR2x2_ASAP7_75t_R eco_crc_read $ref_x $ref_y]
 [$gate findITerm A] connect $read_select
 [$gate findITerm B] connect $read_enable_n
 [$gate findITerm Y] connect $crc_off
 lappend new_cells $gate
 
-set frames_off [new_net eco_frames_read_n]
+set frames_off [new_net eco_frames_read_n_net]
 set gate [new_cell OR2x2_ASAP7_75t_R eco_frames_read $ref_x $ref_y]
 [$gate findITerm A] connect $frame_select
 [$gate findITerm B] connect $read_enable_n
@@ -239,7 +247,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     set answer [inst [format $answer_register $bit]]
     set d [$answer findITerm D]
     set old_d [$d getNet]
-    set crc_bit [new_net eco_crc_bit_$bit]
+    set crc_bit [new_net eco_crc_bit_${bit}_net]
     set gate [new_cell NOR2x1_ASAP7_75t_R eco_crc_bit_$bit $ref_x $ref_y]
     [$gate findITerm A] connect $crc_off
     [$gate findITerm B] connect [flop_net [format $crc_register $bit] QN]
@@ -247,7 +255,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     lappend new_cells $gate
     set terms [list $old_d $crc_bit]
     if {$bit < 16} {
-        set frames_bit [new_net eco_frames_bit_$bit]
+        set frames_bit [new_net eco_frames_bit_${bit}_net]
         set gate [new_cell NOR2x1_ASAP7_75t_R eco_frames_bit_$bit $ref_x $ref_y]
         [$gate findITerm A] connect $frames_off
         [$gate findITerm B] connect [flop_net [format $frames_register $bit] QN]
@@ -255,7 +263,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
         lappend new_cells $gate
         lappend terms $frames_bit
     }
-    set new_d [new_net eco_answer_d_$bit]
+    set new_d [new_net eco_answer_d_${bit}_net]
     set or_master [expr {[llength $terms] == 3 ? "OR3x1_ASAP7_75t_R" : "OR2x2_ASAP7_75t_R"}]
     set gate [new_cell $or_master eco_answer_d_$bit {*}[center $answer]]
     foreach pin {A B C} term $terms {
@@ -272,7 +280,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 set error_flop [inst $error_register]
 set d [$error_flop findITerm D]
 set old_d [$d getNet]
-set new_d [new_net eco_error_d]
+set new_d [new_net eco_error_d_net]
 set gate [new_cell AND3x1_ASAP7_75t_R eco_error_d {*}[center $error_flop]]
 [$gate findITerm A] connect $old_d
 [$gate findITerm B] connect $read_select
@@ -717,11 +725,26 @@ foreach item [$block getInsts] {
         puts "eco: start cell $name moved"
     }
 }
-puts "eco: [dict size $new_names] cells added, $resized start cells resized, $moved moved,\
+set added 0
+foreach item [$block getInsts] {
+    if {![dict exists $start_place [$item getName]] && ![regexp {^(FILLER|DECAP)} [[$item getMaster] getName]]} {
+        incr added
+    }
+}
+puts "eco: $added cells added besides fill, $resized start cells resized, $moved moved,\
       [llength $removed_fill] fill cells removed"
 if {$moved > 0 || $resized > 0} {
     error "eco: start cells changed"
 }
+
+set listing [open $build_dir/new_cells.txt w]
+foreach item [$block getInsts] {
+    set name [$item getName]
+    if {![dict exists $start_place $name] && ![regexp {^(FILLER|DECAP)} [[$item getMaster] getName]]} {
+        puts $listing $name
+    }
+}
+close $listing
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

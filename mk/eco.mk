@@ -21,7 +21,7 @@ ECO_SIGNOFF   := build/signoff-eco
 # refuses any other start.
 RELEASE_1_1_DEF_MD5 := c39fbd30d2b55669d355bf0897260247
 
-.PHONY: eco-source eco-synth eco eco-gds eco-views eco-start-check eco-bench eco-signoff-run
+.PHONY: eco-source eco-synth eco eco-gds eco-views eco-start-check eco-bench eco-signoff-run eco-picture
 
 # PATCHED SOURCES
 eco-source: $(ECO_STAMP)
@@ -85,3 +85,9 @@ eco-bench: $(ECO_STAMP)
 
 eco-signoff-run:
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) -j $(THREADS) $(if $(RELEASE),--release)
+
+# PICTURE
+# The ECO build with its new cells in red, for the documents.
+eco-picture: $(ECO_DEF)
+	klayout -zz -rd def_file=$(ECO_DEF) -rd lefs="$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))" \
+	    -rd cells=$(ECO_DIR)/new_cells.txt -rd out=doc/layout_eco.png -r scripts/eco_picture.py
