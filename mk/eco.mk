@@ -14,7 +14,6 @@ ECO_CELLS     := $(ECO_DIR)/new_logic.tcl
 ECO_DB        := $(ECO_DIR)/final.odb
 ECO_DEF       := $(ECO_DIR)/final.def
 ECO_GDS       := $(ECO_DIR)/final.gds
-ECO_EXCEPT    := $(ECO_DIR)/frozen_except.toml
 ECO_SIGNOFF   := build/signoff-eco
 
 # The start's final DEF as release 1.1's release run wrote it. The ECO
@@ -51,10 +50,10 @@ eco-start-check: $(FINAL_DEF)
 
 eco: $(ECO_DB)
 
-$(ECO_DB) $(ECO_DEF) $(ECO_EXCEPT) &: private BUILD_DIR := $(ECO_DIR)
-$(ECO_DB) $(ECO_DEF) $(ECO_EXCEPT) &: $(FINAL_DB) $(ECO_CELLS) eco/output_crc.tcl eco/output_crc_settings.tcl $(FLOW_SETUP)
+$(ECO_DB) $(ECO_DEF) &: private BUILD_DIR := $(ECO_DIR)
+$(ECO_DB) $(ECO_DEF) &: $(FINAL_DB) $(ECO_CELLS) eco/output_crc.tcl eco/output_crc_settings.tcl $(FLOW_SETUP)
 	$(MAKE) --no-print-directory eco-start-check
-	$(call layout_script,eco/output_crc.tcl,ECO_START_DB=$(FINAL_DB) ECO_CELLS=$(ECO_CELLS) ECO_EXCEPT=$(ECO_EXCEPT),eco)
+	$(call layout_script,eco/output_crc.tcl,ECO_START_DB=$(FINAL_DB) ECO_CELLS=$(ECO_CELLS),eco)
 
 # GDS
 eco-gds: $(ECO_GDS)
