@@ -305,16 +305,18 @@ capture.
      - covered by
    * - C1
      - At 1920x6 and ``P`` = 17,600, one row starting 19,860 cycles after the
-       one before cuts output line 3 before its ``vout_eol``, and at 24x4 with
-       ``P`` = 320 one period of 800 drops line 3. No STATUS bit is set, the
-       frame has 11 ends of line and never loads, while the plan called it
-       complete.
+       one before cuts output line 3 before its ``vout_eol``. No STATUS bit is
+       set, the frame has 11 ends of line and never loads, while the plan
+       called it complete.
      - moderate
      - A frame is complete only with ``2*H`` lines ended by ``vout_eol``, as the
        line count of the unit already required. The interface now states the
-       input rule (a line period of at least ``floor(P/2) + 4*WIDTH`` after one
-       of ``P``) and that such a frame loads nothing.
-     - testbench case with a shortened line period, which must load nothing
+       input rule (a line period of at least ``floor(P/2) + 4*WIDTH + 4`` after
+       one of ``P``, the 4 found by the testbench case) and what breaking it
+       gives: a cut or missing odd line, an undefined line after it and no load.
+     - ``lost_source``: 48x8 frames at ``P`` = 600 with a row 1,575 cycles after
+       the one before, followed by periods of 600, 900 (no load) and 983 (the
+       bound, loads)
    * - C2
      - The plan put loads at least eight line periods apart. Two 24x4 frames at
        periods 320 and 800 loaded 5,680 cycles apart (7.1 periods), and with an

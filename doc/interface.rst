@@ -241,11 +241,14 @@ CRC gives 0x0376E6E7.
   the blanking rule.
 - A core reset clears both registers to 0 and drops the CRC in progress. An APB reset
   alone changes neither.
-- A line period shorter than ``floor(P/2) + 4*WIDTH`` cycles, where ``P`` is the
-  period of the line before it, leaves no room for that line's odd output line. The
-  odd line is then cut without ``vout_eol`` or never starts, no STATUS bit is set, and
-  the frame loads nothing because it has fewer than ``2*H`` lines. A source must keep
-  each line period above that bound.
+- A line period shorter than ``floor(P/2) + 4*WIDTH + 4`` cycles, where ``P`` is the
+  period of the line before it, leaves no room for the odd output line that the line
+  before it sends, because the next even line starts eight cycles before its first
+  pair. A source must keep every line period at or above that bound. The block does
+  not check it and sets no STATUS bit. If it is broken, the odd line is cut without
+  ``vout_eol`` or never starts, the pixels of the line after it are not defined, and
+  the frame loads nothing because it has fewer than ``2*H`` lines ending with
+  ``vout_eol``. The next frame is not affected.
 
 A read of either register returns its value at one ``clk`` edge within the access.
 A read that meets a load returns the whole value from before that edge or the whole
