@@ -182,7 +182,7 @@ index 531ab62..108c7de 100644
      end
  
 diff --git a/tb/blondin_sr_tb.sv b/tb/blondin_sr_tb.sv
-index 3112057..38adbb7 100644
+index 3112057..b873e10 100644
 --- a/tb/blondin_sr_tb.sv
 +++ b/tb/blondin_sr_tb.sv
 @@ -10,6 +10,8 @@ module blondin_sr_tb;
@@ -194,7 +194,16 @@ index 3112057..38adbb7 100644
    localparam bit [11:0] A_MODE        = 12'h020;
    localparam bit [11:0] A_FRAME_SIZE  = 12'h024;
    localparam bit [11:0] A_SHIFTS      = 12'h028;
-@@ -217,6 +219,14 @@ module blondin_sr_tb;
+@@ -160,6 +162,8 @@ module blondin_sr_tb;
+     int lower;
+     int zero_from;
+     longint stop_at;
++    longint room_end;                        // first pair of the next line, for an odd line short of room
++    bit pixels_undefined;                    // line after an odd line short of room
+     longint first_pair;
+     longint last_pair;
+   endclass
+@@ -217,6 +221,14 @@ module blondin_sr_tb;
    bit apb_in_reset = 1'b1;
    longint rise_edge = 0;                     // clk edge before rst_n rose
    sr_frame ambiguous_frame;
@@ -209,7 +218,7 @@ index 3112057..38adbb7 100644
  
    function automatic bit [31:0] register_mask(bit [11:0] address);
      case (address)
-@@ -235,7 +245,7 @@ module blondin_sr_tb;
+@@ -235,7 +247,7 @@ module blondin_sr_tb;
    function automatic bit is_mapped(bit [11:0] address);
      if (address[1:0] != 2'b00)
        return 0;
@@ -218,7 +227,7 @@ index 3112057..38adbb7 100644
    endfunction
  
    function automatic bit [31:0] merge(bit [31:0] old_value, bit [31:0] data, bit [3:0] strobes);
-@@ -270,6 +280,11 @@ module blondin_sr_tb;
+@@ -270,6 +282,11 @@ module blondin_sr_tb;
      status = CORE_RESET;
      status_unknown = 6'h00;
      measured_period = 17600;
@@ -230,7 +239,42 @@ index 3112057..38adbb7 100644
    endtask
  
    function automatic sr_params decode_shadow();
-@@ -364,6 +379,13 @@ module blondin_sr_tb;
+@@ -345,12 +362,33 @@ module blondin_sr_tb;
+     line.lower = current.width;
+     line.zero_from = -1;
+     line.stop_at = 0;
++    line.room_end = 0;
++    line.pixels_undefined = 0;
+     line.first_pair = -1;
+     line.last_pair = -1;
++
++    // A line period under floor(P/2) + 4*WIDTH + 4 leaves the odd line before
++    // this one too little room. That line is cut without vout_eol or never
++    // starts, and the pixels of this line are not defined.
++    if (index % 2 == 0)
++      for (int i = lines.size() - 1; i >= 0; i--)
++        if (lines[i].frame == current && lines[i].index == index - 1 &&
++            lines[i].start + 4 * current.width + 4 > line.start) begin
++          current.short_period = 1;
++          line.pixels_undefined = 1;
++          $display("output line %0d due at edge %0d and line %0d at edge %0d: line %0d may be cut or never start",
++                   index - 1, lines[i].start, index, line.start, index - 1);
++          if (lines[i].start >= line.start)
++            lines.delete(i);
++          else
++            lines[i].room_end = line.start;
++          break;
++        end
+     position = lines.size();
+     while (position > 0 && lines[position - 1].start > line.start)
+       position = position - 1;
+-    if (position > 0 && lines[position - 1].start + 4 * lines[position - 1].frame.width > line.start)
++    if (position > 0 && lines[position - 1].room_end == 0 &&
++        lines[position - 1].start + 4 * lines[position - 1].frame.width > line.start)
+       fail($sformatf("bench: output line %0d overlaps the line before", index));
+     lines.insert(position, line);
+   endtask
+@@ -364,6 +402,13 @@ module blondin_sr_tb;
      int w;
      set_status(bits);
      w = current.width;
@@ -244,7 +288,7 @@ index 3112057..38adbb7 100644
      for (int i = lines.size() - 1; i >= 0; i--) begin
        if (lines[i].frame != current || lines[i].start + 4 * w <= e)
          continue;
-@@ -385,6 +407,20 @@ module blondin_sr_tb;
+@@ -385,6 +430,20 @@ module blondin_sr_tb;
      flight_time = $realtime;
    endtask
  
@@ -265,17 +309,56 @@ index 3112057..38adbb7 100644
    task automatic land_commit();
      active = decode_shadow();
      active_bank = !active_bank;
-@@ -629,6 +665,9 @@ module blondin_sr_tb;
+@@ -591,14 +650,26 @@ module blondin_sr_tb;
+         void'(lines.pop_front());
+         continue;
+       end
++      if (line.room_end != 0 && e >= line.room_end) begin
++        $display("output line %0d cut after %0d of %0d pairs, at the next line", line.index,
++                 (e - line.start + 3) / 4, line.frame.width);
++        void'(lines.pop_front());
++        continue;
++      end
+       break;
+     end
+     if (lines.size() > 0 && e >= lines[0].start) begin
+       line = lines[0];
+       w = line.frame.width;
+       d = e - line.start;
+-      if (d % 4 == 0) begin
+-        x = int'(d / 4);
++      x = int'(d / 4);
++
++      // A line short of room may stop after any pair but its last, and
++      // nothing of it follows the first pair that is missing
++      if (d % 4 == 0 && line.room_end != 0 && (vout_valid !== 1'b1 || x == w - 1)) begin
++        $display("output line %0d cut after %0d of %0d pairs, at edge %0d", line.index, x, w, e);
++        void'(lines.pop_front());
++      end else if (d % 4 == 0) begin
+         expect_valid = 1;
+         expect_sof = line.index == 0 && x == 0;
+         expect_eol = x == w - 1;
+@@ -629,6 +700,9 @@ module blondin_sr_tb;
          if (x == w - 1) begin
            line.last_pair = e;
            last_line_end = e;
 +          if (line.index == 2 * line.frame.height - 1 && line.stop_at == 0 && line.frame.ready &&
-+              (line.frame.abandoned_at < 0 || line.frame.abandoned_at >= e))
++              !line.frame.short_period && (line.frame.abandoned_at < 0 || line.frame.abandoned_at >= e))
 +            load_crc(line.frame, e);
            if (!line.prefix && line.stop_at == 0)
              lines_whole = lines_whole + 1;
            if (workload_figures) begin
-@@ -834,6 +873,18 @@ module blondin_sr_tb;
+@@ -640,7 +714,8 @@ module blondin_sr_tb;
+       end
+     end
+     if (output_checks && !(zero_allowed && observed_zero)) begin
+-      if (vout_valid !== expect_valid || vout_sof !== expect_sof || vout_eol !== expect_eol || vout_data !== expect_data) begin
++      if (vout_valid !== expect_valid || vout_sof !== expect_sof || vout_eol !== expect_eol ||
++          (vout_data !== expect_data && !(expect_valid && line.pixels_undefined))) begin
+         if (expect_valid)
+           fail($sformatf("line %0d pair %0d: expected valid %b sof %b eol %b data %05h (%0d, %0d), seen %b %b %b %05h (%0d, %0d)",
+                          lines.size() > 0 ? line.index : -1, x, expect_valid, expect_sof, expect_eol, expect_data,
+@@ -834,6 +909,18 @@ module blondin_sr_tb;
            if (changed_during(period_time, access_setup))
              mask = 0;
          end
@@ -294,7 +377,15 @@ index 3112057..38adbb7 100644
          default: begin
            if (is_shadow(address))
              expected = shadow[address];
-@@ -908,6 +959,40 @@ module blondin_sr_tb;
+@@ -859,6 +946,7 @@ module blondin_sr_tb;
+ 
+   function automatic bit output_busy_through(longint setup_edge);
+     return lines.size() > 0 && lines[0].start < setup_edge - 20 && !lines[0].prefix && lines[0].stop_at == 0 &&
++           lines[0].room_end == 0 &&
+            lines[0].start + 4 * lines[0].frame.width > clk_edge + 20;
+   endfunction
+ 
+@@ -908,6 +996,40 @@ module blondin_sr_tb;
      end
    end
  
@@ -335,7 +426,7 @@ index 3112057..38adbb7 100644
    // RESETS
    task automatic core_reset_fall();
      longint e;
-@@ -1015,6 +1100,14 @@ module blondin_sr_tb;
+@@ -1015,6 +1137,14 @@ module blondin_sr_tb;
          fail($sformatf("read of %03h: %08h, the test expects %08h", address, data, expected));
      endtask
  
@@ -350,7 +441,7 @@ index 3112057..38adbb7 100644
      static task clear_status();
        reg_write(A_STATUS, 32'h3F);
      endtask
-@@ -1173,8 +1266,16 @@ module blondin_sr_tb;
+@@ -1173,8 +1303,16 @@ module blondin_sr_tb;
  
      static task start_up();
        bit [31:0] data;
@@ -367,7 +458,7 @@ index 3112057..38adbb7 100644
        foreach (bank_known[b, s, k]) begin
          bank_known[b][s][k] = 1'b0;
          bank_rows[b][s][k] = '0;
-@@ -1523,10 +1624,14 @@ module blondin_sr_tb;
+@@ -1523,10 +1661,14 @@ module blondin_sr_tb;
        first = next_start(last_row, period);
        f = noise_frame(48, 6);
        send_frame(f, first, period, last_row);
@@ -382,7 +473,7 @@ index 3112057..38adbb7 100644
  
        // Writes refused while COMMIT is pending
        if (!commit_pending)
-@@ -1696,6 +1801,50 @@ module blondin_sr_tb;
+@@ -1696,6 +1838,50 @@ module blondin_sr_tb;
        send_frame(f, first, period, last_row);
        wait_quiet();
        check_state(5'h08);
@@ -433,7 +524,7 @@ index 3112057..38adbb7 100644
      endtask
  
      // APB RESET ALONE
-@@ -1782,8 +1931,33 @@ module blondin_sr_tb;
+@@ -1782,8 +1968,33 @@ module blondin_sr_tb;
        first = next_start(last_row, period);
        f = noise_frame(96, 8);
        send_frame(f, first, period, last_row);
@@ -467,7 +558,7 @@ index 3112057..38adbb7 100644
      endtask
  
      // STREAM ERRORS
-@@ -1972,6 +2146,67 @@ module blondin_sr_tb;
+@@ -1972,6 +2183,67 @@ module blondin_sr_tb;
        end
      endtask
  
@@ -535,7 +626,7 @@ index 3112057..38adbb7 100644
      static task test_stream_errors();
        sr_params p;
        int period;
-@@ -1995,6 +2230,7 @@ module blondin_sr_tb;
+@@ -1995,6 +2267,7 @@ module blondin_sr_tb;
        // Periods that put a missing pixel 3 and 2 edges before line 1
        abort_near_line(48, 6, min_period(48) + 10, 1, 4);
        abort_near_line(48, 6, min_period(48) + 12, 1, 4);
@@ -543,7 +634,52 @@ index 3112057..38adbb7 100644
  
        // A wide frame for a line cut in mid-send
        p.width = 480;
-@@ -2235,6 +2471,12 @@ module blondin_sr_tb;
+@@ -2104,6 +2377,44 @@ module blondin_sr_tb;
+       wait_quiet();
+       expect_status(ERR_SOF | FRAME_START);
+       clear_status();
++
++      // Row 4 one cycle short of a lost source, then a shorter period from
++      // row 5. Line 3 must go out whole at the bound of 983 and at 1000. It
++      // loses at least its last pair at 982 and 900 and never starts at 600,
++      // and the frame after each of these must load.
++      long_period = 8 * 47 + 2 * period - 1;
++      short_period_frame(period, long_period, long_period / 2 + 4 * 48 + 4, 1);
++      short_period_frame(period, long_period, long_period / 2 + 4 * 48 + 3, 0);
++      short_period_frame(period, long_period, 1000, 1);
++      short_period_frame(period, long_period, period, 0);
++      short_period_frame(period, long_period, 1000, 1);
++      short_period_frame(period, long_period, 900, 0);
++      short_period_frame(period, long_period, 1000, 1);
++    endtask
++
++    // A 48x8 frame with rows 0 to 4 at the given periods and rows 5 to 7 at
++    // short_period, which loads OUTPUT_CRC only if it leaves room for line 3
++    static task short_period_frame(int period, int long_period, int short_period, bit loads);
++      sr_frame f;
++      pixel_t pixels [$];
++      longint starts [$];
++      int frames;
++      f = noise_frame(48, 8);
++      starts.push_back(soon(200));
++      for (int r = 1; r < 8; r++)
++        starts.push_back(starts[r - 1] + (r < 4 ? period : (r == 4 ? long_period : short_period)));
++      frame_pixels_at(f, starts, pixels);
++      frames = output_frames;
++      send_pixels(f, pixels);
++      wait_quiet();
++      $display("48x8 frame with a period of %0d after %0d: OUTPUT_FRAMES %0d to %0d", short_period, long_period,
++               frames, output_frames);
++      if (f.short_period == loads || output_frames != 16'(frames + loads))
++        fail($sformatf("bench: the frame with a period of %0d after %0d loads %0d times, the test expects %0d",
++                       short_period, long_period, 16'(output_frames - frames), loads));
++      check_output_crc();
++      expect_status(FRAME_START);
++      clear_status();
+     endtask
+ 
+     // SMALL FRAMES AND GOLDEN VECTORS
+@@ -2235,6 +2546,12 @@ module blondin_sr_tb;
        send_frame(f, first, period, last_row);
        wait_frame_start(first);
  
@@ -556,7 +692,7 @@ index 3112057..38adbb7 100644
        // A tall frame for the upper bits of the row count
        p.width = 24;
        p.height = 70;
-@@ -2317,11 +2559,12 @@ module blondin_sr_tb;
+@@ -2317,11 +2634,12 @@ module blondin_sr_tb;
      // REGISTERS
      static task test_regs();
        bit [31:0] data;
@@ -570,7 +706,7 @@ index 3112057..38adbb7 100644
  
        // Reset values
        read_expect(A_ID, {16'h4253, 8'h01, 8'(lanes)});
-@@ -2330,6 +2573,8 @@ module blondin_sr_tb;
+@@ -2330,6 +2648,8 @@ module blondin_sr_tb;
        read_expect(A_IRQ_ENABLE, 32'h1F);
        read_expect(A_STATE, 32'h0);
        read_expect(A_LINE_PERIOD, 17600);
@@ -579,7 +715,7 @@ index 3112057..38adbb7 100644
        read_expect(A_MODE, 32'h0);
        read_expect(A_FRAME_SIZE, 32'h0438_0780);
        read_expect(A_SHIFTS, 32'h0);
-@@ -2409,9 +2654,13 @@ module blondin_sr_tb;
+@@ -2409,9 +2729,13 @@ module blondin_sr_tb;
        reg_write(A_ID, 32'h0);
        reg_write(A_STATE, 32'hFFFF_FFFF);
        reg_write(A_LINE_PERIOD, 32'h0);
@@ -593,7 +729,7 @@ index 3112057..38adbb7 100644
        read_expect(A_STATUS, 32'h0);
  
        // COMMIT, writes refused while it is pending, and its landing
-@@ -2447,6 +2696,112 @@ module blondin_sr_tb;
+@@ -2447,6 +2771,112 @@ module blondin_sr_tb;
        repeat (8) @(posedge pclk);
        reg_write(A_STATUS, FRAME_START);
        read_expect(A_STATUS, 32'h0);
@@ -706,7 +842,7 @@ index 3112057..38adbb7 100644
      endtask
  
      static task run_test(string name);
-@@ -2496,6 +2851,7 @@ module blondin_sr_tb;
+@@ -2496,6 +2926,7 @@ module blondin_sr_tb;
      bench::start_up();
      bench::run_test(test_name);
      bench::wait_quiet();
@@ -715,7 +851,7 @@ index 3112057..38adbb7 100644
        fail("bench: stimulus or expected output left over");
      finish_run();
 diff --git a/tb/sr_model.sv b/tb/sr_model.sv
-index 0b34a57..e7ebde3 100644
+index 0b34a57..07627e3 100644
 --- a/tb/sr_model.sv
 +++ b/tb/sr_model.sv
 @@ -45,6 +45,27 @@ package sr_model;
@@ -746,23 +882,25 @@ index 0b34a57..e7ebde3 100644
    // MAC LIST
  
    function automatic int mac_index(int layer, int out_channel, int in_channel, int tap);
-@@ -122,6 +143,7 @@ package sr_model;
+@@ -122,6 +143,8 @@ package sr_model;
      sr_params params;
      int saturated;                       // residuals at -128 or 127
      int changed;                         // pixels that the residual moved
 +    longint abandoned_at;                // abandoning edge, or -1
++    bit short_period;                    // an odd line left without room, so the frame never loads
      int clipped[3];                      // values of each layer that sat8 clipped
  
      local int maps[];                    // a1, a2 and r, four channels each
-@@ -133,6 +155,7 @@ package sr_model;
+@@ -133,6 +156,8 @@ package sr_model;
        ready = 0;
        saturated = 0;
        changed = 0;
 +      abandoned_at = -1;
++      short_period = 0;
        foreach (clipped[i])
          clipped[i] = 0;
      endfunction
-@@ -231,6 +254,14 @@ package sr_model;
+@@ -231,6 +256,14 @@ package sr_model;
      function int pair(int line, int x);
        return pairs[line * width + x];
      endfunction
