@@ -620,7 +620,7 @@ set eco_repair {-skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_g
 repair_timing -setup {*}$eco_repair -setup_margin $setup_margin
 count_moved {setup repair}
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold {*}$eco_repair -hold_margin $hold_margin
+repair_timing -hold {*}$eco_repair -hold_margin $crc_hold_margin
 set_dont_use [get_lib_cells */HB*]
 count_moved {hold repair}
 foreach item [$block getInsts] {

@@ -26,6 +26,13 @@ set clock_tap_levels 3                    ;# buffers above the reference registe
 set clock_cluster 12                      ;# flops per leaf buffer, as the output registers have
 set clock_leaf_buffer BUFx4_ASAP7_75t_R
 
+# REPAIR
+# With 15 ps, as the block has, the first sign-off run read 8.9 ps of hold at
+# FF on a new scan link and 12 to 13 ps on the output count, where the
+# router's timer had 15 ps. The new logic gets 25 ps, after which the worst
+# hold path is the start's own.
+set crc_hold_margin 25                    ;# ps, at FF
+
 # SCAN
 # Pattern of new flops and the number of chains they are spread over.
 set scan_segments {

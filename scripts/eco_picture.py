@@ -15,7 +15,7 @@ for path in lefs.split():
         if match and name:
             lef_sizes[name] = (float(match.group(1)), float(match.group(2)))
 
-new_cells = set(line.strip() for line in open(cells) if line.strip())
+new_cells = set(line.strip().replace("\\", "") for line in open(cells) if line.strip())
 
 layout = pya.Layout()
 layout.dbu = 0.001
