@@ -67,11 +67,12 @@ scan-shift-bad: $(OWN_NETLIST)
 FOURSTATE_DIR   ?= $(OWN_DIR)/fourstate
 FOURSTATE_RTL   ?= $(RTL_FILES)
 FOURSTATE_SEEDS := 1 2 3
+FOURSTATE_ARGS  ?=
 
 fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	printf '%s\n' $(FOURSTATE_RTL) $(wildcard rtl/sim/*.v) tests/fourstate/fourstate_tb.sv > $(FOURSTATE_DIR)/files.f
-	$(foreach seed,$(FOURSTATE_SEEDS),$(call simulate,$(FOURSTATE_DIR)/files.f,fourstate_tb,$(seed),+seed=$(seed),$(FOURSTATE_DIR)/seed$(seed).log))
+	$(foreach seed,$(FOURSTATE_SEEDS),$(call simulate,$(FOURSTATE_DIR)/files.f,fourstate_tb,$(seed),+seed=$(seed)$(if $(FOURSTATE_ARGS), $(FOURSTATE_ARGS)),$(FOURSTATE_DIR)/seed$(seed).log))
 	$(foreach seed,$(FOURSTATE_SEEDS),grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/seed$(seed).log;)
 
 fourstate-bad:
@@ -115,9 +116,12 @@ POWER_WINDOWS       := full=$(POWER_DIR)/full_active.vcd:0.8727 full=$(POWER_DIR
                        bicubic=$(POWER_DIR)/bicubic.vcd bicubic=$(POWER_DIR)/bicubic_load.vcd \
                        $(foreach window,$(POWER_IDLE_WINDOWS),idle=$(POWER_DIR)/$(window).vcd)
 
-$(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) tb/blondin_sr_tb.sv tb/sr_model.sv scripts/power_window.sv
+POWER_TB       ?= tb/sr_model.sv tb/blondin_sr_tb.sv
+POWER_CEILINGS ?=
+
+$(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) $(POWER_TB) scripts/power_window.sv
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_MODELS) $(OWN_NETLIST) tb/sr_model.sv tb/blondin_sr_tb.sv scripts/power_window.sv > $@
+	printf '%s\n' $(SIM_MODELS) $(OWN_NETLIST) $(POWER_TB) scripts/power_window.sv > $@
 
 # The window ends with $dumpoff while the testbench runs on, and the file is
 # cut there, so that the unknown values written at the close and the run's last
@@ -134,7 +138,7 @@ $(POWER_DIR)/%.summary: $(POWER_DIR)/%.vcd scripts/sram_enables.py
 
 power-ratio: private THREADS := 3
 power-ratio: $(foreach window,$(POWER_RUNS),$(POWER_DIR)/$(window).vcd $(POWER_DIR)/$(window).summary) $(LIB_SS)
-	$(call layout_script,scripts/power_ratio.tcl,LIB_FILES="$(LIB_SS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_WINDOWS="$(POWER_WINDOWS)",power_ratio)
+	$(call layout_script,scripts/power_ratio.tcl,LIB_FILES="$(LIB_SS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_WINDOWS="$(POWER_WINDOWS)"$(if $(POWER_CEILINGS), $(POWER_CEILINGS)),power_ratio)
 
 # Bicubic-only activity given as one of the idle windows must miss the idle
 # limit, since idle is judged on the higher window.

@@ -23,8 +23,9 @@ views: $(FINAL_DB) $(GDS)
 # own on the final database. It judges what the build holds and rebuilds
 # nothing.
 CHECK_DIR   ?= build/views-check
-CHECK_VIEWS ?= $(BUILD_DIR)/views
-CHECK_GDS   ?= $(GDS)
+CHECK_BUILD ?= $(BUILD_DIR)
+CHECK_VIEWS ?= $(CHECK_BUILD)/views
+CHECK_GDS   ?= $(CHECK_BUILD)/final.gds
 CHECK_ENV    = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(CHECK_VIEWS)
 TIMER       := sta -no_splash -exit -threads $(THREADS)
 # The block itself is timed as sign-off times it, from the DEF.
@@ -52,16 +53,16 @@ views-check:
 	    if [ ! -s $$file ]; then echo "views-check: $$file is missing or empty"; exit 1; fi; done
 	@if grep -nE '^\s*source\b|get_pins|-reference_pin' $(CHECK_VIEWS)/*.sdc; then \
 	    echo "views-check: a hand-off SDC sources a file or names a pin inside the block"; exit 1; fi
-	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit scripts/check_abstract.tcl | tee $(CHECK_DIR)/abstract.log
+	$(CHECK_ENV) CHECK_DEF=$(CHECK_BUILD)/final.def openroad -no_splash -exit scripts/check_abstract.tcl | tee $(CHECK_DIR)/abstract.log
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	    $(call check_timer,scripts/views_check_model.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner),model_$(mode)_$(corner))))
-	klayout -zz -rd gds=$(CHECK_GDS) -rd netlist=$(CHECK_VIEWS)/$(DESIGN).v -rd die_def=$(FINAL_DEF) \
+	klayout -zz -rd gds=$(CHECK_GDS) -rd netlist=$(CHECK_VIEWS)/$(DESIGN).v -rd die_def=$(CHECK_BUILD)/final.def \
 	    -r scripts/check_gds.py | tee $(CHECK_DIR)/gds.log
 	$(foreach corner,$(VIEW_CORNERS),\
 	    $(call check_timer,scripts/views_check_netlist.tcl,CHECK_CORNER=$(corner),netlist_$(corner)))
 	$(CHECK_ENV) openroad -no_splash -exit scripts/check_netlists.tcl | tee $(CHECK_DIR)/netlists.log
 	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call check_timer,scripts/views_check_block.tcl,CHECK_CORNER=$(corner) BUILD_DIR=$(BUILD_DIR),block_$(corner),$(BLOCK_TIMER)))
+	    $(call check_timer,scripts/views_check_block.tcl,CHECK_CORNER=$(corner) BUILD_DIR=$(CHECK_BUILD),block_$(corner),$(BLOCK_TIMER)))
 	tclsh scripts/compare_arcs.tcl $(CHECK_DIR) | tee $(CHECK_DIR)/arcs.log
 
 # The read-back must fail on an abstract that lost a pin and on a timing

@@ -592,3 +592,215 @@ Every failing twin failed as it should. The power windows are those of
 release 1.0. The unknown shares of release 1.1's windows are 1.3% and 2.6%
 at full load, 2.5% in the bicubic window, 43.7% in the bicubic load window,
 53.3% in the idle window from reset and 2.6% after a lost source.
+
+Release 1.2 ECO, development build
+----------------------------------
+
+We ran every own check and its failing twin on a development build of the
+output CRC ECO in build/eco, not on a release run. The build was release
+1.1's final database with the ECO of that time (final.def with MD5
+e0b3076b3af8ad0f20cd2a644674fbbf, views written at 19:43), and the patched
+RTL and testbench in build/eco/src. The checks ran one after another at
+four threads:
+
+::
+
+    make THREADS=4 eco-own-checks
+    make THREADS=4 eco-own-checks-bad
+
+The Makefile did not include mk/eco_checks.mk then, so both read a copy of
+it with that one line added (it is included now). Every check passed and
+every twin failed:
+
+==================== ======================================= =================== ===============
+check                limit                                   ECO build           release 1.1
+==================== ======================================= =================== ===============
+scan shift           every bit, every chain                  pass, 9,429 flops   9,334 flops
+                                                             on 16 chains
+four-state           no unknown control output, no unknown   pass, 128 gates     127 gates
+                     gate enable, CRC gate sampled           sampled
+power ratio, idle    12% of full load and 0.90 mW            5.3% (0.858 mW)     5.3% (0.836 mW)
+power ratio,         35% of full load and 3.91 mW            23.3% (3.744 mW)    22.7% (3.610 mW)
+bicubic-only
+full load            16.37 mW                                16.037 mW           15.870 mW
+SRAM enables         none in idle, none of the six in        pass                pass
+                     bicubic-only but weight writes
+SLVT share           28% of cells                            2.47%               2.14%
+utilization          52% of the frozen core, final DEF       52.46%              52.31%
+views read-back      hand-off within 1 ps of the block or    pass                pass
+                     below, model within 10 ps
+==================== ======================================= =================== ===============
+
+The release 1.1 column comes from its release run and from the power ratio
+run again on its windows with the new bounds, which gave the same figures.
+Its utilization is read from its final DEF here, as the ECO's is, so it
+differs from the 51.31% of its floorplan.
+
+Scan shift
+~~~~~~~~~~
+
+The CRC unit's segments of 46 and 47 flops joined chains 11 and 15, and the
+two new select flops of ``regs`` joined chain 13. Chain 0 holds the 96 pclk
+flops, and every chain shifted with no wrong bit:
+
+=========== ==========================
+chains      length
+=========== ==========================
+1, 8        615
+2 to 7, 9,  616
+10, 12, 14
+13          618
+11          662
+15          663
+=========== ==========================
+
+The longest chain is 1.08 times the shortest.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+The run read the patched RTL with ``+min_gates=128
++expect_gate=u_output_crc.u_gate_crc +read_crc``. The bench then needs all
+128 gates sampled, counts the samples of the CRC gate's enable, and reads
+OUTPUT_CRC and OUTPUT_FRAMES before each group of random reads, so that 24
+reads are judged at their end instead of 18. Seeds 1 to 3 passed::
+
+    clock gate enables: 128 gates sampled, 455540 samples, 0 unknown
+    clock gate u_output_crc.u_gate_crc: 5730 samples, 0 unknown
+    OUTPUT_CRC and OUTPUT_FRAMES read 6 times
+
+Seeds 2 and 3 sampled the CRC gate 5,878 and 6,325 times, none unknown.
+
+Power ratios
+~~~~~~~~~~~~
+
+The windows are those of release 1.1, on the ECO netlist with the patched
+testbench, and every run ended with ``BENCH PASS``::
+
+    full     standard cells 16.037 mW (leakage 0.206 mW), weighted mean
+    PASS full     standard cells 16.037 mW, limit 16.37 mW
+    PASS bicubic  standard cells 3.744 mW (leakage 0.245 mW), 23.3 % of full load, limit 35 %, from bicubic.vcd
+    PASS bicubic  standard cells 3.744 mW, limit 3.91 mW
+    PASS idle     standard cells 0.858 mW (leakage 0.264 mW), 5.3 % of full load, limit 12 %, from idle_lost.vcd
+    PASS idle     standard cells 0.858 mW, limit 0.90 mW
+
+Full load rose by 0.167 mW, bicubic-only by 0.134 mW and idle after a lost
+source by 0.022 mW, mostly leakage (0.264 against 0.242 mW). The idle window
+from reset gave 0.813 mW (5.1%). Every SRAM enable count equals that of
+release 1.1, and the unknown shares of the windows are the same or 0.1 points
+lower.
+
+Clock report
+~~~~~~~~~~~~
+
+The report ran on build/eco/final.odb with ``CLOCK_BANKS=u_output_crc.u_gate_crc``.
+The CRC gate's registers arrive about 9 ps before the output registers that
+they sample:
+
+=============== ====== ===== ======== ===== ====== ======
+registers (ps)  corner sinks earliest mean  latest spread
+=============== ====== ===== ======== ===== ====== ======
+vout_*          SS     23    454.3    458.5 460.6  6.3
+u_gate_crc      SS     93    447.6    449.9 453.5  5.9
+vout_*          FF     23    247.2    254.5 256.5  9.3
+u_gate_crc      FF     93    242.9    244.6 246.3  3.4
+=============== ====== ===== ======== ===== ====== ======
+
+The video bank grew from 1,929 to 2,022 sinks and the free bank from 684 to
+686. The clk port registers stay 24.5 ps (SS) and 12.2 ps (FF) from the mean
+arrival, against 24.4 and 12.1 ps before.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+================ ============================================= ============================================
+check            damaged input                                 failing line
+================ ============================================= ============================================
+scan shift       SI of the middle flop of chain 5 tied low     ``FAIL chain 5 stops at net 1'b0 after 308
+                                                               flops, which no cell drives``
+scan shift       SE of the same flop tied low                  ``chain 5 ... 62 wrong``, ``SCAN FAIL``
+scan shift       SI of ``u_output_crc.output_crc[2]`` tied     ``FAIL chain 11 stops at net 1'b0 after 382
+                 low (281 of 662 on chain 11)                  flops, which no cell drives``
+four-state       output store without the reset of             vout_valid, vout_sof and vout_eol unknown
+                 send_active                                   from 74.096 ns, ``FOURSTATE FAIL``
+four-state       ``crc[31]`` ORed into the CRC gate's enable   ``GATE ENABLE UNKNOWN ...u_gate_crc...``,
+                                                               1,375 of 5,730 samples unknown
+four-state       output_crc without its reset                  ``apb_prdata (read done): 24 samples, 1
+                                                               unknown``
+power ratio      bicubic-only window as the second idle        ``FAIL idle ... 23.3 % of full load, limit
+                 window                                        12 %`` and ``FAIL idle ... 3.744 mW, limit
+                                                               0.90 mW``
+power ratio      full load from its active part alone, and     ``FAIL full ... 17.799 mW, limit 16.37 mW``
+                 the blanking window as bicubic-only           and ``FAIL bicubic ... 3.976 mW, limit 3.91
+                                                               mW``, both ratios passing
+SRAM enables     full-load window as idle, as the load         ``FAIL sram enables: 10 SRAM windows out of
+                 window, and the frame-5 window as the load    bounds``, then 6 and 1, then 0 and 1
+                 window
+SLVT share       every RVT cell of the ECO's DEF made SLVT     ``FAIL slvt share: 89.67 % of cells``
+utilization      INVx1 and BUFx2 made INVx13                   ``FAIL utilization: 53.97 % of the frozen
+                                                               core``
+utilization      first row of the ECO's DEF removed            ``FAIL utilization: core 308.772 x 231.390
+                                                               um, frozen outline 308.772 x 231.660 um``
+clock report     release 1.1's final database in place of      ``no register is clocked through
+                 the ECO's                                     u_output_crc.u_gate_crc``
+views read-back  vin_sof pin taken out of the LEF              ``abstract: FAIL port vin_sof has no pin``
+views read-back  fast Liberty file cut at 100,000 bytes        ``blondin_sr_fast.lib line 2724, syntax
+                                                               error``
+================ ============================================= ============================================
+
+Durations
+~~~~~~~~~
+
+``eco-own-checks`` took 25.4 minutes: 4 s for the scan shift, 1 s for the
+four-state run, 13.2 minutes for the power ratio with all six windows
+simulated, 7.9 minutes for the SRAM enables, 1 s each for the SLVT share and
+utilization, 16 s for the clock report and 3.9 minutes for the views
+read-back. The SRAM enable check simulated the windows again, because the
+ECO patch gained its testbench part during the run and make copied the
+sources again. We then ran ``eco-power-ratio`` once more on those windows
+(3.3 minutes), and it gave the same figures to the last digit.
+``eco-own-checks-bad`` took 4.3 minutes, 3.6 of them for the power ratio
+twin. The twin of the bounds in mW was added after that run, and
+``eco-power-ratio-bad`` with both twins then took 14.5 minutes, because the
+ECO was built again while it ran (see below) and its second twin simulated
+every window again.
+
+Rebuilt ECO
+~~~~~~~~~~~
+
+The ECO was built again at 20:21, while the twins ran (final.def with MD5
+49fcc1ca05fefc43fe345abd9d8a4858, 11 more cells). The twin of the bounds in mW
+ran on that build, and we ran ``make THREADS=4 eco-own-checks`` once more on
+it. Every check passed again in 8.5 minutes, since the twin had already
+simulated the power windows:
+
+==================== ==========================================
+check                rebuilt ECO
+==================== ==========================================
+scan shift           pass, the same chains
+four-state           pass, the same counts
+power ratio, idle    5.3% (0.858 mW)
+power ratio,         23.3% (3.745 mW)
+bicubic-only
+full load            16.039 mW
+SRAM enables         pass, the same counts
+SLVT share           2.47% (1,167 of 47,204)
+utilization          52.46%
+clock report         CRC registers 8.5 ps (SS) and 9.9 ps (FF)
+                     before the output registers
+views read-back      pass
+==================== ==========================================
+
+The other twins were not run again on this build.
+
+Not checked
+~~~~~~~~~~~
+
+- This is a development build, so the figures are to be taken again on the
+  ECO of the release run.
+- The utilization of a final DEF includes the clock tree, hold and ECO
+  cells, which the floorplan figure does not. The ECO's 52.46% is 0.04
+  points under the check's bound of 52.5%. The outline itself is proved by
+  the core size, which equals the frozen one.
+- The clock report shows the CRC registers' arrival but judges no bound of
+  its own. The port register bound is sign-off's.

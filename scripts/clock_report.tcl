@@ -1,7 +1,9 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 set corners {slow fast}
 set clock_tree_built 1
+set report_threads [thread_count]
 source $root_dir/flow/setup.tcl
+set_thread_count $report_threads
 
 set stage final
 if {[info exists ::env(STAGE)]} {
@@ -21,8 +23,9 @@ set block [ord::get_db_block]
 set branch_names {u_gate_video video u_gate_net network u_gate_wt weight clk free pclk pclk}
 
 proc branch_of {iterm} {
-    global branch_names banked
+    global branch_names banked bank_gate
     set banked 0
+    set bank_gate ""
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach port [$net getBTerms] {
@@ -44,6 +47,9 @@ proc branch_of {iterm} {
                 return [dict get $branch_names $name]
             }
             set banked 1
+            if {$bank_gate eq ""} {
+                set bank_gate [$inst getName]
+            }
             set net [[$inst findITerm CLK] getNet]
             continue
         }
@@ -74,7 +80,7 @@ foreach clock {clk pclk} {
         }
         set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
         set branch [branch_of $iterm]
-        dict set registers [get_full_name $pin] [list $clock $branch $pin $banked]
+        dict set registers [get_full_name $pin] [list $clock $branch $pin $banked $bank_gate]
     }
 }
 
@@ -194,6 +200,41 @@ foreach inst [$block getInsts] {
         output [format "%-30s %-8s %-8s %9.1f %9.1f %9.1f" $name $branch $corner \
             [expr {[mean $branch_times] - $sram_time}] [expr {[mean $launch_times] - $sram_time}] \
             [expr {[tcl::mathfunc::min {*}$launch_times] - $sram_time}]]
+    }
+}
+# BANK GATES AGAINST THE OUTPUT REGISTERS
+# CLOCK_BANKS names bank gates, such as u_output_crc.u_gate_crc, whose
+# registers are set beside the registers that drive vout_*.
+if {[info exists ::env(CLOCK_BANKS)] && $::env(CLOCK_BANKS) ne ""} {
+    set groups {}
+    foreach start [get_fanin -to [get_ports -filter "direction == output" vout_*] -startpoints_only] {
+        if {![get_property $start is_port] && [dict exists $registers [get_full_name $start]]} {
+            dict lappend groups vout_registers [get_full_name $start]
+        }
+    }
+    foreach gate $::env(CLOCK_BANKS) {
+        dict for {name entry} $registers {
+            set bank_gate [string map {\\ {}} [lindex $entry 4]]
+            if {$bank_gate eq $gate || [string first $gate. $bank_gate] == 0} {
+                dict lappend groups $gate $name
+            }
+        }
+        if {![dict exists $groups $gate]} {
+            error "clock_report: no register is clocked through $gate"
+        }
+    }
+    output ""
+    output "Bank registers against the output registers (ps)"
+    output [format "%-26s %-8s %6s %9s %9s %9s %7s %9s" group corner sinks earliest mean latest spread "mean off"]
+    foreach corner $corners {
+        set output_mean [mean [lmap name [dict get $groups vout_registers] {dict get $register_time $name,$corner}]]
+        dict for {group names} $groups {
+            set times [lmap name $names {dict get $register_time $name,$corner}]
+            set earliest [tcl::mathfunc::min {*}$times]
+            set latest [tcl::mathfunc::max {*}$times]
+            output [format "%-26s %-8s %6d %9.1f %9.1f %9.1f %7.1f %9.1f" $group $corner [llength $times] \
+                $earliest [mean $times] $latest [expr {$latest - $earliest}] [expr {[mean $times] - $output_mean}]]
+        }
     }
 }
 close $report

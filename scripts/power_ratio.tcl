@@ -19,6 +19,14 @@ proc setting {name} {
 # Standard-cell power over full load, from the specification's targets.
 set limits {idle 0.12 bicubic 0.35}
 
+# A release may also bound a mode's standard-cell power in mW.
+set ceilings {}
+foreach {mode name} {full POWER_FULL_MAX_MW bicubic POWER_BICUBIC_MAX_MW idle POWER_IDLE_MAX_MW} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        dict set ceilings $mode $::env($name)
+    }
+}
+
 # DESIGN
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -160,15 +168,23 @@ foreach mode {full bicubic idle} {
     set ratio [expr {$cells / $full}]
     if {$mode eq "full"} {
         puts [format "%-8s standard cells %.3f mW (leakage %.3f mW), %s" $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] $source]
-        continue
+    } else {
+        set limit [dict get $limits $mode]
+        set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr failed
+        }
+        puts [format "%s %-8s standard cells %.3f mW (leakage %.3f mW), %.1f %% of full load, limit %.0f %%, from %s" \
+            $verdict $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] [expr {100.0 * $ratio}] [expr {100.0 * $limit}] $source]
     }
-    set limit [dict get $limits $mode]
-    set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        incr failed
+    if {[dict exists $ceilings $mode]} {
+        set ceiling [dict get $ceilings $mode]
+        set verdict [expr {1e3 * $cells <= $ceiling ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr failed
+        }
+        puts [format "%s %-8s standard cells %.3f mW, limit %s mW" $verdict $mode [expr {1e3 * $cells}] $ceiling]
     }
-    puts [format "%s %-8s standard cells %.3f mW (leakage %.3f mW), %.1f %% of full load, limit %.0f %%, from %s" \
-        $verdict $mode [expr {1e3 * $cells}] [expr {1e3 * $leakage}] [expr {100.0 * $ratio}] [expr {100.0 * $limit}] $source]
 }
 if {$failed > 0} {
     exit 1

@@ -167,14 +167,27 @@ def trace(args):
 # link: the scan input of a flop in mid-chain is tied low, so the chain is cut.
 # enable: one flop's scan enable is tied low, so it captures its data input
 # in shift and the chain still traces.
+# With --match the first chain that holds a flop of that name is damaged
+# instead, at the middle one of its flops of that name.
 def damage(args):
     instances, aliases = read_netlist(args.netlist)
     drivers = build_drivers(instances, aliases)
-    result, problem = trace_chain(instances, aliases, drivers, args.chain)
-    if problem:
-        sys.exit(f"scan_shift: {problem}")
-    flops, _ = result
-    victim = flops[len(flops) // 2]
+    for chain in range(CHAINS) if args.match else [args.chain]:
+        result, problem = trace_chain(instances, aliases, drivers, chain)
+        if problem:
+            sys.exit(f"scan_shift: {problem}")
+        flops, _ = result
+        position = len(flops) // 2
+        if not args.match:
+            break
+        hits = [index for index, flop in enumerate(flops) if args.match in flop]
+        if hits:
+            position = hits[len(hits) // 2]
+            break
+    else:
+        sys.exit(f"scan_shift: no chain holds a flop with {args.match} in its name")
+    args.chain = chain
+    victim = flops[position]
     pin = "SI" if args.kind == "link" else "SE"
     with open(args.netlist) as source:
         text = source.read()
@@ -185,7 +198,7 @@ def damage(args):
         sys.exit(f"scan_shift: pin {pin} of {victim} not found")
     with open(args.output, "w") as target:
         target.write(text)
-    print(f"{args.kind}: {pin} of {victim} tied low, flop {len(flops) // 2 + 1} of {len(flops)} on chain {args.chain}")
+    print(f"{args.kind}: {pin} of {victim} tied low, flop {position + 1} of {len(flops)} on chain {args.chain}")
 
 
 def main():
@@ -200,6 +213,7 @@ def main():
     command.add_argument("output")
     command.add_argument("--kind", choices=["link", "enable"], default="link")
     command.add_argument("--chain", type=int, default=5)
+    command.add_argument("--match", help="text in the name of the flop to damage")
     command.set_defaults(run=damage)
     args = parser.parse_args()
     args.run(args)

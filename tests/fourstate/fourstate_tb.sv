@@ -6,6 +6,8 @@ module fourstate_tb;
   localparam bit [11:0] A_STATUS     = 12'h008;
   localparam bit [11:0] A_IRQ_ENABLE = 12'h00C;
   localparam bit [11:0] A_STATE      = 12'h010;
+  localparam bit [11:0] A_OUTPUT_CRC = 12'h018;
+  localparam bit [11:0] A_FRAMES     = 12'h01C;
   localparam bit [11:0] A_MODE       = 12'h020;
   localparam bit [11:0] A_FRAME_SIZE = 12'h024;
   localparam bit [11:0] A_WEIGHTS    = 12'h800;
@@ -156,10 +158,16 @@ module fourstate_tb;
   // Each gate's enable must be known at every edge of its parent clock once
   // the core's reset has been applied, or the bank's clock goes unknown.
   // gate_enable_monitor, bound into every clock_gate, counts into these.
+  // +min_gates raises the bound for a design with more gates, and
+  // +expect_gate names one gate whose enable must have been sampled.
   localparam int MIN_GATES = 100;
+  int min_gates = MIN_GATES;
+  string expect_gate = "";
   int gates_sampled = 0;
   int gate_samples = 0;
   int gate_unknown = 0;
+  int expected_samples = 0;
+  int expected_unknown = 0;
 
   // APB MASTER
   int accesses = 0;
@@ -222,8 +230,19 @@ module fourstate_tb;
       write_reg(A_WEIGHTS + 12'(32 * row + 4 * word), $urandom);
   endtask
 
+  // +read_crc reads OUTPUT_CRC and OUTPUT_FRAMES ahead of the random reads.
+  // They come first and draw no random number, so the rest of the run is
+  // the same with or without them.
+  bit read_crc = 0;
+  int crc_reads = 0;
+
   task automatic random_reads(int count);
     bit [11:0] addresses [6] = '{A_ID, A_CONTROL, A_STATUS, A_IRQ_ENABLE, A_STATE, A_FRAME_SIZE};
+    if (read_crc) begin
+      read_reg(A_OUTPUT_CRC);
+      read_reg(A_FRAMES);
+      crc_reads += 2;
+    end
     for (int i = 0; i < count; i++)
       read_reg(addresses[$urandom_range(0, 5)]);
   endtask
@@ -286,6 +305,9 @@ module fourstate_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     process::self().srandom(seed);
+    void'($value$plusargs("min_gates=%d", min_gates));
+    void'($value$plusargs("expect_gate=%s", expect_gate));
+    read_crc = $test$plusargs("read_crc");
 
     // Power-up: reset pins and inputs start unknown, then both resets fall
     // at random times and rise at others.
@@ -375,11 +397,18 @@ module fourstate_tb;
     end
     $display("clock gate enables: %0d gates sampled, %0d samples, %0d unknown", gates_sampled, gate_samples,
              gate_unknown);
-    if (gate_unknown > 0 || gates_sampled < MIN_GATES) begin
+    if (gate_unknown > 0 || gates_sampled < min_gates) begin
       $display("the enables of %0d gates were sampled, at least %0d expected, %0d samples unknown",
-               gates_sampled, MIN_GATES, gate_unknown);
+               gates_sampled, min_gates, gate_unknown);
       failed++;
     end
+    if (expect_gate != "") begin
+      $display("clock gate %s: %0d samples, %0d unknown", expect_gate, expected_samples, expected_unknown);
+      if (expected_samples == 0)
+        failed++;
+    end
+    if (read_crc)
+      $display("OUTPUT_CRC and OUTPUT_FRAMES read %0d times", crc_reads);
     if (failed > 0) begin
       $error("%0d control outputs were unknown after reset or never sampled", failed);
       $display("FOURSTATE FAIL");
@@ -402,6 +431,19 @@ module gate_enable_monitor (
   input wire enable
 );
   bit sampled = 0;
+  bit expected = 0;
+
+  // The gate's path must end in dut.NAME, so that a name is matched whole.
+  // The plusarg is read at time 0, so the match waits one delta.
+  initial begin
+    string path;
+    string name;
+    path = $sformatf("%m");
+    #0;
+    name = {"dut.", fourstate_tb.expect_gate, ".u_enable_monitor"};
+    expected = fourstate_tb.expect_gate != "" && path.len() >= name.len() &&
+               path.substr(path.len() - name.len(), path.len() - 1) == name;
+  end
 
   always @(posedge clk_in)
     if (fourstate_tb.core_checked) begin
@@ -410,10 +452,14 @@ module gate_enable_monitor (
         fourstate_tb.gates_sampled++;
       end
       fourstate_tb.gate_samples++;
+      if (expected)
+        fourstate_tb.expected_samples++;
       if ($isunknown(enable)) begin
         if (fourstate_tb.gate_unknown < 5)
           $display("GATE ENABLE UNKNOWN %m at %0.3f ns", $realtime);
         fourstate_tb.gate_unknown++;
+        if (expected)
+          fourstate_tb.expected_unknown++;
       end
     end
 endmodule
