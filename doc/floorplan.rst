@@ -466,3 +466,31 @@ no chain ending on a first stage.
 It also holds every SRAM pin to an M4 track.
 tests/cases/floorplan_bad.tcl breaks seven of these rules on a placed design,
 and the check must fail on it.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the output CRC to the routed database of release 1.1
+without moving a cell (runs/eco_output_crc.rst). eco/output_crc.tcl places,
+clocks and stitches the new logic by these rules, and
+eco/output_crc_settings.tcl holds their figures.
+
+- The CRC unit takes its inputs from the vout_data registers, which stand
+  in the column east of the output SRAM strips. Its cells, about 100 um2, are
+  held to a box in that column (280.5 to 306 um by 90 to 150 um), where about
+  40% of the rows were fill. The read path of the register file is placed
+  beside the answer registers, and each new cell starts at the mean of the
+  pins it joins.
+- All start cells are locked while the legalizer and the repair run. Fill
+  and decap cells go back where no new cell landed, so only the fill under
+  new cells is removed.
+- The new gate is joined to the video tree at the net that feeds the
+  vout_data registers' second buffer, three buffers above their clock pins,
+  and drives eight leaf buffers of at most twelve flops each. At SS its
+  flops are clocked within 8 ps of the output registers' mean.
+- Scan adds two segments of 46 and 47 CRC flops to chains 11 and 15 and the
+  two new select flops to chain 13, each before the old flop nearest it. The
+  odd segment ends in an inverter, so no chain changes polarity, and the
+  longest chain (663) is 1.08 times the shortest (615).
+- The new logic is repaired for hold with 25 ps of margin at FF, against the
+  15 ps of the block, and repair may not move cells or touch the clock tree.

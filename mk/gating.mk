@@ -7,7 +7,7 @@
 
 GATING_DIR       := build/gating
 GATING_TESTS     := workload bicubic idle weights_idle weights_stream core_reset apb_reset \
-                    stream_errors lost_source small_frames regs
+                    stream_errors lost_source small_frames shallow_shift regs
 GATING_BAD_TESTS := workload
 GATING_RELEASE   := $(sort $(wildcard tests/cases/release_1_0/*_r10.v))
 GATING_CHECK     := tests/gating/lockstep_bind.sv tests/gating/lockstep_registers.svh
