@@ -31,3 +31,7 @@ gating-eco-margin10,layout ECO,56,27.7,0.0,15.0,0,0,37675,,,power_recovery.rst
 signoff-t1-margin10,sign-off timing and power only,56,38.5,0.0,15.0,0,,,,,power_recovery.rst
 gating-eco-margin40,layout ECO,56,61.8,0.0,15.0,0,0,37675,46429,2.14,power_recovery.rst
 signoff-full-1.1,sign-off full run (record),56,58.8,0.0,14.6,0,0,,46429,2.14,power_recovery.rst
+eco-crc-7,release 1.2 ECO (gate at level 2),56,59.9,0.0,14.9,0,0,,,,eco_output_crc.rst
+eco-crc-8,release 1.2 ECO (gate at level 3),56,62.4,0.0,14.9,0,0,,47193,2.47,eco_output_crc.rst
+signoff-eco-2,sign-off full run on eco-crc-8,56,66.2,0.0,8.9,0,0,,47193,2.47,eco_output_crc.rst
+eco-crc-9,release 1.2 ECO (escaped names, hold margin 25),56,62.6,0.0,14.9,0,0,37783,47204,,eco_output_crc.rst
