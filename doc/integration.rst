@@ -7,6 +7,22 @@ on the west edge, sends it on the east edge, and is programmed over APB on
 the south edge. Its ports, registers and behaviour are given in
 *Blondin-SR interface*.
 
+Release 1.2 is the release to integrate. It is release 1.1 with the output
+frame CRC added by an ECO, so its outline, pins, ports, bumps, clocks and
+port budgets are release 1.1's, and its hand-off files lie under build/eco
+(Hand-off files, below). What changes for the SoC:
+
+- Two read-only registers, OUTPUT_CRC at 0x018 and OUTPUT_FRAMES at 0x01C,
+  in space that read as an error before. No other register, field, reset
+  value, port or interrupt changes. Software that must run on release 1.1
+  as well reads OUTPUT_FRAMES once after reset and takes PSLVERR for a part
+  without the CRC (*Blondin-SR interface*, Output frame CRC).
+- A source must keep every line period at least ``floor(P/2) + 4*WIDTH + 4``
+  cycles after a line of period ``P``, or the frame's CRC does not load.
+  Sources within the input rules of release 1.1 at 1080p meet it by far.
+- Power and drop rise a little (Supply current and drop, Power by mode), and
+  three scan chains are longer (Scan).
+
 Outline and pins
 ----------------
 
@@ -71,24 +87,26 @@ and a map with fewer bumps voids the drop figures below.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================================= =========== =========== =============================
-figure                            release 1.1 release 1.0 source
-================================= =========== =========== =============================
-full-load power, SS, 0.63 V       33.31 mW    41.25 mW    sign-off power check
-supply current, each rail         52.9 mA     65.5 mA     power / 0.63 V
-current a bump (30 a rail)        1.76 mA     2.18 mA     average
-static drop at full load          VDD 0.88%,  VDD 0.82%,  sign-off ir check
-                                  VSS 0.81%   VSS 0.79%
-static drop at 1.25x full load    VDD 1.10%,  VDD 1.03%,  scaled, against 3%
-                                  VSS 1.01%   VSS 0.99%
-================================= =========== =========== =============================
+================================= =========== =========== =========== =============================
+figure                            release 1.2 release 1.1 release 1.0 source
+================================= =========== =========== =========== =============================
+full-load power, SS, 0.63 V       33.40 mW    33.31 mW    41.25 mW    sign-off power check
+supply current, each rail         53.0 mA     52.9 mA     65.5 mA     power / 0.63 V
+current a bump (30 a rail)        1.77 mA     1.76 mA     2.18 mA     average
+static drop at full load          VDD 0.88%,  VDD 0.88%,  VDD 0.82%,  sign-off ir check
+                                  VSS 0.81%   VSS 0.81%   VSS 0.79%
+static drop at 1.25x full load    VDD 1.10%,  VDD 1.10%,  VDD 1.03%,  scaled, against 3%
+                                  VSS 1.01%   VSS 1.01%   VSS 0.99%
+================================= =========== =========== =========== =============================
 
 The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times full-load power. The drops of the SoC grid and of the block
 add, so the SoC may take the rest of that 3% (about 1.9% at 1.25 times full
-load) for its own grid and bumps. The release 1.1 figures come from the
-whole sign-off run of its build (runs/power_recovery.rst), the release 1.0
-figures from the release 1.0 run (commit 0df0925). In release 1.1 the worst
+load) for its own grid and bumps. The release 1.2 figures come from the
+recorded sign-off run of its ECO build (runs/eco_output_crc.rst), the
+release 1.1 figures from the whole sign-off run of its build
+(runs/power_recovery.rst), the release 1.0 figures from the release 1.0 run
+(commit 0df0925). In release 1.1 the worst
 point of both rails lies at the top edge between the two weight SRAMs.
 
 The current rests on the specification's SRAM figures, not on a model of the
@@ -212,17 +230,22 @@ gates open, so with test_mode at 1 and scan_en at 0 (capture) the root gates
 stay open while each bank gate follows its enable.
 
 =========== ====== =========================== ==============
-chains      clock  length (flops)              inversion
+chains      clock  length (flops), release 1.2 inversion
 =========== ====== =========================== ==============
 0           pclk   96                          none
-1 to 15     clk    616, and 615 in chains 1    none
-                   and 8
+1 to 15     clk    616, but 615 in chains 1    none
+                   and 8, 618 in chain 13,
+                   662 in chain 11 and 663 in
+                   chain 15
 =========== ====== =========================== ==============
 
 The lengths were traced from scan_out back to scan_in on the hand-off
-netlist of release 1.1's build by the scan shift own check, 9,334 scan
-flops in all. A chain gives at scan_out the bit that entered its scan_in a
-chain length earlier, so loading every chain takes 616 shift cycles. The hand-off holds shift-mode
+netlist of release 1.2's ECO build by the scan shift own check, 9,429 scan
+flops in all. Release 1.1 had 616 flops in every clk chain but chains 1 and
+8 (615), and 9,334 in all: the ECO put the CRC unit's flops into chains 11
+and 15 and two register-file flops into chain 13. A chain gives at scan_out
+the bit that entered its scan_in a chain length earlier, so loading every
+chain takes 663 shift cycles (616 in release 1.1). The hand-off holds shift-mode
 constraints only. Scan capture was not simulated and no test patterns are
 delivered.
 
@@ -278,8 +301,11 @@ What rests on an estimate
 Hand-off files
 --------------
 
-All lie under build/, and ``make views`` writes them from the final
-database. ``make views-check`` reads each back.
+All lie under build/. Release 1.2's lie under build/eco with the names
+below (final.gds and views/), written by ``make eco-gds eco-views`` from
+the ECO's final database and read back by ``make eco-views-check``. Release
+1.1's lie under build/blondin_sr, and ``make views`` writes them from its
+final database. ``make views-check`` reads each back.
 
 =============================================== =================================== ===========
 file                                            content                             make target

@@ -279,6 +279,15 @@ estimates. The idle and bicubic-only power ratios, the SLVT share, utilization,
 scan shift and the four-state reset run are measured by the project's own
 scripts (runs/own_checks.rst).
 
+Release 1.2 has a configuration of its own, signoff/blondin_sr_eco.toml. It
+includes the same locked limits, judges the ECO's final layout against the
+patched RTL and its full synthesis, holds the ports, placement, pins, pin
+order and outline to release 1.1's final DEF, and adds release 1.2's goals:
+setup of at least 35 ps at SS in both modes, hold of at least 10 ps at FF,
+no start cell moved, at most 5% of the start's nets routed again, at most
+0.5 mW more standard-cell power than release 1.1 and at most 2.2% of drop.
+Release 1.1's configuration still signs off release 1.1's own build.
+
 Timing budgets
 --------------
 
@@ -660,6 +669,6 @@ Verification of the video path
 A video-only bench in bicubic-only mode matched every output pair and its edge at
 widths 24, 30, 48, 96 and 1920, with line periods at and above the minimum, and found
 the video gate closed and no SRAM enabled afterwards. The top-level testbench passes
-all eleven of its runs on this RTL. Not checked yet: a residual later than 31 cycles,
+all eleven runs that it then had on this RTL. Not checked yet: a residual later than 31 cycles,
 line periods that change from row to row by more than half (the line timers assume
 ``floor(P/2)`` is shorter than the next line period), and the netlist.
