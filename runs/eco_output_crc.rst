@@ -40,9 +40,9 @@ read path beside the answer registers    85
 clock leaf buffers under the new gate    8
 scan inverter after the odd segment      1
 boundary buffers that repair kept        19
-buffers and sizing from repair           65
-**all, fill aside**                      764
-start fill and decap cells removed       757
+buffers from repair, hold cells included 76
+**all, fill aside**                      775
+start fill and decap cells removed       766
 start cells moved or resized             0
 ======================================== ======
 
@@ -62,15 +62,18 @@ The new cells are drawn in red in doc/layout_eco.png.
   within the floorplan check's 1.1 times the shortest (615).
 - Clock. The new gate hangs on the video tree three buffers above the
   vout_data registers' clock pins, and drives eight leaf buffers of at most
-  twelve flops. Its flops are clocked at 484.3 ps on average (481.9 to 488.0)
-  at SS, against 492.2 ps (487.5 to 494.7) for the 23 output registers.
+  twelve flops. Its flops are clocked at 484.3 ps on average (481.8 to 488.8)
+  at SS, against 492.1 ps (487.5 to 494.7) for the 23 output registers, in
+  the ECO script's own timing.
 - Repair. Start cells and the start nets whose pins did not change are held,
   so repair sizes and buffers only new cells and the links that the ECO cut
   into. Setup repair took out 31 of the 50 boundary buffers that the ECO put
   beside old drivers.
 - Routing. Nets whose pins changed lose their wires, and the router's
-  incremental global route and detailed route wire them again: 877 nets were
-  new or had new pins, and detailed routing ended with no violation.
+  incremental global route and detailed route wire them again: 887 nets were
+  new or had new pins, and detailed routing ended with no violation. The
+  frozen check counts 890 of the start's 52,267 nets as routed again (1.7%,
+  against 5%).
 
 Runs
 ----
@@ -112,7 +115,7 @@ Sign-off on the ECO build:
    (``output_crc[16]``), which DEF readers take for a bus bit. New cells now
    carry the index escaped, as the start's cells do. ``frozen`` refused the
    757 fill and decap cells listed under ``except``, since it leaves fill out
-   of its comparison. They are listed in build/eco/removed_fill.txt instead.
+   of its comparison (766 in the final build). They are listed in build/eco/removed_fill.txt instead.
 
 3. After both fixes and 25 ps of hold margin on the new logic, the sign-off
    groups that had failed passed, with hold at FF back on the start's own
@@ -173,7 +176,7 @@ Not checked
 
 - The new unit's flops are in the scan chains and shift, but no capture
   pattern was simulated, as for the rest of the block.
-- The frozen check leaves fill out, so the 757 removed fill and decap
+- The frozen check leaves fill out, so the 766 removed fill and decap
   cells are not judged by it. build/eco/removed_fill.txt names them.
 - No run breaks the blanking rule, so an abort of one frame while the
   frame before it is still open, which abandons that frame's CRC too, is
