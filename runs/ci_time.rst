@@ -179,6 +179,36 @@ with its failing twin, beside the function checks. A clean clone of commit
 
 The four new steps take 33 s of the 408 and end before synthesis does.
 
+Release 1.2 testbench in CI
+---------------------------
+
+From release 1.2 CI also applies eco/output_crc.patch to a copy of rtl/ and
+tb/ and runs the sign-off bench check of the patched design (``eco-bench``,
+all twelve runs of the patched testbench). A clean clone of commit cc3ecc2,
+run by .ci/run with an empty HOME and CI's five threads, beside no other
+job:
+
+::
+
+    step                 start    seconds   cpu s  verdict
+    function-checks      21:36:05     177     692  pass
+    model-test           21:36:05       2       1  pass
+    gating-lockstep      21:36:05      20     157  pass
+    gating-lockstep-bad  21:36:05       9      20  pass
+    commit-race          21:36:07       1       2  pass
+    commit-race-bad      21:36:08       2       1  pass
+    eco-bench            21:36:10      65     143  pass
+    synth                21:36:14      26      29  pass
+    place                21:36:40      49      89  pass
+    equivalence          21:37:29      27      51  pass
+    early                21:37:29     206     503  pass
+    check-floorplan      21:37:29       1       1  pass
+    check-floorplan-bad  21:37:30       2       1  pass
+    make ci took 290 s
+
+The new step takes 65 s and ends before placement does. The lockstep now
+covers twelve runs.
+
 Not measured
 ------------
 
