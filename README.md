@@ -6,11 +6,34 @@ takes 1080p60 luma (10 bits, one pixel every eight core cycles) and sends
 base image, and a fused stack of three 3x3 INT8 convolutions, computed on a
 time-shared array of 56 MAC lanes, adds a residual to each of the four
 sub-pixel phases. The block is one flat level, `blondin_sr`, in ASAP7 at
-1.188 GHz, with ten SRAMs and 46,429 cells after layout. Every register bank
+1.188 GHz, with ten SRAMs and 47,204 cells after layout. Every register bank
 has its own clock gate, so registers are clocked only when they load.
-Software loads double-buffered weights and parameters over APB.
+Software loads double-buffered weights and parameters over APB, and reads a
+CRC-32 of every complete output frame for system test.
 
-<img src="doc/layout.png" width="360" alt="routed layout of blondin_sr">
+<img src="doc/layout_eco.png" width="360" alt="layout of release 1.2, the cells that its ECO added in red">
+
+## Release 1.2
+
+Release 1.2 is commit @COMMIT@ (tag v1.2). It adds OUTPUT_CRC and
+OUTPUT_FRAMES, a CRC-32 and a count of every complete output frame, read
+over APB (interface document, Output frame CRC). The change was reviewed
+before its RTL was written (C1 to C4 in doc/design_review.rst) and is a
+functional ECO on release 1.1's routed database:
+
+- rtl/ stays at release 1.1, and make still builds release 1.1's final DEF
+  byte for byte (`make eco-start-check`, runs/eco_output_crc.rst);
+- the RTL and testbench change is eco/output_crc.patch, which make applies
+  to a copy in build/eco/src and synthesizes in full as the reference
+  netlist;
+- eco/output_crc.tcl adds the new logic to release 1.1's final database:
+  775 cells beside the output registers and the register file, with no
+  start cell moved or resized, 766 fill and decap cells taken from under
+  them, and 890 of the start's 52,267 nets routed again;
+- signoff/blondin_sr_eco.toml signs it off with the same locked limits, a
+  `[frozen]` table against release 1.1's final DEF and release 1.2's goals.
+
+@RELEASE_RUN@
 
 ## Release 1.1
 
@@ -49,11 +72,40 @@ release bars and every own check with its failing twin, and passed
 
 That commit still builds: a clean checkout of it ran `make final` after
 release 1.1 and wrote a final DEF equal byte for byte to that of release
-1.0's build. Its sign-off lock check now fails on tb/blondin_sr_tb.sv, since
-the lock holds the testbench as it stood after the release, with the
-stricter abort rule and small_frames spacing.
+1.0's build. Its sign-off lock check fails, since the lock now holds rtl/ as
+release 1.1 left it: on a checkout of that commit, `signoff run --only lock`
+names 11 of the 21 locked files as changed (rtl/bicubic.v, rtl/blondin_sr.v,
+rtl/clock_gate.v and others that the clock gating changed). The lock no
+longer holds the testbench. A checkout of release 1.1's commit passes it.
 
 ## Targets
+
+### Release 1.2
+
+Figures come from release 1.2's release run (@RUN@) and its own checks.
+
+| target | bar | release 1.2 | source |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS for blondin_sr_eco with the release bars, and release 1.1's configuration still passes | @VERDICTS@ | sign-off command, both configurations |
+| setup, SS, mission and shift | at least +35 ps | +66.2 ps (func), +425.5 ps (shift) | sign-off goals |
+| hold, FF, both modes | at least +10 ps | +14.6 ps | sign-off goals |
+| equivalence | ECO netlist equal to the resynthesized patched RTL and to the patched RTL, nothing undecided | both proved, nothing undecided | sign-off equiv and rtl |
+| start cells moved | 0 | 0, and none resized | sign-off frozen |
+| start nets routed again | at most 5% of 52,267 (2,613) | 890 (1.7%) | sign-off frozen |
+| standard cells at full load | at most 0.5 mW above release 1.1: 13.28 mW at sign-off, 16.37 mW in the power ratio | 12.86 mW, @FULL@ mW | sign-off goals, own check power-ratio |
+| idle | at most 0.90 mW and 12% of full load | @IDLE@ | own check power-ratio |
+| bicubic-only | at most 35% of full load and 3.91 mW | @BICUBIC@ | own check power-ratio |
+| static drop at full load | at most 2.2% per rail | VDD 0.88%, VSS 0.81% | sign-off ir |
+| SLVT share | at most 28% of cells | @SLVT@ | own check slvt-share |
+| outline, pins, ports | unchanged | unchanged | sign-off frozen (ports, pins, pin order, outline) |
+| throughput, output line lag | unchanged | 8 and 2 cycles a pixel, 3.45 line times | sign-off goals, workload run |
+
+Every other target of the specification holds as in release 1.1 (below),
+with the port registers within 25.8 ps of the mean clock arrival, the clock
+pin slew at 55.0 ps against 60 ps at TT, and utilization of the frozen core
+at @UTIL@ on the final DEF.
+
+### Releases 1.1 and 1.0
 
 Release 1.1 figures come from its release run (build/signoff-full of the
 clean checkout of 9ed1836) and the own checks of the same run, which equal
@@ -112,27 +164,33 @@ Closed:
 
 - Specification, interface and design review (doc/), with each review finding
   covered by a testbench run, an own check or a sign-off check. The clock
-  gating of release 1.1 was reviewed before its RTL was written, and its
-  findings (G1 to G11 in doc/design_review.rst) are fixed.
+  gating of release 1.1 (G1 to G11) and the output CRC of release 1.2 (C1 to
+  C4 in doc/design_review.rst) were each reviewed before their RTL was
+  written, and their findings are fixed.
 - RTL at mission size with 56 MAC lanes, frozen at commit 5fa13c1, with the
   line-start fix of commit fea8fc6 (release 1.0), then the bank clock gates and
   the COMMIT fix of release 1.1, each rebuilt from synthesis in the fixed
-  outline. The testbench, written from the specification with a bit-exact
-  reference model and now locked, passes all eleven runs. Coverage is 100% of
-  lines and branches.
-- Own checks of the power features: `gating-lockstep` runs all eleven
+  outline. rtl/ is locked at release 1.1. Release 1.2's output CRC is a patch
+  on a copy (eco/output_crc.patch) and a functional ECO on release 1.1's
+  routed database, which the unchanged tree still builds byte for byte.
+- The testbench, written from the specification with a bit-exact reference
+  model, passes all twelve runs on release 1.1's RTL, and its release 1.2
+  form passes them on the patched RTL, reading back every complete frame's
+  CRC and count in every run. Coverage is 100% of lines and 99.5% of
+  branches in both configurations.
+- Own checks of the power features: `gating-lockstep` runs all twelve
   testbench runs with release 1.0's RTL bound beside the design and compares
-  every output port, 130 register banks and 9 gate enables at every edge,
-  the four-state run requires every gate enable known after reset, and
-  `commit-race` sweeps a COMMIT write across the take of a pending COMMIT.
-  Each has a failing twin, and all run in CI and in `make signoff`.
-- Power: at full load the standard cells draw 12.78 mW at sign-off against
-  20.87 mW in release 1.0, idle 0.84 mW (5.3%) and bicubic-only 3.61 mW
-  (22.7%) in the own windows, with every timing, drop and area target met
-  (runs/power_recovery.rst).
+  every output port, 130 register banks and 61 gate enables at every edge,
+  the four-state run requires every gate enable known after reset (128 gates
+  in release 1.2), and `commit-race` sweeps a COMMIT write across the take of
+  a pending COMMIT. Each has a failing twin, and all run in CI and in `make
+  signoff`.
+- Every own check runs on release 1.2's build as on release 1.1's, each with
+  its failing twin (mk/eco_checks.mk).
 - Flow from synthesis to GDS and hand-off views, driven by make, with scan,
   clock tree, routing and a scripted ECO stage, in the outline fixed at RTL
-  freeze (core 308.772 x 231.660 um).
+  freeze (core 308.772 x 231.660 um), and release 1.2's ECO with its own GDS
+  and views.
 - Power grid: bumps centred on the core give each rail 30, and M9 bundles
   under each bump column over alternating M8 straps (runs/power_grid.rst,
   doc/floorplan.rst).
@@ -141,29 +199,44 @@ Closed:
 
 Open:
 
-- Eight mutants survive the mutant check of release 1.1, which passes at 26
-  of 30 and 16 of 20 (release 1.0: 27 and 19). The lockstep with release 1.0
-  catches five of them (a bicubic load condition, the network hold count, the
-  column, staging and output shift gate enables), and two change nothing that
-  any check reads.
-  Bit 3 of layer 2's requantized value is never checked, because every test
-  frame uses a layer 2 shift of 6 or more; only a change of the locked
-  testbench could catch it (tb/README.rst).
-- One of them holds the output shift gates open on every edge
+- Seven mutants survive the mutant check in both configurations, which
+  pass at 27 of 30 and 16 of 20 (release 1.1 before the shallow_shift run: 26
+  and 16). None lies in the new CRC unit. Three only open a clock gate more
+  often, and four change a value that no output or register read uses; the
+  lockstep with release 1.0 catches five of the seven (tb/README.rst). The
+  shallow_shift run now catches the layer 2 requantization bit that release
+  1.1 left unchecked.
+- One survivor holds the output shift gates open on every edge
   (``sum_after[1]`` stuck at 1). It costs the clock of 504 flops at full load.
-  The lockstep now fails on it, since it compares the enables of the MAC
-  array and requantization gates with conditions formed from release 1.0.
+- A source whose line period falls below ``floor(P/2) + 4*WIDTH + 4`` after a
+  line of period ``P`` gets a cut odd output line, and the line after it
+  carries wrong pixels, because a read in flight lands in the output store's
+  prefetch buffer after the next line cleared it. The block sets no STATUS
+  bit for it, and the frame's CRC does not load. The interface now states the
+  input rule and leaves that line undefined. Release 1.1's output store has
+  the same behaviour, and its RTL is locked.
+- No testbench run breaks the blanking rule, so an abort of one frame while
+  the frame before it is still open, which drops that frame's CRC too, is
+  modelled but never exercised.
+- The frozen check leaves fill cells out of its comparison and refuses names
+  under `except` that match no change, so the 766 fill and decap cells that
+  the ECO removed are listed in build/eco/removed_fill.txt, not in the
+  configuration.
+- The clock pin slew of release 1.2 is 55.0 ps at TT against 60 ps, where
+  the new gate drives its eight leaf buffers across the CRC unit, and the
+  utilization own check reads @UTIL@ on release 1.2's final DEF against its
+  bound of 52.5%, which was set for the floorplan.
 - The hand-off constraints give the SoC up to 75 ps less on the video outputs
   than sign-off gives the block, because they take the reference register's
   early arrival for output setup (runs/handoff_views.rst).
-- Hold cells rose from 3,510 to 5,573, mostly on scan paths between bank
-  subtrees. They draw 0.095 mW, so they were left.
+- Hold cells rose from 3,510 to 5,573 in release 1.1, mostly on scan paths
+  between bank subtrees. They draw 0.095 mW, so they were left.
 - The APB side's wait for a weight write still in flight after an APB reset
   cannot be reached at the ports at 56 lanes, so the testbench does not
   exercise it.
 - The bicubic-only window with weight writes starts 1.2 us after reset with
-  44% of net bits unknown, and the idle window from reset with 53%, so both
-  are low estimates. Each mode is judged on its higher window. Enables are
+  many net bits unknown, and so does the idle window from reset, so both are
+  low estimates. Each mode is judged on its higher window. Enables are
   sampled at the clock edges of a simulation without delays, and glitch
   power is left out.
 - The prefix of an abandoned line is checked against a lower bound, not
@@ -171,7 +244,8 @@ Open:
 - Hand-off: the models cover mission mode only, so shift-mode timing was not
   compared with them. The LVS netlist was linked against the kit's LEFs but
   not run through LVS at a next level. No capture-mode constraints or test
-  patterns are delivered.
+  patterns are delivered, and the new unit's flops shift but were not
+  simulated in capture.
 - The placer gathers most logic in the centre, and the band below the strips
   holds little besides the clock entry and port buffers.
 
@@ -183,23 +257,30 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants), the reference model's own test, the lockstep with release 1.0 and
-the COMMIT race, each with its failing twin, beside the flow through global
-placement. After placement, the equivalence check of the placed netlist
+the COMMIT race, each with its failing twin, and the release 1.2 testbench on
+the patched RTL (`make eco-bench`, which applies eco/output_crc.patch first),
+beside the flow through global placement. After placement, the equivalence check of the placed netlist
 against the RTL, the early sign-off checks and the floorplan check (which must
 also fail on a damaged placement) run side by side. Every step prints its
 start and duration, and the run ends with a table of its steps.
 
-`make signoff` is the one sign-off command of the project. It builds the block
-from synthesis to GDS with the ECO and the hand-off views, then runs the whole
-sign-off command beside the project's own checks on the final views (scan
-shift through every chain, four-state reset run, power ratios, SRAM enables,
-SLVT share, utilization at the floorplan, clock report, views read-back,
-lockstep with release 1.0, COMMIT race) and their failing twins. It ends with a table of every step and its verdict, and
-fails if any step failed or did not run. `RELEASE=1` adds the release bars.
+`make signoff` is the one sign-off command of the project. It builds release
+1.1's block from synthesis to GDS with its timing ECO and hand-off views,
+then release 1.2's output CRC ECO on it with its own GDS and views. It runs
+the whole sign-off command on both configurations, one after the other,
+beside the project's own checks on each build's final views (scan shift
+through every chain, four-state reset run, power ratios, SRAM enables, SLVT
+share, utilization, clock report, views read-back, lockstep with release
+1.0, COMMIT race) and their failing twins. It ends with a table of every
+step and its verdict, and fails if any step failed or did not run.
+`RELEASE=1` adds the release bars.
 
-Other targets: `make synth floorplan place cts route final gds views` build the
-layout stage by stage into build/blondin_sr, and `make own-checks` and
-`make own-checks-bad` run the own checks and their failing twins alone.
+Other targets: `make synth floorplan place cts route final gds views` build
+release 1.1's layout stage by stage into build/blondin_sr, and `make
+eco-source eco-synth eco eco-gds eco-views eco-picture` build release 1.2
+into build/eco. `make own-checks` and `make own-checks-bad` run the own
+checks and their failing twins alone, and `make eco-own-checks` and `make
+eco-own-checks-bad` do the same on release 1.2.
 `make power-breakdown` splits the power of the sign-off run and of the own
 power windows by unit and kind (runs/power_recovery.rst).
 
@@ -215,12 +296,13 @@ committed.
 | document | content |
 | --- | --- |
 | doc/specification.rst | design, units, memories, clocking, budgets, unit interfaces |
-| doc/interface.rst | ports, video timing, registers, weights, arithmetic, resets |
+| doc/interface.rst | ports, video timing, registers, output frame CRC, weights, arithmetic, resets |
 | doc/design_review.rst | review findings with their fixes and the runs that cover them |
 | doc/clock_gating.rst | the bank clock gates of release 1.1: rules, banks, enables |
 | doc/floorplan.rst | outline derivation, macro and pin placement, power grid, clock tree |
 | doc/integration.rst | what the SoC needs: outline, bumps, clocks, budgets, resets, scan, power, views |
-| runs/ | run table (runs.csv) and records of the runs that decided something |
+| eco/ | release 1.2: the patch, its sign-off design file, the new logic's extraction and the ECO script |
+| runs/ | run table (runs.csv) and records of the runs that decided something, runs/eco_output_crc.rst for release 1.2 |
 | tb/README.rst | testbench runs and known mutant survivors |
 | tests/gating/README.rst | the lockstep own check against release 1.0 |
 | tools/README.rst | the tools, their versions and which runs each step |
