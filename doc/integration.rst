@@ -255,33 +255,43 @@ Power by mode
 The figures are power at SS, 0.63 V, 100 C, from gate-level simulations of
 the testbench on the final netlist with extracted parasitics, without
 glitches, each run ending with the testbench passing. All but the last row
-are standard cells alone. The release 1.1 figures come from the own checks on
-the views of its build (runs/power_recovery.rst), the release 1.0 figures
-from the release 1.0 run (commit 0df0925).
+are standard cells alone. The release 1.2 figures come from the own checks
+of its release run on the ECO build's views, the release 1.1 figures from
+the own checks on the views of its build (runs/power_recovery.rst), the
+release 1.0 figures from the release 1.0 run (commit 0df0925).
 
-==================== ================================================ ============== ============== ===== ========
-mode                 activity                                         release 1.1    release 1.0    limit unknown
-                                                                      (mW, of full)  (mW, of full)        nets, 1.1
-==================== ================================================ ============== ============== ===== ========
-full load            workload run, an active and a blanking window    15.87          24.68                1.3% and
-                     weighted 0.873 and 0.127 by their share of the                                       2.6%
+==================== ================================= ============== ============== ============== ===== ========
+mode                 activity                          release 1.2    release 1.1    release 1.0    limit unknown
+                                                       (mW, of full)  (mW, of full)  (mW, of full)        nets, 1.2
+==================== ================================= ============== ============== ============== ===== ========
+full load            workload run, an active and a     16.04          15.87          24.68                1.3% and
+                     blanking window weighted 0.873                                                       2.5%
+                     and 0.127 by their share of the
                      line
-bicubic-only         bicubic run, 600 cycles in a line of the fifth   3.61, 22.7%    7.32, 29.6%    35%   2.5%
-                     frame
-idle after traffic   lost_source run, 700 cycles from 1,300 edges     0.84, 5.3%     2.18, 8.8%     12%   2.6%
-                     after the last pixel of a full-load frame
-idle from reset      idle run, 4,000 cycles after the start-up reads  0.80, 5.0%     2.10, 8.5%     12%   53.3%
-full load with SRAMs workload run, in the sign-off power check        33.31          41.25
-==================== ================================================ ============== ============== ===== ========
+bicubic-only         bicubic run, 600 cycles in a line 3.75, 23.3%    3.61, 22.7%    7.32, 29.6%    35%   2.5%
+                     of the fifth frame
+idle after traffic   lost_source run, 700 cycles from  0.86, 5.3%     0.84, 5.3%     2.18, 8.8%     12%   2.5%
+                     1,300 edges after the last pixel
+                     of a full-load frame
+idle from reset      idle run, 4,000 cycles after the  0.81, 5.1%     0.80, 5.0%     2.10, 8.5%     12%   53.2%
+                     start-up reads
+full load with SRAMs workload run, in the sign-off     33.40          33.31          41.25
+                     power check
+==================== ================================= ============== ============== ============== ===== ========
 
-Idle is judged on the higher of its two windows. ``make power-ratio``
+Release 1.2 also bounds idle at 0.90 mW and bicubic-only at 3.91 mW, and
+its standard cells at full load at 16.37 mW here and 13.28 mW in the
+sign-off power check (12.86 mW). Idle is judged on the higher of its two
+windows. ``make power-ratio`` (``make eco-power-ratio`` for release 1.2)
 measures the first four rows again from the hand-off netlist and the slow
 SPEF, ``make sram-enables`` counts the SRAM enables in the same windows (no
 SRAM enabled in either idle window, no feature or weight SRAM in
 bicubic-only), and the sign-off power check (``make signoff``) gives the
 last row. The windows are described in *Own checks*, Power runs on the
 passing testbench. In the last row the SRAMs count 20.53 mW (20.38 mW in
-release 1.0) at the specification's figures and their pins.
+release 1.0) at the specification's figures and their pins. The ECO adds
+0.17 mW at full load, and in idle, where the new unit takes no clock, 0.02 mW
+of leakage.
 
 What rests on an estimate
 -------------------------

@@ -92,18 +92,18 @@ Figures come from release 1.2's release run (@RUN@) and its own checks.
 | equivalence | ECO netlist equal to the resynthesized patched RTL and to the patched RTL, nothing undecided | both proved, nothing undecided | sign-off equiv and rtl |
 | start cells moved | 0 | 0, and none resized | sign-off frozen |
 | start nets routed again | at most 5% of 52,267 (2,613) | 890 (1.7%) | sign-off frozen |
-| standard cells at full load | at most 0.5 mW above release 1.1: 13.28 mW at sign-off, 16.37 mW in the power ratio | 12.86 mW, @FULL@ mW | sign-off goals, own check power-ratio |
-| idle | at most 0.90 mW and 12% of full load | @IDLE@ | own check power-ratio |
-| bicubic-only | at most 35% of full load and 3.91 mW | @BICUBIC@ | own check power-ratio |
+| standard cells at full load | at most 0.5 mW above release 1.1: 13.28 mW at sign-off, 16.37 mW in the power ratio | 12.86 mW, 16.04 mW | sign-off goals, own check power-ratio |
+| idle | at most 0.90 mW and 12% of full load | 0.86 mW, 5.3% after a lost source; 0.81 mW, 5.1% from reset | own check power-ratio |
+| bicubic-only | at most 35% of full load and 3.91 mW | 3.75 mW, 23.3% | own check power-ratio |
 | static drop at full load | at most 2.2% per rail | VDD 0.88%, VSS 0.81% | sign-off ir |
-| SLVT share | at most 28% of cells | @SLVT@ | own check slvt-share |
+| SLVT share | at most 28% of cells | 2.47% | own check slvt-share |
 | outline, pins, ports | unchanged | unchanged | sign-off frozen (ports, pins, pin order, outline) |
 | throughput, output line lag | unchanged | 8 and 2 cycles a pixel, 3.45 line times | sign-off goals, workload run |
 
 Every other target of the specification holds as in release 1.1 (below),
 with the port registers within 25.8 ps of the mean clock arrival, the clock
 pin slew at 55.0 ps against 60 ps at TT, and utilization of the frozen core
-at @UTIL@ on the final DEF.
+at 52.46% on the final DEF.
 
 ### Releases 1.1 and 1.0
 
@@ -224,7 +224,7 @@ Open:
   configuration.
 - The clock pin slew of release 1.2 is 55.0 ps at TT against 60 ps, where
   the new gate drives its eight leaf buffers across the CRC unit, and the
-  utilization own check reads @UTIL@ on release 1.2's final DEF against its
+  utilization own check reads 52.46% on release 1.2's final DEF against its
   bound of 52.5%, which was set for the floorplan.
 - The hand-off constraints give the SoC up to 75 ps less on the video outputs
   than sign-off gives the block, because they take the reference register's
