@@ -15,7 +15,7 @@ CRC-32 of every complete output frame for system test.
 
 ## Release 1.2
 
-Release 1.2 is commit @COMMIT@ (tag v1.2). It adds OUTPUT_CRC and
+Release 1.2 is commit cc3ecc2 (tag v1.2). It adds OUTPUT_CRC and
 OUTPUT_FRAMES, a CRC-32 and a count of every complete output frame, read
 over APB (interface document, Output frame CRC). The change was reviewed
 before its RTL was written (C1 to C4 in doc/design_review.rst) and is a
@@ -33,7 +33,23 @@ functional ECO on release 1.1's routed database:
 - signoff/blondin_sr_eco.toml signs it off with the same locked limits, a
   `[frozen]` table against release 1.1's final DEF and release 1.2's goals.
 
-@RELEASE_RUN@
+A clean checkout of that commit ran `make signoff RELEASE=1`, which rebuilt
+release 1.1 from synthesis to GDS, checked its final DEF against release
+1.1's, built the ECO with its GDS and views, ran the sign-off command with
+the release bars on both configurations and every own check of both builds
+with its failing twin, and passed (runs/release_1_2.rst):
+
+    SIGNOFF PASS blondin_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS blondin_sr_eco: 31 passed; not applicable: antenna, levels, faults
+    eco-views-check-bad  22:34:00       1       1  pass
+    make signoff took 77 min 26 s
+
+Release 1.2 is signed off, and every target of the release is met. The
+first whole sign-off run of the ECO read hold at FF 1.1 ps short of the
+10 ps target, with the parasitics of 201 new nets lost to a naming fault of
+the ECO; the fix of the names and more hold margin on the new logic closed
+it (runs/eco_output_crc.rst). Nothing is pending, so signoff/pending does
+not exist.
 
 ## Release 1.1
 
@@ -82,11 +98,11 @@ longer holds the testbench. A checkout of release 1.1's commit passes it.
 
 ### Release 1.2
 
-Figures come from release 1.2's release run (@RUN@) and its own checks.
+Figures come from release 1.2's release run (build/signoff-eco and build/signoff-full of the clean checkout of cc3ecc2) and its own checks.
 
 | target | bar | release 1.2 | source |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS for blondin_sr_eco with the release bars, and release 1.1's configuration still passes | @VERDICTS@ | sign-off command, both configurations |
+| sign-off | SIGNOFF PASS for blondin_sr_eco with the release bars, and release 1.1's configuration still passes | SIGNOFF PASS for both, 31 and 30 checks passed | sign-off command, both configurations |
 | setup, SS, mission and shift | at least +35 ps | +66.2 ps (func), +425.5 ps (shift) | sign-off goals |
 | hold, FF, both modes | at least +10 ps | +14.6 ps | sign-off goals |
 | equivalence | ECO netlist equal to the resynthesized patched RTL and to the patched RTL, nothing undecided | both proved, nothing undecided | sign-off equiv and rtl |
