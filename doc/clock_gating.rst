@@ -57,7 +57,10 @@ Banks
 -----
 
 Release 1.1 has 124 bank gates over 8,384 flops of the RTL, of which synthesis
-keeps 8,370 of its 9,334 (clock report). Duty is
+keeps 8,370 of its 9,334 (clock report). Release 1.2 adds a 125th, the gate
+of the output CRC unit on the video clock, open with ``rst``, ``vout_valid``
+or ``frame_abort`` over the unit's 93 flops, and two select flops of the
+register file join the decode bank (specification, Output CRC). Duty is
 the share of the parent clock's edges with the enable high in a full-load
 line. Enables marked exact are the release 1.0 load condition. A wider enable
 covers the condition, which the registers keep inside.

@@ -289,3 +289,15 @@ where flow/handoff_sdc.tcl takes its early arrival (422.8 ps) for setup and
 its late one for hold, so the hand-off constraints give the SoC up to
 75 ps less on the video outputs than sign-off gives the block. That is on
 the safe side, and we left it.
+
+Release 1.2
+-----------
+
+``make eco-views`` writes the same set of views from the ECO's final
+database into build/eco/views, and ``make eco-views-check`` reads them back
+with the same scripts (``CHECK_BUILD=build/eco``). In the release run of
+commit cc3ecc2 it passed in 251 s, and its twin failed on both damaged views
+(runs/release_1_2.rst). The ECO added no port and moved no pin, so the
+abstract's pins equal release 1.1's, and the video outputs keep the same
+safe-side difference between the hand-off constraints and the block.
+

@@ -164,6 +164,10 @@ each back (runs/handoff_views.rst). doc/integration.rst gives the SoC team
 what the block needs: bump alignment, supply current, clocks, port budgets,
 resets, scan and power by mode.
 
+Release 1.2's views lie under build/eco with the same names, written by `make
+eco-gds eco-views` and read back by `make eco-views-check`; release 1.1's lie
+under build/blondin_sr.
+
 | view | file under build/blondin_sr | make target |
 | --- | --- | --- |
 | layout, SRAM cells empty as the kit gives them | final.gds | gds |
