@@ -298,6 +298,8 @@ database into build/eco/views, and ``make eco-views-check`` reads them back
 with the same scripts (``CHECK_BUILD=build/eco``). In the release run of
 commit cc3ecc2 it passed in 251 s, and its twin failed on both damaged views
 (runs/release_1_2.rst). The ECO added no port and moved no pin, so the
-abstract's pins equal release 1.1's, and the video outputs keep the same
-safe-side difference between the hand-off constraints and the block.
+abstract's pins equal release 1.1's. The video outputs keep a safe-side
+difference of the same kind between the block and the hand-off constraints:
+at vout_valid in setup at SS the block reads 242.87 ps and the netlist with
+the hand-off constraints 174.22 ps (``arcs: PASS``).
 
