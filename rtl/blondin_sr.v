@@ -255,6 +255,24 @@ module blondin_sr #(
         .output_busy (output_busy)
     );
 
+    // OUTPUT CRC
+    wire [31:0] output_crc;
+    wire [15:0] output_frames;
+
+    output_crc u_output_crc (
+        .clk           (clk_video),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .frame_abort   (frame_abort),
+        .act_height    (act_height),
+        .vout_valid    (vout_valid),
+        .vout_sof      (vout_sof),
+        .vout_eol      (vout_eol),
+        .vout_data     (vout_data),
+        .output_crc    (output_crc),
+        .output_frames (output_frames)
+    );
+
     // NETWORK
     wire         a1_valid;
     wire [1:0]   a1_tag;
@@ -441,6 +459,8 @@ module blondin_sr #(
         .frame_busy  (frame_busy),
         .line_period (line_period),
         .output_busy (output_busy),
+        .output_crc  (output_crc),
+        .output_frames (output_frames),
         .wt_req      (wt_req),
         .wt_sram     (wt_sram),
         .wt_row      (wt_row),

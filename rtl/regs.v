@@ -29,6 +29,8 @@ module regs #(
     input  wire         frame_busy,
     input  wire [16:0]  line_period,
     input  wire         output_busy,
+    input  wire [31:0]  output_crc,
+    input  wire [15:0]  output_frames,
 
     // weight writes
     output reg          wt_req,
@@ -102,6 +104,8 @@ module regs #(
     reg         sel_irq_enable;
     reg         sel_state;
     reg         sel_line_period;
+    reg         sel_output_crc;
+    reg         sel_output_frames;
     reg         sel_mode;
     reg         sel_size;
     reg         sel_shifts;
@@ -155,6 +159,8 @@ module regs #(
         sel_irq_enable  <= aligned & (word == 10'h003);
         sel_state       <= aligned & (word == 10'h004);
         sel_line_period <= aligned & (word == 10'h005);
+        sel_output_crc  <= aligned & (word == 10'h006);
+        sel_output_frames <= aligned & (word == 10'h007);
         sel_mode        <= aligned & (word == 10'h008);
         sel_size        <= aligned & (word == 10'h009);
         sel_shifts      <= aligned & (word == 10'h00A);
@@ -202,6 +208,12 @@ module regs #(
         if (|sel_coeff)
             read_word = shadow_coeff[{coeff_index, 5'd0} +: 32];
     end
+
+    // The CRC registers answer beside the older ones. A write to either is
+    // accepted and changes nothing.
+    wire sel_output = sel_output_crc | sel_output_frames;
+    wire [31:0] output_word = ({32{sel_output_crc}} & output_crc)
+                            | ({32{sel_output_frames}} & {16'd0, output_frames});
 
     // HANDSHAKE
     wire weight_start = write_done & sel_weight;
@@ -251,8 +263,8 @@ module regs #(
             ack_slverr <= 1'b0;
             ack_rdata  <= 32'd0;
         end else begin
-            ack_slverr <= refused;
-            ack_rdata  <= (cmd_write | refused) ? 32'd0 : read_word;
+            ack_slverr <= refused & ~sel_output;
+            ack_rdata  <= ((cmd_write | refused) ? 32'd0 : read_word) | (cmd_write ? 32'd0 : output_word);
         end
     end
 

@@ -45,6 +45,27 @@ package sr_model;
     return state;
   endfunction
 
+  // OUTPUT CRC
+
+  localparam bit [31:0] CRC_POLYNOMIAL = 32'h04C1_1DB7;
+
+  // Feeds the low bits of value into the CRC, most significant bit first
+  function automatic bit [31:0] crc_step(bit [31:0] crc, bit [31:0] value, int bits);
+    bit feedback;
+    for (int i = bits - 1; i >= 0; i--) begin
+      feedback = crc[31] ^ value[i];
+      crc = crc << 1;
+      if (feedback)
+        crc = crc ^ CRC_POLYNOMIAL;
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [31:0] crc_pair(bit [31:0] crc, int pair);
+    crc = crc_step(crc, pair & 1023, 10);
+    return crc_step(crc, (pair >> 10) & 1023, 10);
+  endfunction
+
   // MAC LIST
 
   function automatic int mac_index(int layer, int out_channel, int in_channel, int tap);
@@ -122,6 +143,8 @@ package sr_model;
     sr_params params;
     int saturated;                       // residuals at -128 or 127
     int changed;                         // pixels that the residual moved
+    longint abandoned_at;                // abandoning edge, or -1
+    bit short_period;                    // an odd line left without room, so the frame never loads
     int clipped[3];                      // values of each layer that sat8 clipped
 
     local int maps[];                    // a1, a2 and r, four channels each
@@ -133,6 +156,8 @@ package sr_model;
       ready = 0;
       saturated = 0;
       changed = 0;
+      abandoned_at = -1;
+      short_period = 0;
       foreach (clipped[i])
         clipped[i] = 0;
     endfunction
@@ -230,6 +255,14 @@ package sr_model;
 
     function int pair(int line, int x);
       return pairs[line * width + x];
+    endfunction
+
+    function bit [31:0] signature();
+      bit [31:0] crc;
+      crc = 32'hFFFF_FFFF;
+      foreach (pairs[i])
+        crc = crc_pair(crc, pairs[i]);
+      return crc;
     endfunction
   endclass
 
