@@ -63,6 +63,45 @@ scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
 reason = "response fields held stable while the synchronized acknowledge is high"
 
+# RELEASE 1.3 GOALS
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.035
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.035
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "clock_latency_ns"            # release 1.0's 0.427 ns
+max = 0.427
+
+[[goal]]
+figure = "clock_power_mw"              # release 1.1's 3.69 mW
+max = 3.69
+
+[[goal]]
+figure = "clock_slew_ps"               # 10% under the 60 ps limit
+max = 54.0
+
+[[goal]]
+figure = "standard_cell_power_mw"      # release 1.2's 12.86 mW
+value = "power_mw - macro_power_mw"
+max = 12.86
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2
+
 # GENERATED FILES
 
 [[rebuilt]]
