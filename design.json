@@ -20,6 +20,7 @@
     "rtl/feature_store.v",
     "rtl/weight_store.v",
     "rtl/output_store.v",
+    "rtl/output_crc.v",
     "rtl/blondin_sr.v"
   ],
   "inc": [],
