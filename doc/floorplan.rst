@@ -473,7 +473,8 @@ Release 1.2 ECO
 Release 1.2 adds the output CRC to the routed database of release 1.1
 without moving a cell (runs/eco_output_crc.rst). eco/output_crc.tcl places,
 clocks and stitches the new logic by these rules, and
-eco/output_crc_settings.tcl holds their figures.
+eco/output_crc_settings.tcl holds their figures. Both stay at tag v1.2, since
+release 1.3 folds the patch into rtl/ and rebuilds the block.
 
 - The CRC unit takes its inputs from the vout_data registers, which stand
   in the column east of the output SRAM strips. Its cells, about 100 um2, are
@@ -494,3 +495,507 @@ eco/output_crc_settings.tcl holds their figures.
   longest chain (663) is 1.08 times the shortest (615).
 - The new logic is repaired for hold with 25 ps of margin at FF, against the
   15 ps of the block, and repair may not move cells or touch the clock tree.
+
+Release 1.3 rebuild
+-------------------
+
+Release 1.3 is the tapeout database. It is built again from one RTL tree,
+release 1.2's patch folded in, in the same outline, macro places, pins and
+grid. The rebuild shortens the clock tree, stitches the scan chains after the
+tree and places spare cells for metal-only fixes. Function does not change.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.1's bank gates put about 35 ps on the tree, and sign-off's mean clk
+arrival at SS rose from 427 ps (release 1.0) to 462 ps (release 1.1). Five
+percent of OCV on that unshared insertion costs setup and hold, and the hand-off
+constraints lose it on the video outputs. We split the mean arrival of the 9,238
+clk registers into the stages of their clock paths (scripts/clock_report.tcl, last
+table) on release 1.2's final database, with the flow's extraction at SS:
+
+======================== ============== ============== ============== ============== ==============
+stage (ps, levels)       all            free           video          network        weight
+======================== ============== ============== ============== ============== ==============
+buffers before the gates 100.6 (2.88)   263.5 (6.48)   30.8 (1.00)    100.3 (3.00)   184.6 (5.00)
+root gate                30.1           --             32.1           33.3           38.7
+buffers between gates    172.2 (3.56)   --             215.3 (4.24)   182.0 (3.84)   138.9 (2.98)
+bank gate                26.7           22.7           24.4           28.1           30.2
+buffers after the gates  95.1 (2.27)    138.9 (3.30)   104.0 (2.46)   87.6 (2.10)    42.6 (1.03)
+wires                    35.3           29.7           46.1           31.7           38.8
+total                    460.0          454.8          452.7          463.1          473.9
+======================== ============== ============== ============== ============== ==============
+
+Levels are buffers on the path, averaged over the registers. The free branch has
+bank gates of its own (u_regs), so its buffers before those gates are the whole
+free tree. The network branch is the longest and sets the latency. The builder
+balances every other branch against it with padding, which is why the video root
+gate's registers see four buffers between the gates and the weight branch five
+buffers before its root gate.
+
+Each stage at SS costs 45 to 67 ps on the network path. The root gates stand at
+the clock pin, 75 um below the nearest network register and 130 um below the
+centroid of the network registers, so the buffers between the gates carry a
+trunk that long before the first branch. The three root gates and every bank
+gate are ICGx2 cells, which the builder may not size (ICG* is on the don't-use
+list for synthesis and repair), and the largest tree cell allowed is BUFx12.
+
+The rebuild makes three changes to the tree, all in flow/cts.tcl and its settings:
+
+- The builder may size clock gates to ICGx3, ICGx4 or ICGx5 while it builds the
+  tree. A bank gate then drives its first level in 35 to 40 ps against a heavier
+  load, and fewer gates need a second buffer level below them. The gates return to
+  the don't-use list before repair, so that no later step resizes them.
+- The tree cells go up to BUFx16f and BUFx24, with a BUFx24 at the root. The long
+  trunk levels above the bank gates take the larger cells, and the builder needs
+  one level fewer between the gates.
+- The SRAM lead branches are shared. The ten SRAM clock pins lie in five pairs
+  13 to 28 um apart along the top edge, and each SRAM had its own chain of LVT
+  BUFx16f repeaters from its root gate, 42 cells that drew 0.59 mW (16% of the
+  clock power) at sign-off on the first rebuild. SRAMs of one gate whose pins lie
+  within 30 um share one chain, and its last repeater drives both pins.
+
+We kept the root gates at the clock pin. Moving them to their registers'
+centroids (trial e11 on the first rebuild's placement) put four buffer levels
+between the pin and the gates and raised the estimated latency by 40 ps, and a
+hand-built top (one buffer for the free registers beside the gates) left the
+builder's result within 4 ps. The builder's clustering (leaf size, leaf cells,
+a slew aim of 50 ps) gave no gain in any trial, so its defaults stay, and so do
+the skew bound of 30 ps, the M4 to M7 clock layers and the builder's default
+non-default rules on the upper levels.
+
+The trials ran on the placement of the first rebuild of the folded RTL with the
+release 1.2 flow (build r13_base), with the flow's extraction after routing:
+
+========================================= ========== ========== ===============
+figure                                    r13_base   trial c1   release 1.2
+========================================= ========== ========== ===============
+mean clk arrival at SS (ps)               445.4      401.2      460.0
+network branch (ps)                       449.0      401.9      463.1
+tree cells on clk                         812        620
+clock power at sign-off (mW)              3.693      3.649      3.700
+standard cells at sign-off (mW)           13.16      12.87      12.86
+========================================= ========== ========== ===============
+
+A trial with the larger cells and gates but one lead branch for each SRAM
+(trial f4) met the latency alike (401.5 ps) but drew 3.879 mW of clock power,
+0.19 mW over the first rebuild: its leaves are larger cells and its bank gates
+larger gates. Sharing the lead branches took 20 repeaters out and 0.23 mW with
+them. The SRAMs still lead their launching registers by 50 to 61 ps at FF, and
+the weight SRAMs by 21 ps over their first register, as in release 1.2.
+
+The power figures come from sign-off's power check alone on each trial's final
+DEF, with the workload's activity. The rebuild's standard cells drew 0.3 mW
+more than release 1.2's ECO build before any change here, from more SLVT cells
+(2,583 against 1,167) and more hold cells (6,553 against 5,585). The scan
+order below is what takes the hold cells down.
+
+Scan order
+~~~~~~~~~~
+
+The chains stitched after global placement follow the Hilbert curve and know
+nothing of the clock tree. Since release 1.1 a flop hangs below one of 124
+bank gates, and two neighbours on the curve often sit in different bank
+subtrees whose arrivals differ by up to the spread of a branch. Every such
+link needs delay in shift mode at FF, where the hold check between two clk
+flops allows only the 8 ps uncertainty and the 15 ps repair margin. Release
+1.1 ended with 5,573 hold cells against 3,510 in release 1.0, and 3,738 of
+them sat on scan inputs. Release 1.3 must bring the final layout back to at
+most 3,510.
+
+We therefore stitch the chains twice. The placement stitch stays as it is,
+because the placed netlist and its equivalence check are built on it. Once
+the clock tree and the SRAM lead branches stand, and before the repairs
+after the tree, ``scan_restitch`` (flow/scan.tcl) takes the chains off and
+stitches them again by clock:
+
+- The SI pins, the scan_out ports, the scan_out inverters and the buffers
+  and inverters that the placement repair put on the chains are removed.
+  Buffers that also drive logic stay.
+- Every SDFH flop is grouped by its clock leaf (the net on its CLK pin), by
+  the nearest clock gate above that leaf and by its root branch (one of the
+  three root gates, or the free clock). Chain 0 takes the pclk flops and
+  chains 1 to 15 the clk flops, as before.
+- A leaf is finished before the chain moves on, then its gate, then its
+  branch. Within a leaf each step goes to the nearest flop left, and the
+  next leaf, gate or branch is the one that holds the flop nearest to the
+  end of the chain so far.
+- The clk sequence is cut into 15 chains. Each cut may move by up to 2% of
+  a chain's length to fall on the highest boundary within reach (branch,
+  then gate, then leaf), which keeps the chains within 1.09 of each other
+  against the floorplan check's 1.1.
+- Synchronizer first stages never end a chain, odd chains end in an
+  inverter, and ports and nets keep their names (scan_in[i], scan_out[i]),
+  as in the placement stitch.
+- The new links have lost the placement repair's buffers, and the repairs
+  after the tree fix timing only, so the procedure ends with a slew repair.
+
+Only SDFH flops are stitched. The spare flops (``spare_*_dff*``, DFFHQN)
+stay off the chains, and the scan shift check fails if one of them joins a
+chain or if an SDFH flop is on no chain.
+
+Chains
+^^^^^^
+
+On the placement of build/r13_base, with the clock tree settings of commit
+77cbc0e:
+
+===================== ======================= =======================
+figure                placement stitch        stitch after the tree
+===================== ======================= =======================
+chain 0 (pclk)        96 flops                96 flops
+chains 1 to 15 (clk)  622 to 623 flops        612 to 631 flops
+links in one leaf     5,524                   8,820
+links between leaves  706                     468
+of one gate
+links between gates   2,940                   122
+of one branch
+links across branches 243                     3
+chain wire, flop to   15.8 mm                 21.5 mm
+flop, Manhattan
+===================== ======================= =======================
+
+Every cut between clk chains falls between two leaves, three of them between
+two gates. Detailed routing grew from 295,979 um to 299,863 um.
+
+Hold cells by class
+^^^^^^^^^^^^^^^^^^^
+
+``make hold-cells`` classes every hold cell of the final netlist by the
+endpoint that it feeds, as the power breakdown does, and fails above 3,510
+cells or on a cell that feeds no register, SRAM or port. Release 1.2's block
+netlist is byte for byte release 1.1's, and its ECO adds 12 cells:
+
+============= ===================== =======================
+class         release 1.1 and 1.2   release 1.2 after the
+              block (final views)   ECO (final views)
+============= ===================== =======================
+scan input    3,738                 3,749
+other flop D  1,125                 1,126
+crossing      480                   480
+SRAM input    14                    14
+output port   216                   216
+total         5,573                 5,585
+============= ===================== =======================
+
+The run record of release 1.1's power recovery gives 1,126 other flop D
+cells and 13 SRAM input cells for the same layout. One cell that feeds both
+kinds of endpoint falls the other way here.
+
+We built the tree, route and ECO stages of build/r13_base's placement twice,
+once with each stitch, with the flow of commit 77cbc0e:
+
+============= ========= ========= ========= =========
+class         cts, old  cts, new  final,    final,
+                                  old       new
+============= ========= ========= ========= =========
+scan input    1,948     826       3,632     1,000
+other flop D  414       425       2,198     2,247
+crossing      406       419       488       517
+SRAM input    0         0         4         4
+output port   228       215       231       230
+total         2,996     1,885     6,553     3,998
+============= ========= ========= ========= =========
+
+On the clk chains the final layout holds 167 hold cells where the placement
+stitch needed 2,901. Chain 0 keeps about 900, since each of its links must
+cover the 300 ps hold uncertainty of pclk, whatever the order.
+
+With the release 1.2 tree the total still misses 3,510 by 488 cells. The miss
+lies in the other flop D class, which the routed stage's hold repair raises from
+about 420 to 2,200 cells with either stitch. Of the cells added on the new
+stitch, 683 are on the weight registers of the MAC lanes behind the weight
+SRAMs and 162 on the layer 1 window. Release 1.1 ended with 1,125 in that
+class. With the shorter tree above as well (trial c3, the same placement), the
+final layout holds 3,279 hold cells: scan input 1,003, other flop D 1,201,
+crossing 480, SRAM input 366 and output port 229.
+
+The equivalence check reads the placed netlist, which holds the placement
+stitch, so it never sees the second stitch. The scan shift check on the final
+netlist covers it, and the floorplan check runs on the final DEF as well
+(``make check-floorplan-final``).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a fault found after
+tapeout can be repaired by a change of metal alone. The spares are ordinary
+cells in the rows, grouped in islands over the standard-cell area. Their
+inputs hang on a tie cell and their outputs stay open, so they draw leakage
+and nothing else until a repair uses them. flow/spares.tcl holds the settings
+and the procedure ``place_spares``, which the placement stage calls right
+after the scan chains are stitched on the global placement.
+
+Island grid
+^^^^^^^^^^^
+
+The core is cut into the smallest grid whose tiles are no larger than the
+50 um pitch, counted from its south-west corner. For the fixed outline
+(308.772 x 231.660 um) that is seven columns by five rows of 44.11 x 46.33 um,
+numbered r0c0 to r4c6, row first.
+
+- Every tile with room for an island gets one, at the free spot nearest the
+  mean position of the tile's logic after global placement. A tile without
+  logic gets its island at the free spot nearest its centre, because the
+  placement repairs later put buffers into the empty south band.
+- A cell in a pin channel counts at the channel's mouth, its south end,
+  since no island may stand in a channel.
+- The island stays inside its tile, so every logic cell outside the channels
+  lies within one tile, at most 50 um in x and in y, of an island.
+
+A free spot keeps the whole island clear of:
+
+- every macro and its 1.08 um halo,
+- the five pin channels, which are the gaps between two macros whose pin
+  edges face each other: the four 12.96 um channels between facing strips and
+  the weight channel between W0 and W1,
+- 10 um around every SRAM clock pin, the root clock gates and the points where
+  the clock tree stage will put the SRAM lead repeaters (every 90 um on the
+  line from the root gate to the SRAM clock pin).
+
+The last rule comes from the sign-off drop map of release 1.2 (full load,
+SS, 0.63 V). Its worst points are 5.53 mV on VDD (0.88%) and 5.11 mV on VSS
+(0.81%), both at the W0 lead repeater at (144.5, 233.6), which sits under a
+VSS bump feed point. Of the 208 points above 3 mV, all but one clock tree
+buffer in the rows channel (3.23 mV) lie within 10 um of a lead repeater:
+at the north ends of the strips, at (111.2, 175.2) and (111.2, 95.9) on VDD
+and at (225.8, 118.3) on VSS. Away from the repeaters the feed points are the
+coolest places of the block (at most 1.72 mV on VDD within 8 um of a VDD
+bump), so they need no rule of their own.
+Unused spares add nothing to the drop, but a repair that switches them would
+add its current at the hot points, so the islands keep clear of them.
+
+Contents
+^^^^^^^^
+
+Every cell is RVT, the primary threshold, so that spares add little leakage
+in idle. The flops are the kit's plain DFFHQN, never the SDFH scan flop.
+
+====== ===================== =========== =============
+kind   master                island      repair island
+====== ===================== =========== =============
+dff    DFFHQNx1_ASAP7_75t_R  2           6
+inv    INVx2_ASAP7_75t_R     2           8
+buf    BUFx2_ASAP7_75t_R     2           4
+nand2  NAND2x1_ASAP7_75t_R   2           14
+nor2   NOR2x1_ASAP7_75t_R    2           4
+and2   AND2x2_ASAP7_75t_R    2           22
+or2    OR2x2_ASAP7_75t_R     2           10
+xor2   XOR2x1_ASAP7_75t_R    1           1
+aoi22  AOI22x1_ASAP7_75t_R   1           2
+oai22  OAI22x1_ASAP7_75t_R   1           2
+tielo  TIELOx1_ASAP7_75t_R   1           1
+total                        18          74
+====== ===================== =========== =============
+
+An island takes 2.06 um2 and the repair island 7.68 um2. All spares must stay
+within 2% of the cells besides fill, decap and taps.
+
+Ties, clocks and protection
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Every input of a spare, and the clock pin of every spare flop, is tied to
+  the island's TIELO. The outputs get no net. A spare flop's clock therefore
+  never meets the clock tree, and the tree builder does not see it.
+- Spares are made after stitching, and the stitch and the restitch after the
+  tree take SDFH flops only, so no spare flop joins a chain.
+- Every spare and its tie net are marked dont_touch, so that repair_design
+  neither buffers the tie net nor removes cells with open outputs. It reports
+  (RSZ-9918) that the 20 tie cells hold too many pins and leaves them. The
+  tree builder of this flow builds its tree with the dont_touch spare flops in
+  place, so they keep the mark.
+- detailed_placement legalizes the islands with the rest of the logic, and
+  global_connect joins their rails to the grid like any other cell.
+
+Naming and use in a repair
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare is named ``spare_r<row>c<column>_<kind><index>`` after its tile. A
+kind that ends in a digit takes an underscore before the index. The island's
+tie cell is ``spare_<island>_tielo`` and drives the net ``spare_<island>_tie``.
+
+=========================== ================================
+query                       finds
+=========================== ================================
+``spare_r3c3_*``            every cell of one island
+``spare_*_dff*``            every spare flop, and nothing else
+``spare_*_nand2_*``         every spare NAND2
+``spare_*_tie``             the tie nets
+=========================== ================================
+
+A repair script takes the island nearest the logic it changes, clears the
+dont_touch of the cells it uses, moves their inputs from the tie net to the
+repair nets, and gives each output a new net. A spare flop's clock pin moves
+from the tie net to the clock leaf net of the registers it joins. No cell
+moves, so only the metal changes.
+
+Trial
+^^^^^
+
+We placed the release 1.3 netlist from its own power-grid database with the
+placement stage's steps and the call, and took the result through the clock
+tree, routing and the scripted ECO of the flow. The rebuild of the same
+netlist without spares is the reference.
+
+================================= ======================= =======================
+figure                            without spares          with spares
+================================= ======================= =======================
+islands, spare cells              none                    20, 416
+spares in the placed DEF          none                    1.01% of 41,037 cells
+worst logic cell to an island                             29.1 um (x or y)
+repair island, distance                                   r3c3, 59 um from the
+                                                          mean of the registers
+                                                          it joins
+placed setup WNS, TNS (SS, est.)  +44.7 ps, 0             +52.9 ps, 0
+clk sinks in the tree             9,333                   9,333
+spares after CTS, route, ECO                              416, 416, 416
+router violations, route and ECO  0, 0                    0, 0
+setup WNS after ECO (SS)          +102.9 ps               +83.9 ps
+hold WNS after ECO (FF)           +15.0 ps                +14.4 ps
+================================= ======================= =======================
+
+Every spare kept its master, its dont_touch mark and all 788 tied inputs
+through the repairs, the fill step and the ECO. On the trial placement the
+floorplan check held all 27 rules, the equivalence check found the placed
+netlist equal to the RTL, the early sign-off run passed its lock, placement,
+constrained, exceptions and sdc checks, and the scan trace found every scan
+flop on a chain and no spare flop on one. The whole sign-off run was not
+made on this build.
+
+Cut-line repair
+^^^^^^^^^^^^^^^
+
+The interface specification (Output frame CRC) states that a line period
+shorter than floor(P/2) + 4*WIDTH + 4 cuts the odd output line, because the
+next even line starts eight cycles before its first pair. The next release
+repairs this with spares only, and the repair island is sized for it.
+
+Behaviour after the repair:
+
+- An even line whose start falls due while the odd line before it is still
+  waiting for its own start or is leaving waits. It starts at the edge that
+  presents the odd line's last pair, as a line period at the bound starts it
+  today, and its first pair follows eight cycles later.
+- The odd line goes out whole with ``vout_eol``, every line keeps its order,
+  and the frame loads OUTPUT_CRC. A period so short that the next even line
+  falls due before the odd line starts no longer loses that odd line.
+- The lines after a late even line may start late as well, until the
+  line periods leave room again. A source that keeps the bound sees no
+  change.
+
+In terms of the output store's registers, a due even timer now fires only
+while ``hold`` is low, where ``hold`` is ``odd_armed`` or a new register
+``odd_leaving`` (the odd line is out and short of its last pair). A due that
+meets ``hold`` is kept in one of two new registers ``held`` and fires when
+``hold`` falls. The even timers still disarm and stop counting on their own
+due, and the two clock gates of the sender registers are held closed while
+the start is held.
+
+Gate level, on the netlist synthesized from the folded RTL (cells and nets as
+synthesis named them there):
+
+============================== ==================================== ====================================
+point                          today                                change
+============================== ==================================== ====================================
+due cell of even timer 0       ``_44459_`` AND2, A ``_10902_``,     A and B move to the gated nets, so
+(armed, all count bits 0)      B ``_09004_``, drives ``_10903_``    the cell drives the gated due
+due cell of even timer 1       ``_44466_`` AND2x6, A ``_10906_``,   as for timer 0, and the strong cell
+                               B ``_10909_``, drives ``_10910_``    keeps its 45 loads
+arming and count of timer 0    ``_71636_`` pin B on ``_10903_``     pin B moves to the raw due
+arming and count of timer 1    ``_71640_`` pin A1 on ``_10920_``,   pin A1 moves to the inverted raw
+                               the inverted due                     due
+odd gate enable                ``u_gate_odd.u_icg`` ENA on          ENA moves to the masked enable
+                               ``_11046_``
+send gate enable               ``u_gate_send.u_icg`` ENA on         ENA moves to the masked enable
+                               ``_11041_``
+read only                      ``send_active`` D, ``send_sram`` D,  joined, not cut
+                               ``odd_armed`` QN, ``tick_wait``
+                               QN, the compare inputs
+                               ``_43623_`` and ``_43624_`` of the
+                               ``vout_eol`` D cell, the live net
+                               ``_10972_``, the clock net
+                               ``_10266_`` of ``even_armed``
+============================== ==================================== ====================================
+
+The repair uses 34 spares:
+
+====== ===== ==========================================================
+kind   count use
+====== ===== ==========================================================
+dff    3     ``odd_leaving``, ``held[0]``, ``held[1]``
+and2   12    gated A of each due cell, ``held`` inputs, the
+             ``odd_leaving`` input, ``tick_wait`` equal to 1, ``hold``
+             and ``held`` with live, the last-pair compare, the two gate
+             enables
+nand2  8     raw due of each timer, pending start of each timer,
+             ``tick_wait`` equal to 1, the last-pair term, ``hold``, any
+             ``held``
+or2    6     A and B of each due cell with ``held``, the two gate enables
+             with a held start
+inv    4     ``held`` of each timer, ``hold`` inverted, timer 0's raw due
+nor2   1     ``tick_wait`` equal to 1
+====== ===== ==========================================================
+
+Synthesis names its nets afresh on every run, and only the register names
+before the ``$`` are kept. The repair script therefore finds every point by
+query, and a trial script found each one so on this netlist:
+
+- registers and clock gates by instance path (``u_output_store.send_active$*``
+  and so on),
+- each due net as the net whose fan-in is exactly ``even_armed[i]`` and the 14
+  bits of ``even_wait[i]``, and which is 1 only when the timer is armed and
+  every bit is 0, checked by evaluating its cone with the Liberty functions,
+- the arming and count loads as the loads of a due net, also behind one
+  inverter, whose fan-out ends only at that timer's registers,
+- the last-pair compare as the inputs of the ``vout_eol``/D cell whose fan-in
+  lies in ``pair_count`` and ``send_width``, checked together against
+  ``pair_count == send_width - 1``,
+- the live net as the net equal to ``stage2 & stage3 & ~frame_abort`` of the
+  reset synchronizer and the raster unit. Where synthesis keeps no such net,
+  one NOR2 and one AND2 rebuild it from the three registers.
+
+What was checked:
+
+- The equivalence check proved the synthesized netlist with this patch equal
+  to the output store with the same change in RTL. The netlist without the
+  patch, a patch without timer 1's raw arming path and a patch without the
+  odd gate's mask all failed it (exit 2, no proof found).
+- The RTL with the change passed 11 of the 12 testbench runs unchanged. The
+  long line periods run failed at its case of 982 cycles, because the
+  testbench asserts today's cut. With its error limit raised, every pair it
+  expects went out with the expected data, 1 cycle late at 982 and 83 at
+  900. At 600 the delay grew by 104 cycles a row, from 71 to 383, over the
+  last rows of the frame. The frames at 982, 600 and 900 loaded OUTPUT_CRC.
+  The testbench and the interface specification change with the repair.
+
+The repair island r3c3 lies at (156.5, 170.7), south of the weight channel,
+with 1.7 to 4 times the count of each kind that the repair uses. Its cells reach
+the timer registers and the odd gate in the weight channel over 66 to 75 um,
+and the sender registers and the send gate in the F2 channel over 103 to
+133 um. After the trial's ECO the points the repair joins had these setup
+slacks at SS: the due nets 159.8 and 134.6 ps, the odd and send gate enables
+452.6 and 272.0 ps, ``even_armed`` D 242.1 ps, ``send_active`` D 272.6 ps and
+``vout_eol`` D 286.2 ps. The due paths gain two gates and about 130 um of
+wire, which the repair's own timing run must confirm.
+
+Floorplan check
+^^^^^^^^^^^^^^^
+
+At the placed stage scripts/check_floorplan.tcl adds six rules:
+
+- every logic cell outside the pin channels lies within 50 um in x and in y
+  of an island centre, every channel that holds logic has an island within
+  50 um of its mouth, and every island lies in the tile its name gives,
+- every island holds its kit, and the island nearest the registers of the
+  repair holds the repair kit,
+- spares are at most 2% of the cells besides fill, decap and taps,
+- every spare input and spare flop clock is on a tie cell, and no spare
+  output drives logic,
+- no spare flop is a scan flop or sits on a chain net, while the scan rules
+  count spare flops apart and still want every other flop on a chain,
+- no spare stands in a pin channel or within 10 um of a hot point.
+
+tests/cases/floorplan_bad.tcl breaks each of them on a placed design: it
+carries the repair island off to the core's corner, adds spares beyond 2%,
+puts a spare input on logic and a spare flop clock on the tree, feeds a spare
+flop from a scan chain and drops a spare gate into the output SRAM channel.

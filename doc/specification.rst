@@ -265,6 +265,35 @@ segment of odd length ends in an inverter and each chain keeps its polarity.
 others, ORs them into the selects that make an access valid, and adds the two
 registers to the read word. A write to either is accepted and changes nothing.
 
+Tapeout database
+----------------
+
+Release 1.3 is the database that goes to tapeout. Its RTL is release 1.2's: the
+output CRC patch is part of rtl/ and the testbench, and the block is synthesized
+and laid out again from that one tree, in release 1.1's outline, macro places, pins
+and grid. Function and the ports' timing do not change. The rebuild takes out what
+the earlier releases left in the layout and readies the block for metal-only changes
+(doc/floorplan.rst, Release 1.3 rebuild):
+
+- The clock tree is shorter. The builder may size the clock gates and use larger
+  buffers on the trunk, and SRAMs whose clock pins lie side by side share one lead
+  branch. The mean clk arrival at SS must be at most 0.427 ns (release 1.0's) and the
+  clock power at most 3.69 mW (release 1.1's).
+- The scan chains are stitched again after the clock tree, in one clock each and in
+  the order of the tree's leaves, gates and branches, so that shift mode needs few
+  hold cells. The final layout may hold at most 3,510 hold cells (release 1.0's).
+- Islands of spare cells stand over the logic on a pitch of at most 50 um, at most 2%
+  of the cells, with their inputs tied, their outputs open and their flops off the
+  clock tree. The island nearest the output line timers is sized for the fix of the
+  output store's cut-line fault (interface document, Output frame CRC), which the
+  next release makes in metal alone.
+- The hand-off views add timing models of shift mode at SS and FF, and the hand-off
+  constraints give each port the slack that sign-off gave the block, within 10 ps in
+  both modes.
+
+Release 1.3's targets are in the README. Those that sign-off measures are goals of
+signoff/blondin_sr.toml, and the own checks judge the others.
+
 Sign-off
 --------
 
@@ -279,14 +308,9 @@ estimates. The idle and bicubic-only power ratios, the SLVT share, utilization,
 scan shift and the four-state reset run are measured by the project's own
 scripts (runs/own_checks.rst).
 
-Release 1.2 has a configuration of its own, signoff/blondin_sr_eco.toml. It
-includes the same locked limits, judges the ECO's final layout against the
-patched RTL and its full synthesis, holds the ports, placement, pins, pin
-order and outline to release 1.1's final DEF, and adds release 1.2's goals:
-setup of at least 35 ps at SS in both modes, hold of at least 10 ps at FF,
-no start cell moved, at most 5% of the start's nets routed again, at most
-0.5 mW more standard-cell power than release 1.1 and at most 2.2% of drop.
-Release 1.1's configuration still signs off release 1.1's own build.
+Release 1.2 had a configuration of its own for its ECO, which stays at tag v1.2
+with the ECO scripts. From release 1.3 on, signoff/blondin_sr.toml signs off the
+one rebuilt block, with release 1.3's goals.
 
 Timing budgets
 --------------
