@@ -342,3 +342,105 @@ capture.
      - The interface states the detection: OUTPUT_FRAMES read once after
        reset, PSLVERR meaning no CRC, or the release from the SoC's records.
      - the ``regs`` run on release 1.1 (unmapped offsets end with PSLVERR)
+
+Release 1.3 plan review
+-----------------------
+
+The plan of the tapeout rebuild (doc/specification.rst, Tapeout database, and
+doc/floorplan.rst, Release 1.3 rebuild, with the hand-off notes that became
+doc/integration.rst) was reviewed before the flow changed, by a reviewer who had
+no part in it and worked from the requirements, the plan, release 1.2's layout
+figures and the trial databases of the plan. No fault was shown in these cases:
+
+- A chain link between two bank subtrees in shift mode at FF is 4.1 ps short
+  of hold without delay, and three hold cells take it to +37.1 ps. Chain 0 on
+  pclk needs 898 hold cells on its 95 links for the 300 ps hold uncertainty,
+  as planned.
+- The root gates' enables have 260 to 369 ps of setup at SS against the
+  gates' early edge. The shorter tree gives them more time, not less.
+- Every SRAM input meets its hold at FF with at least 32 ps with the shared
+  lead branches, the weight SRAMs through 335 hold cells.
+- A spare flop that is never clocked appears in neither the four-state run,
+  which simulates the RTL, nor the placed netlist's equivalence check, which
+  passed with the spares.
+- The drop map figures of the plan match release 1.2's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The cut-line repair applied to a trial database from island r3c3,
+       66 to 130 um from the points it joins, takes the send gate enable at
+       SS from +221 to -209 ps and 87 of 162 output store endpoints below
+       zero. With every spare moved onto its pins, ``odd_wait[11]`` still
+       misses by 72 ps and ``fifo_tail[1]`` by 85 ps: the repair adds three
+       gate levels to a path with 135 to 160 ps of slack. Its three flops on
+       the ``even_armed`` leaf reach 64.4 ps of clock slew at TT.
+     - serious
+     - The repair kit is split over the channel islands by the timers and by
+       the sender, 9 and 2 um from the means of the registers they join, with
+       AND2x4, OR2x4 and a BUFx4 leaf clock buffer for the new flops. The
+       repair's logic itself is not retimed in this release. The next release
+       takes the due gating off the due to ``line_go`` path and times the
+       repair on this database before it is made, so the fault stays open
+       for it.
+     - repair trial of the next release; the floorplan check's rule that
+       each half of the repair kit stands within 20 um of its registers
+   * - S2
+     - The spare flops are the kit's scan-less DFFHQN. A repair that uses
+       three of them as ``odd_leaving`` and ``held`` leaves the block short
+       of full scan, and no metal change can stitch them.
+     - moderate
+     - None in this release, which asks for the scan-less kind. A repair that
+       uses spare flops names them in the scan shift and floorplan checks as
+       functional flops off the chains, and its capture coverage loss is
+       stated with it.
+     - scan shift check and floorplan check of the repair's release
+   * - S3
+     - The islands kept out of the five pin channels, which are 166.6 um deep
+       and hold 6,964 logic cells. 2,394 of them lay more than 50 um from
+       every island, up to 98.7 um, the output store's timers and sender
+       among them.
+     - moderate
+     - Every channel that holds logic is cut into segments of at most 50 um,
+       each with an island of 18 cells stacked to fit the channel rows
+       (``spare_ch<channel>s<segment>_*``). The floorplan check measures every
+       logic cell, channel cells included, and allows spares in a channel
+       only as its own islands.
+     - ``check-floorplan`` and ``check-floorplan-final``
+   * - S4
+     - The islands were kept 10 um clear of lead repeaters predicted one line
+       an SRAM, while the tree builds one shared line a pair. 11 of the 22
+       repeaters lay up to 13.3 um from any predicted point, and island r2c2
+       ended 9.3 um from ``sram_lead3496``.
+     - minor
+     - The predicted points follow the tree stage's grouping, and on a final
+       DEF the check holds every island 10 um clear of the ``sram_lead*``
+       cells themselves.
+     - ``check-floorplan-final``
+   * - S5
+     - Trial c1 drew 12.866 mW of standard cells at sign-off against the
+       12.86 mW goal, c3 met both power goals by 0.08 and 0.045 mW only, and
+       the trial with spares, whose tree differs, had no power run.
+     - moderate
+     - The release build's sign-off run judges both figures as goals, and the
+       candidate before it was run through sign-off's power check too.
+     - ``clock_power_mw`` and ``standard_cell_power_mw`` goals of the release
+       run
+   * - S6
+     - In the repair's RTL a fire clears both held starts and timer 1 wins
+       when both are held, so under seven or more short rows in a row, at
+       600-cycle lines, one line is lost, against the plan's claim that every
+       line keeps its order. Shown from the equations, not simulated.
+     - minor
+     - The next release serves the older held start first and keeps the
+       other held, and its interface change states the rule. The plan here
+       no longer claims more than the trial showed.
+     - long line periods run with eight short rows in a row, on the repair's
+       release

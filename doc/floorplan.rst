@@ -720,76 +720,113 @@ Spare cells
 
 From release 1.3 the block carries spare cells, so that a fault found after
 tapeout can be repaired by a change of metal alone. The spares are ordinary
-cells in the rows, grouped in islands over the standard-cell area. Their
-inputs hang on a tie cell and their outputs stay open, so they draw leakage
-and nothing else until a repair uses them. flow/spares.tcl holds the settings
-and the procedure ``place_spares``, which the placement stage calls right
-after the scan chains are stitched on the global placement.
+cells in the rows, grouped in islands over the standard-cell area and down
+every pin channel. Their inputs hang on a tie cell and their outputs stay
+open, so they draw leakage and nothing else until a repair uses them.
+flow/spares.tcl holds the settings and the procedure ``place_spares``, which
+the placement stage calls right after the scan chains are stitched on the
+global placement.
 
-Island grid
-^^^^^^^^^^^
+Islands
+^^^^^^^
 
-The core is cut into the smallest grid whose tiles are no larger than the
-50 um pitch, counted from its south-west corner. For the fixed outline
-(308.772 x 231.660 um) that is seven columns by five rows of 44.11 x 46.33 um,
-numbered r0c0 to r4c6, row first.
+Every logic cell must lie within 50 um in x and in y of an island centre,
+the channel cells included. Two kinds of island meet this.
 
-- Every tile with room for an island gets one, at the free spot nearest the
-  mean position of the tile's logic after global placement. A tile without
-  logic gets its island at the free spot nearest its centre, because the
-  placement repairs later put buffers into the empty south band.
-- A cell in a pin channel counts at the channel's mouth, its south end,
-  since no island may stand in a channel.
-- The island stays inside its tile, so every logic cell outside the channels
-  lies within one tile, at most 50 um in x and in y, of an island.
+- Tile islands. The core is cut into the smallest grid whose tiles are no
+  larger than the 50 um pitch, counted from its south-west corner. For the
+  fixed outline (308.772 x 231.660 um) that is seven columns by five rows of
+  44.11 x 46.33 um, numbered r0c0 to r4c6, row first. Every tile with room
+  gets one island, which stays inside its tile and out of the channels.
+- Channel islands. The pin channels are the gaps between two macros whose
+  pin edges face each other: the four 12.96 um channels between facing strips
+  (166.6 um deep) and the weight channel between W0 and W1 (27.79 x 46.8 um).
+  Each is cut along its length into the fewest equal segments no longer than
+  the pitch, which gives four segments of 41.65 um in a strip channel and one
+  in the weight channel. Every segment gets one island inside it, between the
+  macro halos, where the channel rows are 10.8 um wide.
 
-A free spot keeps the whole island clear of:
+An island stands at the free spot nearest the mean position of its tile's or
+segment's logic after global placement, or nearest the centre where there is
+none, because the placement repairs later put buffers into the empty south
+band. Cells that global placement leaves on a macro or its halo are not
+counted, since legalization moves them off. A free spot keeps the whole
+island clear of every macro halo (1.08 um), of the channels for a tile
+island, and by 13 um (the 10 um rule plus 3 um for legalization and the
+repeater's own size) of the hot points:
 
-- every macro and its 1.08 um halo,
-- the five pin channels, which are the gaps between two macros whose pin
-  edges face each other: the four 12.96 um channels between facing strips and
-  the weight channel between W0 and W1,
-- 10 um around every SRAM clock pin, the root clock gates and the points where
-  the clock tree stage will put the SRAM lead repeaters (every 90 um on the
-  line from the root gate to the SRAM clock pin).
+- every SRAM clock pin and root clock gate, and the lead root beside each
+  gate,
+- the lead repeaters that the clock tree stage will insert. The tree stage
+  gives the SRAMs of one root gate whose clock pins lie within
+  ``lead_share_distance`` (30 um) of each other one shared branch, with its
+  first repeater at the pins' centroid and the others every ``lead_spacing``
+  (90 um) on the line toward the lead root. ``spare_hot_points`` builds the
+  same groups in the same order. A repeater that falls on a macro is
+  legalized to the nearest spot outside every halo, which for abutting
+  strips lies beyond the neighbour, so the predicted point moves there too.
 
-The last rule comes from the sign-off drop map of release 1.2 (full load,
-SS, 0.63 V). Its worst points are 5.53 mV on VDD (0.88%) and 5.11 mV on VSS
-(0.81%), both at the W0 lead repeater at (144.5, 233.6), which sits under a
-VSS bump feed point. Of the 208 points above 3 mV, all but one clock tree
-buffer in the rows channel (3.23 mV) lie within 10 um of a lead repeater:
-at the north ends of the strips, at (111.2, 175.2) and (111.2, 95.9) on VDD
-and at (225.8, 118.3) on VSS. Away from the repeaters the feed points are the
-coolest places of the block (at most 1.72 mV on VDD within 8 um of a VDD
-bump), so they need no rule of their own.
-Unused spares add nothing to the drop, but a repair that switches them would
-add its current at the hot points, so the islands keep clear of them.
+The clearance rule comes from the sign-off drop map of release 1.2 (full
+load, SS, 0.63 V). Its worst points are 5.53 mV on VDD (0.88%) and 5.11 mV on
+VSS (0.81%), both at the W0 lead repeater at (144.5, 233.6), which sits under
+a VSS bump feed point. Of the 208 points above 3 mV, all but one clock tree
+buffer in the rows channel (3.23 mV) lie within 10 um of a lead repeater.
+Away from the repeaters the feed points are the coolest places of the block
+(at most 1.72 mV on VDD within 8 um of a VDD bump), so they need no rule of
+their own. Unused spares add nothing to the drop, but a repair that switches
+them would add its current at the hot points, so the islands keep clear of
+them.
 
 Contents
 ^^^^^^^^
 
 Every cell is RVT, the primary threshold, so that spares add little leakage
 in idle. The flops are the kit's plain DFFHQN, never the SDFH scan flop.
+Before legalization an island is stacked in the fewest rows no longer than
+6 um, so that it fits the channel rows with room for the legalizer.
 
-====== ===================== =========== =============
-kind   master                island      repair island
-====== ===================== =========== =============
-dff    DFFHQNx1_ASAP7_75t_R  2           6
-inv    INVx2_ASAP7_75t_R     2           8
-buf    BUFx2_ASAP7_75t_R     2           4
-nand2  NAND2x1_ASAP7_75t_R   2           14
-nor2   NOR2x1_ASAP7_75t_R    2           4
-and2   AND2x2_ASAP7_75t_R    2           22
-or2    OR2x2_ASAP7_75t_R     2           10
-xor2   XOR2x1_ASAP7_75t_R    1           1
-aoi22  AOI22x1_ASAP7_75t_R   1           2
-oai22  OAI22x1_ASAP7_75t_R   1           2
-tielo  TIELOx1_ASAP7_75t_R   1           1
-total                        18          74
-====== ===================== =========== =============
+====== ===================== ====== ============= =============
+kind   master                island timers repair sender repair
+====== ===================== ====== ============= =============
+dff    DFFHQNx1_ASAP7_75t_R  2      3             2
+inv    INVx2_ASAP7_75t_R     2      6             3
+buf    BUFx2_ASAP7_75t_R     2      2             2
+nand2  NAND2x1_ASAP7_75t_R   2      8             4
+nor2   NOR2x1_ASAP7_75t_R    2      2             3
+and2   AND2x2_ASAP7_75t_R    2      9             8
+or2    OR2x2_ASAP7_75t_R     2      5             4
+xor2   XOR2x1_ASAP7_75t_R    1      1             1
+aoi22  AOI22x1_ASAP7_75t_R   1      1             1
+oai22  OAI22x1_ASAP7_75t_R   1      1             1
+and2x4 AND2x4_ASAP7_75t_R           2             1
+or2x4  OR2x4_ASAP7_75t_R            2             1
+clkbuf BUFx4_ASAP7_75t_R            1             1
+tielo  TIELOx1_ASAP7_75t_R   1      1             1
+total                        18     44            33
+====== ===================== ====== ============= =============
 
-An island takes 2.06 um2 and the repair island 7.68 um2. All spares must stay
-within 2% of the cells besides fill, decap and taps.
+An island takes 2.06 um2 (7.6 um of row), the timers' repair island 4.61 um2
+and the sender's 3.44 um2. All spares must stay within 2% of the cells
+besides fill, decap and taps.
+
+The cut-line repair (below) joins two groups of registers about 70 um apart,
+so its kit is split in two. Each part goes to the island nearest the mean of
+its group, and that island aims at the mean instead of its logic:
+
+- timers: ``even_armed``, ``even_wait`` and ``odd_armed``, at the north end of
+  the weight channel (island ch2s0),
+- sender: ``send_active``, ``send_sram``, ``tick_wait``, ``vout_eol`` and the
+  clock gates ``u_gate_send`` and ``u_gate_odd``, at the north end of the F2
+  channel (island ch3s3). The tree stage places both gates with the sender
+  registers they clock, so the odd gate counts with the sender although it
+  stands beside the timers after global placement.
+
+Each part holds about twice the cells of its share of the repair, plus the
+ordinary kit. The x4 AND2 and OR2 are there for repair nets with many loads,
+such as a raw due that returns to a timer's 15 registers. The BUFx4 is a leaf
+clock buffer for the repair's new flops, so that they load the timers' leaf
+through one pin and their own clock pins see a short, strong net, to keep
+within the 54 ps clock pin slew goal at TT.
 
 Ties, clocks and protection
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -801,66 +838,84 @@ Ties, clocks and protection
   tree take SDFH flops only, so no spare flop joins a chain.
 - Every spare and its tie net are marked dont_touch, so that repair_design
   neither buffers the tie net nor removes cells with open outputs. It reports
-  (RSZ-9918) that the 20 tie cells hold too many pins and leaves them. The
-  tree builder of this flow builds its tree with the dont_touch spare flops in
-  place, so they keep the mark.
+  (RSZ-9918) that the 37 tie cells hold too many pins and leaves them.
 - detailed_placement legalizes the islands with the rest of the logic, and
   global_connect joins their rails to the grid like any other cell.
 
 Naming and use in a repair
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A spare is named ``spare_r<row>c<column>_<kind><index>`` after its tile. A
-kind that ends in a digit takes an underscore before the index. The island's
-tie cell is ``spare_<island>_tielo`` and drives the net ``spare_<island>_tie``.
+A tile island's spares are named ``spare_r<row>c<column>_<kind><index>``
+after their tile. A channel island's are named
+``spare_ch<channel>s<segment>_<kind><index>``, with the channels counted from
+0 in the west (rows, F1, weight, F2, output) and the segments from 0 in the
+south. A kind that ends in a digit takes an underscore before the index. The
+island's tie cell is ``spare_<island>_tielo`` and drives the net
+``spare_<island>_tie``.
 
 =========================== ================================
 query                       finds
 =========================== ================================
-``spare_r3c3_*``            every cell of one island
+``spare_r3c3_*``            every cell of one tile island
+``spare_ch2s0_*``           every cell of one channel island
+``spare_ch*``               every cell in a channel island
 ``spare_*_dff*``            every spare flop, and nothing else
 ``spare_*_nand2_*``         every spare NAND2
+``spare_*_and2x4_*``        every spare x4 AND2
 ``spare_*_tie``             the tie nets
 =========================== ================================
 
 A repair script takes the island nearest the logic it changes, clears the
 dont_touch of the cells it uses, moves their inputs from the tie net to the
 repair nets, and gives each output a new net. A spare flop's clock pin moves
-from the tie net to the clock leaf net of the registers it joins. No cell
-moves, so only the metal changes.
+from the tie net to the clock leaf net of the registers it joins. In a repair
+island it moves to the output of the island's clock buffer instead, whose
+input goes to that leaf net. No cell moves, so only the metal changes.
 
 Trial
 ^^^^^
 
-We placed the release 1.3 netlist from its own power-grid database with the
-placement stage's steps and the call, and took the result through the clock
-tree, routing and the scripted ECO of the flow. The rebuild of the same
-netlist without spares is the reference.
+We placed the release 1.3 netlist from the current candidate's power-grid
+database (frozen pins) with the placement stage, and took the result through
+the clock tree, routing and the scripted ECO of the flow, with four threads. The
+reference is the candidate's own build of the same netlist with the earlier
+islands (20 tile islands, one repair island at r3c3, none in the channels).
+Timing is from the ECO log's stage report.
 
-================================= ======================= =======================
-figure                            without spares          with spares
-================================= ======================= =======================
-islands, spare cells              none                    20, 416
-spares in the placed DEF          none                    1.01% of 41,037 cells
-worst logic cell to an island                             29.1 um (x or y)
-repair island, distance                                   r3c3, 59 um from the
-                                                          mean of the registers
-                                                          it joins
-placed setup WNS, TNS (SS, est.)  +44.7 ps, 0             +52.9 ps, 0
-clk sinks in the tree             9,333                   9,333
-spares after CTS, route, ECO                              416, 416, 416
-router violations, route and ECO  0, 0                    0, 0
-setup WNS after ECO (SS)          +102.9 ps               +83.9 ps
-hold WNS after ECO (FF)           +15.0 ps                +14.4 ps
-================================= ======================= =======================
+======================================= ======================= =======================
+figure                                  earlier islands         this plan
+======================================= ======================= =======================
+islands (tile, channel)                 20 (20, 0)              37 (20, 17)
+spare cells, placed DEF                 416                     707 of 41,481, 1.70%
+spare cells, final DEF                  416                     707 of 45,280, 1.56%
+worst logic cell to an island (x or y)  98.7 um, in a channel   33.5 um outside the
+                                                                channels, 32.2 um in
+                                                                them
+timers to their repair island           59.6 um (mean of all    9.4 um from the mean,
+                                        the repair registers)   16.7 um to the farthest
+sender to its repair island             103 to 130 um           2.3 um from the mean,
+                                                                17.5 um to the farthest
+lead repeaters to predicted points      up to 13.3 um           at most 1.7 um (22)
+spares to a lead repeater, final DEF                            12.3 um or more
+setup WNS after ECO, clk (SS)           +88.9 ps                +55.2 ps
+hold WNS after ECO, clk (FF)            +14.7 ps                +14.0 ps
+TNS after ECO, setup and hold           0, 0                    0, 0
+hold cells (HB) in the final DEF        3,550                   3,215
+router violations, route and ECO        0, 0                    0, 0
+======================================= ======================= =======================
 
-Every spare kept its master, its dont_touch mark and all 788 tied inputs
-through the repairs, the fill step and the ECO. On the trial placement the
-floorplan check held all 27 rules, the equivalence check found the placed
-netlist equal to the RTL, the early sign-off run passed its lock, placement,
-constrained, exceptions and sdc checks, and the scan trace found every scan
-flop on a chain and no spare flop on one. The whole sign-off run was not
-made on this build.
+The repair distances are Manhattan from the island centre, measured on the
+final DEF by the floorplan check. The earlier worst cell, sender distances
+and repeater offsets were measured on the trial of the earlier plan, not on
+the candidate. The floorplan check held all 27 rules on the placed DEF and
+on the final DEF, and the damaged case broke every spare rule.
+
+The setup slack at SS fell by 33.7 ps against the reference. The worst path
+is a MAC lane's accumulator (``g_lane[19]``, launched from ``restart``
+through three leaf buffers at 463 ps), on which no spare lies. We did not
+find out why it got worse, and it stays 20 ps above the release's 35 ps bar.
+The equivalence check, the early and full sign-off runs, the scan shift
+check and the drop analysis were not run on this build.
 
 Cut-line repair
 ^^^^^^^^^^^^^^^
@@ -868,7 +923,7 @@ Cut-line repair
 The interface specification (Output frame CRC) states that a line period
 shorter than floor(P/2) + 4*WIDTH + 4 cuts the odd output line, because the
 next even line starts eight cycles before its first pair. The next release
-repairs this with spares only, and the repair island is sized for it.
+repairs this with spares only, and the two repair islands are sized for it.
 
 Behaviour after the repair:
 
@@ -876,12 +931,16 @@ Behaviour after the repair:
   waiting for its own start or is leaving waits. It starts at the edge that
   presents the odd line's last pair, as a line period at the bound starts it
   today, and its first pair follows eight cycles later.
-- The odd line goes out whole with ``vout_eol``, every line keeps its order,
-  and the frame loads OUTPUT_CRC. A period so short that the next even line
-  falls due before the odd line starts no longer loses that odd line.
+- The odd line goes out whole with ``vout_eol`` and the frame loads
+  OUTPUT_CRC. A period so short that the next even line falls due before the
+  odd line starts no longer loses that odd line.
 - The lines after a late even line may start late as well, until the
   line periods leave room again. A source that keeps the bound sees no
   change.
+- As designed here, a fire clears both held starts and timer 1 wins when both
+  are held, so a run of about seven short rows at 600-cycle lines would lose a
+  line (doc/design_review.rst, S6). The repair's release serves the older held
+  start first.
 
 In terms of the output store's registers, a due even timer now fires only
 while ``hold`` is low, where ``hold`` is ``odd_armed`` or a new register
@@ -968,34 +1027,50 @@ What was checked:
   last rows of the frame. The frames at 982, 600 and 900 loaded OUTPUT_CRC.
   The testbench and the interface specification change with the repair.
 
-The repair island r3c3 lies at (156.5, 170.7), south of the weight channel,
-with 1.7 to 4 times the count of each kind that the repair uses. Its cells reach
-the timer registers and the odd gate in the weight channel over 66 to 75 um,
-and the sender registers and the send gate in the F2 channel over 103 to
-133 um. After the trial's ECO the points the repair joins had these setup
-slacks at SS: the due nets 159.8 and 134.6 ps, the odd and send gate enables
-452.6 and 272.0 ps, ``even_armed`` D 242.1 ps, ``send_active`` D 272.6 ps and
-``vout_eol`` D 286.2 ps. The due paths gain two gates and about 130 um of
-wire, which the repair's own timing run must confirm.
+The repair now draws on the two repair islands by the points it joins:
+ch2s0 at (162.4, 219.9), 9.4 um from the mean of the timers, and ch3s3 at
+(229.1, 218.1), 2.3 um from the mean of the sender and its gates (final DEF).
+Only the ``hold`` and ``held`` nets cross between them, over about 70 um.
+With the earlier single island at r3c3, 66 to 130 um from these points, the
+patch applied to a trial database and timed on placement estimates missed
+setup at SS by up to 209 ps on the send gate enable. With every used spare
+moved onto the mean of its pins, 13 output store endpoints still failed (the
+worst ``odd_wait[11]`` D at -72.3 ps), because the patch puts three RVT
+levels in front of the due nets. The islands remove the wire, not those
+levels.
+
+The repair logic is not retimed in this release. Taking the due gating off
+the path from the due to ``line_go``, for example as a gated due registered a
+cycle ahead like ``odd_load``, is the next release's work. The kit sizes hold
+until a repair trial on the release database, with its extraction, meets
++35 ps at SS, +10 ps at FF and 54 ps of clock pin slew at TT in both modes.
+No such trial was run on this build.
 
 Floorplan check
 ^^^^^^^^^^^^^^^
 
 At the placed stage scripts/check_floorplan.tcl adds six rules:
 
-- every logic cell outside the pin channels lies within 50 um in x and in y
-  of an island centre, every channel that holds logic has an island within
-  50 um of its mouth, and every island lies in the tile its name gives,
-- every island holds its kit, and the island nearest the registers of the
-  repair holds the repair kit,
+- every logic cell, the channel cells included, lies within 50 um in x and
+  in y of an island centre, every tile island lies in the tile its name
+  gives and every channel island in its segment,
+- every island holds its kit, and the island nearest the mean of each repair
+  group's registers holds that group's kit and stands within 20 um of the
+  mean (Manhattan),
 - spares are at most 2% of the cells besides fill, decap and taps,
 - every spare input and spare flop clock is on a tie cell, and no spare
   output drives logic,
 - no spare flop is a scan flop or sits on a chain net, while the scan rules
-  count spare flops apart and still want every other flop on a chain,
-- no spare stands in a pin channel or within 10 um of a hot point.
+  count ``spare_*_dff*`` apart and still want every other flop on a chain,
+- a spare stands in a pin channel only as part of that channel's own island,
+  inside its rows, and every spare keeps 10 um clear of the SRAM clock pins
+  and root gates. On a DEF that holds ``sram_lead*`` cells (after the clock
+  tree, and so the final DEF) the 10 um are measured from each spare to the
+  lead cells themselves, and before it to the predicted lead points.
 
 tests/cases/floorplan_bad.tcl breaks each of them on a placed design: it
-carries the repair island off to the core's corner, adds spares beyond 2%,
-puts a spare input on logic and a spare flop clock on the tree, feeds a spare
-flop from a scan chain and drops a spare gate into the output SRAM channel.
+carries the largest island (the timers' repair kit) off to the core's
+corner, adds spares beyond 2%, puts a spare input on logic and a spare flop
+clock on the tree, feeds a spare flop from a scan chain, drops a spare gate
+of a tile island into the output SRAM channel, removes the islands of that
+channel and sets a lead repeater 5 um beside a tile island.
