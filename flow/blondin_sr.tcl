@@ -41,6 +41,7 @@ set south_band_pins {vin_* vout_*}   ;# kept below the strips
 set root_gates {u_gate_net.u_icg u_gate_video.u_icg u_gate_wt.u_icg}  ;# bank gates are placed with their flops
 set gate_spacing 4.32                ;# between root clock gates, um
 set gate_rows 4                      ;# rows between the core edge and the gates
+set gate_sites {u_gate_wt.u_icg {157.0 182.0}}  ;# below the weight SRAMs' channel, um
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -69,11 +70,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+    BUFx24_ASAP7_75t_R}
+set clock_gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}  ;# open to the tree builder alone
 set clock_max_skew 30                ;# ps, port registers stay within 30 ps of the mean
 set lead_buffer BUFx16f_ASAP7_75t_L
 set lead_spacing 90.0                ;# um between repeaters of a lead branch
+set lead_share_distance 30.0         ;# SRAM clock pins this close share one lead branch
 
 # TIMING REPAIR
 set setup_margin 40                  ;# ps, the 35 ps target and 5 ps for extraction

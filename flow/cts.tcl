@@ -26,7 +26,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The builder may size the clock gates up to the load of their first level.
+# Repairs keep the sizes it chose.
+unset_dont_use [get_lib_cells [lmap cell $clock_gate_sizes {string cat */ $cell}]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_dont_use [get_lib_cells [lmap cell $clock_gate_sizes {string cat */ $cell}]]
 estimate_parasitics -placement
 
 # SRAM LEAD BRANCHES
@@ -51,6 +55,8 @@ proc repeat_to {load from_x from_y to_x to_y} {
     return $buffers
 }
 
+# SRAMs of one gate whose clock pins lie side by side share a branch, whose
+# last repeater drives both pins.
 set lead_buffers {}
 foreach gate [lsort -unique [dict values $sram_gates]] {
     set gate_net [[$gate findITerm GCLK] getNet]
@@ -65,9 +71,31 @@ foreach gate [lsort -unique [dict values $sram_gates]] {
         -buffer_name sram_lead_root -net_name sram_lead_root]
     lappend lead_buffers [get_full_name $root]
     lassign [[[$block findInst [get_full_name $root]] findITerm Y] getAvgXY] found root_x root_y
+
+    set groups {}
     foreach sram $srams {
         lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
-        lappend lead_buffers {*}[repeat_to [get_pins [$sram getName]/clk] $root_x $root_y $pin_x $pin_y]
+        set joined 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] group_x group_y members
+            if {abs($group_x - $pin_x) + abs($group_y - $pin_y) <= $lead_share_distance * $dbu} {
+                lappend members $sram
+                set count [llength $members]
+                set group_x [expr {($group_x * ($count - 1) + $pin_x) / $count}]
+                set group_y [expr {($group_y * ($count - 1) + $pin_y) / $count}]
+                lset groups $i [list $group_x $group_y $members]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $pin_x $pin_y [list $sram]]
+        }
+    }
+    foreach group $groups {
+        lassign $group group_x group_y members
+        set pins [lmap sram $members {get_pins [$sram getName]/clk}]
+        lappend lead_buffers {*}[repeat_to $pins $root_x $root_y $group_x $group_y]
     }
 }
 foreach name $lead_buffers {

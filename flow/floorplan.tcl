@@ -176,6 +176,7 @@ set_io_pin_constraint -pin_names $video_out -region right:$y0-$band_top
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -corner_avoidance 5.0 -min_distance 2 -min_distance_in_tracks
 
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -185,10 +186,11 @@ scan_swap
 
 # ROOT CLOCK GATES
 # The root gates stand in a row just above the clock pin, so that the free
-# clock reaching them stays short. Each gate's enable flop, and any buffer or
-# inverter between them, is fixed in the rows above it, because the gate sees
-# an early clock edge. Each spot steps right past any tap in the way and
-# takes the row's orientation.
+# clock reaching them stays short. A gate named in gate_sites stands by its
+# SRAMs instead, so that their lead branch is one repeater long. Each gate's
+# enable flop, and any buffer or inverter between them, is fixed in the rows
+# above it, because the gate sees an early clock edge. Each spot steps right
+# past any tap in the way and takes the row's orientation.
 proc place_near {inst x y status} {
     set block [ord::get_db_block]
     set width [[$inst getMaster] getWidth]
@@ -229,10 +231,16 @@ foreach name $root_gates {
 set gate_x [expr {round([snap [expr {$die_width / 2 - $gate_spacing * ([llength $gates] - 1) / 2.0}] $site_width] * $dbu)}]
 set gate_y [expr {round(($y0 + $gate_rows * $row_height) * $dbu)}]
 foreach entry [lsort -index 0 $gates] {
-    set gate [lindex $entry 1]
-    place_near $gate $gate_x $gate_y FIRM
-    set pin [$gate findITerm ENA]
+    lassign $entry name gate
+    set x $gate_x
     set y $gate_y
+    if {[dict exists $gate_sites $name]} {
+        lassign [dict get $gate_sites $name] site_x site_y
+        set x [expr {round([snap $site_x $site_width] * $dbu)}]
+        set y [expr {round(($y0 + round(($site_y - $y0) / $row_height) * $row_height) * $dbu)}]
+    }
+    place_near $gate $x $y FIRM
+    set pin [$gate findITerm ENA]
     for {set depth 0} {$depth < 4} {incr depth} {
         set driver [net_driver [$pin getNet]]
         if {$driver eq "NULL"} {
@@ -240,13 +248,15 @@ foreach entry [lsort -index 0 $gates] {
         }
         set inst [$driver getInst]
         set y [expr {$y + round($row_height * $dbu)}]
-        place_near $inst $gate_x $y FIRM
+        place_near $inst $x $y FIRM
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             break
         }
         set pin [$inst findITerm A]
     }
-    set gate_x [expr {$gate_x + round($gate_spacing * $dbu)}]
+    if {![dict exists $gate_sites $name]} {
+        set gate_x [expr {$gate_x + round($gate_spacing * $dbu)}]
+    }
 }
 
 # REPORT

@@ -237,4 +237,113 @@ if {[info exists ::env(CLOCK_BANKS)] && $::env(CLOCK_BANKS) ne ""} {
         }
     }
 }
+# ARRIVAL BY STAGE
+# The mean clk arrival of the registers split into the stages of their clock
+# path: the port, the buffers ahead of the root gates, the root gate, the
+# buffers between it and a bank gate, the bank gate, the buffers after the
+# last gate, and the wires between all of them.
+proc stage_of {inst seen gates} {
+    global root_gates
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [expr {[$inst getName] in $root_gates ? "root gate" : "bank gate"}]
+    }
+    if {$seen == $gates} {
+        return "buffers after gates"
+    }
+    return [expr {$seen == 0 ? "buffers before gates" : "buffers between gates"}]
+}
+
+proc add_to {name key value} {
+    upvar $name table
+    if {[dict exists $table $key]} {
+        set value [expr {[dict get $table $key] + $value}]
+    }
+    dict set table $key $value
+}
+
+set stage_corner [lindex $corners 0]
+set stage_sum {}
+set stage_levels {}
+set stage_count 0
+set branch_sum {}
+set branch_count {}
+dict for {name entry} $registers {
+    lassign $entry clock branch pin
+    if {$clock ne "clk"} {
+        continue
+    }
+    set iterm [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$iterm findITerm CLK]
+    set cells {}
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        lappend cells [list $inst $input $driver]
+        set net [$input getNet]
+    }
+    set gates [llength [lsearch -all -glob [lmap cell $cells {[[lindex $cell 0] getMaster] getName}] ICG*]]
+    set seen 0
+    set times {}
+    set port_time [arrival [get_ports clk] $stage_corner]
+    set previous $port_time
+    set parts [dict create port $port_time]
+    foreach cell [lreverse $cells] {
+        lassign $cell inst input output
+        set in_time [arrival [get_pins [$inst getName]/[[$input getMTerm] getName]] $stage_corner]
+        set out_time [arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] $stage_corner]
+        add_to parts wires [expr {$in_time - $previous}]
+        set stage [stage_of $inst $seen $gates]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            incr seen
+        } else {
+            dict lappend stage_levels $stage 1
+        dict lappend stage_levels $branch,$stage 1
+        }
+        add_to parts $stage [expr {$out_time - $in_time}]
+        set previous $out_time
+    }
+    set end_time [dict get $register_time $name,$stage_corner]
+    add_to parts wires [expr {$end_time - $previous}]
+    dict for {stage time} $parts {
+        add_to stage_sum $stage $time
+        add_to branch_sum $branch,$stage $time
+    }
+    incr stage_count
+    add_to branch_count $branch 1
+}
+output ""
+output "Mean clk arrival of the registers by stage at $stage_corner (ps, midway between early and late; levels in brackets)"
+set stages {port "buffers before gates" "root gate" "buffers between gates" "bank gate" "buffers after gates" wires}
+set columns {all free video network weight}
+output [format "%-24s %14s %14s %14s %14s %14s" stage {*}$columns]
+foreach stage [concat $stages total] {
+    set row [format "%-24s" $stage]
+    foreach column $columns {
+        set key [expr {$column eq "all" ? $stage : "$column,$stage"}]
+        set count [expr {$column eq "all" ? $stage_count : [dict get $branch_count $column]}]
+        set table [expr {$column eq "all" ? $stage_sum : $branch_sum}]
+        if {$stage eq "total"} {
+            set time 0.0
+            foreach part $stages {
+                set part_key [expr {$column eq "all" ? $part : "$column,$part"}]
+                if {[dict exists $table $part_key]} {
+                    set time [expr {$time + [dict get $table $part_key]}]
+                }
+            }
+            append row [format " %14s" [format "%.1f" [expr {$time / $count}]]]
+            continue
+        }
+        set time [expr {[dict exists $table $key] ? [dict get $table $key] / $count : 0.0}]
+        set levels [expr {[dict exists $stage_levels $key] ? [llength [dict get $stage_levels $key]] / double($count) : 0.0}]
+        append row [format " %14s" [format "%.1f (%.2f)" $time $levels]]
+    }
+    output $row
+}
 close $report
