@@ -150,32 +150,12 @@ place_sram [find_sram $weight_east] [expr {$centre_x1 - $weight_width}] [expr {$
 set weight_gap [expr {$centre_x1 - $centre_x0 - 2 * $weight_width}]
 
 # PINS
-# Video pins stay in the band below the strips, beside the input capture and
-# the output stage. Everything else enters from the south edge.
-set band_top [expr {$strip_bottom - 5.0}]
-set video_in {}
-set video_out {}
-set south {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[$port getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[string match vin_* $name]} {
-        lappend video_in $name
-    } elseif {[string match vout_* $name]} {
-        lappend video_out $name
-    } elseif {$name ne "clk"} {
-        lappend south $name
-    }
-}
+# Video pins lie in the band below the strips, beside the input capture and
+# the output stage, and everything else enters from the south edge. The
+# positions are frozen at release 1.2's, so that the SoC's abstract does not
+# change with a rebuild.
+source $flow_dir/pin_placement.tcl
 set die_width [expr {$x1 + $core_margin}]
-place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $video_in -region left:$y0-$band_top
-set_io_pin_constraint -pin_names $video_out -region right:$y0-$band_top
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -corner_avoidance 5.0 -min_distance 2 -min_distance_in_tracks
-
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
