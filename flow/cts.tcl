@@ -118,6 +118,12 @@ foreach sram [dict keys $sram_gates] {
     lappend lead_report [format "%-32s lead %6.1f ps at FF" [$sram getName] $lead]
 }
 
+# SCAN ORDER
+# The chains are stitched again by clock leaf, gate and branch, so that
+# neighbours in a chain share their clock and shift mode needs no hold cells
+# between them.
+scan_restitch
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree stands.

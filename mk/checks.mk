@@ -56,13 +56,42 @@ scan-shift: $(OWN_NETLIST) $(CELL_MODELS)
 	$(call simulate,$(SCAN_DIR)/files.f,scan_shift_tb,1,+chains=$(SCAN_DIR)/chains.txt +seed=1,$(SCAN_DIR)/shift.log)
 	grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
 
+# Spare flops are plain flops and stay off the chains. The last two faults
+# must fail for that reason: a spare flop on a chain, and a scan flop on none.
 scan-shift-bad: $(OWN_NETLIST)
 	@mkdir -p $(OWN_DIR)/scan_bad
-	for kind in link enable; do \
+	for kind in link enable spare loose; do \
 	    python3 scripts/scan_shift.py damage $(OWN_NETLIST) $(OWN_DIR)/scan_bad/$$kind.v --kind $$kind; \
 	    if $(MAKE) scan-shift OWN_NETLIST=$(OWN_DIR)/scan_bad/$$kind.v SCAN_DIR=$(OWN_DIR)/scan_bad/$$kind; then \
 	        echo "scan-shift passed a netlist with a $$kind fault"; exit 1; fi; \
 	done
+	grep -q '^FAIL chain .* spare_damage_dff0 .*no scan flop' $(OWN_DIR)/scan_bad/spare/trace.log
+	grep -q '^FAIL 1 scan flops are on no chain' $(OWN_DIR)/scan_bad/loose/trace.log
+
+# HOLD CELLS
+# Hold cells of the final netlist by the endpoint they feed. Release 1.3
+# allows no more than release 1.0 had, and every cell must be classed.
+.PHONY: hold-cells hold-cells-bad
+
+HOLD_CELL_LIMIT := 3510
+
+hold-cells: HOLD_DIR ?= $(OWN_DIR)/hold_cells
+hold-cells: $(OWN_NETLIST) $(LIB_SS)
+	@mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_cells.py check $(OWN_NETLIST) --liberty $(LIB_SS) --crossings signoff/$(DESIGN).toml \
+	    --limit $(HOLD_CELL_LIMIT) | tee $(HOLD_DIR)/hold_cells.txt
+
+# Both faults must fail: hold cells added on scan inputs until one is over
+# the limit, and one hold cell that drives nothing.
+hold-cells-bad: $(OWN_NETLIST)
+	@mkdir -p $(OWN_DIR)/hold_bad
+	for kind in extra loose; do \
+	    python3 scripts/hold_cells.py damage $(OWN_NETLIST) $(OWN_DIR)/hold_bad/$$kind.v --kind $$kind --limit $(HOLD_CELL_LIMIT); \
+	    if $(MAKE) hold-cells OWN_NETLIST=$(OWN_DIR)/hold_bad/$$kind.v HOLD_DIR=$(OWN_DIR)/hold_bad/$$kind; then \
+	        echo "hold-cells passed a netlist with $$kind hold cells"; exit 1; fi; \
+	done
+	grep -q '^FAIL hold cells: .* above the limit' $(OWN_DIR)/hold_bad/extra/hold_cells.txt
+	grep -q '^FAIL hold cells: .* feed no register' $(OWN_DIR)/hold_bad/loose/hold_cells.txt
 
 FOURSTATE_DIR   ?= $(OWN_DIR)/fourstate
 FOURSTATE_RTL   ?= $(RTL_FILES)

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDFH")
+FLOP = re.compile(r"^(DFF|SDF)")
+SPARE = "spare_*_dff*"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -111,6 +114,8 @@ def trace_chain(instances, aliases, drivers, index):
         elif INVERTER.match(master):
             inversions += 1
             net = connections.get("A", "")
+        elif FLOP.match(master):
+            return None, f"chain {index} holds {name} ({master}), which is no scan flop, after {len(flops)} flops"
         else:
             return None, f"chain {index} meets {name} ({master}) after {len(flops)} flops"
         net = resolve(net, aliases)
@@ -121,8 +126,10 @@ def trace_chain(instances, aliases, drivers, index):
 def trace(args):
     instances, aliases = read_netlist(args.netlist)
     drivers = build_drivers(instances, aliases)
-    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
-    plain_flops = [name for name, (master, _) in instances.items() if re.match(r"^(DFF|SDFL)", master)]
+    spares = {name for name, (master, _) in instances.items() if FLOP.match(master) and fnmatch.fnmatchcase(name, SPARE)}
+    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)} - spares
+    plain_flops = sorted(name for name, (master, _) in instances.items()
+                         if FLOP.match(master) and not SCAN_FLOP.match(master) and name not in spares)
 
     problems = []
     rows = []
@@ -140,6 +147,9 @@ def trace(args):
         doubled = stitched & set(flops)
         if doubled:
             problems.append(f"chain {index} shares {len(doubled)} flops with another chain")
+        joined = spares & set(flops)
+        if joined:
+            problems.append(f"chain {index} holds {len(joined)} spare flops, such as {sorted(joined)[0]}")
         stitched |= set(flops)
         rows.append((index, len(flops), inverted, 0 if expected == "pclk" else 1, flops[0], flops[-1]))
 
@@ -155,7 +165,8 @@ def trace(args):
     print(f"{'chain':>5} {'clock':>5} {'length':>6} {'inverted':>8}  first and last flop")
     for index, length, inverted, domain, first, last in rows:
         print(f"{index:>5} {('pclk', 'clk')[domain]:>5} {length:>6} {('no', 'yes')[inverted]:>8}  {first} ... {last}")
-    print(f"{len(stitched)} of {len(scan_flops)} scan flops on {len(rows)} chains")
+    print(f"{len(stitched - spares)} of {len(scan_flops)} scan flops on {len(rows)} chains, "
+          f"{len(spares & stitched)} of {len(spares)} spare flops on a chain")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:
@@ -167,8 +178,31 @@ def trace(args):
 # link: the scan input of a flop in mid-chain is tied low, so the chain is cut.
 # enable: one flop's scan enable is tied low, so it captures its data input
 # in shift and the chain still traces.
+# spare: a plain flop named as a spare joins the chain before that flop.
+# loose: the chain goes round that flop, whose scan input is tied low, so the
+# chain still shifts and the flop is on no chain.
 # With --match the first chain that holds a flop of that name is damaged
 # instead, at the middle one of its flops of that name.
+def pin_pattern(instance, pin):
+    name = instance if re.fullmatch(r"\w+", instance) else "\\" + instance
+    return re.compile(r"(\s" + re.escape(name) + r"\s*\((?:[^;]*?)\." + pin + r"\s*\()\s*([^()]*?)\s*(\))", re.S)
+
+
+def pin_net(text, instance, pin):
+    match = pin_pattern(instance, pin).search(text)
+    if not match:
+        sys.exit(f"scan_shift: pin {pin} of {instance} not found")
+    return match.group(2)
+
+
+# Escaped names end at a space, so every net written back is followed by one.
+def set_pin(text, instance, pin, net):
+    text, count = pin_pattern(instance, pin).subn(lambda match: match.group(1) + net + " " + match.group(3), text, count=1)
+    if count != 1:
+        sys.exit(f"scan_shift: pin {pin} of {instance} not found")
+    return text
+
+
 def damage(args):
     instances, aliases = read_netlist(args.netlist)
     drivers = build_drivers(instances, aliases)
@@ -188,17 +222,33 @@ def damage(args):
         sys.exit(f"scan_shift: no chain holds a flop with {args.match} in its name")
     args.chain = chain
     victim = flops[position]
-    pin = "SI" if args.kind == "link" else "SE"
     with open(args.netlist) as source:
         text = source.read()
-    pattern = re.compile(r"(\s" + re.escape("\\" + victim if not re.fullmatch(r"\w+", victim) else victim)
-                         + r"\s*\((?:[^;]*?))\." + pin + r"\s*\(\s*[^()]*?\s*\)", re.S)
-    text, count = pattern.subn(lambda match: match.group(1) + "." + pin + "(1'b0)", text, count=1)
-    if count != 1:
-        sys.exit(f"scan_shift: pin {pin} of {victim} not found")
+
+    if args.kind in ("link", "enable"):
+        pin = "SI" if args.kind == "link" else "SE"
+        text = set_pin(text, victim, pin, "1'b0")
+        change = f"{pin} of {victim} tied low"
+    elif args.kind == "spare":
+        spare = "spare_damage_dff0"
+        previous = pin_net(text, victim, "SI")
+        clock = pin_net(text, victim, "CLK")
+        text = set_pin(text, victim, "SI", "spare_damage_q")
+        end = text.rindex("endmodule")
+        text = (text[:end] + " wire spare_damage_q;\n"
+                + f" DFFHQNx1_ASAP7_75t_R {spare} (.CLK({clock} ),\n    .D({previous} ),\n    .QN(spare_damage_q));\n"
+                + text[end:])
+        change = f"{spare} put before {victim}"
+    else:
+        if position + 1 == len(flops):
+            sys.exit(f"scan_shift: {victim} ends chain {chain}, so no chain can go round it")
+        following = flops[position + 1]
+        text = set_pin(text, following, "SI", pin_net(text, victim, "SI"))
+        text = set_pin(text, victim, "SI", "1'b0")
+        change = f"{victim} taken off, SI of {victim} tied low"
     with open(args.output, "w") as target:
         target.write(text)
-    print(f"{args.kind}: {pin} of {victim} tied low, flop {position + 1} of {len(flops)} on chain {args.chain}")
+    print(f"{args.kind}: {change}, flop {position + 1} of {len(flops)} on chain {args.chain}")
 
 
 def main():
@@ -211,7 +261,7 @@ def main():
     command = commands.add_parser("damage")
     command.add_argument("netlist")
     command.add_argument("output")
-    command.add_argument("--kind", choices=["link", "enable"], default="link")
+    command.add_argument("--kind", choices=["link", "enable", "spare", "loose"], default="link")
     command.add_argument("--chain", type=int, default=5)
     command.add_argument("--match", help="text in the name of the flop to damage")
     command.set_defaults(run=damage)
