@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 read_stage pdn
 
 # PORT BUFFERS
@@ -14,6 +15,11 @@ global_placement -timing_driven -density $place_density
 # Stitched on the global placement, so that each chain runs through
 # neighbouring flops.
 scan_stitch
+
+# SPARE CELLS
+# Islands for metal-only fixes, placed where the logic lies. Repairs and
+# legalization leave them as they are.
+place_spares
 
 # REPAIR
 # scan_en and test_mode are held by case analysis in mission mode, which

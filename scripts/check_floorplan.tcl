@@ -1,6 +1,7 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/blondin_sr.tcl
 source $root_dir/flow/scan.tcl
+source $root_dir/flow/spares.tcl
 
 if {[info exists ::env(FLOW_HOME)]} {
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -58,6 +59,8 @@ proc near {a b} {
 set macros {}
 set cells {}
 set flops {}
+set spares {}
+set spare_flops {}
 set placed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -68,7 +71,12 @@ foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
             incr placed
         }
-        if {[string match *DF* [$master getName]]} {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        }
+        if {[string match spare_*_dff* [$inst getName]]} {
+            lappend spare_flops $inst
+        } elseif {[string match *DF* [$master getName]]} {
             lappend flops $inst
         }
     }
@@ -288,7 +296,8 @@ foreach inst $flops {
         lappend loose [$inst getName]
     }
 }
-check "scan flops" [expr {[llength $plain] == 0}] "[llength $flops] flops, [llength $plain] without scan [lrange $plain 0 2]"
+check "scan flops" [expr {[llength $plain] == 0}] \
+    "[llength $flops] flops besides [llength $spare_flops] spare flops, [llength $plain] without scan [lrange $plain 0 2]"
 check "scan enable" [expr {[llength $loose] == 0}] "[llength $loose] scan flops whose SE does not trace to scan_en"
 
 # SCAN CHAINS
@@ -336,6 +345,7 @@ proc chain_loads {net} {
 if {$stage eq "placed"} {
     set lengths {}
     set chain_faults {}
+    set chain_nets {}
     set stitched 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set root [expr {$chain == 0 ? "pclk" : "clk"}]
@@ -346,6 +356,7 @@ if {$stage eq "placed"} {
         set last ""
         set ended 0
         while {$net ne "NULL" && $length <= [llength $flops]} {
+            dict set chain_nets [$net getName] 1
             set loads [chain_loads $net]
             if {[llength $loads] != 1} {
                 lappend chain_faults "chain $chain branches or stops after $length flops"
@@ -388,6 +399,283 @@ if {$stage eq "placed"} {
     check "scan coverage" [expr {$stitched == [llength $flops]}] "$stitched of [llength $flops] flops on a chain"
     check "scan balance" [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
         "clk chains from $shortest to $longest flops"
+}
+
+# SPARE CELLS
+# Tile islands are named spare_r<row>c<column>_<kind><index> after their tile
+# of the spare grid, channel islands spare_ch<channel>s<segment>_<kind><index>
+# after their segment of a pin channel.
+proc spare_kind {suffix} {
+    if {[regexp {^(.*[0-9])_[0-9]+$} $suffix -> kind] || [regexp {^([a-z]+)[0-9]+$} $suffix -> kind]} {
+        return $kind
+    }
+    return $suffix
+}
+
+proc tie_driven {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver $net]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}}]
+}
+
+proc box_gap {box x0 y0 x1 y1} {
+    set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
+    set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+if {$stage eq "placed"} {
+    lassign [spare_grid] grid_x grid_y tile_width tile_height columns rows
+    set pitch [expr {$spare_pitch * $dbu}]
+    set channels [spare_channels]
+    set segments [spare_segments $channels]
+
+    # Islands
+    set islands {}
+    set misnamed {}
+    foreach inst $spares {
+        if {![regexp {^spare_(r[0-9]+c[0-9]+|ch[0-9]+s[0-9]+)_(.+)$} [$inst getName] -> island suffix]} {
+            lappend misnamed [$inst getName]
+            continue
+        }
+        dict lappend islands $island $inst
+    }
+    set centres {}
+    set outside {}
+    foreach {island members} $islands {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            set sum_x [expr {$sum_x + [[$inst getBBox] xCenter]}]
+            set sum_y [expr {$sum_y + [[$inst getBBox] yCenter]}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        dict set centres $island [list $x $y]
+        if {[regexp {^r([0-9]+)c([0-9]+)$} $island -> row column]} {
+            set inside [expr {$column == min($columns - 1, int(($x - $grid_x) / $tile_width))
+                && $row == min($rows - 1, int(($y - $grid_y) / $tile_height))}]
+        } elseif {[dict exists $segments $island]} {
+            lassign [dict get $segments $island] x0 y0 x1 y1
+            set inside [expr {$x > $x0 && $x < $x1 && $y >= $y0 && $y <= $y1}]
+        } else {
+            set inside 0
+        }
+        if {!$inside} {
+            lappend outside $island
+        }
+    }
+
+    # Coverage
+    # Every logic cell, those in the pin channels too, must lie within the
+    # pitch in x and in y of an island centre.
+    set uncovered {}
+    set worst 0.0
+    set worst_channel 0.0
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]] || [$inst getPlacementStatus] eq "NONE"
+            || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            continue
+        }
+        set x [[$inst getBBox] xCenter]
+        set y [[$inst getBBox] yCenter]
+        set nearest ""
+        foreach {island centre} $centres {
+            lassign $centre centre_x centre_y
+            set distance [expr {max(abs($x - $centre_x), abs($y - $centre_y))}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq "" || $nearest > $pitch} {
+            lappend uncovered "[$inst getName] ([format {%.1f %.1f} [um $x] [um $y]])"
+            continue
+        }
+        set in_channel 0
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set in_channel 1
+            }
+        }
+        if {$in_channel} {
+            set worst_channel [expr {max($worst_channel, $nearest)}]
+        } else {
+            set worst [expr {max($worst, $nearest)}]
+        }
+    }
+    set channel_islands [llength [lsearch -all -regexp [dict keys $islands] {^ch}]]
+    check "spare islands" [expr {[llength $misnamed] == 0 && [llength $outside] == 0 && [llength $uncovered] == 0
+        && [dict size $islands] > 0}] \
+        "[dict size $islands] islands, [expr {[dict size $islands] - $channel_islands}] on a\
+        [format %.1f [um $tile_width]] x [format %.1f [um $tile_height]] um grid and $channel_islands in\
+        [dict size $segments] channel segments, worst cell [format %.1f [um $worst]] um from one outside the\
+        channels and [format %.1f [um $worst_channel]] um inside, [llength $uncovered] cells farther than\
+        $spare_pitch um [lrange $uncovered 0 2], [llength $outside] outside their tile or segment\
+        [lrange $outside 0 2], [llength $misnamed] misnamed [lrange $misnamed 0 2]"
+
+    # Kits and repair islands
+    # Each repair kit must stand in the island nearest the mean of its
+    # registers, within spare_repair_reach of it.
+    lassign [spare_island_kits [dict keys $islands] $centres] kits repaired
+    set far {}
+    set repair_notes {}
+    foreach {island groups} $repaired {
+        lassign [dict get $centres $island] x y
+        foreach group $groups {
+            set points [spare_repair_points [dict get $spare_repairs $group registers]]
+            lassign [spare_mean $points] mean_x mean_y
+            set distance [expr {abs($mean_x - $x) + abs($mean_y - $y)}]
+            set farthest 0
+            foreach {point_x point_y} $points {
+                set farthest [expr {max($farthest, abs($point_x - $x) + abs($point_y - $y))}]
+            }
+            lappend repair_notes "$group in $island [format %.1f [um $distance]] um from their mean and\
+                [format %.1f [um $farthest]] um from the farthest"
+            if {$distance > $spare_repair_reach * $dbu} {
+                lappend far $group
+            }
+        }
+    }
+    set short {}
+    foreach {island members} $islands {
+        set held {}
+        foreach inst $members {
+            regexp {^spare_[^_]+_(.+)$} [$inst getName] -> suffix
+            set kind [spare_kind $suffix]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $spare_masters $kind]} {
+                regexp {^(.*?)x[0-9p]+f?_ASAP7} [dict get $spare_masters $kind] -> family
+                if {[string match ${family}x* $master]} {
+                    dict incr held $kind
+                }
+            }
+        }
+        foreach {kind count} [dict get $kits $island] {
+            set found [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+            if {$found < $count} {
+                lappend short "$island $kind $found of $count"
+            }
+        }
+    }
+    check "spare kits" [expr {[dict size $repaired] > 0 && [llength $short] == 0 && [llength $far] == 0}] \
+        "[llength $short] kinds short [lrange $short 0 2], repair kits: [join $repair_notes {, }],\
+        [llength $far] farther than $spare_repair_reach um"
+
+    # Share of the cells besides fill, decap and taps
+    set counted 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_SPACER} && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+            incr counted
+        }
+    }
+    set share [expr {$counted > 0 ? 100.0 * [llength $spares] / $counted : 100.0}]
+    check "spare share" [expr {$share <= 2.0}] \
+        "[llength $spares] spare cells of $counted, [format %.2f $share] %, at most 2 %"
+
+    # Ties and clocks
+    set loose {}
+    set clocked {}
+    set driving {}
+    foreach inst $spares {
+        if {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend driving [$inst getName]
+                }
+            } elseif {![tie_driven $net]} {
+                if {$type eq "CLOCK"} {
+                    lappend clocked [$inst getName]
+                } else {
+                    lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    check "spare ties" [expr {[llength $loose] == 0 && [llength $clocked] == 0 && [llength $driving] == 0}] \
+        "[llength $loose] inputs off a tie cell [lrange $loose 0 2], [llength $clocked] flop clocks off a tie cell\
+        [lrange $clocked 0 2], [llength $driving] spares driving logic [lrange $driving 0 2]"
+
+    # Spare flops stay out of the chains.
+    set chained {}
+    foreach inst $spare_flops {
+        set on_chain [string match SDF* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $chain_nets [$net getName]]} {
+                set on_chain 1
+            }
+        }
+        if {$on_chain} {
+            lappend chained [$inst getName]
+        }
+    }
+    check "spare flops off the chains" [expr {[llength $chained] == 0}] \
+        "[llength $spare_flops] spare flops, [llength $chained] scan flops or on a chain [lrange $chained 0 2]"
+
+    # Keep-outs of the islands
+    # A spare may stand in a pin channel only as part of that channel's own
+    # island. Once the clock tree stands, the clearance is measured to the
+    # lead cells themselves, and before it to the points where the tree stage
+    # will put them.
+    set hot {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match sram_lead* $name] || $name in $root_gates} {
+            set box [$inst getBBox]
+            lappend hot $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    set leads [llength [lsearch -all -glob $hot sram_lead*]]
+    foreach inst $macros {
+        set box [[$inst findITerm clk] getBBox]
+        lappend hot "[$inst getName]/clk" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {$leads == 0} {
+        foreach {x y} [spare_hot_points] {
+            lappend hot "lead point ([format {%.1f %.1f} [um $x] [um $y]])" $x $y $x $y
+        }
+    }
+    set clearance [expr {$spare_clearance * $dbu}]
+    set intruders {}
+    foreach inst $spares {
+        set box [$inst getBBox]
+        regexp {^spare_([^_]+)_} [$inst getName] -> island
+        set own -1
+        regexp {^ch([0-9]+)s} $island -> own
+        set index 0
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {$index == $own} {
+                if {[$box xMin] < $x0 + $halo || [$box xMax] > $x1 - $halo || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                    lappend intruders "[$inst getName] outside its channel"
+                }
+            } elseif {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 - $halo && [$box yMin] < $y1 + $halo} {
+                lappend intruders "[$inst getName] in channel $index"
+            }
+            incr index
+        }
+        foreach {name x0 y0 x1 y1} $hot {
+            if {[box_gap $box $x0 $y0 $x1 $y1] < $clearance} {
+                lappend intruders "[$inst getName] near $name"
+                break
+            }
+        }
+    }
+    check "spare keep-outs" [expr {[llength $intruders] == 0}] \
+        "[llength $intruders] spares in a channel not their own or within $spare_clearance um of an SRAM clock pin,\
+        root gate or [expr {$leads > 0 ? "one of $leads lead cells" : "predicted lead point"}] [lrange $intruders 0 2]"
 }
 
 if {$failed > 0} {
