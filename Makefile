@@ -78,7 +78,7 @@ synth-units: $(LIB_SS)
 
 # LAYOUT
 # The floorplan stage ends with the power grid built.
-FLOW_SETUP := flow/setup.tcl flow/$(DESIGN).tcl flow/scan.tcl $(SDC_FILES)
+FLOW_SETUP := flow/setup.tcl flow/$(DESIGN).tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES)
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -138,10 +138,11 @@ check-floorplan: $(PLACED_DB)
 clock-report: $(FINAL_DB)
 	$(call layout_script,scripts/clock_report.tcl,,clock_report)
 
-# Picture of the routed block for the documents.
+# Picture of the routed block for the documents, with the spare islands in
+# red and the clock tree in green.
 picture: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash scripts/layout_picture.tcl
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd lefs="$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))" \
+	    -rd out=doc/layout.png -r scripts/spares_picture.py
 
 # SRAM POWER VIEWS
 # Sign-off reads these copies, without the kit's internal and leakage power,
