@@ -253,7 +253,7 @@ proc spare_mean {points} {
 
 # Kit of each island: the ordinary kit, or the repair kits of the groups
 # whose registers lie nearest it, summed.
-proc spare_island_kits {islands centres} {
+proc spare_island_kits {islands centres candidates} {
     global spare_kit spare_repairs
     set kits {}
     foreach island $islands {
@@ -268,6 +268,9 @@ proc spare_island_kits {islands centres} {
         lassign [spare_mean $points] mean_x mean_y
         set nearest ""
         foreach {island centre} $centres {
+            if {$island ni $candidates} {
+                continue
+            }
             set distance [expr {abs([lindex $centre 0] - $mean_x) + abs([lindex $centre 1] - $mean_y)}]
             if {$nearest eq "" || $distance < $nearest_distance} {
                 set nearest $island
@@ -425,9 +428,10 @@ proc place_spares {} {
     }
 
     # Repair islands
-    # The region that holds the mean of a repair's registers, or failing that
-    # the region whose target is nearest it, aims at that mean.
-    lassign [spare_island_kits [dict keys $regions] $targets] kits repaired
+    # The region with logic whose target is nearest the mean of a repair's
+    # registers aims at that mean. A region without logic is left out, since
+    # its target is its centre, which may lie on a macro or in a channel.
+    lassign [spare_island_kits [dict keys $regions] $targets [dict keys $logic]] kits repaired
     foreach {region groups} $repaired {
         set points {}
         foreach group $groups {

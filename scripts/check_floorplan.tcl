@@ -519,7 +519,7 @@ if {$stage eq "placed"} {
     # Kits and repair islands
     # Each repair kit must stand in the island nearest the mean of its
     # registers, within spare_repair_reach of it.
-    lassign [spare_island_kits [dict keys $islands] $centres] kits repaired
+    lassign [spare_island_kits [dict keys $islands] $centres [dict keys $islands]] kits repaired
     set far {}
     set repair_notes {}
     foreach {island groups} $repaired {
