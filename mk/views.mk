@@ -1,20 +1,40 @@
 # HAND-OFF VIEWS
-# Netlists, abstract, parasitics, the constraints of each mode and a timing
-# model at each corner, all from the final database, beside the GDS.
+# Netlists, abstract, parasitics, and the constraints and a timing model of
+# each mode at each corner, all from the final database, beside the GDS.
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow fast
 VIEW_FILES   := $(DESIGN).v $(DESIGN)_lvs.v $(DESIGN).lef \
-                $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+                $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                    $(DESIGN)_$(mode)_$(corner).sdc $(DESIGN)_$(mode)_$(corner).lib))
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad abstract-compare abstract-compare-bad
 
-views: $(FINAL_DB) $(GDS)
+# The hand-off constraints are written in sign-off's timer, which reads the
+# final DEF because the router's database format is newer than it takes. The
+# router's timer counts an output budget from the early clock arrival at the
+# reference register and sign-off's from the late one, which put the setup
+# slack of vout_valid at SS 69 ps apart.
+define handoff_sdc
+	MODE=$(1) VIEW_CORNER=$(2) openroad -no_splash -exit -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/handoff_sdc_$(1)_$(2).log flow/handoff_sdc.tcl
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD_DIR)/logs/handoff_sdc_$(1)_$(2).log; then \
+	    echo "handoff_sdc: a constraint matches nothing"; exit 1; fi
+
+endef
+
+# Every view of the build in BUILD_DIR, models and constraints one session
+# for each mode and corner.
+define handoff_views
 	rm -rf $(BUILD_DIR)/views
 	$(call layout,views)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call handoff_sdc,$(mode),$(corner))))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    $(call layout,handoff_sdc,MODE=$(mode) VIEW_CORNER=$(corner),handoff_sdc_$(mode)_$(corner))))
-	$(foreach corner,$(VIEW_CORNERS),$(call layout,timing_view,VIEW_CORNER=$(corner),timing_view_$(corner)))
+	    $(call layout,timing_view,MODE=$(mode) VIEW_CORNER=$(corner),timing_view_$(mode)_$(corner))))
+endef
+
+views: $(FINAL_DB) $(FINAL_DEF) $(GDS)
+	$(handoff_views)
 
 # READ-BACK
 # Each view is read as the SoC will read it: the abstract and the netlists in
@@ -26,7 +46,8 @@ CHECK_DIR   ?= build/views-check
 CHECK_BUILD ?= $(BUILD_DIR)
 CHECK_VIEWS ?= $(CHECK_BUILD)/views
 CHECK_GDS   ?= $(CHECK_BUILD)/final.gds
-CHECK_ENV    = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(CHECK_VIEWS)
+CHECK_CONSTRAINTS ?= constraints
+CHECK_ENV    = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS)
 TIMER       := sta -no_splash -exit -threads $(THREADS)
 # The block itself is timed as sign-off times it, from the DEF.
 BLOCK_TIMER := openroad -no_splash -exit -threads $(THREADS)
@@ -58,17 +79,20 @@ views-check:
 	    $(call check_timer,scripts/views_check_model.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner),model_$(mode)_$(corner))))
 	klayout -zz -rd gds=$(CHECK_GDS) -rd netlist=$(CHECK_VIEWS)/$(DESIGN).v -rd die_def=$(CHECK_BUILD)/final.def \
 	    -r scripts/check_gds.py | tee $(CHECK_DIR)/gds.log
-	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call check_timer,scripts/views_check_netlist.tcl,CHECK_CORNER=$(corner),netlist_$(corner)))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    $(call check_timer,scripts/views_check_netlist.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner),netlist_$(mode)_$(corner))))
 	$(CHECK_ENV) openroad -no_splash -exit scripts/check_netlists.tcl | tee $(CHECK_DIR)/netlists.log
-	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call check_timer,scripts/views_check_block.tcl,CHECK_CORNER=$(corner) BUILD_DIR=$(CHECK_BUILD),block_$(corner),$(BLOCK_TIMER)))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    $(call check_timer,scripts/views_check_block.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner) BUILD_DIR=$(CHECK_BUILD),block_$(mode)_$(corner),$(BLOCK_TIMER))))
 	tclsh scripts/compare_arcs.tcl $(CHECK_DIR) | tee $(CHECK_DIR)/arcs.log
 
-# The read-back must fail on an abstract that lost a pin and on a timing
-# model cut off part way. Each damaged set of views is a copy of links to
-# the good files with one file written anew.
-BAD_DIR := build/views-check/bad
+# The read-back must fail on an abstract that lost a pin, on a timing model
+# cut off part way, on hand-off constraints whose vout_valid setup budget
+# was moved by 20 ps, and on shift constraints that hold test_mode and
+# scan_en from a file of their own, which the block's timing reads as it
+# stands and so loses the registers behind the clock gates. Each damaged set
+# of views is a copy of links to the good files with one file written anew.
+BAD_DIR ?= $(CHECK_DIR)/bad
 
 views-check-bad:
 	rm -rf $(BAD_DIR)
@@ -78,13 +102,67 @@ views-check-bad:
 	    > $(BAD_DIR)/pin.lef
 	mv $(BAD_DIR)/pin.lef $(BAD_DIR)/pin.views/$(DESIGN).lef
 	cp -al $(CHECK_VIEWS) $(BAD_DIR)/model.views
-	head -c 100000 $(CHECK_VIEWS)/$(DESIGN)_fast.lib > $(BAD_DIR)/model.lib
-	mv $(BAD_DIR)/model.lib $(BAD_DIR)/model.views/$(DESIGN)_fast.lib
-	for damage in pin model; do \
+	head -c 100000 $(CHECK_VIEWS)/$(DESIGN)_shift_fast.lib > $(BAD_DIR)/model.lib
+	mv $(BAD_DIR)/model.lib $(BAD_DIR)/model.views/$(DESIGN)_shift_fast.lib
+	cp -al $(CHECK_VIEWS) $(BAD_DIR)/budget.views
+	awk '/^set_output_delay .* -max .*\{vout_valid\}/ {$$2 = sprintf("%.4f", $$2 + 20); moved++} {print} \
+	    END {exit moved != 1}' $(CHECK_VIEWS)/$(DESIGN)_func_slow.sdc > $(BAD_DIR)/budget.sdc
+	mv $(BAD_DIR)/budget.sdc $(BAD_DIR)/budget.views/$(DESIGN)_func_slow.sdc
+	ln -s $(abspath $(CHECK_VIEWS)) $(BAD_DIR)/gates.views
+	mkdir -p $(BAD_DIR)/gates.constraints
+	cp constraints/*.sdc $(BAD_DIR)/gates.constraints/
+	grep -E '^set_case_analysis .*get_ports' constraints/shift.sdc > $(BAD_DIR)/gates.constraints/shift_test.sdc
+	awk '/^set_case_analysis .*get_ports/ {if (!moved++) print "source [file join [file dirname [info script]] shift_test.sdc]"; next} \
+	    {print} END {exit moved != 2}' constraints/shift.sdc > $(BAD_DIR)/gates.constraints/shift.sdc
+	for damage in pin model budget gates; do \
 	    if $(MAKE) views-check CHECK_VIEWS=$(BAD_DIR)/$$damage.views CHECK_DIR=$(BAD_DIR)/$$damage \
+	        $$(if [ $$damage = gates ]; then echo CHECK_CONSTRAINTS=$(BAD_DIR)/gates.constraints; fi) \
 	        > $(BAD_DIR)/$$damage.log 2>&1; then \
 	        echo "views-check passed views with the $$damage damage"; exit 1; fi; \
 	    tail -n 3 $(BAD_DIR)/$$damage.log; \
 	done
 	grep -q 'port vin_sof has no pin' $(BAD_DIR)/pin.log
-	grep -q '$(DESIGN)_fast.lib line' $(BAD_DIR)/model.log
+	grep -q '$(DESIGN)_shift_fast.lib line' $(BAD_DIR)/model.log
+	grep -q 'arcs: FAIL vout_valid setup, func at slow: hand-off constraints give' $(BAD_DIR)/budget.log
+	grep -q 'arcs: FAIL scan_in\[1\] setup, shift at slow: the block has no constrained path at this scan port' \
+	    $(BAD_DIR)/gates.log
+
+# ABSTRACT AGAINST RELEASE 1.2
+# Pins, their order, the ports and the outline must stay as release 1.2 gave
+# them. Its abstract is rebuilt from the release tag, and no LEF is kept in
+# the repository.
+ABSTRACT_NEW       ?= $(CHECK_VIEWS)/$(DESIGN).lef
+ABSTRACT_REFERENCE ?= build/release_1_2/views/$(DESIGN).lef
+ABSTRACT_DIR       ?= build/abstract-compare
+
+abstract-compare:
+	@mkdir -p $(ABSTRACT_DIR)
+	tclsh scripts/compare_abstract.tcl $(ABSTRACT_NEW) $(ABSTRACT_REFERENCE) | tee $(ABSTRACT_DIR)/compare.log
+
+# The comparison must fail on a copy of the new abstract with one pin shape
+# moved, two pins swapped, the size widened by one site or one pin's
+# direction turned.
+ABSTRACT_BAD_DIR ?= $(ABSTRACT_DIR)/bad
+
+abstract-compare-bad:
+	rm -rf $(ABSTRACT_BAD_DIR)
+	@mkdir -p $(ABSTRACT_BAD_DIR)
+	awk '/^  PIN vout_valid$$/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 0.024; $$4 += 0.024; moved = 1} {print} \
+	    /^  END vout_valid$$/ {pin = 0} END {exit !moved}' $(ABSTRACT_NEW) > $(ABSTRACT_BAD_DIR)/shape.lef
+	awk '/^  PIN vin_eol$$/ {held = 1} held {block = block $$0 "\n"; if (/^  END vin_eol$$/) held = 0; next} {print} \
+	    /^  END vin_sof$$/ {printf "%s", block; swapped = (block != "")} END {exit !swapped}' $(ABSTRACT_NEW) \
+	    > $(ABSTRACT_BAD_DIR)/order.lef
+	awk '$$1 == "SIZE" {$$2 += 0.054; widened++} {print} END {exit widened != 1}' $(ABSTRACT_NEW) \
+	    > $(ABSTRACT_BAD_DIR)/size.lef
+	awk '/^  PIN vout_valid$$/ {pin = 1} pin && $$1 == "DIRECTION" {turned += sub(/OUTPUT/, "INPUT")} {print} \
+	    /^  END vout_valid$$/ {pin = 0} END {exit turned != 1}' $(ABSTRACT_NEW) > $(ABSTRACT_BAD_DIR)/direction.lef
+	for damage in shape order size direction; do \
+	    if $(MAKE) abstract-compare ABSTRACT_NEW=$(ABSTRACT_BAD_DIR)/$$damage.lef ABSTRACT_DIR=$(ABSTRACT_BAD_DIR)/$$damage \
+	        > $(ABSTRACT_BAD_DIR)/$$damage.log 2>&1; then \
+	        echo "abstract-compare passed an abstract with the $$damage damage"; exit 1; fi; \
+	    grep 'FAIL' $(ABSTRACT_BAD_DIR)/$$damage.log; \
+	done
+	grep -q 'FAIL pin vout_valid shapes differ' $(ABSTRACT_BAD_DIR)/shape.log
+	grep -q 'FAIL pin order differs from vin_sof on' $(ABSTRACT_BAD_DIR)/order.log
+	grep -q 'FAIL size' $(ABSTRACT_BAD_DIR)/size.log
+	grep -q "FAIL pin vout_valid direction 'INPUT', reference 'OUTPUT'" $(ABSTRACT_BAD_DIR)/direction.log

@@ -16,6 +16,9 @@ foreach lef $cell_lefs {
 }
 read_def $build_dir/final.def
 read_spef $build_dir/final.spef
-read_sdc $root_dir/constraints/func.sdc
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+read_mode_constraints [file normalize $::env(CHECK_CONSTRAINTS)/$mode.sdc] $mode \
+    $::env(CHECK_DIR)/sdc_block_${mode}_$corner
 
-write_port_timing $::env(CHECK_DIR)/arcs_block_$::env(CHECK_CORNER).txt
+write_port_slacks $::env(CHECK_DIR)/ports_block_${mode}_$corner.txt

@@ -40,13 +40,11 @@ close $output
 
 # MODEL AND HAND-OFF CONSTRAINTS
 # The kit's buffer library serves the port driver that the constraints name.
-read_liberty $view_dir/${design}_$corner.lib
+read_liberty $view_dir/${design}_${mode}_$corner.lib
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 read_verilog $wrapper
 link_design ${design}_top
 read_sdc $view_dir/${design}_${mode}_$corner.sdc
 
-if {$mode eq "func"} {
-    write_port_timing $check_dir/arcs_model_$corner.txt
-}
-puts "model: $design at $corner read with its $mode constraints"
+write_port_slacks $check_dir/ports_model_${mode}_$corner.txt
+puts "model: ${design}_${mode}_$corner read with its constraints"

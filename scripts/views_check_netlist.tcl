@@ -4,6 +4,7 @@ set design blondin_sr
 set view_dir $::env(CHECK_VIEWS)
 set check_dir $::env(CHECK_DIR)
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
 
@@ -20,9 +21,9 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_verilog $view_dir/$design.v
 link_design $design
 read_spef $view_dir/${design}_$corner.spef
-read_sdc $view_dir/${design}_func_$corner.sdc
+read_mode_constraints $view_dir/${design}_${mode}_$corner.sdc $mode $check_dir/sdc_netlist_${mode}_$corner
 
-write_port_timing $check_dir/arcs_netlist_$corner.txt
+write_port_slacks $check_dir/ports_netlist_${mode}_$corner.txt
 
 set output [open $check_dir/netlist_cells.txt w]
 puts $output [llength [get_cells *]]
