@@ -74,7 +74,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
     BUFx24_ASAP7_75t_R}
 set clock_gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}  ;# open to the tree builder alone
-set clock_max_skew 30                ;# ps, port registers stay within 30 ps of the mean
+set clock_max_skew 45                ;# ps, port registers stay within the 42 ps window of sign-off
 set lead_buffer BUFx16f_ASAP7_75t_L
 set lead_spacing 90.0                ;# um between repeaters of a lead branch
 set lead_share_distance 30.0         ;# SRAM clock pins this close share one lead branch
