@@ -540,7 +540,8 @@ trunk that long before the first branch. The three root gates and every bank
 gate are ICGx2 cells, which the builder may not size (ICG* is on the don't-use
 list for synthesis and repair), and the largest tree cell allowed is BUFx12.
 
-The rebuild makes three changes to the tree, all in flow/cts.tcl and its settings:
+The rebuild makes five changes to the tree, in flow/cts.tcl, flow/floorplan.tcl
+and their settings:
 
 - The builder may size clock gates to ICGx3, ICGx4 or ICGx5 while it builds the
   tree. A bank gate then drives its first level in 35 to 40 ps against a heavier
@@ -554,28 +555,55 @@ The rebuild makes three changes to the tree, all in flow/cts.tcl and its setting
   BUFx16f repeaters from its root gate, 42 cells that drew 0.59 mW (16% of the
   clock power) at sign-off on the first rebuild. SRAMs of one gate whose pins lie
   within 30 um share one chain, and its last repeater drives both pins.
+- The weight root gate stands below the weight SRAMs' channel, at
+  (157, 182) um, with its enable flop above it. The weight SRAMs' lead branch
+  then runs about 50 um in one repeater instead of 230 um in four, and their
+  inputs need no hold cells: on the placement with frozen pins and without
+  spares, the trials ctl and wt held 3,765 and 2,659 hold cells, 500 and 21
+  of them on SRAM inputs.
+- The builder's skew bound is 45 ps, not 30 ps. At 30 ps it kept its whole
+  reserve for what legalizing and routing may add (its message CTS-0911 asked
+  for about 73 ps), aimed its leaves at 37.5 ps and built about 610 leaf
+  buffers on most placements, and 470 on others where rows lacked room. The
+  two outcomes were 0.45 mW of clock power apart at sign-off (trials x1 and
+  x2). At 45 ps it built 421 leaves on the release placement. The port
+  registers must stay within sign-off's window of 5% of the period (42 ps)
+  around the mean, and they lie within 21.7 ps of it.
 
-We kept the root gates at the clock pin. Moving them to their registers'
-centroids (trial e11 on the first rebuild's placement) put four buffer levels
-between the pin and the gates and raised the estimated latency by 40 ps, and a
-hand-built top (one buffer for the free registers beside the gates) left the
-builder's result within 4 ps. The builder's clustering (leaf size, leaf cells,
-a slew aim of 50 ps) gave no gain in any trial, so its defaults stay, and so do
-the skew bound of 30 ps, the M4 to M7 clock layers and the builder's default
-non-default rules on the upper levels.
+We kept the other root gates at the clock pin. Moving all three to their
+registers' centroids (trial e11 on the first rebuild's placement) put four
+buffer levels between the pin and the gates and raised the estimated latency
+by 40 ps, and a hand-built top (one buffer for the free registers beside the
+gates) left the builder's result within 4 ps. The builder's clustering (leaf
+size, cluster diameter, leaf cells, a slew aim of 50 to 75 ps or a sink slew
+limit) gave no gain in any trial, so its defaults stay, and so do the M4 to
+M7 clock layers and the builder's default non-default rules on the upper
+levels.
+
+The builder's latency moves with the placement by 20 to 30 ps, so the bar
+must be met with room. On the placement with frozen pins and the spare
+islands, with the 30 ps skew bound, the weight gate at the clock pin gave
+430 ps (trial x2), the gate at 182 um gave 412 ps (trial x1), and the gate at
+165 um gave 461 ps (trial cand3), where the gate hung on a leaf six levels
+down the free tree and the weight branch set the latency. With the 45 ps bound
+the gate at 182 um gave 401 ps (trial x3), which the release build repeats.
 
 The trials ran on the placement of the first rebuild of the folded RTL with the
 release 1.2 flow (build r13_base), with the flow's extraction after routing:
 
-========================================= ========== ========== ===============
-figure                                    r13_base   trial c1   release 1.2
-========================================= ========== ========== ===============
-mean clk arrival at SS (ps)               445.4      401.2      460.0
-network branch (ps)                       449.0      401.9      463.1
-tree cells on clk                         812        620
-clock power at sign-off (mW)              3.693      3.649      3.700
-standard cells at sign-off (mW)           13.16      12.87      12.86
-========================================= ========== ========== ===============
+========================================= ========== ========== ========== ===============
+figure                                    r13_base   trial c1   trial x3   release 1.2
+========================================= ========== ========== ========== ===============
+mean clk arrival at SS (ps)               445.4      401.2      400.6      460.0
+network branch (ps)                       449.0      401.9      403.6      463.1
+tree cells on clk (leaves)                812 (660)  620 (470)  500 (421)  821
+clock power at sign-off (mW)              3.693      3.649      3.252      3.700
+standard cells at sign-off (mW)           13.16      12.87      12.58      12.86
+hold cells                                6,553      6,163      2,741      5,585
+========================================= ========== ========== ========== ===============
+
+Trial x3 is the release flow: all five changes, the scan order and the spare
+islands below, and the pins frozen at release 1.2's, on its own placement.
 
 A trial with the larger cells and gates but one lead branch for each SRAM
 (trial f4) met the latency alike (401.5 ps) but drew 3.879 mW of clock power,
