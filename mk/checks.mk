@@ -145,8 +145,10 @@ POWER_WINDOWS       := full=$(POWER_DIR)/full_active.vcd:0.8727 full=$(POWER_DIR
                        bicubic=$(POWER_DIR)/bicubic.vcd bicubic=$(POWER_DIR)/bicubic_load.vcd \
                        $(foreach window,$(POWER_IDLE_WINDOWS),idle=$(POWER_DIR)/$(window).vcd)
 
+# Release 1.3 bars: release 1.2's full load, and its idle and bicubic-only
+# bars.
 POWER_TB       ?= tb/sr_model.sv tb/blondin_sr_tb.sv
-POWER_CEILINGS ?=
+POWER_CEILINGS ?= POWER_IDLE_MAX_MW=0.90 POWER_BICUBIC_MAX_MW=3.91 POWER_FULL_MAX_MW=16.04
 
 $(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) $(POWER_TB) scripts/power_window.sv
 	@mkdir -p $(@D)
