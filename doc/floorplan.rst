@@ -655,6 +655,12 @@ stitches them again by clock:
 - Synchronizer first stages never end a chain, odd chains end in an
   inverter, and ports and nets keep their names (scan_in[i], scan_out[i]),
   as in the placement stitch.
+- Each scan port gets a BUFx4 beside its pin, as the other ports got one
+  before placement. The chains' ends may lie anywhere in the core, and on
+  the release placement scan_out[3] was 307 um of wire from its last flop,
+  a load the SoC's tester path would see whole. The shift model also lumps
+  such a net into its pin, which put it 10.8 ps off the netlist at
+  scan_in[11] on a trial.
 - The new links have lost the placement repair's buffers, and the repairs
   after the tree fix timing only, so the procedure ends with a slew repair.
 

@@ -288,6 +288,7 @@ proc link_chain {chain_index flops root} {
 # a chain share a clock leaf where they can, else a bank gate, else a root
 # branch. Arrivals of two bank subtrees differ by up to the spread of a
 # branch, and every link between them needs hold cells in shift mode at FF.
+set scan_port_buffer BUFx4_ASAP7_75t_R  ;# as the other ports
 set scan_cut_slack 0.02              ;# of a chain's length either way, which keeps the chains within 1.09 of each other
 
 # Leaf net, nearest clock gate and root gate above a flop's clock pin.
@@ -609,8 +610,39 @@ proc scan_restitch {} {
     puts "scan: before, $before"
     puts "scan: after, $after"
 
+    # PORT BUFFERS
+    # A chain's first and last flops may lie far from the scan pins, and the
+    # SoC's driver and load would then see the whole wire. Each scan port gets
+    # a buffer beside its pin, as the other ports got one before placement.
+    scan_port_buffers [llength $chains]
+
     # The new links lost the buffers of the placement repair, and the
     # repairs after the tree fix timing alone, so slew is repaired here.
     estimate_parasitics -placement
     repair_design
+}
+
+proc scan_port_buffers {count} {
+    global scan_port_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        foreach kind {in out} {
+            set port [$block findBTerm "scan_$kind\[$chain\]"]
+            set box [[lindex [$port getBPins] 0] getBBox]
+            set x [expr {min(max([$box xCenter], [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+            set y [expr {min(max([$box yCenter], [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+            set net [$port getNet]
+            if {$kind eq "in"} {
+                set loads [lmap iterm [$net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+                insert_buffer -buffer_cell $scan_port_buffer -load_pins $loads -location [list $x $y] \
+                    -buffer_name scan_in_buf -net_name scan_in_buf
+            } else {
+                insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+                    -buffer_name scan_out_buf -net_name scan_out_buf
+            }
+        }
+    }
+    puts "scan: [expr {2 * $count}] scan ports buffered beside their pins"
 }
