@@ -357,10 +357,14 @@ proc place_spares {} {
         }
     }
     set channels [spare_channels]
+    # A tile's island keeps spare_margin clear of a channel's band as well,
+    # since legalization may move its cells by a row or a few sites.
+    set margin [expr {round($spare_margin * $dbu)}]
     set channel_boxes {}
     foreach channel $channels {
         lassign $channel x0 y0 x1 y1
-        lappend channel_boxes [list $x0 [expr {$y0 - $halo}] $x1 [expr {$y1 + $halo}]]
+        lappend channel_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $halo - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $halo + $margin}]]
     }
     set segments [spare_segments $channels]
     set hot [spare_hot_points]
