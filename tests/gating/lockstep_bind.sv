@@ -130,6 +130,20 @@ module lockstep_release_1_0 #(
 
     `define LOCKSTEP_REGISTER(GATED, RELEASED) `LOCKSTEP_COMPARE(`"GATED`", u_release.RELEASED, GATED)
 
+    // OUTPUT CRC READS
+    // Release 1.2 maps OUTPUT_CRC (0x018) and OUTPUT_FRAMES (0x01C), which
+    // answer with PSLVERR on release 1.0. From the setup phase of an access to
+    // either until the next access elsewhere completes, the read response and
+    // the register file's answer register are not compared.
+    logic crc_access = 1'b0;
+    wire  crc_address = (apb_paddr == 12'h018) || (apb_paddr == 12'h01C);
+
+    always @(posedge pclk)
+        if (apb_psel && !apb_penable && crc_address)
+            crc_access <= 1'b1;
+        else if (apb_psel && apb_penable && apb_pready && !crc_address)
+            crc_access <= 1'b0;
+
     // Sampled in the active region of the edge, before its nonblocking
     // updates, so every value is the one held just before the edge.
     task automatic compare_ports();
@@ -137,9 +151,11 @@ module lockstep_release_1_0 #(
         `LOCKSTEP_PORT(vout_sof)
         `LOCKSTEP_PORT(vout_eol)
         `LOCKSTEP_PORT(vout_data)
-        `LOCKSTEP_PORT(apb_prdata)
+        if (!crc_access) begin
+            `LOCKSTEP_PORT(apb_prdata)
+            `LOCKSTEP_PORT(apb_pslverr)
+        end
         `LOCKSTEP_PORT(apb_pready)
-        `LOCKSTEP_PORT(apb_pslverr)
         `LOCKSTEP_PORT(irq)
         `LOCKSTEP_PORT(scan_out)
     endtask
