@@ -35,3 +35,10 @@ eco-crc-7,release 1.2 ECO (gate at level 2),56,59.9,0.0,14.9,0,0,,,,eco_output_c
 eco-crc-8,release 1.2 ECO (gate at level 3),56,62.4,0.0,14.9,0,0,,47193,2.47,eco_output_crc.rst
 signoff-eco-2,sign-off full run on eco-crc-8,56,66.2,0.0,8.9,0,0,,47193,2.47,eco_output_crc.rst
 eco-crc-9,release 1.2 ECO (escaped names, hold margin 25),56,62.6,0.0,14.9,0,0,37783,47204,,eco_output_crc.rst
+r13-base,final (folded RTL with release 1.2 flow),56,102.9,0.0,15.0,0,0,,47964,,tapeout_rebuild.rst
+r13-c1,final (tree sized and shared leads),56,46.5,0.0,15.1,0,0,,47443,,tapeout_rebuild.rst
+r13-c3,final (c1 and scan order after the tree),56,53.1,0.0,14.7,0,0,,44487,,tapeout_rebuild.rst
+r13-cand1,final (c3 and spare islands) and full sign-off,56,89.5,0.0,14.1,0,0,7303.7,,,tapeout_rebuild.rst
+r13-x1,final (frozen pins and weight gate at 182 um),56,58.9,0.0,14.3,0,0,,44896,,tapeout_rebuild.rst
+r13-x2,final (frozen pins and weight gate at the pin),56,55.2,0.0,14.0,0,0,,45290,,tapeout_rebuild.rst
+r13-x3,final (x1 with a skew bound of 45 ps),56,91.5,0.0,13.3,0,0,,44602,,tapeout_rebuild.rst

@@ -2,19 +2,20 @@ name,figure,value
 blondin_sr,bench_cycles_per_input_pixel,8
 blondin_sr,bench_cycles_per_output_pixel,2
 blondin_sr,bench_output_line_lag,3.4509
-blondin_sr,cell_area_um2,7207.74
+blondin_sr,cell_area_um2,7268.06
 blondin_sr,core_area_um2,71530.1
 blondin_sr,die_area_um2,73883.5
 blondin_sr,excepted_endpoints,388
 blondin_sr,exceptions,12
-blondin_sr,hold_slack_ns,0.014584
+blondin_sr,hold_slack_ns,0.014307
 blondin_sr,max_delays_ns,0.84175
 blondin_sr,period_ns,0.84175
-blondin_sr,power_mw,33.3092
-blondin_sr,setup_slack_ns,0.058757
-blondin_sr,synth_cells,37513
-blondin_sr,timed_endpoints,38890
-blondin_sr,wire_length_um,300501
+blondin_sr,power_mw,33.1926
+blondin_sr,setup_slack_ns,0.107491
+blondin_sr,standard_cell_power_mw,12.832
+blondin_sr,synth_cells,38195
+blondin_sr,timed_endpoints,39272
+blondin_sr,wire_length_um,301482
 blondin_sr_eco,bench_cycles_per_input_pixel,8
 blondin_sr_eco,bench_cycles_per_output_pixel,2
 blondin_sr_eco,bench_output_line_lag,3.4509
