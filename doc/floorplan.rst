@@ -558,9 +558,9 @@ and their settings:
 - The weight root gate stands below the weight SRAMs' channel, at
   (157, 182) um, with its enable flop above it. The weight SRAMs' lead branch
   then runs about 50 um in one repeater instead of 230 um in four, and their
-  inputs need no hold cells: on the placement with frozen pins and without
-  spares, the trials ctl and wt held 3,765 and 2,659 hold cells, 500 and 21
-  of them on SRAM inputs.
+  inputs need far fewer hold cells: on the placement with frozen pins and
+  without spares, the trials ctl and wt held 3,765 and 2,659 hold cells, 500
+  and 21 of them on SRAM inputs, and the release build holds 121 there.
 - The builder's skew bound is 45 ps, not 30 ps. At 30 ps it kept its whole
   reserve for what legalizing and routing may add (its message CTS-0911 asked
   for about 73 ps), aimed its leaves at 37.5 ps and built about 610 leaf

@@ -7,21 +7,29 @@ on the west edge, sends it on the east edge, and is programmed over APB on
 the south edge. Its ports, registers and behaviour are given in
 *Blondin-SR interface*.
 
-Release 1.2 is the release to integrate. It is release 1.1 with the output
-frame CRC added by an ECO, so its outline, pins, ports, bumps, clocks and
-port budgets are release 1.1's, and its hand-off files lie under build/eco
-(Hand-off files, below). What changes for the SoC:
+Release 1.3 is the release to integrate. It is the tapeout database: the
+block of release 1.2, output CRC included, synthesized and laid out again in
+the same outline, with the same pins, ports, bumps, clocks and port budgets.
+Its hand-off files lie under build/blondin_sr (Hand-off files, below). What
+changes for the SoC against release 1.2:
 
-- Two read-only registers, OUTPUT_CRC at 0x018 and OUTPUT_FRAMES at 0x01C,
-  in space that read as an error before. No other register, field, reset
-  value, port or interrupt changes. Software that must run on release 1.1
-  as well reads OUTPUT_FRAMES once after reset and takes PSLVERR for a part
-  without the CRC (*Blondin-SR interface*, Output frame CRC).
-- A source must keep every line period at least ``floor(P/2) + 4*WIDTH + 4``
-  cycles after a line of period ``P``, or the frame's CRC does not load.
-  Sources within the input rules of release 1.1 at 1080p meet it by far.
-- Power and drop rise a little (Supply current and drop, Power by mode), and
-  three scan chains are longer (Scan).
+- The clock insertion is shorter, 418 ps at SS against 462 ps, and the
+  models give it at each corner (Clocks).
+- The hand-off constraints give every port the slack that sign-off gave the
+  block, and there are timing models of shift mode as well as of mission mode
+  (Constraints and port budgets, Timing models).
+- The scan chains are ordered by the clock tree, so their lengths change
+  (Scan).
+- Islands of spare cells stand in the rows for metal-only fixes. They are
+  tied off and draw leakage only (Spare cells).
+
+Registers, fields, reset values, ports and interrupts are those of release
+1.2. Software that must also run on release 1.1 reads OUTPUT_FRAMES once
+after reset and takes PSLVERR for a part without the CRC (*Blondin-SR
+interface*, Output frame CRC). A source must keep every line period at least
+``floor(P/2) + 4*WIDTH + 4`` cycles after a line of period ``P``, or the
+frame's CRC does not load. Sources within the input rules of release 1.1 at
+1080p meet it by far.
 
 Outline and pins
 ----------------
@@ -87,23 +95,25 @@ and a map with fewer bumps voids the drop figures below.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================================= =========== =========== =========== =============================
-figure                            release 1.2 release 1.1 release 1.0 source
-================================= =========== =========== =========== =============================
-full-load power, SS, 0.63 V       33.40 mW    33.31 mW    41.25 mW    sign-off power check
-supply current, each rail         53.0 mA     52.9 mA     65.5 mA     power / 0.63 V
-current a bump (30 a rail)        1.77 mA     1.76 mA     2.18 mA     average
-static drop at full load          VDD 0.88%,  VDD 0.88%,  VDD 0.82%,  sign-off ir check
-                                  VSS 0.81%   VSS 0.81%   VSS 0.79%
-static drop at 1.25x full load    VDD 1.10%,  VDD 1.10%,  VDD 1.03%,  scaled, against 3%
-                                  VSS 1.01%   VSS 1.01%   VSS 0.99%
-================================= =========== =========== =========== =============================
+================================= =========== =========== =========== =========== =============================
+figure                            release 1.3 release 1.2 release 1.1 release 1.0 source
+================================= =========== =========== =========== =========== =============================
+full-load power, SS, 0.63 V       33.19 mW    33.40 mW    33.31 mW    41.25 mW    sign-off power check
+supply current, each rail         52.7 mA     53.0 mA     52.9 mA     65.5 mA     power / 0.63 V
+current a bump (30 a rail)        1.76 mA     1.77 mA     1.76 mA     2.18 mA     average
+static drop at full load          VDD 0.84%,  VDD 0.88%,  VDD 0.88%,  VDD 0.82%,  sign-off ir check
+                                  VSS 0.89%   VSS 0.81%   VSS 0.81%   VSS 0.79%
+static drop at 1.25x full load    VDD 1.05%,  VDD 1.10%,  VDD 1.10%,  VDD 1.03%,  scaled, against 3%
+                                  VSS 1.11%   VSS 1.01%   VSS 1.01%   VSS 0.99%
+================================= =========== =========== =========== =========== =============================
 
 The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times full-load power. The drops of the SoC grid and of the block
 add, so the SoC may take the rest of that 3% (about 1.9% at 1.25 times full
-load) for its own grid and bumps. The release 1.2 figures come from the
-recorded sign-off run of its ECO build (runs/eco_output_crc.rst), the
+load) for its own grid and bumps. The release 1.3 figures come from the
+recorded sign-off run of the release build (runs/signoff.csv), its worst
+point on both rails a clock buffer at (226.0, 157.4) um. The release 1.2
+figures come from the recorded sign-off run of its ECO build (runs/eco_output_crc.rst), the
 release 1.1 figures from the whole sign-off run of its build
 (runs/power_recovery.rst), the release 1.0 figures from the release 1.0 run
 (commit 0df0925). In release 1.1 the worst
@@ -152,16 +162,88 @@ shift (scan shift)   blondin_sr_shift_slow.sdc,   test_mode and scan_en at 1, bo
                      blondin_sr_shift_fast.sdc    clocks at 100 MHz
 ==================== ============================ ===================================
 
-The block was closed with its port delays counted from the mean clock
-arrival at its port registers. The hand-off files give each delay as a
-number against the clock edge at the block's clock port, which is why they
-differ by corner. Each number is the budget moved by the clock arrival at a
-register near the mean at that corner, the late arrival for input setup and
-output hold and the early one otherwise. Against the block as sign-off
-times it, this is pessimistic at the video outputs by 70 to 75 ps, since
-sign-off's timer takes the reference register's late arrival for an output
-budget in setup, and by up to 17 ps at the APB outputs (*Hand-off views and
-their read-back*, Release 1.1 candidate).
+The block was closed with every port delay counted from the clock arrival
+at a register near the mean of its port registers. Sign-off's timer counts
+a ``-max`` delay from that register's late arrival and a ``-min`` delay from
+its early one. The hand-off SDC gives each delay as a number against the
+clock edge at the block's clock port, so the SoC needs neither the sign-off
+installation nor a pin inside the block.
+
+Each number is written so that the port's worst setup and hold slack under
+the hand-off SDC equals the slack that sign-off gives the block at that
+corner and in that mode. The writer times the final DEF in sign-off's own
+timer twice in one session, first with every budget counted from the clock
+port and then with the constraints as sign-off reads them, and moves each
+port's delay by the difference in its slack. Slack moves one for one with a
+port delay, so one pass is exact. A port without a constrained path is
+moved by the reference register's arrival in the same way. These are the
+scan ports in func mode, and in shift mode test_mode, scan_en,
+scan_in[1:15], scan_out[1:14] and the video outputs.
+
+On release 1.1's database every delay came out as its budget moved by the
+arrival of its clock's reference register, so no port path had a clock
+reconvergence credit:
+
+====== ======= ========== ========== ========== ==========
+clock  arrival func, SS   func, FF   shift, SS  shift, FF
+====== ======= ========== ========== ========== ==========
+clk    early   381.3 ps   214.6 ps   381.3 ps   214.6 ps
+clk    late    452.2 ps   251.8 ps   452.2 ps   251.8 ps
+pclk   early   87.4 ps    48.4 ps    87.4 ps    48.4 ps
+pclk   late    103.1 ps   57.0 ps    103.1 ps   57.0 ps
+====== ======= ========== ========== ========== ==========
+
+An input adds the arrival to its budget and an output subtracts it. At SS
+in func mode the video outputs get a ``-max`` delay of -72.2 ps, which is
+the 380 ps budget counted from the 452.2 ps late arrival. The SoC must take
+it as it stands, since it is the budget the block was closed to.
+
+====== ============== ========== ========== ========== ==========
+clock  ports          func, SS   func, FF   shift, SS  shift, FF
+====== ============== ========== ========== ========== ==========
+clk    vin_* max      792.2      591.8      3452.2     3251.8
+clk    vin_* min      381.3      214.6      381.3      214.6
+clk    vout_* max     -72.2      128.2      2547.8     2748.2
+clk    vout_* min     -381.3     -214.6     -381.3     -214.6
+pclk   APB in max     5103.1     5057.0     3103.1     3057.0
+pclk   APB in min     87.4       48.4       87.4       48.4
+pclk   APB out max    4896.9     4943.0     2896.9     2943.0
+pclk   APB out min    -87.4      -48.4      -87.4      -48.4
+====== ============== ========== ========== ========== ==========
+
+The figures are in ps. In shift mode test_mode, scan_en and scan_in[1:15]
+take the vin_* figures, scan_out[1:15] the vout_* figures, and scan_in[0]
+and scan_out[0] those of the APB ports. In func mode the scan ports hold
+the same kind of figure but are false.
+
+Read back in the timer from the hand-off netlist, its SPEF and the hand-off
+SDC, every port of the release build gave the block's slack to 0.01 ps, in
+both modes and at both corners (246 checks in func mode and 310 in shift
+mode at each corner, all 128 scan port checks among them). The block is
+timed there on the flow's extraction, which is the one handed off. On a copy
+of release 1.1's final database, the SDC of the release 1.2 scripts, which
+counted an output's setup budget from the early arrival and its hold budget
+from the late one, gave up to 76 ps less, and in shift mode up to 3.6 ps
+more at the video inputs. The largest difference, hand-off minus block, in
+each mode and at each corner of that database:
+
+===== ====== =================================== ==============================
+mode  corner release 1.2 scripts                 release 1.3 scripts
+===== ====== =================================== ==============================
+func  SS     -74.48 ps (vout_data[15] setup)     0.00 ps
+func  FF     -35.91 ps (vout_data[11] setup)     0.00 ps
+shift SS     -75.98 ps (scan_out[15] hold),      +0.01 ps (scan_in[0] setup)
+             +1.73 ps (vin_* hold)
+shift FF     -39.50 ps (scan_out[15] hold),      -0.01 ps (apb_pwdata[10] setup)
+             +3.60 ps (vin_* hold)
+===== ====== =================================== ==============================
+
+``make views-check`` fails when any port differs from the block by more
+than 10 ps, or reads more than 1 ps above it, in either mode at either
+corner, or when a scan port has no constrained path in shift mode, and
+writes the whole comparison to views-check/arcs.rst.
+
+The budgets themselves are these:
 
 ====== ========== ========== ============ ==============================================
 clock  max delay  min delay  environment  ports
@@ -184,15 +266,61 @@ the set_driving_cell lines are left out.
 Timing models
 -------------
 
-blondin_sr_slow.lib and blondin_sr_fast.lib describe func mode at SS and FF.
-Each was written in a session with its corner alone, from the extracted
-parasitics, and without the port driver, which the hand-off SDC adds. Their
-delay arcs carry no on-chip variation, so the SoC derates them once as it
-does its own cells. They keep the clock-to-output arcs of scan_out, which
-carries no meaning in mission mode and should be false at the SoC too.
+There is a model for each mode at each corner:
 
-Read with the hand-off SDC, the models gave the port slack of the hand-off
-netlist to within 3.6 ps (*Hand-off views and their read-back*).
+=========================== ======= =======
+file                        mode    corner
+=========================== ======= =======
+blondin_sr_func_slow.lib    func    SS
+blondin_sr_func_fast.lib    func    FF
+blondin_sr_shift_slow.lib   shift   SS
+blondin_sr_shift_fast.lib   shift   FF
+=========================== ======= =======
+
+Each was written in a session with its own mode and corner alone, because
+with several corners loaded the fast view takes the slow clock-to-output
+delays and hides hold misses at the next level. They are written from the
+extracted parasitics and from the constraints without set_driving_cell,
+since the hand-off SDC adds the port driver. Their delay arcs carry no
+on-chip variation, so the SoC derates them once as it does its own cells.
+A model is read with the hand-off SDC of its own mode and corner.
+
+Read in a wrapper of the block's ports with the hand-off SDC, the models of
+the release build gave every constrained port's slack to within 5.5 ps of
+the hand-off netlist (vin_eol hold at SS, both modes). Two differences
+remain:
+
+- rst_n and presetn are bounded by ``set_max_delay -ignore_clock_latency``.
+  The model turns that path into a setup arc that subtracts the
+  synchronizer's clock latency, so the model reads up to 203 ps (SS) and
+  112 ps (FF) more slack than the netlist there. The SoC should time the
+  reset pins from the netlist, or hold them to the bound without the model.
+- The func models keep the clock-to-output arcs of scan_out, which carries
+  no meaning in mission mode and should be false at the SoC too.
+
+Shift mode holds the scan flops' SE pins while the models are written, so
+the shift models carry the scan paths behind the clock gates (Scan, below).
+
+Abstract against release 1.2
+----------------------------
+
+The outline, the pins, their order and the ports stay as release 1.2 gave
+them. The rebuild places every signal pin where release 1.2's final DEF has
+it (flow/pin_placement.tcl, written from that DEF by scripts/frozen_pins.py).
+``make abstract-compare`` reads the new abstract and release 1.2's and
+compares the macro name, class, origin and SIZE, and for every pin in order
+its name, direction, use and shapes (layer and rectangle, to 0.1 nm).
+Obstructions are not compared. Any difference fails. Release 1.2's abstract
+is built from its tag (Hand-off files, below). ``make abstract-compare-bad``
+runs the comparison on four copies of the new abstract, with one pin shape
+moved by 24 nm, vin_eol and vin_sof swapped, the width grown by one site and
+vout_valid turned into an input, and fails unless each copy fails.
+
+On the release build the comparison passed against the abstract that a
+worktree of tag v1.2 wrote with ``make eco-views``, which equals byte for
+byte the one of release 1.2's release run: the outline, 162 pins in the same
+order and 311 shapes equal. Before the pins were frozen, 118 of them
+differed by the pin placer's choice on the rebuilt netlist.
 
 Resets
 ------
@@ -230,24 +358,42 @@ gates open, so with test_mode at 1 and scan_en at 0 (capture) the root gates
 stay open while each bank gate follows its enable.
 
 =========== ====== =========================== ==============
-chains      clock  length (flops), release 1.2 inversion
+chains      clock  length (flops), release 1.3 inversion
 =========== ====== =========================== ==============
 0           pclk   96                          none
-1 to 15     clk    616, but 615 in chains 1    none
-                   and 8, 618 in chain 13,
-                   662 in chain 11 and 663 in
-                   chain 15
+1 to 15     clk    605 to 638                  none
 =========== ====== =========================== ==============
 
-The lengths were traced from scan_out back to scan_in on the hand-off
-netlist of release 1.2's ECO build by the scan shift own check, 9,429 scan
-flops in all. Release 1.1 had 616 flops in every clk chain but chains 1 and
-8 (615), and 9,334 in all: the ECO put the CRC unit's flops into chains 11
-and 15 and two register-file flops into chain 13. A chain gives at scan_out
-the bit that entered its scan_in a chain length earlier, so loading every
-chain takes 663 shift cycles (616 in release 1.1). The hand-off holds shift-mode
-constraints only. Scan capture was not simulated and no test patterns are
-delivered.
+Since release 1.3 the chains are stitched after the clock tree, in the order
+of the tree's leaves, gates and branches, so that neighbours share their clock
+(*Blondin-SR floorplan and power grid*, Scan order). The clk chains hold 619,
+623, 624, 623, 614, 636, 624, 605, 631, 623, 614, 619, 638, 612 and 628 flops
+(chains 1 to 15), 9,429 scan flops in all with chain 0, as the flow's chain
+report of the release build gives them. A chain gives at scan_out the bit that
+entered its scan_in a chain length earlier, so loading every chain takes 638
+shift cycles (663 in release 1.2). The spare flops are on no chain. The
+hand-off holds shift-mode constraints only. Scan capture was not simulated and
+no test patterns are delivered.
+
+In shift mode the constraints hold test_mode and scan_en at 1 on the ports.
+In OpenSTA, and in a timer that reads the kit's ICG cell the same way, a gate
+whose SE is held at 1 passes only the falling clock edge, which leaves every
+register behind a gate unclocked. The block's own sessions therefore hold the
+loads of the two ports (the scan flops' SE pins) instead of the ports when
+they time shift mode, and leave the gates' SE free, so that the gates pass the
+clock. An SoC timed that way at its level must do the same.
+
+Spare cells
+-----------
+
+The block carries 707 spare cells in 37 islands for metal-only fixes: one
+island in every tile of a grid of at most 50 um over the core where a spot is
+free, and one every 50 um along each SRAM pin channel (*Blondin-SR floorplan
+and power grid*, Spare cells). Their inputs and flop clocks hang on a TIELO
+cell, their outputs are open, and they draw leakage only. They are named
+``spare_<island>_<kind><index>``, so a later ECO finds them by query
+(``spare_*_dff*`` for the flops). They are ordinary cells in the rows, in the
+LVS netlist and the GDS, and the timing models do not see them.
 
 Power by mode
 -------------
@@ -255,43 +401,46 @@ Power by mode
 The figures are power at SS, 0.63 V, 100 C, from gate-level simulations of
 the testbench on the final netlist with extracted parasitics, without
 glitches, each run ending with the testbench passing. All but the last row
-are standard cells alone. The release 1.2 figures come from the own checks
-of its release run on the ECO build's views, the release 1.1 figures from
-the own checks on the views of its build (runs/power_recovery.rst), the
-release 1.0 figures from the release 1.0 run (commit 0df0925).
+are standard cells alone. The release 1.3 figures come from the own checks
+on the views of the release build (runs/release_1_3.rst), release 1.2's
+from the own checks of its release run on the ECO build's views, release
+1.1's from the own checks on the views of its build (runs/power_recovery.rst)
+and release 1.0's from the release 1.0 run (commit 0df0925).
 
-==================== ================================= ============== ============== ============== ===== ========
-mode                 activity                          release 1.2    release 1.1    release 1.0    limit unknown
-                                                       (mW, of full)  (mW, of full)  (mW, of full)        nets, 1.2
-==================== ================================= ============== ============== ============== ===== ========
-full load            workload run, an active and a     16.04          15.87          24.68                1.3% and
-                     blanking window weighted 0.873                                                       2.5%
+==================== ================================= ============== ============== ============== ============== =====
+mode                 activity                          release 1.3    release 1.2    release 1.1    release 1.0    limit
+                                                       (mW, of full)  (mW, of full)  (mW, of full)  (mW, of full)
+==================== ================================= ============== ============== ============== ============== =====
+full load            workload run, an active and a     16.04          16.04          15.87          24.68
+                     blanking window weighted 0.873
                      and 0.127 by their share of the
                      line
-bicubic-only         bicubic run, 600 cycles in a line 3.75, 23.3%    3.61, 22.7%    7.32, 29.6%    35%   2.5%
+bicubic-only         bicubic run, 600 cycles in a line 3.72, 23.2%    3.75, 23.3%    3.61, 22.7%    7.32, 29.6%    35%
                      of the fifth frame
-idle after traffic   lost_source run, 700 cycles from  0.86, 5.3%     0.84, 5.3%     2.18, 8.8%     12%   2.5%
+idle after traffic   lost_source run, 700 cycles from  1.03, 6.4%     0.86, 5.3%     0.84, 5.3%     2.18, 8.8%     12%
                      1,300 edges after the last pixel
                      of a full-load frame
-idle from reset      idle run, 4,000 cycles after the  0.81, 5.1%     0.80, 5.0%     2.10, 8.5%     12%   53.2%
+idle from reset      idle run, 4,000 cycles after the  0.94, 5.9%     0.81, 5.1%     0.80, 5.0%     2.10, 8.5%     12%
                      start-up reads
-full load with SRAMs workload run, in the sign-off     33.40          33.31          41.25
+full load with SRAMs workload run, in the sign-off     33.19          33.40          33.31          41.25
                      power check
-==================== ================================= ============== ============== ============== ===== ========
+==================== ================================= ============== ============== ============== ============== =====
 
-Release 1.2 also bounds idle at 0.90 mW and bicubic-only at 3.91 mW, and
-its standard cells at full load at 16.37 mW here and 13.28 mW in the
-sign-off power check (12.86 mW). Idle is judged on the higher of its two
-windows. ``make power-ratio`` (``make eco-power-ratio`` for release 1.2)
+Release 1.3 also bounds idle at 0.90 mW, bicubic-only at 3.91 mW and its
+standard cells at full load at 16.04 mW here and 12.86 mW in the sign-off
+power check (12.83 mW). Idle misses its bar: the logic's leakage in idle
+rose by 0.13 mW with the rebuild's SLVT cells (README, Open). In the idle
+window from reset 52.5% of the nets are unknown, so that row is a low
+estimate.
+
+Idle is judged on the higher of its two windows. ``make power-ratio``
 measures the first four rows again from the hand-off netlist and the slow
 SPEF, ``make sram-enables`` counts the SRAM enables in the same windows (no
 SRAM enabled in either idle window, no feature or weight SRAM in
 bicubic-only), and the sign-off power check (``make signoff``) gives the
 last row. The windows are described in *Own checks*, Power runs on the
-passing testbench. In the last row the SRAMs count 20.53 mW (20.38 mW in
-release 1.0) at the specification's figures and their pins. The ECO adds
-0.17 mW at full load, and in idle, where the new unit takes no clock, 0.02 mW
-of leakage.
+passing testbench. In the last row the SRAMs count 20.36 mW (20.53 mW in
+release 1.2) at the specification's figures and their pins.
 
 What rests on an estimate
 -------------------------
@@ -311,11 +460,17 @@ What rests on an estimate
 Hand-off files
 --------------
 
-All lie under build/. Release 1.2's lie under build/eco with the names
-below (final.gds and views/), written by ``make eco-gds eco-views`` from
-the ECO's final database and read back by ``make eco-views-check``. Release
-1.1's lie under build/blondin_sr, and ``make views`` writes them from its
-final database. ``make views-check`` reads each back.
+All lie under build/blondin_sr, written by ``make gds views`` from the final
+database and read back by ``make views-check``. Release 1.2's files are built
+from tag v1.2 (commit cc3ecc2) in a worktree of its own, which also gives the
+abstract that ``make abstract-compare`` holds release 1.3's to:
+
+.. code-block:: sh
+
+   git worktree add build/release_1_2/src v1.2
+   make -C build/release_1_2/src eco-views THREADS=4
+   mkdir -p build/release_1_2/views
+   cp build/release_1_2/src/build/eco/views/blondin_sr.lef build/release_1_2/views/
 
 =============================================== =================================== ===========
 file                                            content                             make target
@@ -324,15 +479,19 @@ blondin_sr/final.gds                            layout, SRAM cells empty        
 blondin_sr/views/blondin_sr.lef                 abstract with the M8 and M9 pins    views
 blondin_sr/views/blondin_sr.v                   netlist without fill, decap, taps   views
 blondin_sr/views/blondin_sr_lvs.v               netlist with them and supplies      views
-blondin_sr/views/blondin_sr_slow.lib            timing model, func mode, SS         views
-blondin_sr/views/blondin_sr_fast.lib            timing model, func mode, FF         views
+blondin_sr/views/blondin_sr_func_slow.lib       timing model, mission mode, SS      views
+blondin_sr/views/blondin_sr_func_fast.lib       timing model, mission mode, FF      views
+blondin_sr/views/blondin_sr_shift_slow.lib      timing model, scan shift, SS        views
+blondin_sr/views/blondin_sr_shift_fast.lib      timing model, scan shift, FF        views
 blondin_sr/views/blondin_sr_slow.spef           parasitics                          views
 blondin_sr/views/blondin_sr_fast.spef           the same extraction                 views
 blondin_sr/views/blondin_sr_func_slow.sdc       constraints, mission mode, SS       views
 blondin_sr/views/blondin_sr_func_fast.sdc       constraints, mission mode, FF       views
 blondin_sr/views/blondin_sr_shift_slow.sdc      constraints, scan shift, SS         views
 blondin_sr/views/blondin_sr_shift_fast.sdc      constraints, scan shift, FF         views
-views-check/arcs.rst                            port timing of the block and views  views-check
+views-check/arcs.rst                            worst slack at every port, block    views-check
+                                                against hand-off views
+abstract-compare/compare.log                    abstract against release 1.2's      abstract-compare
 =============================================== =================================== ===========
 
 The netlists use the kit's standard cells in three thresholds and the two

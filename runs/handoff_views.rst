@@ -303,3 +303,81 @@ difference of the same kind between the block and the hand-off constraints:
 at vout_valid in setup at SS the block reads 242.87 ps and the netlist with
 the hand-off constraints 174.22 ps (``arcs: PASS``).
 
+
+Release 1.3
+-----------
+
+Release 1.3 asked for three things of the views: timing models of shift mode
+beside those of mission mode, hand-off constraints that give every port the
+slack that sign-off gave the block (within 10 ps, both modes, both corners),
+and an abstract equal to release 1.2's.
+
+Hand-off constraints. The writer now runs in OpenROAD's timer on the final
+DEF, one session a mode and corner. It times every port twice, once with all
+budgets counted from the clock port and once with the block's constraints,
+and moves each port's delay by the difference. Slack moves one for one with
+a port delay, so one pass is exact. On a copy of release 1.1's final
+database, the largest difference between the hand-off views and the block,
+over 246 checks in func mode and 206 in shift mode a corner:
+
+===== ====== ===================================== ==================
+mode  corner release 1.2 scripts                   release 1.3 scripts
+===== ====== ===================================== ==================
+func  SS     -74.48 ps (vout_data[15] setup)       0.00 ps
+func  FF     -35.91 ps (vout_data[11] setup)       0.00 ps
+shift SS     -75.98 ps (scan_out[15] hold)         +0.01 ps
+shift FF     -39.50 ps (scan_out[15] hold)         -0.01 ps
+===== ====== ===================================== ==================
+
+Shift mode. The kit's ICG cell passes only its falling clock edge in OpenSTA
+when SE is held at 1, so with shift.sdc's case analysis on test_mode and
+scan_en every register behind a gate was unclocked in the sessions that write
+and check the views. On the release 1.3 trial layout (trial c4), the block's
+shift-mode timing had constrained paths at 103 of the 158 ports that are not
+clocks, and at 2 of the 32 scan ports. The sessions now hold the scan flops'
+SE pins and leave the gates' SE free. The block then has paths at 156 ports,
+all 32 scan ports among them (test_mode and scan_en have none, as in
+sign-off), and views-check fails on a scan port without a path. Its twin reads
+a copy of shift.sdc that holds the two ports from a file of its own and must
+fail there: it gave 8 of 128 scan port checks constrained and 120 failures.
+
+The models were written one session a mode and corner. Against the hand-off
+netlist they read within 5.9 ps in func mode, but at scan_in[11] the shift
+model read 10.83 ps less setup slack at SS (7.87 ps at FF), over the 10 ps
+bound, because the model lumps the port's long net (25.1 fF) into the pin.
+Timed with sign-off's own extraction instead of the flow's, the block's port
+slacks of that layout moved by up to 22 ps, and then agreed with the sign-off
+run's shift reports to within 0.04 ps at SS.
+
+Abstract. ``make abstract-compare`` against release 1.2's abstract, written
+by a worktree of tag v1.2 with ``make eco-views`` (byte for byte that of its
+release run), first failed on the rebuild: the pin placer had moved 118 pins
+of the rebuilt netlist. The pins are now placed from release 1.2's final DEF.
+
+Scan ports. The chains' ends lay up to 307 um of wire from their pins, and
+the shift model lumps a port's net into the pin, so each scan port now gets
+a buffer beside its pin once the chains are stitched again.
+
+On the release build (its final DEF equal byte for byte to that of the
+candidate build cand6, on which these ran), ``make views views-check
+abstract-compare`` passed:
+
+::
+
+    arcs: func at slow, largest hand-off minus block 0.01 ps (apb_prdata[9] hold), model minus netlist 5.53 ps (vin_eol hold)
+    arcs: func at fast, largest hand-off minus block -0.01 ps (apb_paddr[5] setup), model minus netlist -4.03 ps (vin_eol setup)
+    arcs: shift at slow, largest hand-off minus block 0.01 ps (apb_pwdata[26] setup), model minus netlist 5.53 ps (vin_eol hold)
+    arcs: shift at fast, largest hand-off minus block 0.01 ps (apb_pwdata[23] setup), model minus netlist -4.03 ps (vin_eol setup)
+    arcs: 128 of 128 scan port checks constrained in the block in shift mode
+    arcs: PASS, hand-off constraints within 10.0 ps of the block at every port and at most 1.0 ps above it, models within 10.0 ps of the netlist
+    abstract-compare: PASS, outline, 162 pins in the same order, their directions, uses and 311 shapes equal
+
+The reset pins are left out of the model comparison, since the model turns
+their ``set_max_delay -ignore_clock_latency`` bound into a setup arc (up to
+203 ps more slack than the netlist at SS). ``make views`` took about 13
+minutes with four threads, most of it in the hand-off constraint writer's
+two timings of every port.
+
+Not checked: the block's port slacks on sign-off's own extraction, which on
+a trial layout differed from the flow's by up to 22 ps, and any SoC-level
+timing with these views.

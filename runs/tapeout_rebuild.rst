@@ -143,3 +143,37 @@ What the table shows:
   the weight branch sets the latency.
 - Hold margin 12 ps at FF in place of 15 ps (trial h12 on cand2's placement)
   gave 3,633 hold cells against 3,550, so the margin stays.
+
+Idle power
+----------
+
+The release candidate (build cand6, the release build byte for byte) passed
+sign-off with every goal, and every own check but one: idle drew 1.028 mW of
+standard cells after a lost source against release 1.3's bar of 0.90 mW
+(release 1.2: 0.858 mW). Its groups against release 1.2's in that window:
+
+=============== ============= ============= =======
+group           release 1.2   release 1.3   change
+=============== ============= ============= =======
+sequential      0.281 mW      0.285 mW      +0.004
+combinational   0.229 mW      0.358 mW      +0.129
+of it leakage   0.195 mW      0.324 mW      +0.129
+clock           0.348 mW      0.385 mW      +0.037
+=============== ============= ============= =======
+
+The logic's leakage is the cause. The rebuild's setup repairs left 2,522
+SLVT cells where release 1.2 had 1,167, and idle holds still while they
+leak. Two attempts, each on the candidate's databases:
+
+- Threshold recovery on the routed database (``repair_timing
+  -recover_power 100`` with sizes and places kept, in the ECO stage)
+  swapped 102 SLVT cells to slower ones and took setup from +97 to +63 ps in
+  the flow. The leakage barely moved, and the change was not kept.
+- SLVT kept out of the layout's repairs, as synthesis keeps it out (trial
+  nosl, from the candidate's floorplan): setup +53.7 ps, no SLVT cell, and
+  sign-off's leakage at full load fell from 0.284 to 0.146 mW. But the tree
+  builder came out in its 571-leaf mode, and clock power rose to 3.88 mW and
+  standard cells to 13.07 mW, over both goals, so it was not taken for the
+  release.
+
+Idle stays open, in signoff/pending, with the candidate's figure.
