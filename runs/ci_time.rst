@@ -209,6 +209,27 @@ job:
 The new step takes 65 s and ends before placement does. The lockstep now
 covers twelve runs.
 
+Release 1.3
+-----------
+
+The patched-bench step left CI with release 1.2's ECO, since the bench runs on
+rtl/ itself. A clean clone of commit fc49e33 ran ``.ci/run`` with no HOME and
+THREADS=3, beside the release run of release 1.3 on the same machine:
+
+::
+
+    function-checks      05:50:51     349     706  pass
+    gating-lockstep      05:50:51      17     139  pass
+    place                05:51:18      37      80  pass
+    equivalence          05:51:56      43      48  pass
+    early                05:51:56     404     504  pass
+    make ci took 469 s
+
+The early checks and the function checks, each on three threads, set the
+time. An earlier clone (commit 95e079f) failed the lockstep, whose runs now
+read the output CRC registers that release 1.0 answers with PSLVERR; the
+lockstep leaves those reads out since commit bab6aab.
+
 Not measured
 ------------
 

@@ -804,3 +804,52 @@ Not checked
   the core size, which equals the frozen one.
 - The clock report shows the CRC registers' arrival but judges no bound of
   its own. The port register bound is sign-off's.
+
+Release 1.3
+-----------
+
+Release 1.3 adds three own checks, each with a failing twin, and changes two:
+
+- ``hold-cells`` classes every hold cell of the final netlist by the endpoint
+  it feeds (scan input, other flop D, crossing, SRAM input, output port) and
+  fails above 3,510 cells or on a cell it cannot class. Its twin adds hold
+  cells on scan inputs until the count is one over, and hangs one hold cell
+  on nothing; both must fail.
+- ``check-floorplan-final`` runs the floorplan check on the final DEF, whose
+  chains were stitched again after the clock tree and whose lead repeaters
+  stand. With the spare rules it holds the islands to the 50 um pitch over
+  every logic cell, their kits, the 2% share, their ties, their keep-outs
+  and the chains. Its twin is the floorplan check's damaged case on the
+  final DEF.
+- ``abstract-compare`` holds the abstract to release 1.2's (doc/integration.rst,
+  Abstract against release 1.2), with four damaged copies as its twin.
+- ``scan-shift`` counts spare flops apart, and its twin adds a spare flop on
+  a chain and a scan flop taken off one.
+- ``power-ratio`` holds full load to 16.04 mW, idle to 0.90 mW and
+  bicubic-only to 3.91 mW beside the specification's ratios.
+- ``views-check`` compares all four models and fails on a port more than
+  10 ps off the block or a scan port without a path in shift mode.
+
+On the candidate build cand6, whose final DEF the release run rebuilt byte
+for byte, ``make own-check-steps`` with the final views gave:
+
+===================== ========== =====================================================
+check                 verdict    figure
+===================== ========== =====================================================
+scan-shift            pass       16 chains, 96 and 605 to 638 flops, 75 spare flops off
+fourstate             pass
+power-ratio           FAIL       full 16.038 mW, bicubic 3.715 mW (23.2%), idle
+                                 1.028 mW (6.4%) against 0.90 mW
+sram-enables          pass
+slvt-share            pass       5.59%
+utilization           pass       52.0% at the floorplan, 52.39% on the final DEF
+clock-report          pass
+hold-cells            pass       3,141
+check-floorplan-final pass       27 rules, 707 spares (1.57%) in 37 islands
+views-check           pass       0.01 ps hand-off to block, 5.5 ps model to netlist
+abstract-compare      pass       162 pins, 311 shapes
+gating-lockstep       pass       12 runs
+commit-race           pass
+===================== ========== =====================================================
+
+The twins ran in the release run (runs/release_1_3.rst).
