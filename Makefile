@@ -35,7 +35,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 export BUILD_DIR
 
 .PHONY: all libs synth synth-units floorplan place cts route final gds views equivalence early signoff \
-        check-floorplan check-floorplan-bad clock-report picture sram-power report ci-flow ci function-checks model-test clean
+        check-floorplan check-floorplan-bad clock-report picture picture-placed sram-power report ci-flow ci function-checks model-test clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -143,6 +143,11 @@ clock-report: $(FINAL_DB)
 picture: $(FINAL_DEF)
 	klayout -zz -rd def_file=$(FINAL_DEF) -rd lefs="$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))" \
 	    -rd out=doc/layout.png -r scripts/spares_picture.py
+
+# Picture of the placement for the floorplan document.
+picture-placed: $(PLACED_DEF)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_picture.tcl
 
 # SRAM POWER VIEWS
 # Sign-off reads these copies, without the kit's internal and leakage power,

@@ -46,7 +46,7 @@ start fill and decap cells removed       766
 start cells moved or resized             0
 ======================================== ======
 
-The new cells are drawn in red in doc/layout_eco.png.
+The new cells are drawn in red in doc/layout_eco.png, which stays at tag v1.2 with its script.
 
 - Placement. Each new cell starts at the weighted mean of the pins it
   connects to, and the CRC unit is held to a box east of the output SRAM
