@@ -842,7 +842,7 @@ power-ratio           FAIL       full 16.038 mW, bicubic 3.715 mW (23.2%), idle
                                  1.028 mW (6.4%) against 0.90 mW
 sram-enables          pass
 slvt-share            pass       5.59%
-utilization           pass       52.0% at the floorplan, 52.39% on the final DEF
+utilization           pass       51.44% at the floorplan, 52.39% on the final DEF
 clock-report          pass
 hold-cells            pass       3,141
 check-floorplan-final pass       27 rules, 707 spares (1.57%) in 37 islands

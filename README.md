@@ -6,12 +6,63 @@ takes 1080p60 luma (10 bits, one pixel every eight core cycles) and sends
 base image, and a fused stack of three 3x3 INT8 convolutions, computed on a
 time-shared array of 56 MAC lanes, adds a residual to each of the four
 sub-pixel phases. The block is one flat level, `blondin_sr`, in ASAP7 at
-1.188 GHz, with ten SRAMs and 47,204 cells after layout. Every register bank
+1.188 GHz, with ten SRAMs and 45,151 cells after layout. Every register bank
 has its own clock gate, so registers are clocked only when they load.
 Software loads double-buffered weights and parameters over APB, and reads a
-CRC-32 of every complete output frame for system test.
+CRC-32 of every complete output frame for system test. Islands of spare cells
+stand ready for metal-only fixes.
 
-<img src="doc/layout_eco.png" width="360" alt="layout of release 1.2, the cells that its ECO added in red">
+<img src="doc/layout.png" width="360" alt="layout of release 1.3, spare islands in red, clock tree in green, SRAMs in blue">
+
+## Release 1.3
+
+Release 1.3 is the tapeout database, commit 3217746 (tag v1.3). Its RTL
+is release 1.2's, with the output CRC patch folded into rtl/ and the
+testbench, and the block is synthesized and laid out again from that one
+tree in the same outline, with release 1.2's pins, ports and grid
+(doc/specification.rst, Tapeout database; doc/floorplan.rst, Release 1.3
+rebuild). The plan was reviewed before the flow changed (S1 to S6 in
+doc/design_review.rst). Against release 1.2 the rebuild:
+
+- shortens the clock tree: sized clock gates, larger trunk cells, shared
+  SRAM lead branches, the weight root gate beside its SRAMs and a skew
+  bound of 45 ps take the mean clock arrival at SS from 462 to 418 ps and
+  the clock power from 3.70 to 3.44 mW;
+- stitches the scan chains again after the clock tree, by clock leaf, gate
+  and branch, which takes the hold cells from 5,585 to 3,141;
+- places 707 spare cells in 37 islands, one on a grid of at most
+  50 um and one every 50 um along each SRAM pin channel, with the kit for the
+  cut-line repair of the output store split over the two islands beside its
+  registers;
+- adds timing models of shift mode and hand-off constraints that give every
+  port the slack that the block was closed to.
+
+A clean checkout of that commit ran `make signoff RELEASE=1`, which rebuilt
+every result from synthesis to GDS with the hand-off views, ran the sign-off
+command with the release bars and every own check with its failing twin
+(runs/release_1_3.rst):
+
+    SIGNOFF PASS blondin_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+    power-ratio          05:51:08    1060    2587  FAIL
+    views-check-bad      06:24:03    1140    3020  pass
+    make signoff took 64 min 56 s
+
+The sign-off command passed with the release bars: every check, goals 13 of
+13 (setup, hold, clock latency, clock power, clock slew, standard-cell power,
+drop and the locked limits' own) and the record 19 of 19. Every own check
+and every failing twin passed but one. The power-ratio check fails on idle,
+1.028 mW against release 1.3's bar of 0.90 mW (Status, Open), which stands
+in signoff/pending, so `make signoff` ends failed. Release 1.3 is signed off
+by the sign-off command and by every own check but that one, and the idle
+bar is open.
+
+Release 1.2's ECO scripts, patch and configuration left the tree with this
+release. Tag v1.2 (commit cc3ecc2) still builds release 1.2: a worktree of
+it ran `make eco-views` and wrote a final DEF and an abstract equal byte for
+byte to those of its release run. Its sign-off lock check now fails, since
+the lock holds the folded tree (`signoff lock` on that worktree: "5 of 24
+locked files are missing or changed: rtl/blondin_sr.v, rtl/output_crc.v,
+rtl/regs.v, tb/blondin_sr_tb.sv, tb/sr_model.sv").
 
 ## Release 1.2
 
@@ -19,18 +70,19 @@ Release 1.2 is commit cc3ecc2 (tag v1.2). It adds OUTPUT_CRC and
 OUTPUT_FRAMES, a CRC-32 and a count of every complete output frame, read
 over APB (interface document, Output frame CRC). The change was reviewed
 before its RTL was written (C1 to C4 in doc/design_review.rst) and is a
-functional ECO on release 1.1's routed database:
+functional ECO on release 1.1's routed database, whose files are at tag
+v1.2:
 
-- rtl/ stays at release 1.1, and make still builds release 1.1's final DEF
+- rtl/ stayed at release 1.1, and make built release 1.1's final DEF
   byte for byte (`make eco-start-check`, runs/eco_output_crc.rst);
-- the RTL and testbench change is eco/output_crc.patch, which make applies
-  to a copy in build/eco/src and synthesizes in full as the reference
+- the RTL and testbench change was eco/output_crc.patch, which make applied
+  to a copy in build/eco/src and synthesized in full as the reference
   netlist;
-- eco/output_crc.tcl adds the new logic to release 1.1's final database:
+- eco/output_crc.tcl added the new logic to release 1.1's final database:
   775 cells beside the output registers and the register file, with no
   start cell moved or resized, 766 fill and decap cells taken from under
   them, and 890 of the start's 52,267 nets routed again;
-- signoff/blondin_sr_eco.toml signs it off with the same locked limits, a
+- signoff/blondin_sr_eco.toml signed it off with the same locked limits, a
   `[frozen]` table against release 1.1's final DEF and release 1.2's goals.
 
 A clean checkout of that commit ran `make signoff RELEASE=1`, which rebuilt
@@ -44,12 +96,11 @@ with its failing twin, and passed (runs/release_1_2.rst):
     eco-views-check-bad  22:34:00       1       1  pass
     make signoff took 77 min 26 s
 
-Release 1.2 is signed off, and every target of the release is met. The
+Release 1.2 was signed off, and every target of the release was met. The
 first whole sign-off run of the ECO read hold at FF 1.1 ps short of the
 10 ps target, with the parasitics of 201 new nets lost to a naming fault of
 the ECO; the fix of the names and more hold margin on the new logic closed
-it (runs/eco_output_crc.rst). Nothing is pending, so signoff/pending does
-not exist.
+it (runs/eco_output_crc.rst).
 
 ## Release 1.1
 
@@ -95,6 +146,29 @@ rtl/clock_gate.v and others that the clock gating changed). The lock no
 longer holds the testbench. A checkout of release 1.1's commit passes it.
 
 ## Targets
+
+### Release 1.3
+
+Figures come from release 1.3's release run (build/signoff-full of the clean
+checkout of 3217746) and its own checks.
+
+| target | bar | release 1.3 | source |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS for blondin_sr with --release, the lock included | SIGNOFF PASS, 30 checks passed, goals 13 of 13, record 19 of 19 | sign-off command |
+| setup, SS, func and shift | at least +35 ps | +107.5 ps (func), +547.3 ps (shift) | sign-off goals |
+| hold, FF, both modes | at least +10 ps | +14.3 ps | sign-off goals |
+| hold cells in the final layout | at most 3,510 (release 1.0's) | 3,141: scan input 981, other flop D 1,325, crossing 484, SRAM input 121, output port 230 | own check hold-cells |
+| mean clock latency at SS | at most 0.427 ns (release 1.1: 0.462) | 0.418 ns | sign-off goal clock_latency_ns |
+| clock power at sign-off | at most 3.69 mW (release 1.1's) | 3.44 mW | sign-off goal clock_power_mw |
+| clock pin slew at TT | at most 54 ps (release 1.2: 55.0) | 34.0 ps | sign-off goal clock_slew_ps |
+| spare cells | islands on a pitch of at most 50 um over the logic, the cut-line fix held by the nearest island, at most 2% of cells | 707 cells (1.57%) in 37 islands, every logic cell within 32.8 um of one; the repair kits 9.1 and 7.5 um from their registers' means | own check check-floorplan and check-floorplan-final |
+| standard cells at full load | at most 12.86 mW at sign-off and 16.04 mW in the power ratio | 12.83 mW, 16.04 mW (16.038) | sign-off goal, own check power-ratio |
+| idle | at most 0.90 mW and 12% of full load | **missed**: 1.028 mW after a lost source (6.4%), 0.943 mW from reset | own check power-ratio |
+| bicubic-only | at most 35% of full load and 3.91 mW | 3.715 mW, 23.2% | own check power-ratio |
+| static drop at full load | at most 2.2% per rail | VDD 0.84%, VSS 0.89% | sign-off goal ir_drop_pct |
+| SLVT share | at most 28% | 5.59% | own check slvt-share |
+| die area, pins, ports | as release 1.2 | 73,883 um2; outline, 162 pins in order and 311 shapes equal to release 1.2's | sign-off goal die_area_um2, own check abstract-compare |
+| throughput, output line lag | unchanged | 8 and 2 cycles a pixel, 3.45 line times | sign-off goals, workload run |
 
 ### Release 1.2
 
@@ -162,11 +236,8 @@ shares in runs/own_checks.rst and runs/power_recovery.rst).
 `make views` writes them from the final database, and `make views-check` reads
 each back (runs/handoff_views.rst). doc/integration.rst gives the SoC team
 what the block needs: bump alignment, supply current, clocks, port budgets,
-resets, scan and power by mode.
-
-Release 1.2's views lie under build/eco with the same names, written by `make
-eco-gds eco-views` and read back by `make eco-views-check`; release 1.1's lie
-under build/blondin_sr.
+resets, scan, spare cells and power by mode. `make abstract-compare` holds the
+abstract to release 1.2's, built from tag v1.2 as doc/integration.rst shows.
 
 | view | file under build/blondin_sr | make target |
 | --- | --- | --- |
@@ -174,7 +245,7 @@ under build/blondin_sr.
 | abstract with pins, M1 to M7 obstructions and the M8/M9 grid | views/blondin_sr.lef | views |
 | gate netlist without physical cells | views/blondin_sr.v | views |
 | gate netlist with them, for LVS | views/blondin_sr_lvs.v | views |
-| timing models, mission mode, SS and FF | views/blondin_sr_slow.lib, views/blondin_sr_fast.lib | views |
+| timing models, mission and shift mode, SS and FF | views/blondin_sr_{func,shift}_{slow,fast}.lib | views |
 | parasitics | views/blondin_sr_slow.spef (and _fast, the same extraction) | views |
 | constraints, func and shift, SS and FF, sourcing nothing | views/blondin_sr_{func,shift}_{slow,fast}.sdc | views |
 
@@ -184,90 +255,86 @@ Closed:
 
 - Specification, interface and design review (doc/), with each review finding
   covered by a testbench run, an own check or a sign-off check. The clock
-  gating of release 1.1 (G1 to G11) and the output CRC of release 1.2 (C1 to
-  C4 in doc/design_review.rst) were each reviewed before their RTL was
-  written, and their findings are fixed.
+  gating of release 1.1 (G1 to G11), the output CRC of release 1.2 (C1 to
+  C4) and the tapeout rebuild of release 1.3 (S1 to S6 in
+  doc/design_review.rst) were each reviewed before the work they cover.
 - RTL at mission size with 56 MAC lanes, frozen at commit 5fa13c1, with the
-  line-start fix of commit fea8fc6 (release 1.0), then the bank clock gates and
-  the COMMIT fix of release 1.1, each rebuilt from synthesis in the fixed
-  outline. rtl/ is locked at release 1.1. Release 1.2's output CRC is a patch
-  on a copy (eco/output_crc.patch) and a functional ECO on release 1.1's
-  routed database, which the unchanged tree still builds byte for byte.
+  line-start fix (release 1.0), the bank clock gates and the COMMIT fix
+  (release 1.1) and the output CRC (release 1.2, folded into rtl/ in release
+  1.3). rtl/ and the testbench are locked as release 1.2's patch left them.
 - The testbench, written from the specification with a bit-exact reference
-  model, passes all twelve runs on release 1.1's RTL, and its release 1.2
-  form passes them on the patched RTL, reading back every complete frame's
-  CRC and count in every run. Coverage is 100% of lines and 99.5% of
-  branches in both configurations.
-- Own checks of the power features: `gating-lockstep` runs all twelve
-  testbench runs with release 1.0's RTL bound beside the design and compares
-  every output port, 130 register banks and 61 gate enables at every edge,
-  the four-state run requires every gate enable known after reset (128 gates
-  in release 1.2), and `commit-race` sweeps a COMMIT write across the take of
-  a pending COMMIT. Each has a failing twin, and all run in CI and in `make
-  signoff`.
-- Every own check runs on release 1.2's build as on release 1.1's, each with
-  its failing twin (mk/eco_checks.mk).
-- Flow from synthesis to GDS and hand-off views, driven by make, with scan,
-  clock tree, routing and a scripted ECO stage, in the outline fixed at RTL
-  freeze (core 308.772 x 231.660 um), and release 1.2's ECO with its own GDS
-  and views.
-- Power grid: bumps centred on the core give each rail 30, and M9 bundles
-  under each bump column over alternating M8 straps (runs/power_grid.rst,
-  doc/floorplan.rst).
+  model, passes all twelve runs and reads back every complete frame's CRC and
+  count. The lockstep with release 1.0 and the COMMIT race run in CI and in
+  `make signoff`, each with its failing twin.
+- Flow from synthesis to GDS and hand-off views, driven by make, in the
+  outline fixed at RTL freeze (core 308.772 x 231.660 um) with the pins
+  frozen at release 1.2's: scan chains stitched again after the clock tree,
+  a clock tree of sized gates and shared SRAM lead branches, spare islands,
+  routing and a scripted ECO stage.
+- Own checks of release 1.3, each with its failing twin: hold cells by class
+  (`hold-cells`), the floorplan check on the final layout with the spare
+  rules (`check-floorplan-final`), the scan shift check that counts spare
+  flops apart, the abstract against release 1.2's (`abstract-compare`) and
+  the views read-back at every port in both modes.
 - CI (`make ci`) runs its steps side by side and prints a table of step times
   (runs/ci_time.rst).
 
 Open:
 
-- Seven mutants survive the mutant check in both configurations, which
-  pass at 27 of 30 and 16 of 20 (release 1.1 before the shallow_shift run: 26
-  and 16). None lies in the new CRC unit. Three only open a clock gate more
-  often, and four change a value that no output or register read uses; the
-  lockstep with release 1.0 catches five of the seven (tb/README.rst). The
-  shallow_shift run now catches the layer 2 requantization bit that release
-  1.1 left unchecked.
-- One survivor holds the output shift gates open on every edge
-  (``sum_after[1]`` stuck at 1). It costs the clock of 504 flops at full load.
-- A source whose line period falls below ``floor(P/2) + 4*WIDTH + 4`` after a
-  line of period ``P`` gets a cut odd output line, and the line after it
-  carries wrong pixels, because a read in flight lands in the output store's
-  prefetch buffer after the next line cleared it. The block sets no STATUS
-  bit for it, and the frame's CRC does not load. The interface now states the
-  input rule and leaves that line undefined. Release 1.1's output store has
-  the same behaviour, and its RTL is locked.
+- Idle draws 1.028 mW of standard cells at SS against release 1.3's bar of
+  0.90 mW (release 1.2: 0.858 mW), after a lost source, and 0.943 mW from
+  reset. The ratio to full load, 6.4%, is within the specification's 12%.
+  The logic's leakage in idle rose by 0.13 mW: the rebuild's setup repairs
+  left 2,522 SLVT cells where release 1.2 had 1,167, and the larger clock
+  cells add 0.04 mW. Two attempts missed (runs/tapeout_rebuild.rst, Idle
+  power): a threshold recovery on the routed database swapped only 102 of
+  them, and keeping SLVT out of the layout's repairs halved the leakage but
+  drew the tree builder into its 571-leaf mode, over the clock and
+  standard-cell power goals. The row stands in signoff/pending, and `make
+  signoff`'s power-ratio step fails on it.
+- The cut-line repair that the spare islands are sized for is designed at
+  gate level but not timed: from the spares of the first plan it missed
+  setup by up to 209 ps, and even with every spare on its pins by 85 ps,
+  because it adds gate levels to the even line timers' due path (S1 in
+  doc/design_review.rst). The release that makes it takes the due gating
+  off that path and times it on this database first. It would also use
+  three of the kit's scan-less spare flops, which no metal change can put on
+  a chain (S2), and its held starts must serve the older line first (S6).
+- A source whose line period falls below ``floor(P/2) + 4*WIDTH + 4`` after
+  a line of period ``P`` gets a cut odd output line and an undefined line
+  after it, and the frame's CRC does not load. The interface states the rule.
+  The repair above is for this.
+- Seven mutants survive the mutant check, which passes at 27 of 30 and 16 of
+  20. Three only open a clock gate more often, and four change a value that
+  no output or register read uses; the lockstep with release 1.0 catches five
+  of the seven (tb/README.rst). One holds the output shift gates open on
+  every edge (``sum_after[1]`` stuck at 1), at the cost of the clock of 504
+  flops at full load.
 - No testbench run breaks the blanking rule, so an abort of one frame while
   the frame before it is still open, which drops that frame's CRC too, is
   modelled but never exercised.
-- The frozen check leaves fill cells out of its comparison and refuses names
-  under `except` that match no change, so the 766 fill and decap cells that
-  the ECO removed are listed in build/eco/removed_fill.txt, not in the
-  configuration.
-- The clock pin slew of release 1.2 is 55.0 ps at TT against 60 ps, where
-  the new gate drives its eight leaf buffers across the CRC unit, and the
-  utilization own check reads 52.46% on release 1.2's final DEF against its
-  bound of 52.5%, which was set for the floorplan.
-- The hand-off constraints give the SoC up to 75 ps less on the video outputs
-  than sign-off gives the block, because they take the reference register's
-  early arrival for output setup (runs/handoff_views.rst).
-- Hold cells rose from 3,510 to 5,573 in release 1.1, mostly on scan paths
-  between bank subtrees. They draw 0.095 mW, so they were left.
 - The APB side's wait for a weight write still in flight after an APB reset
   cannot be reached at the ports at 56 lanes, so the testbench does not
   exercise it.
 - The bicubic-only window with weight writes starts 1.2 us after reset with
   many net bits unknown, and so does the idle window from reset, so both are
-  low estimates. Each mode is judged on its higher window. Enables are
-  sampled at the clock edges of a simulation without delays, and glitch
-  power is left out.
+  low estimates. Each mode is judged on its higher window. Glitch power is
+  left out.
 - The prefix of an abandoned line is checked against a lower bound, not
   against the exact number of pixels computed before the abort.
-- Hand-off: the models cover mission mode only, so shift-mode timing was not
-  compared with them. The LVS netlist was linked against the kit's LEFs but
-  not run through LVS at a next level. No capture-mode constraints or test
-  patterns are delivered, and the new unit's flops shift but were not
-  simulated in capture.
+- Hand-off: views-check compares the hand-off constraints with the block
+  timed on the flow's extraction. Timed on sign-off's own extraction, the
+  block's port slacks of the trial layout differed from the flow's by up to
+  22 ps, so the 10 ps agreement is shown against the flow's parasitics,
+  which are the ones handed off. The LVS netlist was not run through LVS at
+  a next level, and no capture-mode constraints or test patterns are
+  delivered.
+- The tree builder's result moves by 20 to 30 ps of latency and 0.5 mW of
+  clock power with small changes of the placement (runs/tapeout_rebuild.rst),
+  so the release's margins hold for this database and should be checked
+  again on any rebuild.
 - The placer gathers most logic in the centre, and the band below the strips
-  holds little besides the clock entry and port buffers.
+  holds little besides the clock entry, the port buffers and spare islands.
 
 ## Building
 
@@ -276,33 +343,31 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the reference model's own test, the lockstep with release 1.0 and
-the COMMIT race, each with its failing twin, and the release 1.2 testbench on
-the patched RTL (`make eco-bench`, which applies eco/output_crc.patch first),
-beside the flow through global placement. After placement, the equivalence check of the placed netlist
-against the RTL, the early sign-off checks and the floorplan check (which must
-also fail on a damaged placement) run side by side. Every step prints its
-start and duration, and the run ends with a table of its steps.
+mutants), the reference model's own test, and the lockstep with release 1.0
+and the COMMIT race, each with its failing twin, beside the flow through
+global placement. After placement, the equivalence check of the placed
+netlist against the RTL, the early sign-off checks and the floorplan check
+(which must also fail on a damaged placement) run side by side. Every step
+prints its start and duration, and the run ends with a table of its steps.
 
-`make signoff` is the one sign-off command of the project. It builds release
-1.1's block from synthesis to GDS with its timing ECO and hand-off views,
-then release 1.2's output CRC ECO on it with its own GDS and views. It runs
-the whole sign-off command on both configurations, one after the other,
-beside the project's own checks on each build's final views (scan shift
-through every chain, four-state reset run, power ratios, SRAM enables, SLVT
-share, utilization, clock report, views read-back, lockstep with release
-1.0, COMMIT race) and their failing twins. It ends with a table of every
-step and its verdict, and fails if any step failed or did not run.
-`RELEASE=1` adds the release bars.
+`make signoff` is the one sign-off command of the project. It builds the
+block from synthesis to GDS with its timing ECO and hand-off views, and runs
+the whole sign-off command beside the project's own checks on the final
+views (scan shift through every chain, four-state reset run, power ratios,
+SRAM enables, SLVT share, utilization, clock report, hold cells, floorplan
+check of the final layout, views read-back, abstract against release 1.2's,
+lockstep with release 1.0, COMMIT race) and their failing twins. It ends with
+a table of every step and its verdict, and fails if any step failed or did
+not run. `RELEASE=1` adds the release bars. The abstract comparison needs
+release 1.2's abstract in build/release_1_2/views, built from tag v1.2 as
+doc/integration.rst shows.
 
 Other targets: `make synth floorplan place cts route final gds views` build
-release 1.1's layout stage by stage into build/blondin_sr, and `make
-eco-source eco-synth eco eco-gds eco-views eco-picture` build release 1.2
-into build/eco. `make own-checks` and `make own-checks-bad` run the own
-checks and their failing twins alone, and `make eco-own-checks` and `make
-eco-own-checks-bad` do the same on release 1.2.
-`make power-breakdown` splits the power of the sign-off run and of the own
-power windows by unit and kind (runs/power_recovery.rst).
+the layout stage by stage into build/blondin_sr, `make own-checks` and `make
+own-checks-bad` run the own checks and their failing twins alone, `make
+picture` draws doc/layout.png, and `make power-breakdown` splits the power of
+the sign-off run and of the own power windows by unit and kind
+(runs/power_recovery.rst).
 
 The project needs the sign-off command `signoff` (configured in signoff/),
 OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy, and the four team
@@ -319,10 +384,9 @@ committed.
 | doc/interface.rst | ports, video timing, registers, output frame CRC, weights, arithmetic, resets |
 | doc/design_review.rst | review findings with their fixes and the runs that cover them |
 | doc/clock_gating.rst | the bank clock gates of release 1.1: rules, banks, enables |
-| doc/floorplan.rst | outline derivation, macro and pin placement, power grid, clock tree |
+| doc/floorplan.rst | outline derivation, macro and pin placement, power grid, clock tree, scan order, spare cells and the cut-line repair |
 | doc/integration.rst | what the SoC needs: outline, bumps, clocks, budgets, resets, scan, power, views |
-| eco/ | release 1.2: the patch, its sign-off design file, the new logic's extraction and the ECO script |
-| runs/ | run table (runs.csv) and records of the runs that decided something, runs/eco_output_crc.rst for release 1.2 |
+| runs/ | run table (runs.csv) and records of the runs that decided something: runs/tapeout_rebuild.rst and runs/release_1_3.rst for release 1.3, runs/eco_output_crc.rst for release 1.2 |
 | tb/README.rst | testbench runs and known mutant survivors |
 | tests/gating/README.rst | the lockstep own check against release 1.0 |
 | tools/README.rst | the tools, their versions and which runs each step |
