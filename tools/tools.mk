@@ -33,6 +33,11 @@ define layout
 
 endef
 
+# One layout stage as a single shell command, for a recipe that expects the
+# stage to fail: $(1) script in flow/, $(2) environment words, $(3) log name.
+layout_command = NETLIST=$(NETLIST) $(2) $(LAYOUT) -exit -no_splash -threads $(THREADS) \
+    -log $(BUILD_DIR)/logs/$(3).log flow/$(1).tcl
+
 # A layout script outside flow/: $(1) its path, $(2) environment words, $(3)
 # log name.
 define layout_script
