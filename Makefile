@@ -26,6 +26,7 @@ PLACED_DEF    := $(BUILD_DIR)/placed.def
 PLACED_NET    := $(BUILD_DIR)/placed.v
 CTS_DB        := $(BUILD_DIR)/cts.odb
 ROUTE_DB      := $(BUILD_DIR)/route.odb
+ECO_DB        := $(BUILD_DIR)/eco.odb
 FINAL_DB      := $(BUILD_DIR)/final.odb
 FINAL_DEF     := $(BUILD_DIR)/final.def
 GDS           := $(BUILD_DIR)/final.gds
@@ -34,7 +35,7 @@ EARLY_DIR     := $(BUILD_DIR)/early
 
 export BUILD_DIR
 
-.PHONY: all libs synth synth-units floorplan place cts route final gds views equivalence early signoff \
+.PHONY: all libs synth synth-units floorplan place cts route eco final vt-recovery-bad gds views equivalence early signoff \
         check-floorplan check-floorplan-bad clock-report picture picture-placed sram-power report ci-flow ci function-checks model-test clean
 .DELETE_ON_ERROR:
 
@@ -104,11 +105,36 @@ route: $(ROUTE_DB)
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl
 	$(call layout,route)
 
-# Timing ECO on the routed database.
+# Timing ECO on the routed database, then leakage recovery, which swaps
+# data cells to a lower-leakage threshold flavour of the same outline where
+# the slack allows and leaves placement and wires as routed.
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl
+	$(call layout,eco)
+
 final: $(FINAL_DB)
 
-$(FINAL_DB) $(FINAL_DEF) &: $(ROUTE_DB) flow/eco.tcl
-	$(call layout,eco)
+$(FINAL_DB) $(FINAL_DEF) &: $(ECO_DB) flow/vt_recovery.tcl
+	$(call layout,vt_recovery)
+
+# The recovery must fail, and write no database, on the ECO database with
+# every cell of its twenty worst setup paths put in RVT beforehand. It runs
+# in a folder of its own that links the ECO stage, so the build's final
+# stage is never touched, and it rebuilds nothing.
+VT_BAD_DIR ?= build/vt-recovery-bad
+
+vt-recovery-bad:
+	rm -rf $(VT_BAD_DIR)
+	@mkdir -p $(VT_BAD_DIR)
+	@for file in eco.odb eco.spef; do \
+	    if [ ! -s $(BUILD_DIR)/$$file ]; then echo "vt-recovery-bad: $(BUILD_DIR)/$$file is missing"; exit 1; fi; \
+	    ln -s $(abspath $(BUILD_DIR))/$$file $(VT_BAD_DIR)/$$file; done
+	@mkdir -p $(BUILD_DIR)/logs
+	if $(call layout_command,vt_recovery,BUILD_DIR=$(VT_BAD_DIR) VT_DAMAGE=tests/cases/vt_recovery_bad.tcl,vt_recovery_bad); then \
+	    echo "vt-recovery-bad: the recovery passed a damaged database"; exit 1; fi
+	grep -q 'vt recovery: FAIL the block misses a floor' $(BUILD_DIR)/logs/vt_recovery_bad.log
+	test ! -e $(VT_BAD_DIR)/final.odb
 
 # GDS
 # The kit's SRAMs have no layout of their own, so their cells stay empty.
@@ -234,7 +260,7 @@ SIGNOFF_JOBS  ?= 2
 OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
                  hold-cells check-floorplan-final views-check abstract-compare gating-lockstep commit-race \
                  own-checks-bad hold-cells-bad check-floorplan-final-bad views-check-bad abstract-compare-bad \
-                 gating-lockstep-bad commit-race-bad
+                 gating-lockstep-bad commit-race-bad vt-recovery-bad
 SIGNOFF_STEPS := block signoff-run $(OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the

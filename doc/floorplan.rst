@@ -1108,3 +1108,66 @@ corner, adds spares beyond 2%, puts a spare input on logic and a spare flop
 clock on the tree, feeds a spare flop from a scan chain, drops a spare gate
 of a tile island into the output SRAM channel, removes the islands of that
 channel and sets a lead repeater 5 um beside a tile island.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Layout repair takes SLVT cells wherever a path is short at the moment it is
+repaired, and keeps them when later stages give the path its margin back.
+Release 1.3's first build ended with 2,522 SLVT and 4,405 LVT data cells and
++97 ps of setup in the flow's timer, and its idle window drew 1.028 mW of
+standard cells at SS against the release's bar of 0.90 mW, most of the
+excess in the logic's leakage. At SS an SLVT cell leaks about six times its
+LVT twin and forty times its RVT twin (NAND2xp5: 51.7, 8.2 and 1.3 nW in the
+kit's SS Liberty). Every flavour of a cell has the same outline and pins, so
+a cell can change flavour on the routed database with no new placement or
+routing, and the extraction stays valid.
+
+The stage after the timing ECO (flow/vt_recovery.tcl) does this:
+
+- Candidates are the LVT and SLVT data cells, flops included. The clock
+  network is traced from clk and pclk through every cell up to the register
+  and SRAM clock pins, and none of its 714 cells changes. Spare cells and
+  cells under dont_touch stay, and so do fill, decap and taps.
+- The candidates are tried in order of their setup slack, the most first,
+  each in RVT and then in LVT. A swap stays only if every path through the
+  cell keeps +75 ps of setup in all four scenes (mission and shift mode at
+  SS and FF), every path through the cells that drive its inputs keeps
+  +75 ps or loses at most 0.5 ps, and every path through it keeps +13 ps of
+  hold. The timer updates after each swap, so cells in a row on one path see
+  each other's delay.
+- The whole block is then timed again. Swapped cells on any path under a
+  floor, or driving a net over its slew, load or fanout limit, go back to
+  their first flavour, and this repeats until no path and no net misses.
+  A path under a floor with no swapped cell on it fails the stage, which
+  then writes no database.
+
+The setup floor sets the trade between margin and leakage. With a floor of
+60 ps the flow's worst path read +60.0 ps and sign-off's +55.2 ps, on a
+path (``u_output_store.read_data`` to ``u_regs.ack_rdata[1]``) that the flow
+timed at +63.2 ps, because sign-off's extraction loads its nets a little
+more. A floor of 75 ps keeps about release 1.2's setup margin (+66.2 ps at
+sign-off) for the metal-only repairs that follow tapeout, and it costs
+9 uW in idle against the 60 ps floor:
+
+============================= ============ ============ ============
+figure (power ratio, SS)      no recovery  floor 60 ps  floor 75 ps
+============================= ============ ============ ============
+cells swapped                              5,671        5,447
+SLVT data cells left          2,522        769          845
+idle after a lost source      1.028 mW     0.822 mW     0.831 mW
+bicubic-only                  3.715 mW     3.472 mW     3.483 mW
+full load                     16.038 mW    15.609 mW    15.632 mW
+leakage in idle               0.396 mW     0.196 mW     0.205 mW
+============================= ============ ============ ============
+
+All three columns are release 1.3's first database and its power windows.
+Flops change flavour too, though their clock pins load the tree. RVT's
+SDFHx1 clock pin is 0.448 fF against SLVT's 0.476 fF, which moved no
+branch's mean arrival by more than 0.1 ps, and the whole-block check above
+covers hold after every swap.
+
+tests/cases/vt_recovery_bad.tcl is the stage's bad input: it puts every cell
+of the twenty worst setup paths in RVT before the recovery starts, outside
+the cells the recovery may put back, and ``make vt-recovery-bad`` must see the
+stage fail without writing a database.

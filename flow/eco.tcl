@@ -87,8 +87,8 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top
     -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
-write_stage final
+write_stage eco
 
 # EXTRACTION
-extract_stage $build_dir/final.spef
-report_stage final
+extract_stage $build_dir/eco.spef
+report_stage eco
