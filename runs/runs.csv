@@ -42,3 +42,6 @@ r13-cand1,final (c3 and spare islands) and full sign-off,56,89.5,0.0,14.1,0,0,73
 r13-x1,final (frozen pins and weight gate at 182 um),56,58.9,0.0,14.3,0,0,,44896,,tapeout_rebuild.rst
 r13-x2,final (frozen pins and weight gate at the pin),56,55.2,0.0,14.0,0,0,,45290,,tapeout_rebuild.rst
 r13-x3,final (x1 with a skew bound of 45 ps),56,91.5,0.0,13.3,0,0,,44602,,tapeout_rebuild.rst
+r13-cand6,final (x3 with frozen pins and spare islands; release 1.3 at 3217746) and full sign-off,56,97.3,0.0,14.7,0,0,7268.1,45151,5.59,tapeout_rebuild.rst
+r13-vt60,final (cand6 and leakage recovery at a 60 ps setup floor) and full sign-off,56,60.0,0.0,14.4,0,0,7268.1,45151,1.74,tapeout_rebuild.rst
+r13-vt75,final (cand6 and leakage recovery at a 75 ps setup floor) and full sign-off,56,75.0,0.0,14.6,0,0,7268.1,45151,1.90,tapeout_rebuild.rst

@@ -7,12 +7,12 @@ blondin_sr,core_area_um2,71530.1
 blondin_sr,die_area_um2,73883.5
 blondin_sr,excepted_endpoints,388
 blondin_sr,exceptions,12
-blondin_sr,hold_slack_ns,0.014307
+blondin_sr,hold_slack_ns,0.014304
 blondin_sr,max_delays_ns,0.84175
 blondin_sr,period_ns,0.84175
-blondin_sr,power_mw,33.1926
-blondin_sr,setup_slack_ns,0.107491
-blondin_sr,standard_cell_power_mw,12.832
+blondin_sr,power_mw,32.8758
+blondin_sr,setup_slack_ns,0.070752
+blondin_sr,standard_cell_power_mw,12.5153
 blondin_sr,synth_cells,38195
 blondin_sr,timed_endpoints,39272
 blondin_sr,wire_length_um,301482
