@@ -230,6 +230,19 @@ time. An earlier clone (commit 95e079f) failed the lockstep, whose runs now
 read the output CRC registers that release 1.0 answers with PSLVERR; the
 lockstep leaves those reads out since commit bab6aab.
 
+A clean clone of release 1.3's commit with the leakage recovery (6d8e490)
+ran ``.ci/run`` at three threads beside that commit's release run and
+passed in 333 s. The recovery comes after routing, so CI runs none of it:
+
+::
+
+    function-checks      09:23:53     246     653  pass
+    synth                09:23:58      25      29  pass
+    place                09:24:23      27      81  pass
+    equivalence          09:24:50      24      48  pass
+    early                09:24:50     276     457  pass
+    make ci took 333 s
+
 Not measured
 ------------
 

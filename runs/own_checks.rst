@@ -853,3 +853,42 @@ commit-race           pass
 ===================== ========== =====================================================
 
 The twins ran in the release run (runs/release_1_3.rst).
+
+Release 1.3 with leakage recovery
+---------------------------------
+
+The leakage recovery stage adds one failing twin, ``vt-recovery-bad``, which
+runs the stage on the ECO database with every cell of the twenty worst setup
+paths put in RVT beforehand and must see it fail without writing a database.
+On the candidate build cand9 (setup floor 75 ps), ``make own-check-steps``
+with the final views gave:
+
+===================== ========== =====================================================
+check                 verdict    figure
+===================== ========== =====================================================
+scan-shift            pass       16 chains, 96 and 613 to 640 flops, 75 spare flops off
+fourstate             pass
+power-ratio           pass       full 15.632 mW, bicubic 3.483 mW (22.3%), idle
+                                 0.831 mW (5.3%) after a lost source
+sram-enables          pass
+slvt-share            pass       1.90%
+utilization           pass       51.44% at the floorplan
+clock-report          pass
+hold-cells            pass       3,141
+check-floorplan-final pass       707 spares (1.57%) in 37 islands
+views-check           pass       0.01 ps hand-off to block, 8.5 ps model to netlist
+abstract-compare      pass       162 pins, 311 shapes
+gating-lockstep       pass       12 runs
+commit-race           pass
+===================== ========== =====================================================
+
+Every twin failed as it must. The recovery's twin put 130 cells in RVT and
+ended with the worst setup path at -190 ps:
+
+::
+
+    vt recovery: 5079 cells swapped, worst setup -190.00 ps, worst hold 14.57 ps
+    vt recovery: FAIL the block misses a floor in round 1 of putting swapped cells back
+
+The models now sit up to 8.5 ps under the netlist at vin_eol setup, against
+5.5 ps before the recovery, within the check's 10 ps.

@@ -176,4 +176,40 @@ leak. Two attempts, each on the candidate's databases:
   standard cells to 13.07 mW, over both goals, so it was not taken for the
   release.
 
-Idle stays open, in signoff/pending, with the candidate's figure.
+The third attempt swaps threshold flavours on the routed database after the
+ECO, a cell at a time by slack, and keeps every cell, place and wire
+(doc/floorplan.rst, Leakage recovery). On cand6's ECO database, with the
+same power windows, it met the idle bar at both floors tried, and the stage
+wrote the same final DEF on two runs from the same database. A setup floor
+of 60 ps gave +55.2 ps at sign-off (run vt60), 8 ps under the flow on the
+same path, so the flow takes 75 ps (run vt75). Both went through the whole
+sign-off run and every own check with its failing twin:
+
+=============================== ============== ============== ==============
+figure                          cand6          vt60           vt75
+=============================== ============== ============== ==============
+sign-off                        PASS, 13 goals PASS, 13 goals PASS, 13 goals
+setup at SS, func (sign-off)    +107.5 ps      +55.2 ps       +70.8 ps
+setup at SS, shift (sign-off)   +547.3 ps                     +523.9 ps
+hold at FF (sign-off)           +14.3 ps       +14.3 ps       +14.3 ps
+clock latency (sign-off)        0.418 ns                      0.418 ns
+clock power (sign-off)          3.44 mW                       3.44 mW
+standard cells (sign-off)       12.83 mW       12.50 mW       12.52 mW
+leakage (sign-off, TT)          0.284 mW                      0.150 mW
+full load (power ratio)         16.038 mW      15.609 mW      15.632 mW
+bicubic-only (power ratio)      3.715 mW       3.472 mW       3.483 mW
+idle after a lost source        1.028 mW       0.822 mW       0.831 mW
+idle from reset                 0.943 mW       0.778 mW       0.786 mW
+SLVT share                      5.59%          1.74%          1.90%
+cells swapped                                  5,671          5,447
+hold cells                      3,141          3,141          3,141
+=============================== ============== ============== ==============
+
+Blank cells were not read from that run's report.
+
+vt75 swapped 1,341 SLVT and 3,791 LVT data cells to RVT and 336 SLVT cells
+to LVT. 845 SLVT and 594 LVT data cells stayed, on paths with less than
+75 ps to spare, and the 714 cells of the clock network were left alone. In
+idle the logic's leakage fell from 0.324 to 0.147 mW, which is below
+release 1.2's 0.195 mW. vt75's figures are those of the release run
+(runs/release_1_3.rst).
