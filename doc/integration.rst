@@ -411,27 +411,27 @@ and release 1.0's from the release 1.0 run (commit 0df0925).
 mode                 activity                          release 1.3    release 1.2    release 1.1    release 1.0    limit
                                                        (mW, of full)  (mW, of full)  (mW, of full)  (mW, of full)
 ==================== ================================= ============== ============== ============== ============== =====
-full load            workload run, an active and a     16.04          16.04          15.87          24.68
+full load            workload run, an active and a     15.63          16.04          15.87          24.68
                      blanking window weighted 0.873
                      and 0.127 by their share of the
                      line
-bicubic-only         bicubic run, 600 cycles in a line 3.72, 23.2%    3.75, 23.3%    3.61, 22.7%    7.32, 29.6%    35%
+bicubic-only         bicubic run, 600 cycles in a line 3.48, 22.3%    3.75, 23.3%    3.61, 22.7%    7.32, 29.6%    35%
                      of the fifth frame
-idle after traffic   lost_source run, 700 cycles from  1.03, 6.4%     0.86, 5.3%     0.84, 5.3%     2.18, 8.8%     12%
+idle after traffic   lost_source run, 700 cycles from  0.83, 5.3%     0.86, 5.3%     0.84, 5.3%     2.18, 8.8%     12%
                      1,300 edges after the last pixel
                      of a full-load frame
-idle from reset      idle run, 4,000 cycles after the  0.94, 5.9%     0.81, 5.1%     0.80, 5.0%     2.10, 8.5%     12%
+idle from reset      idle run, 4,000 cycles after the  0.79, 5.0%     0.81, 5.1%     0.80, 5.0%     2.10, 8.5%     12%
                      start-up reads
-full load with SRAMs workload run, in the sign-off     33.19          33.40          33.31          41.25
+full load with SRAMs workload run, in the sign-off     32.88          33.40          33.31          41.25
                      power check
 ==================== ================================= ============== ============== ============== ============== =====
 
 Release 1.3 also bounds idle at 0.90 mW, bicubic-only at 3.91 mW and its
 standard cells at full load at 16.04 mW here and 12.86 mW in the sign-off
-power check (12.83 mW). Idle misses its bar: the logic's leakage in idle
-rose by 0.13 mW with the rebuild's SLVT cells (README, Open). In the idle
-window from reset 52.5% of the nets are unknown, so that row is a low
-estimate.
+power check (12.52 mW), and it meets all four. The leakage recovery after
+the timing ECO (doc/floorplan.rst, Leakage recovery) brought idle under its
+bar. In the idle window from reset 52.5% of the nets are unknown, so that
+row is a low estimate.
 
 Idle is judged on the higher of its two windows. ``make power-ratio``
 measures the first four rows again from the hand-off netlist and the slow

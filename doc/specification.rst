@@ -287,6 +287,9 @@ the earlier releases left in the layout and readies the block for metal-only cha
   clock tree. The island nearest the output line timers is sized for the fix of the
   output store's cut-line fault (interface document, Output frame CRC), which the
   next release makes in metal alone.
+- Leakage is recovered on the routed database. Data cells whose paths have setup to
+  spare take a lower-leakage threshold flavour of the same outline, so that idle stays
+  at most 0.90 mW of standard cells at SS while setup keeps its margin.
 - The hand-off views add timing models of shift mode at SS and FF, and the hand-off
   constraints give each port the slack that sign-off gave the block, within 10 ps in
   both modes.
