@@ -16,7 +16,7 @@ stand ready for metal-only fixes.
 
 ## Release 1.3
 
-Release 1.3 is the tapeout database, commit 3217746 (tag v1.3). Its RTL
+Release 1.3 is the tapeout database, commit 6d8e490 (tag v1.3). Its RTL
 is release 1.2's, with the output CRC patch folded into rtl/ and the
 testbench, and the block is synthesized and laid out again from that one
 tree in the same outline, with release 1.2's pins, ports and grid
@@ -34,27 +34,34 @@ doc/design_review.rst). Against release 1.2 the rebuild:
   50 um and one every 50 um along each SRAM pin channel, with the kit for the
   cut-line repair of the output store split over the two islands beside its
   registers;
+- swaps 5,447 data cells to a lower-leakage threshold flavour of the same
+  outline on the routed database, wherever every path through them keeps
+  +75 ps of setup, which takes idle from 1.028 to 0.831 mW (doc/floorplan.rst,
+  Leakage recovery);
 - adds timing models of shift mode and hand-off constraints that give every
   port the slack that the block was closed to.
 
 A clean checkout of that commit ran `make signoff RELEASE=1`, which rebuilt
-every result from synthesis to GDS with the hand-off views, ran the sign-off
-command with the release bars and every own check with its failing twin
-(runs/release_1_3.rst):
+every result from synthesis to GDS with the leakage recovery and the
+hand-off views, ran the sign-off command with the release bars and every own
+check with its failing twin, and passed (runs/release_1_3.rst):
 
     SIGNOFF PASS blondin_sr: 30 passed; not applicable: frozen, antenna, levels, faults
-    power-ratio          05:51:08    1060    2587  FAIL
-    views-check-bad      06:24:03    1140    3020  pass
-    make signoff took 64 min 56 s
+    power-ratio          09:38:09     836    2348  pass
+    vt-recovery-bad      10:26:34     144     181  pass
+    make signoff took 65 min 13 s
 
-The sign-off command passed with the release bars: every check, goals 13 of
-13 (setup, hold, clock latency, clock power, clock slew, standard-cell power,
-drop and the locked limits' own) and the record 19 of 19. Every own check
-and every failing twin passed but one. The power-ratio check fails on idle,
-1.028 mW against release 1.3's bar of 0.90 mW (Status, Open), which stands
-in signoff/pending, so `make signoff` ends failed. Release 1.3 is signed off
-by the sign-off command and by every own check but that one, and the idle
-bar is open.
+Release 1.3 is signed off, and every target of the release is met
+(Targets). The goals are setup, hold, clock latency, clock power, clock
+slew, standard-cell power, drop and the locked limits' own, and the record
+holds 19 of 19. Nothing is pending, so signoff/pending does not exist.
+
+Release 1.3 was first declared at commit 3217746, whose release run passed
+sign-off but missed the idle bar with 1.028 mW. Two attempts at it failed
+and the third, the leakage recovery, met it (runs/tapeout_rebuild.rst, Idle
+power). The recovery starts from that commit's database: the ECO stage of
+the new release run wrote a DEF equal byte for byte to that commit's final
+DEF.
 
 Release 1.2's ECO scripts, patch and configuration left the tree with this
 release. Tag v1.2 (commit cc3ecc2) still builds release 1.2: a worktree of
@@ -150,23 +157,23 @@ longer holds the testbench. A checkout of release 1.1's commit passes it.
 ### Release 1.3
 
 Figures come from release 1.3's release run (build/signoff-full of the clean
-checkout of 3217746) and its own checks.
+checkout of 6d8e490) and its own checks.
 
 | target | bar | release 1.3 | source |
 | --- | --- | --- | --- |
 | sign-off | SIGNOFF PASS for blondin_sr with --release, the lock included | SIGNOFF PASS, 30 checks passed, goals 13 of 13, record 19 of 19 | sign-off command |
-| setup, SS, func and shift | at least +35 ps | +107.5 ps (func), +547.3 ps (shift) | sign-off goals |
+| setup, SS, func and shift | at least +35 ps | +70.8 ps (func), +523.9 ps (shift) | sign-off goals |
 | hold, FF, both modes | at least +10 ps | +14.3 ps | sign-off goals |
 | hold cells in the final layout | at most 3,510 (release 1.0's) | 3,141: scan input 981, other flop D 1,325, crossing 484, SRAM input 121, output port 230 | own check hold-cells |
 | mean clock latency at SS | at most 0.427 ns (release 1.1: 0.462) | 0.418 ns | sign-off goal clock_latency_ns |
 | clock power at sign-off | at most 3.69 mW (release 1.1's) | 3.44 mW | sign-off goal clock_power_mw |
 | clock pin slew at TT | at most 54 ps (release 1.2: 55.0) | 34.0 ps | sign-off goal clock_slew_ps |
 | spare cells | islands on a pitch of at most 50 um over the logic, the cut-line fix held by the nearest island, at most 2% of cells | 707 cells (1.57%) in 37 islands, every logic cell within 32.8 um of one; the repair kits 9.1 and 7.5 um from their registers' means | own check check-floorplan and check-floorplan-final |
-| standard cells at full load | at most 12.86 mW at sign-off and 16.04 mW in the power ratio | 12.83 mW, 16.04 mW (16.038) | sign-off goal, own check power-ratio |
-| idle | at most 0.90 mW and 12% of full load | **missed**: 1.028 mW after a lost source (6.4%), 0.943 mW from reset | own check power-ratio |
-| bicubic-only | at most 35% of full load and 3.91 mW | 3.715 mW, 23.2% | own check power-ratio |
+| standard cells at full load | at most 12.86 mW at sign-off and 16.04 mW in the power ratio | 12.52 mW, 15.63 mW | sign-off goal, own check power-ratio |
+| idle | at most 0.90 mW and 12% of full load | 0.831 mW, 5.3% after a lost source; 0.786 mW from reset | own check power-ratio |
+| bicubic-only | at most 35% of full load and 3.91 mW | 3.483 mW, 22.3% | own check power-ratio |
 | static drop at full load | at most 2.2% per rail | VDD 0.84%, VSS 0.89% | sign-off goal ir_drop_pct |
-| SLVT share | at most 28% | 5.59% | own check slvt-share |
+| SLVT share | at most 28% | 1.90% | own check slvt-share |
 | die area, pins, ports | as release 1.2 | 73,883 um2; outline, 162 pins in order and 311 shapes equal to release 1.2's | sign-off goal die_area_um2, own check abstract-compare |
 | throughput, output line lag | unchanged | 8 and 2 cycles a pixel, 3.45 line times | sign-off goals, workload run |
 
@@ -270,28 +277,19 @@ Closed:
   outline fixed at RTL freeze (core 308.772 x 231.660 um) with the pins
   frozen at release 1.2's: scan chains stitched again after the clock tree,
   a clock tree of sized gates and shared SRAM lead branches, spare islands,
-  routing and a scripted ECO stage.
+  routing, a scripted ECO stage and a leakage recovery stage that swaps
+  threshold flavours on the routed database.
 - Own checks of release 1.3, each with its failing twin: hold cells by class
   (`hold-cells`), the floorplan check on the final layout with the spare
   rules (`check-floorplan-final`), the scan shift check that counts spare
   flops apart, the abstract against release 1.2's (`abstract-compare`) and
-  the views read-back at every port in both modes.
+  the views read-back at every port in both modes. The leakage recovery
+  stage has its failing twin too (`vt-recovery-bad`).
 - CI (`make ci`) runs its steps side by side and prints a table of step times
   (runs/ci_time.rst).
 
 Open:
 
-- Idle draws 1.028 mW of standard cells at SS against release 1.3's bar of
-  0.90 mW (release 1.2: 0.858 mW), after a lost source, and 0.943 mW from
-  reset. The ratio to full load, 6.4%, is within the specification's 12%.
-  The logic's leakage in idle rose by 0.13 mW: the rebuild's setup repairs
-  left 2,522 SLVT cells where release 1.2 had 1,167, and the larger clock
-  cells add 0.04 mW. Two attempts missed (runs/tapeout_rebuild.rst, Idle
-  power): a threshold recovery on the routed database swapped only 102 of
-  them, and keeping SLVT out of the layout's repairs halved the leakage but
-  drew the tree builder into its 571-leaf mode, over the clock and
-  standard-cell power goals. The row stands in signoff/pending, and `make
-  signoff`'s power-ratio step fails on it.
 - The cut-line repair that the spare islands are sized for is designed at
   gate level but not timed: from the spares of the first plan it missed
   setup by up to 209 ps, and even with every spare on its pins by 85 ps,
@@ -329,6 +327,13 @@ Open:
   which are the ones handed off. The LVS netlist was not run through LVS at
   a next level, and no capture-mode constraints or test patterns are
   delivered.
+- The leakage recovery trades setup margin for leakage. Sign-off's setup at
+  SS fell from +107.5 to +70.8 ps, and on the worst swapped path sign-off
+  read 8 ps less than the flow's timer, whose slack the recovery's 75 ps
+  floor is set in. Any later change on this database, the cut-line repair
+  included, is timed against that margin.
+- The timing models sit 8.5 ps under the netlist at vin_eol setup at SS
+  (5.5 ps before the recovery), within views-check's 10 ps.
 - The tree builder's result moves by 20 to 30 ps of latency and 0.5 mW of
   clock power with small changes of the placement (runs/tapeout_rebuild.rst),
   so the release's margins hold for this database and should be checked
@@ -351,18 +356,20 @@ netlist against the RTL, the early sign-off checks and the floorplan check
 prints its start and duration, and the run ends with a table of its steps.
 
 `make signoff` is the one sign-off command of the project. It builds the
-block from synthesis to GDS with its timing ECO and hand-off views, and runs
+block from synthesis to GDS with its timing ECO, leakage recovery and
+hand-off views, and runs
 the whole sign-off command beside the project's own checks on the final
 views (scan shift through every chain, four-state reset run, power ratios,
 SRAM enables, SLVT share, utilization, clock report, hold cells, floorplan
 check of the final layout, views read-back, abstract against release 1.2's,
-lockstep with release 1.0, COMMIT race) and their failing twins. It ends with
+lockstep with release 1.0, COMMIT race) and their failing twins, with the
+leakage recovery's own twin. It ends with
 a table of every step and its verdict, and fails if any step failed or did
 not run. `RELEASE=1` adds the release bars. The abstract comparison needs
 release 1.2's abstract in build/release_1_2/views, built from tag v1.2 as
 doc/integration.rst shows.
 
-Other targets: `make synth floorplan place cts route final gds views` build
+Other targets: `make synth floorplan place cts route eco final gds views` build
 the layout stage by stage into build/blondin_sr, `make own-checks` and `make
 own-checks-bad` run the own checks and their failing twins alone, `make
 picture` draws doc/layout.png, and `make power-breakdown` splits the power of
@@ -384,7 +391,7 @@ committed.
 | doc/interface.rst | ports, video timing, registers, output frame CRC, weights, arithmetic, resets |
 | doc/design_review.rst | review findings with their fixes and the runs that cover them |
 | doc/clock_gating.rst | the bank clock gates of release 1.1: rules, banks, enables |
-| doc/floorplan.rst | outline derivation, macro and pin placement, power grid, clock tree, scan order, spare cells and the cut-line repair |
+| doc/floorplan.rst | outline derivation, macro and pin placement, power grid, clock tree, scan order, spare cells, the cut-line repair and the leakage recovery |
 | doc/integration.rst | what the SoC needs: outline, bumps, clocks, budgets, resets, scan, power, views |
 | runs/ | run table (runs.csv) and records of the runs that decided something: runs/tapeout_rebuild.rst and runs/release_1_3.rst for release 1.3, runs/eco_output_crc.rst for release 1.2 |
 | tb/README.rst | testbench runs and known mutant survivors |
