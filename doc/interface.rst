@@ -121,6 +121,44 @@ For 1080p60 (``P`` = 17,600) line ``2r`` starts 3.45 input line times after inpu
 row ``r``, so the output line lag is 3.45 line times against a limit of 4, and the
 block takes 8 cycles per input pixel and 2 per output pixel.
 
+Late lines
+~~~~~~~~~~
+
+From release 1.4 an even line never cuts the odd line before it. The times above are
+the nominal ones. Let ``F(r)`` be the nominal edge of the first pair of line ``2r``,
+``P(r)`` the ``P`` that places line ``2r+1``, and ``A(r)`` the edge at which the
+first pair of line ``2r`` is presented. Then:
+
+- ``A(r) = max(F(r), A(r-1) + floor(P(r-1)/2) + 4*WIDTH + 4)``, where ``r-1`` stands
+  for the last row sent before ``r``, of this frame or an earlier one, and ``WIDTH``
+  is that row's width,
+- the first pair of line ``2r+1`` is presented ``floor(P(r)/2)`` cycles after
+  ``A(r)``.
+
+The second term is the edge that presents the last pair of line ``2r-1``, at which
+line ``2r`` starts, plus the 8 cycles from a line's start to its first pair. A line is therefore late only when the line
+period before it is shorter than ``floor(P/2) + 4*WIDTH + 4``, and a later line is
+late as well until the line periods leave room again. A source that keeps every line
+period at or above that bound sees ``A(r) = F(r)`` throughout, and the output is the
+same as release 1.3's, cycle for cycle. The two even lines waiting at most go out in
+the order of their rows.
+
+The block holds a late even line's start for at most two input rows. Let ``G(r)`` be
+the edge that samples the first pixel of the second input row after row ``r+3``
+that counts for an output row (row ``r+5`` within a frame, where the flush rows count
+too, and otherwise a row 3 or 4 of a following frame). Every line of a frame goes out
+whole, with ``WIDTH`` pairs and ``vout_eol``, if ``A(r) <= G(r) + 10`` for each of
+its rows. If ``A(r)`` would be later, lines ``2r`` and ``2r+1`` are never sent, the
+frame loads no OUTPUT_CRC, and the recurrence goes on from the last row sent. A
+stream error or a core reset ends the recurrence, as it ends every line not yet
+started.
+
+The line store keeps a row's pixels until a later row's writes reach their words. A
+line that is sent carries the pixels that the Arithmetic section gives as long as its
+pairs leave before those writes. The specification (Output store, Late lines) gives
+the condition. A line sent after a later row has rewritten part of its words is
+still sent whole, with the later row's pixels in those pairs.
+
 Registers
 ---------
 
@@ -241,14 +279,8 @@ CRC gives 0x0376E6E7.
   the blanking rule.
 - A core reset clears both registers to 0 and drops the CRC in progress. An APB reset
   alone changes neither.
-- A line period shorter than ``floor(P/2) + 4*WIDTH + 4`` cycles, where ``P`` is the
-  period of the line before it, leaves no room for the odd output line that the line
-  before it sends, because the next even line starts eight cycles before its first
-  pair. A source must keep every line period at or above that bound. The block does
-  not check it and sets no STATUS bit. If it is broken, the odd line is cut without
-  ``vout_eol`` or never starts, the pixels of the line after it are not defined, and
-  the frame loads nothing because it has fewer than ``2*H`` lines ending with
-  ``vout_eol``. The next frame is not affected.
+- A frame with a line that is never sent (Video output, Late lines) loads nothing. A
+  late line that is sent whole counts like any other.
 
 A read of either register returns its value at one ``clk`` edge within the access.
 A read that meets a load returns the whole value from before that edge or the whole

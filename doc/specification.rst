@@ -285,8 +285,8 @@ the earlier releases left in the layout and readies the block for metal-only cha
 - Islands of spare cells stand over the logic on a pitch of at most 50 um, at most 2%
   of the cells, with their inputs tied, their outputs open and their flops off the
   clock tree. The island nearest the output line timers is sized for the fix of the
-  output store's cut-line fault (interface document, Output frame CRC), which the
-  next release makes in metal alone.
+  output store's cut-line fault, which release 1.4 makes in metal alone (Metal-only
+  repair).
 - Leakage is recovered on the routed database. Data cells whose paths have setup to
   spare take a lower-leakage threshold flavour of the same outline, so that idle stays
   at most 0.90 mW of standard cells at SS while setup keeps its margin.
@@ -296,6 +296,29 @@ the earlier releases left in the layout and readies the block for metal-only cha
 
 Release 1.3's targets are in the README. Those that sign-off measures are goals of
 signoff/blondin_sr.toml, and the own checks judge the others.
+
+Metal-only repair
+-----------------
+
+Release 1.4 repairs the output store's cut line (Output store, Late lines) after
+tapeout, by a change of metal alone on release 1.3's routed database:
+
+- rtl/, the testbench and the flow stay at release 1.3, and make rebuilds release
+  1.3's final DEF from them byte for byte. The RTL and testbench change is
+  eco/cut_line.patch, which make applies to a copy in build/eco/src.
+- The repair uses spare cells that release 1.3 placed, in the islands beside the
+  timers and the sender. No base-layer cell is added, removed, moved, resized or
+  given another threshold flavour, and fill, decap and taps stay. Hold and slew may
+  be mended with spare buffers and inverters only.
+- Only the nets whose pins change are routed again, on M2 to M7, and at most 2% of
+  release 1.3's 50,325 nets. The M8 and M9 grid does not change.
+- Two spare flops hold the repair's state besides the timers, and they are not on
+  the scan chains (doc/floorplan.rst, Cut-line repair).
+- Ports, pins, outline, abstract and the ports' timing are those of release 1.3.
+
+signoff/blondin_sr_eco.toml signs off the ECO with the same locked limits and
+release 1.4's goals, and its ``[frozen]`` table holds the base layers, ports, pins
+and outline to release 1.3's final DEF.
 
 Sign-off
 --------
@@ -670,6 +693,50 @@ From the line start a prefetch buffer of four words reads ahead at up to one wor
 cycle, and a pair leaves every four cycles. The output flops are loaded at edge
 ``n + 4*W + 256`` of row ``r+3`` and every fourth edge after it, which is the timing of
 the interface document.
+
+Late lines
+^^^^^^^^^^
+
+From release 1.4 an even timer that is due while the odd line before it waits for
+its start, or is leaving short of its last pair, holds its start (interface
+document, Video output, Late lines). The timer stays armed at zero until the edge
+that presents the odd line's last pair and then fires, so the even line's first pair
+follows eight cycles later. With both timers holding a start, the timer that takes
+the next row holds the older one and fires first.
+
+The fire is decided a cycle ahead, into ``odd_load`` (a timer fires) and
+``fire_one`` (timer 1 fires), so the line start sees registers and not the timers'
+compares. The sender tells the decision a cycle ahead that its line presents the
+last pair now or next cycle (``odd_ending``), because the last-pair compare is too
+deep to reach the timers in the same cycle.
+
+A held timer that its next row re-arms gives up the held start, and that row's two
+lines are never sent. This happens when a start is held past the second row start
+after the one that armed it.
+
+The line store keeps a row's words until a later row's writes reach them. Output row
+``k`` since the core reset puts both lines at word ``1280*k mod 2048``, ``2*W/3``
+words each, so row ``r+j`` rewrites words of row ``r`` where the two spans meet:
+
+=========== ====================================
+``W``       first row that rewrites row ``r``
+=========== ====================================
+up to 384   ``r+8``
+385 to 768  ``r+3``
+769 to 1152 ``r+2`` (its word 0 on word 512)
+above 1152  ``r+1`` (its word 768 on word 0)
+=========== ====================================
+
+Each word is read once, for the first pair that uses it, pair ``floor(3i/2)`` for
+word ``i``. Word ``i`` of row ``r`` keeps its pixels if that pair is presented before
+edge ``S(r+j+3) + 8*floor((3k+2)/2) + 118`` (112 in bicubic-only mode), where ``S`` is
+the edge that samples the first pixel of an input row and ``k`` is the word of row
+``r+j`` at that address. The two constants were measured at ``k = 0`` and ``j = 2`` on
+960-wide frames (runs/eco_cut_line.rst). Reads take 6 edges a word and writes 12, so
+only the first words that two rows share can be caught. This holds for lines that are
+on time as well: at a width of 960, line 3 placed half of a 17,148-cycle period after
+line 2, with the rows after it at the shortest period, loses two pairs to row 3. No
+start is held in that case, so release 1.3 gives the same output.
 
 After an abort no line starts, and a line whose first pair has not gone out is
 dropped. A line in progress runs to its end, and its pixels from the first word that

@@ -230,3 +230,49 @@ def frame_crc(out):
         crc = crc_bits(crc, word & 0x3FF, 10)
         crc = crc_bits(crc, word >> 10, 10)
     return crc
+
+
+# OUTPUT LINE SCHEDULE
+
+LINE_LEAD = 256       # row r+3 start to the first pair of line 2r, plus 4*WIDTH
+HOLD_SLACK = 10       # edges past G(r) that a held even line may still start
+
+
+def line_schedule(frames):
+    """Edges of the first pairs of lines 2r and 2r+1 of every row, or None.
+
+    frames lists (width, row_starts) in order, with the edges that sample the
+    first pixel of every input row. None marks a row whose lines are never sent.
+    """
+    rows = []
+    for number, (width, starts) in enumerate(frames):
+        height = len(starts)
+        for r in range(height):
+            source = r + 3
+            if source < height:
+                count_edge = starts[source]
+                period = starts[source] - starts[source - 1]
+            else:
+                period = starts[height - 1] - starts[height - 2]
+                count_edge = starts[height - 1] + (source - height + 1) * period
+            rows.append({"frame": number, "row": r, "width": width, "period": period,
+                         "count": count_edge, "nominal": count_edge + 4 * width + LINE_LEAD})
+
+    result = [[None] * len(starts) for _, starts in frames]
+    last = None
+    for index, entry in enumerate(rows):
+        start = entry["nominal"]
+        if last is not None:
+            start = max(start, last["even"] + last["period"] // 2 + 4 * last["width"] + 4)
+        hold = rows[index + 2]["count"] if index + 2 < len(rows) else None
+        if hold is not None and start > hold + HOLD_SLACK:
+            continue
+        entry["even"] = start
+        last = entry
+        result[entry["frame"]][entry["row"]] = (start, start + entry["period"] // 2)
+    return result
+
+
+def frame_loads(schedule):
+    """Frames that load OUTPUT_CRC: those with every row sent."""
+    return [all(row is not None for row in frame) for frame in schedule]

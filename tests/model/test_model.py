@@ -194,6 +194,61 @@ class Frames(unittest.TestCase):
         self.assertEqual(sr.output_pairs(out).tolist(), [[0 | 1 << 10, 2 | 3 << 10], [4 | 5 << 10, 6 | 7 << 10]])
 
 
+def row_starts(periods, first=1000):
+    starts = [first]
+    for period in periods:
+        starts.append(starts[-1] + period)
+    return starts
+
+
+class LateLines(unittest.TestCase):
+    def test_nominal(self):
+        starts = row_starts([600] * 7)
+        schedule = sr.line_schedule([(48, starts)])[0]
+        for r, (even, odd) in enumerate(schedule):
+            source = starts[r + 3] if r + 3 < 8 else starts[7] + (r - 4) * 600
+            self.assertEqual(even, source + 4 * 48 + 256)
+            self.assertEqual(odd, even + 300)
+
+    def test_late_after_long_line(self):
+        starts = row_starts([600, 600, 600, 1575, 600, 600, 600])
+        schedule = sr.line_schedule([(48, starts)])[0]
+        self.assertEqual(schedule[1][0], starts[4] + 448)
+        self.assertEqual(schedule[2], (starts[4] + 448 + 787 + 196, starts[4] + 448 + 787 + 196 + 300))
+        lateness = [schedule[r][0] - (starts[r + 3] + 448) for r in range(2, 5)]
+        self.assertEqual(lateness, [383, 279, 175])
+        self.assertEqual(sr.frame_loads([schedule]), [True])
+
+    def test_bound_is_exact(self):
+        for short, late in ((983, 0), (982, 1)):
+            starts = row_starts([600, 600, 600, 1575, short, short, short])
+            even = sr.line_schedule([(48, starts)])[0][2][0]
+            self.assertEqual(even - (starts[5] + 448), late)
+
+    def test_hold_limit(self):
+        for long_period, sent in ((2332, True), (2333, True), (2334, False), (2335, False)):
+            starts = row_starts([600, 600, 600, 1575, long_period, 600, 600, 600, 600])
+            schedule = sr.line_schedule([(48, starts)])[0]
+            even = starts[5] + 448 + long_period // 2 + 196
+            if sent:
+                self.assertEqual(schedule[3][0], even)
+                self.assertLessEqual(schedule[3][0], starts[8] + 10)
+            else:
+                self.assertIsNone(schedule[3])
+                self.assertEqual(schedule[4][0], even)
+            self.assertEqual(sr.frame_loads([schedule]), [sent])
+
+    def test_flush_rows_and_next_frame(self):
+        first = row_starts([600, 600, 600, 600, 600, 1575, 600])
+        second = row_starts([600] * 7, first=first[-1] + 5 * 600)
+        schedule = sr.line_schedule([(48, first), (48, second)])
+        for r, late in ((4, 383), (5, 279), (6, 175), (7, 71)):
+            nominal = first[7] + (r - 4) * 600 + 448
+            self.assertEqual(schedule[0][r], (nominal + late, nominal + late + 300))
+        self.assertEqual(schedule[1][0][0], second[3] + 448)
+        self.assertEqual(sr.frame_loads(schedule), [True, True])
+
+
 class OutputCrc(unittest.TestCase):
     def test_check_value(self):
         crc = sr.CRC_INIT
