@@ -444,3 +444,99 @@ figures and the trial databases of the plan. No fault was shown in these cases:
        no longer claims more than the trial showed.
      - long line periods run with eight short rows in a row, on the repair's
        release
+
+Release 1.4 repair review
+-------------------------
+
+The cut-line repair of release 1.4 (doc/floorplan.rst, Cut-line repair, and
+interface document, Late lines) was reviewed before the patch was final, by a
+reviewer who had no part in it and worked from the requirements, the patched
+RTL, the gate list of the ECO script, the points it found on release 1.3's
+final netlist and the timing of trial eco_t3 (runs/eco_cut_line.rst). The
+reviewer simulated the output store and the CRC unit in a harness of its own
+against a model of the recurrence, with three mutants of the patched RTL that
+the harness caught. No fault was shown in these cases:
+
+- an even start due 9, 8, 2 and 1 edges before, at, and 1 and 2 edges after
+  the edge that presents the odd line's last pair, at a width of 24: every
+  line whole, cycle-exact with the recurrence, OUTPUT_CRC loaded, where
+  release 1.3's RTL cuts the odd line;
+- both timers holding a start with either one older, eight short rows after a
+  long one at 600-cycle lines, and held starts at a frame's end with a drop:
+  rows in order and the other start kept;
+- an abort and a core reset at 300, 10, 9, 8, 3, 2 and 1 edges before a held
+  line's first pair, at it and one edge after: only lines due at most two
+  edges after the abandoning edge go out, and the next frame is exact. The
+  APB reset was reasoned only, since the output store has no ``pclk`` input;
+- the gate enables: a check at every cycle held ``send_load & ~frame_abort``
+  equal to ``line_go`` and ``odd_load`` equal to ``even_fire``, and both
+  enables are still flop outputs behind the same gate levels as in release
+  1.3;
+- 40 random lockstep runs of release 1.3's output store against the patched
+  one at line periods that keep release 1.3's bound, with 97 periods exactly
+  at it, 22 aborts and 8 resets: identical ports and CRC loads;
+- ``fire_one`` and ``odd_ending`` are 0 within two reset edges, and a checker
+  of their meaning found nothing in any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The interface put the hold limit at ``A(r) <= G(r) + 11``. At a width
+       of 24 with line periods 320, 320, 1038, 320 and 320, row 1 has
+       ``A - G = 11``, and the RTL drops lines 2 and 3 where the document
+       sends them. The holding timer is re-armed in the cycle that ends two
+       edges after ``G(r)``, and a start fired in that cycle has its first
+       pair at ``G(r) + 10``.
+     - moderate
+     - The interface gives ``G(r) + 10``. The testbench found the same
+       disagreement on its own and moved its two frames to the corrected
+       limit.
+     - ``short_rows`` frames at the limit and one edge beyond it, and the
+       model's ``test_hold_limit``
+   * - R2
+     - The trial's table of repair timing covers only paths through the
+       repair's outputs and moved pins. Paths through the nets it taps lost
+       margin: ``vout_data[2]`` fell from +75.2 to +61.3 ps at SS through
+       ``tick_wait[1]`` QN, which also drives the XOR of ch3s3, and
+       ``even_wait[0][3]`` to +64.8 ps through the reload net of timer 0.
+     - moderate
+     - repair_timing.tcl reports every tapped net too and the block's worst
+       endpoints beside the repair's. The margin stays above the 35 ps
+       target, and the loss is recorded with the sign-off figures.
+     - eco/repair_timing.tcl and the ECO's sign-off run
+   * - R3
+     - The 54 ps clock pin slew at TT was not measured on the trial, and the
+       two island clock buffers load the leaves of the timers and the sender.
+     - moderate
+     - The ECO's sign-off run judges the clock pin slew at TT as a goal, and
+       the own clock report gives the repair flops' arrival against their
+       leaves.
+     - ``clock_slew_ps`` goal of blondin_sr_eco, ``eco-clock-report``
+   * - R4
+     - ``fire_one`` and ``odd_ending`` are off the chains. Capture sees them as
+       unknown, which hides the entry selects of ``odd_wait``, ``odd_width``,
+       ``odd_base``, ``send_base``, ``send_width`` and ``send_first``, the
+       arming of timer 1 on a due, and ``odd_busy`` in the start decision.
+       Their D cones are not observed at all. Reasoned only, since the
+       project has no capture patterns.
+     - moderate
+     - As S2 asks, the scan shift and floorplan checks name both flops as
+       functional flops off the chains, and the loss is stated in the
+       floorplan notes (Cut-line repair) and the README.
+     - ``eco-scan-shift``, ``eco-check-floorplan-final``
+   * - R5
+     - The interface cited a specification section that did not exist yet,
+       the specification's Output store gave release 1.3's behaviour, and the
+       floorplan notes still described release 1.3's plan with three spare
+       flops and timer 1 winning.
+     - minor
+     - The specification has Output store, Late lines, and the floorplan
+       notes give the repair as built.
+     - the documents of release 1.4

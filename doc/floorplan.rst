@@ -473,8 +473,8 @@ Release 1.2 ECO
 Release 1.2 adds the output CRC to the routed database of release 1.1
 without moving a cell (runs/eco_output_crc.rst). eco/output_crc.tcl places,
 clocks and stitches the new logic by these rules, and
-eco/output_crc_settings.tcl holds their figures. Both stay at tag v1.2, since
-release 1.3 folds the patch into rtl/ and rebuilds the block.
+eco/output_crc_settings.tcl holds their figures. Both stay at commit cc3ecc2,
+since release 1.3 folds the patch into rtl/ and rebuilds the block.
 
 - The CRC unit takes its inputs from the vout_data registers, which stand
   in the column east of the output SRAM strips. Its cells, about 100 um2, are
@@ -954,131 +954,152 @@ check and the drop analysis were not run on this build.
 Cut-line repair
 ^^^^^^^^^^^^^^^
 
-The interface specification (Output frame CRC) states that a line period
-shorter than floor(P/2) + 4*WIDTH + 4 cuts the odd output line, because the
-next even line starts eight cycles before its first pair. The next release
-repairs this with spares only, and the two repair islands are sized for it.
+Release 1.3 cut the odd output line when the next even line fell due before
+its last pair (interface document, Video output, Late lines, which replaces the
+input rule of release 1.3). Release 1.4 repairs this on release 1.3's routed
+database with spare cells alone, in the two islands that release 1.3 sized for
+it. The RTL change is eco/cut_line.patch, and eco/cut_line.tcl makes the same
+change in metal.
 
-Behaviour after the repair:
+Logic
+"""""
 
-- An even line whose start falls due while the odd line before it is still
-  waiting for its own start or is leaving waits. It starts at the edge that
-  presents the odd line's last pair, as a line period at the bound starts it
-  today, and its first pair follows eight cycles later.
-- The odd line goes out whole with ``vout_eol`` and the frame loads
-  OUTPUT_CRC. A period so short that the next even line falls due before the
-  odd line starts no longer loses that odd line.
-- The lines after a late even line may start late as well, until the
-  line periods leave room again. A source that keeps the bound sees no
-  change.
-- As designed here, a fire clears both held starts and timer 1 wins when both
-  are held, so a run of about seven short rows at 600-cycle lines would lose a
-  line (doc/design_review.rst, S6). The repair's release serves the older held
-  start first.
+An even timer whose wait reaches zero is due (``even_raw``). It fires only when
+no odd line waits for its start or is leaving short of its last pair. Until then
+the timer stays armed at zero and holds its start, so the held state lives in
+``even_armed`` and ``even_wait``, which are on the scan chains. With both timers
+holding a start, the timer that takes the next row (``even_select``) holds the
+older one and fires first, which also mends S6.
 
-In terms of the output store's registers, a due even timer now fires only
-while ``hold`` is low, where ``hold`` is ``odd_armed`` or a new register
-``odd_leaving`` (the odd line is out and short of its last pair). A due that
-meets ``hold`` is kept in one of two new registers ``held`` and fires when
-``hold`` falls. The even timers still disarm and stop counting on their own
-due, and the two clock gates of the sender registers are held closed while
-the start is held.
+Release 1.3's plan gated the due nets in front of ``line_go`` and missed setup
+by up to 85 ps (S1). The repair decides a cycle ahead instead, as ``odd_load``
+already did:
 
-Gate level, on the netlist synthesized from the folded RTL (cells and nets as
-synthesis named them there):
+- ``odd_load`` now carries "an even timer fires" and a new register
+  ``fire_one`` carries "timer 1 fires". The two fire nets drive every load of
+  the due nets that starts a line, so ``line_go`` and the sender's muxes see a
+  register and at most one gate where they saw a 14-bit compare.
+- Their D logic takes each timer's next due from its state (armed, upper 13
+  bits zero, bit 0 one, or bit 0 zero with the timer not firing now, and no
+  new row for it now), the arbitration and the sender's state.
+- The last-pair compare of the sender (``pair_count == send_width - 1``) is too
+  deep to reach the timers in the same cycle, 1,035 ps into the cycle at SS.
+  A second new register ``odd_ending`` says a cycle ahead that the sender's line
+  presents its last pair now or next cycle, from ``tick_wait`` of 2 or 1 the
+  cycle before. Between ticks the compare holds still, so the register gives
+  the same answer as the compare would.
 
-============================== ==================================== ====================================
-point                          today                                change
-============================== ==================================== ====================================
-due cell of even timer 0       ``_44459_`` AND2, A ``_10902_``,     A and B move to the gated nets, so
-(armed, all count bits 0)      B ``_09004_``, drives ``_10903_``    the cell drives the gated due
-due cell of even timer 1       ``_44466_`` AND2x6, A ``_10906_``,   as for timer 0, and the strong cell
-                               B ``_10909_``, drives ``_10910_``    keeps its 45 loads
-arming and count of timer 0    ``_71636_`` pin B on ``_10903_``     pin B moves to the raw due
-arming and count of timer 1    ``_71640_`` pin A1 on ``_10920_``,   pin A1 moves to the inverted raw
-                               the inverted due                     due
-odd gate enable                ``u_gate_odd.u_icg`` ENA on          ENA moves to the masked enable
-                               ``_11046_``
-send gate enable               ``u_gate_send.u_icg`` ENA on         ENA moves to the masked enable
-                               ``_11041_``
-read only                      ``send_active`` D, ``send_sram`` D,  joined, not cut
-                               ``odd_armed`` QN, ``tick_wait``
-                               QN, the compare inputs
-                               ``_43623_`` and ``_43624_`` of the
-                               ``vout_eol`` D cell, the live net
-                               ``_10972_``, the clock net
-                               ``_10266_`` of ``even_armed``
-============================== ==================================== ====================================
+Both new registers are spare DFFHQN flops, off the chains and without reset.
+Their D logic is 0 in reset and after an abort, so they are known from the
+first reset edge. They cost capture coverage (S2): a fault on their D cones or
+on their outputs is observed only through the output store's scan registers
+that they feed, and the flops themselves are never loaded or observed by a
+scan shift.
 
-The repair uses 34 spares:
+Spares used
+"""""""""""
 
-====== ===== ==========================================================
-kind   count use
-====== ===== ==========================================================
-dff    3     ``odd_leaving``, ``held[0]``, ``held[1]``
-and2   12    gated A of each due cell, ``held`` inputs, the
-             ``odd_leaving`` input, ``tick_wait`` equal to 1, ``hold``
-             and ``held`` with live, the last-pair compare, the two gate
-             enables
-nand2  8     raw due of each timer, pending start of each timer,
-             ``tick_wait`` equal to 1, the last-pair term, ``hold``, any
-             ``held``
-or2    6     A and B of each due cell with ``held``, the two gate enables
-             with a held start
-inv    4     ``held`` of each timer, ``hold`` inverted, timer 0's raw due
-nor2   1     ``tick_wait`` equal to 1
-====== ===== ==========================================================
+36 spares, 26 in island ch2s0 by the timers and 10 in ch3s3 by the sender.
+Only ``odd_clear`` crosses between the islands, about 65 um.
 
-Synthesis names its nets afresh on every run, and only the register names
-before the ``$`` are kept. The repair script therefore finds every point by
-query, and a trial script found each one so on this netlist:
+========================= ======== =========================================
+spare                     function output
+========================= ======== =========================================
+``spare_ch2s0_dff0``      DFFHQN   ``fire_one`` (QN), D from ``go_one``
+``spare_ch2s0_clkbuf0``   BUFx4    its clock, from the timers' leaf
+``spare_ch2s0_inv0``      INV      ``fire1``, timer 1 fires
+``spare_ch2s0_inv1``      INV      ``odd_load`` from its flop's QN
+``spare_ch2s0_and2_0``    AND2     ``fire0``, timer 0 fires
+``spare_ch2s0_nand2_0``   NAND2    not ``fire0``
+``spare_ch2s0_and2_1``    AND2     timer 0 due and not firing
+``spare_ch2s0_or2_0``     OR2      timer 0 arming, to its D cell
+``spare_ch2s0_and2_2``    AND2     timer 1 due and not firing
+``spare_ch2s0_or2_1``     OR2      timer 1 arming, to its D cell
+``spare_ch2s0_nand2_1``   NAND2    timer 0 bit 0 set or not firing
+``spare_ch2s0_nand2_2``   NAND2    timer 0 not held
+``spare_ch2s0_nor2_0``    NOR2     timer 0 due next cycle
+``spare_ch2s0_or2_2``     OR2      timer 1 bit 0 set or not firing
+``spare_ch2s0_nand2_3``   NAND2    timer 1 not held
+``spare_ch2s0_nor2_1``    NOR2     timer 1 due next cycle
+``spare_ch2s0_or2_3``     OR2      a timer due next cycle
+``spare_ch2s0_or2_4``     OR2      a timer fires now
+``spare_ch2s0_aoi22_0``   NOR2     no fire and no odd line waiting
+``spare_ch2s0_and2_3``    AND2     ``start_free``
+``spare_ch2s0_and2_4``    AND2     start next cycle, to ``odd_load`` D cell
+``spare_ch2s0_and2_5``    AND2     start free outside reset and abort
+``spare_ch2s0_nand2_4``   NAND2    timer 1 is the older or timer 0 not due
+``spare_ch2s0_and2_6``    AND2     timer 1 chosen
+``spare_ch2s0_and2_7``    AND2     ``go_one``, D of ``fire_one``
+``spare_ch2s0_inv2``      INV      timer 1 not due, to its count cell
+``spare_ch3s3_dff0``      DFFHQN   ``odd_ending`` (QN), D from the AND2 below
+``spare_ch3s3_clkbuf0``   BUFx4    its clock, from the sender's leaf
+``spare_ch3s3_and2_0``    AND2     last pair, from the compare's two halves
+``spare_ch3s3_xor2_0``    XOR2     ``tick_wait`` bits 1 and 0 equal
+``spare_ch3s3_nor2_0``    NOR2     ``tick_wait`` is 2 or 1
+``spare_ch3s3_and2_1``    AND2     last pair and ``tick_wait`` 2 or 1
+``spare_ch3s3_inv0``      INV      ``send_active``
+``spare_ch3s3_and2_2``    AND2     D of ``odd_ending``
+``spare_ch3s3_and2_3``    AND2     an odd line is leaving
+``spare_ch3s3_nand2_0``   NAND2    ``odd_clear``, no odd line short of its end
+========================= ======== =========================================
 
-- registers and clock gates by instance path (``u_output_store.send_active$*``
-  and so on),
-- each due net as the net whose fan-in is exactly ``even_armed[i]`` and the 14
-  bits of ``even_wait[i]``, and which is 1 only when the timer is armed and
-  every bit is 0, checked by evaluating its cone with the Liberty functions,
-- the arming and count loads as the loads of a due net, also behind one
-  inverter, whose fan-out ends only at that timer's registers,
-- the last-pair compare as the inputs of the ``vout_eol``/D cell whose fan-in
-  lies in ``pair_count`` and ``send_width``, checked together against
-  ``pair_count == send_width - 1``,
-- the live net as the net equal to ``stage2 & stage3 & ~frame_abort`` of the
-  reset synchronizer and the raster unit. Where synthesis keeps no such net,
-  one NOR2 and one AND2 rebuild it from the three registers.
+The AOI22 serves as a NOR2 with its inputs paired, because ch2s0 holds two
+NOR2 cells. The BUFx4 of each island drives its flop's clock pin alone, from
+the leaf of the registers it joins.
 
-What was checked:
+Points joined
+"""""""""""""
 
-- The equivalence check proved the synthesized netlist with this patch equal
-  to the output store with the same change in RTL. The netlist without the
-  patch, a patch without timer 1's raw arming path and a patch without the
-  odd gate's mask all failed it (exit 2, no proof found).
-- The RTL with the change passed 11 of the 12 testbench runs unchanged. The
-  long line periods run failed at its case of 982 cycles, because the
-  testbench asserts today's cut. With its error limit raised, every pair it
-  expects went out with the expected data, 1 cycle late at 982 and 83 at
-  900. At 600 the delay grew by 104 cycles a row, from 71 to 383, over the
-  last rows of the frame. The frames at 982, 600 and 900 loaded OUTPUT_CRC.
-  The testbench and the interface specification change with the repair.
+eco/find_points.py finds every point in the netlist written from the start
+database, by register name and by function: it evaluates every net over 512
+random states with the Liberty functions, with the timers' waits and the pair
+count biased so that their rare values are common, and takes the net whose
+values equal the function wanted. Where several copies of a net exist, the
+repair taps a gate's output with the fewest loads rather than a flop's QN,
+because every tap loads a path of release 1.3 that the leakage recovery left
+near +75 ps. On release 1.3's final netlist it finds:
 
-The repair now draws on the two repair islands by the points it joins:
-ch2s0 at (162.4, 219.9), 9.4 um from the mean of the timers, and ch3s3 at
-(229.1, 218.1), 2.3 um from the mean of the sender and its gates (final DEF).
-Only the ``hold`` and ``held`` nets cross between them, over about 70 um.
-With the earlier single island at r3c3, 66 to 130 um from these points, the
-patch applied to a trial database and timed on placement estimates missed
-setup at SS by up to 209 ps on the send gate enable. With every used spare
-moved onto the mean of its pins, 13 output store endpoints still failed (the
-worst ``odd_wait[11]`` D at -72.3 ps), because the patch puts three RVT
-levels in front of the due nets. The islands remove the wire, not those
-levels.
+=============================== ============================================
+function                        net
+=============================== ============================================
+timer 0 and 1 due               ``_10903_``, ``_10910_`` (the due cells)
+timer armed, upper 13 bits 0    ``_10902_``, ``_43798_``
+new row for timer 0 and 1       ``_42995_``, ``_42999_``
+timer arming and count term     ``_42997_``, ``_43000_``
+outside reset and abort         ``_10972_``
+``odd_load``, its QN            ``_11046_``, ``_09352_``
+the compare's two halves        ``_43623_``, ``_43624_`` (inputs of the
+                                ``vout_eol`` D cell)
+``odd_armed``, ``send_sram``    ``_13524_``, ``net2903``
+=============================== ============================================
 
-The repair logic is not retimed in this release. Taking the due gating off
-the path from the due to ``line_go``, for example as a gated due registered a
-cycle ahead like ``odd_load``, is the next release's work. The kit sizes hold
-until a repair trial on the release database, with its extraction, meets
-+35 ps at SS, +10 ps at FF and 54 ps of clock pin slew at TT in both modes.
-No such trial was run on this build.
+and the QN outputs of ``even_select``, ``send_active``, ``tick_wait[1]`` and
+bit 0 of each wait, with ``tick_wait[0]`` and ``tick_wait[2]`` from inverters.
+Eleven load pins move:
+
+================================ ==========================================
+pin                              new net
+================================ ==========================================
+``_47045_/A``, ``_47045_/B``     ``fire0``, ``fire1`` (the even fire OR)
+``_44467_/A``, ``_44499_/A``     ``fire0`` (odd wait load, send select)
+``rebuffer3198/A``               ``fire1`` (width, base and gap selects)
+``rebuffer1983/A``               ``fire1`` (its inverted copies)
+``_71640_/A1``                   timer 1 not due, which the count keeps
+``_71638_/B``, ``_71641_/B``     the arming nets of timers 0 and 1
+``_72427_/A``                    start next cycle (D of ``odd_load``, and of
+                                 ``send_load`` through ``_72428_``)
+================================ ==========================================
+
+The loads of the due nets are sorted by the registers they reach: those that
+reach only their own timer's ``even_wait`` and ``even_armed`` keep the due,
+and all others take the fire net of the same polarity. A buffer or inverter
+whose loads mostly take the fire net moves as a whole, and its count loads
+go back to the due through a spare inverter (``_71640_/A1``).
+
+The repair changes 63 nets: the 36 new ones, 23 nets of release 1.3 that it
+taps or takes a pin from, the two clock leaves and the two islands' tie nets.
+Only they are routed again, on M2 to M7 below the grid. The timing of the repair's paths and of the block is in
+runs/eco_cut_line.rst.
 
 Floorplan check
 ^^^^^^^^^^^^^^^

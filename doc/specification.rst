@@ -334,9 +334,10 @@ estimates. The idle and bicubic-only power ratios, the SLVT share, utilization,
 scan shift and the four-state reset run are measured by the project's own
 scripts (runs/own_checks.rst).
 
-Release 1.2 had a configuration of its own for its ECO, which stays at tag v1.2
-with the ECO scripts. From release 1.3 on, signoff/blondin_sr.toml signs off the
-one rebuilt block, with release 1.3's goals.
+Release 1.2 had a configuration of its own for its ECO, which stays at commit
+cc3ecc2 with the ECO scripts. From release 1.3 on, signoff/blondin_sr.toml signs off
+the one rebuilt block, with release 1.3's goals, and release 1.4's metal-only repair
+has signoff/blondin_sr_eco.toml again (Metal-only repair).
 
 Timing budgets
 --------------
