@@ -156,6 +156,7 @@ $(GDS): $(FINAL_DEF) $(BUILD_DIR)/klayout.lyt
 	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py
 
 include mk/views.mk
+include mk/eco.mk
 
 check-floorplan: $(PLACED_DB)
 	$(call layout_script,scripts/check_floorplan.tcl,CHECK_DEF=$(PLACED_DEF),check_floorplan)
@@ -211,17 +212,19 @@ model-test:
 include mk/checks.mk
 include mk/gating.mk
 include mk/commit.mk
+include mk/eco_checks.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command: the function checks with coverage and mutants,
-# the model's own test, the lockstep against release 1.0 with its twin, and
-# the flow through placement with its equivalence, early and floorplan checks.
+# the model's own test, the lockstep against release 1.0 with its twin, the
+# release 1.4 testbench on the patched RTL, and the flow through placement
+# with its equivalence, early and floorplan checks.
 # The function checks, the lockstep and the COMMIT race run beside the flow, and after
 # placement its three checks run side by side, so CI takes up to three times
 # THREADS. With -k a failed step stops only the steps that need it.
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_STEPS       := function-checks model-test gating-lockstep gating-lockstep-bad commit-race commit-race-bad \
-                  synth place equivalence early check-floorplan check-floorplan-bad
+                  eco-bench synth place equivalence early check-floorplan check-floorplan-bad
 CI_STEP_TABLE  := build/ci-steps.txt
 
 .PHONY: ci-steps $(addprefix step-,$(CI_STEPS))
@@ -236,7 +239,7 @@ step-check-floorplan-bad: step-check-floorplan
 ci-flow: step-synth step-place step-equivalence step-early step-check-floorplan
 
 ci-steps: step-function-checks step-model-test step-gating-lockstep step-gating-lockstep-bad step-commit-race \
-          step-commit-race-bad ci-flow step-check-floorplan-bad
+          step-commit-race-bad step-eco-bench ci-flow step-check-floorplan-bad
 
 ci:
 	@start=$$(date +%s); rm -f $(CI_STEP_TABLE); status=0; \
@@ -246,14 +249,19 @@ ci:
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # SIGN-OFF
-# The block is built to GDS with its timing ECO and hand-off views. The
-# sign-off command runs beside the own checks, which take the final views one
-# after another and end with their failing twins. The lockstep against
-# release 1.0 and its twin run on the RTL among them. With -k every check and
-# every twin runs whatever the others gave, and make signoff fails if any step
-# failed or did not run.
-# SIGNOFF_JOBS=1 runs the sign-off command alone first, for a machine that
-# cannot hold both.
+# Release 1.3's block is built to GDS with its timing ECO and hand-off views,
+# its final DEF is checked against release 1.3's, and release 1.4's cut line
+# ECO is built on it with its own GDS and views. Release 1.2's abstract is
+# then built from its commit for the abstract comparison. The sign-off command
+# runs on both configurations, one after the other, beside the own checks,
+# which take release 1.3's final views and then release 1.4's one after
+# another and end with their failing twins. The lockstep against release 1.0
+# and its twin run on the RTL among them. With -k every check and every twin
+# runs whatever the others gave, and make signoff fails if any step failed or
+# did not run.
+# SIGNOFF_JOBS=1 runs both sign-off configurations alone first, for a machine
+# that cannot hold a sign-off run and the own checks together. A sign-off run
+# takes about 20 GB, so the two never run side by side.
 SIGNOFF_DIR   := build/signoff-full
 SIGNOFF_TABLE := build/signoff-steps.txt
 SIGNOFF_JOBS  ?= 2
@@ -261,17 +269,21 @@ OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utiliz
                  hold-cells check-floorplan-final views-check abstract-compare gating-lockstep commit-race \
                  own-checks-bad hold-cells-bad check-floorplan-final-bad views-check-bad abstract-compare-bad \
                  gating-lockstep-bad commit-race-bad vt-recovery-bad
-SIGNOFF_STEPS := block signoff-run $(OWN_STEPS)
+ECO_OWN_STEPS := eco-own-checks eco-own-checks-bad
+SIGNOFF_STEPS := block eco-start-check eco-block reference-abstract signoff-run eco-signoff-run \
+                 $(OWN_STEPS) $(ECO_OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the
 # placement by file age.
 FINAL_VIEWS := OWN_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v OWN_DEF=$(FINAL_DEF) \
                OWN_SPEF=$(BUILD_DIR)/views/$(DESIGN)_slow.spef
 
-.PHONY: block signoff-run signoff-checks own-check-steps check-floorplan-final check-floorplan-final-bad \
-        $(addprefix step-,$(SIGNOFF_STEPS))
+.PHONY: block eco-block signoff-run signoff-runs signoff-checks own-check-steps check-floorplan-final \
+        check-floorplan-final-bad $(addprefix step-,$(SIGNOFF_STEPS))
 
 block: $(GDS) $(SRAM_POWER) views
+
+eco-block: eco-gds eco-views
 
 # RELEASE=1 holds the run to the release bars, under which nothing may be open.
 signoff-run:
@@ -286,16 +298,23 @@ check-floorplan-final-bad: $(FINAL_DEF)
 	if CHECK_DAMAGE=tests/cases/floorplan_bad.tcl $(MAKE) check-floorplan-final; then \
 	    echo "check-floorplan-final passed a damaged layout"; exit 1; fi
 
+# Release 1.3's configuration, then release 1.4's.
+signoff-runs:
+	for run in signoff-run eco-signoff-run; do $(MAKE) --no-print-directory step-$$run || true; done
+
 # One at a time, because the power, SRAM enable and failing twin checks share
 # their simulations.
 own-check-steps:
-	for check in $(OWN_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
+	for check in $(OWN_STEPS) $(ECO_OWN_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
 
-signoff-checks: step-signoff-run own-check-steps
+signoff-checks: signoff-runs own-check-steps
 
 signoff:
 	@start=$$(date +%s); rm -f $(SIGNOFF_TABLE); \
-	if $(MAKE) --no-print-directory -j 3 step-block STEP_TABLE=$(SIGNOFF_TABLE); then \
+	if $(MAKE) --no-print-directory -j 3 step-block STEP_TABLE=$(SIGNOFF_TABLE) && \
+	    $(MAKE) --no-print-directory step-eco-start-check STEP_TABLE=$(SIGNOFF_TABLE) && \
+	    $(MAKE) --no-print-directory step-eco-block STEP_TABLE=$(SIGNOFF_TABLE); then \
+	    $(MAKE) --no-print-directory step-reference-abstract STEP_TABLE=$(SIGNOFF_TABLE) || true; \
 	    $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-checks STEP_TABLE=$(SIGNOFF_TABLE) $(FINAL_VIEWS) || true; \
 	fi; \
 	$(call step_summary,$(SIGNOFF_STEPS),$(SIGNOFF_TABLE)); \

@@ -311,13 +311,13 @@ it (flow/pin_placement.tcl, written from that DEF by scripts/frozen_pins.py).
 compares the macro name, class, origin and SIZE, and for every pin in order
 its name, direction, use and shapes (layer and rectangle, to 0.1 nm).
 Obstructions are not compared. Any difference fails. Release 1.2's abstract
-is built from its tag (Hand-off files, below). ``make abstract-compare-bad``
+is built from its commit (Hand-off files, below). ``make abstract-compare-bad``
 runs the comparison on four copies of the new abstract, with one pin shape
 moved by 24 nm, vin_eol and vin_sof swapped, the width grown by one site and
 vout_valid turned into an input, and fails unless each copy fails.
 
 On the release build the comparison passed against the abstract that a
-worktree of tag v1.2 wrote with ``make eco-views``, which equals byte for
+worktree of commit cc3ecc2 wrote with ``make eco-views``, which equals byte for
 byte the one of release 1.2's release run: the outline, 162 pins in the same
 order and 311 shapes equal. Before the pins were frozen, 118 of them
 differed by the pin placer's choice on the rebuilt netlist.
@@ -462,12 +462,13 @@ Hand-off files
 
 All lie under build/blondin_sr, written by ``make gds views`` from the final
 database and read back by ``make views-check``. Release 1.2's files are built
-from tag v1.2 (commit cc3ecc2) in a worktree of its own, which also gives the
-abstract that ``make abstract-compare`` holds release 1.3's to:
+from commit cc3ecc2 in a worktree of its own, which also gives the abstract
+that ``make abstract-compare`` holds release 1.3's to. These are the steps
+of ``make reference-abstract``, which ``make signoff`` runs:
 
 .. code-block:: sh
 
-   git worktree add build/release_1_2/src v1.2
+   git worktree add --detach build/release_1_2/src cc3ecc2
    make -C build/release_1_2/src eco-views THREADS=4
    mkdir -p build/release_1_2/views
    cp build/release_1_2/src/build/eco/views/blondin_sr.lef build/release_1_2/views/

@@ -129,8 +129,8 @@ views-check-bad:
 
 # ABSTRACT AGAINST RELEASE 1.2
 # Pins, their order, the ports and the outline must stay as release 1.2 gave
-# them. Its abstract is rebuilt from the release tag, and no LEF is kept in
-# the repository.
+# them. Its abstract is rebuilt from release 1.2's commit, and no LEF is kept
+# in the repository.
 ABSTRACT_NEW       ?= $(CHECK_VIEWS)/$(DESIGN).lef
 ABSTRACT_REFERENCE ?= build/release_1_2/views/$(DESIGN).lef
 ABSTRACT_DIR       ?= build/abstract-compare
@@ -138,6 +138,23 @@ ABSTRACT_DIR       ?= build/abstract-compare
 abstract-compare:
 	@mkdir -p $(ABSTRACT_DIR)
 	tclsh scripts/compare_abstract.tcl $(ABSTRACT_NEW) $(ABSTRACT_REFERENCE) | tee $(ABSTRACT_DIR)/compare.log
+
+# Release 1.2's own make builds its views in a worktree of its commit, named
+# by hash because a clone of the repository has no tags. A clone too shallow
+# to hold the commit fails here.
+RELEASE_1_2_COMMIT := cc3ecc2
+RELEASE_1_2_DIR    := build/release_1_2
+
+.PHONY: reference-abstract
+
+reference-abstract:
+	git worktree prune
+	if [ ! -e $(RELEASE_1_2_DIR)/src/.git ]; then \
+	    git worktree add --detach $(RELEASE_1_2_DIR)/src $(RELEASE_1_2_COMMIT); fi
+	test "$$(git -C $(RELEASE_1_2_DIR)/src rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1_2_COMMIT)^{commit})"
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src eco-views THREADS=$(THREADS)
+	@mkdir -p $(RELEASE_1_2_DIR)/views
+	cp $(RELEASE_1_2_DIR)/src/build/eco/views/$(DESIGN).lef $(RELEASE_1_2_DIR)/views/
 
 # The comparison must fail on a copy of the new abstract with one pin shape
 # moved, two pins swapped, the size widened by one site or one pin's

@@ -576,12 +576,64 @@ if {$stage eq "placed"} {
     check "spare share" [expr {$share <= 2.0}] \
         "[llength $spares] spare cells of $counted, [format %.2f $share] %, at most 2 %"
 
+    # Spares in use
+    # CHECK_SPARES_IN_USE names the spares that an ECO rewired, one a line.
+    # They keep their place and kind but leave the tie rules, and each must
+    # be in the design and no longer tied off. A spare put to use without a
+    # line in the list still breaks the tie rules below.
+    set in_use {}
+    if {[info exists ::env(CHECK_SPARES_IN_USE)]} {
+        set list [open $::env(CHECK_SPARES_IN_USE)]
+        foreach name [split [read $list] \n] {
+            if {[string trim $name] ne ""} {
+                dict set in_use [string trim $name] 1
+            }
+        }
+        close $list
+        set absent {}
+        set idle {}
+        foreach name [dict keys $in_use] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match spare_* $name]} {
+                lappend absent $name
+                continue
+            }
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        set used 1
+                    }
+                } elseif {$net ne "NULL" && ![tie_driven $net]} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                lappend idle $name
+            }
+        }
+        set flops_in_use [llength [lsearch -all -glob [dict keys $in_use] spare_*_dff*]]
+        check "spares in use" [expr {[llength $absent] == 0 && [llength $idle] == 0}] \
+            "[dict size $in_use] spares in use, $flops_in_use of them flops,\
+            [expr {[llength $spares] - [dict size $in_use]}] unused, [llength $absent] not spare cells of the design\
+            [lrange $absent 0 2], [llength $idle] still tied off [lrange $idle 0 2]"
+    }
+
     # Ties and clocks
     set loose {}
     set clocked {}
     set driving {}
+    set skipped 0
     foreach inst $spares {
         if {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+            continue
+        }
+        if {[dict exists $in_use [$inst getName]]} {
+            incr skipped
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -604,7 +656,7 @@ if {$stage eq "placed"} {
         }
     }
     check "spare ties" [expr {[llength $loose] == 0 && [llength $clocked] == 0 && [llength $driving] == 0}] \
-        "[llength $loose] inputs off a tie cell [lrange $loose 0 2], [llength $clocked] flop clocks off a tie cell\
+        "$skipped spares in use left out, [llength $loose] inputs off a tie cell [lrange $loose 0 2], [llength $clocked] flop clocks off a tie cell\
         [lrange $clocked 0 2], [llength $driving] spares driving logic [lrange $driving 0 2]"
 
     # Spare flops stay out of the chains.

@@ -237,6 +237,81 @@ if {[info exists ::env(CLOCK_BANKS)] && $::env(CLOCK_BANKS) ne ""} {
         }
     }
 }
+# REPAIR FLOPS AGAINST THEIR LEAVES
+# CLOCK_REPAIR pairs a spare flop that an ECO put to use with the repair
+# group of flow/spares.tcl whose registers its leaf must clock. The flop is
+# clocked from that leaf through one buffer of its island, and its arrival
+# is set against the registers on the leaf.
+proc output_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+if {[info exists ::env(CLOCK_REPAIR)] && $::env(CLOCK_REPAIR) ne ""} {
+    source $root_dir/flow/spares.tcl
+    set clock_net {}
+    dict for {name entry} $registers {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [lindex $entry 2]]]]
+        set net [[$inst findITerm [get_property [get_property [lindex $entry 2] liberty_port] name]] getNet]
+        dict lappend clock_net [$net getName] $name
+    }
+    output ""
+    output "Repair flops against the registers of their leaf (ps)"
+    output [format "%-18s %-26s %-8s %6s %9s %9s %9s %9s %9s" flop leaf corner sinks earliest mean latest \
+        arrival "off mean"]
+    foreach {flop group} $::env(CLOCK_REPAIR) {
+        if {![dict exists $spare_repairs $group]} {
+            error "clock_report: no repair group $group"
+        }
+        set inst [$block findInst $flop]
+        if {$inst eq "NULL"} {
+            error "clock_report: no instance $flop"
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [output_pin $net]}]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            error "clock_report: $flop is not clocked through a buffer"
+        }
+        set buffer [$driver getInst]
+        set leaf [[$buffer findITerm A] getNet]
+        set leaf_driver [expr {$leaf eq "NULL" ? "NULL" : [output_pin $leaf]}]
+        if {$leaf_driver eq "NULL" || [[[$leaf_driver getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+            error "clock_report: $flop is clocked through [$buffer getName], which no leaf of the tree drives"
+        }
+        set leaf_name [[$leaf_driver getInst] getName]
+        set sinks {}
+        if {[dict exists $clock_net [$leaf getName]]} {
+            set sinks [dict get $clock_net [$leaf getName]]
+        }
+        set matched {}
+        foreach sink [string map {\\ {}} $sinks] {
+            foreach pattern [dict get $spare_repairs $group registers] {
+                if {[string match $pattern $sink]} {
+                    lappend matched $sink
+                    break
+                }
+            }
+        }
+        if {[llength $matched] == 0} {
+            error "clock_report: $flop is clocked from the leaf of $leaf_name, which clocks no register of the $group"
+        }
+        set flop_pin [get_full_name [get_pins $flop/CLK]]
+        foreach corner $corners {
+            set times [lmap name $sinks {dict get $register_time $name,$corner}]
+            set time [dict get $register_time $flop_pin,$corner]
+            output [format "%-18s %-26s %-8s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $flop $leaf_name $corner \
+                [llength $sinks] [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] \
+                $time [expr {$time - [mean $times]}]]
+        }
+        output "  $flop through [$buffer getName], [llength $matched] of [llength $sinks] leaf registers\
+            of the $group, such as [lindex $matched 0]"
+    }
+}
+
 # ARRIVAL BY STAGE
 # The mean clk arrival of the registers split into the stages of their clock
 # path: the port, the buffers ahead of the root gates, the root gate, the

@@ -16,7 +16,7 @@ stand ready for metal-only fixes.
 
 ## Release 1.3
 
-Release 1.3 is the tapeout database, commit 6d8e490 (tag v1.3). Its RTL
+Release 1.3 is the tapeout database, commit 6d8e490. Its RTL
 is release 1.2's, with the output CRC patch folded into rtl/ and the
 testbench, and the block is synthesized and laid out again from that one
 tree in the same outline, with release 1.2's pins, ports and grid
@@ -64,7 +64,7 @@ the new release run wrote a DEF equal byte for byte to that commit's final
 DEF.
 
 Release 1.2's ECO scripts, patch and configuration left the tree with this
-release. Tag v1.2 (commit cc3ecc2) still builds release 1.2: a worktree of
+release. Commit cc3ecc2 still builds release 1.2: a worktree of
 it ran `make eco-views` and wrote a final DEF and an abstract equal byte for
 byte to those of its release run. Its sign-off lock check now fails, since
 the lock holds the folded tree (`signoff lock` on that worktree: "5 of 24
@@ -73,12 +73,12 @@ rtl/regs.v, tb/blondin_sr_tb.sv, tb/sr_model.sv").
 
 ## Release 1.2
 
-Release 1.2 is commit cc3ecc2 (tag v1.2). It adds OUTPUT_CRC and
+Release 1.2 is commit cc3ecc2. It adds OUTPUT_CRC and
 OUTPUT_FRAMES, a CRC-32 and a count of every complete output frame, read
 over APB (interface document, Output frame CRC). The change was reviewed
 before its RTL was written (C1 to C4 in doc/design_review.rst) and is a
-functional ECO on release 1.1's routed database, whose files are at tag
-v1.2:
+functional ECO on release 1.1's routed database, whose files are at commit
+cc3ecc2:
 
 - rtl/ stayed at release 1.1, and make built release 1.1's final DEF
   byte for byte (`make eco-start-check`, runs/eco_output_crc.rst);
@@ -111,7 +111,7 @@ it (runs/eco_output_crc.rst).
 
 ## Release 1.1
 
-Release 1.1 is commit 9ed1836 (tag v1.1). It recovers power at the same
+Release 1.1 is commit 9ed1836. It recovers power at the same
 function, ports, outline, SRAMs and targets as release 1.0: 124 bank clock
 gates clock each register bank only in the cycles in which it loads
 (doc/clock_gating.rst), chosen from a breakdown of release 1.0's power by
@@ -135,7 +135,7 @@ first attempt. Nothing is pending, so signoff/pending does not exist.
 
 ## Release 1.0
 
-Release 1.0 is commit 0df0925 (tag v1.0). A clean checkout of that commit
+Release 1.0 is commit 0df0925. A clean checkout of that commit
 ran `make signoff RELEASE=1`, which rebuilt every result from synthesis to
 GDS with the ECO and the hand-off views, ran the sign-off command with the
 release bars and every own check with its failing twin, and passed
@@ -244,7 +244,7 @@ shares in runs/own_checks.rst and runs/power_recovery.rst).
 each back (runs/handoff_views.rst). doc/integration.rst gives the SoC team
 what the block needs: bump alignment, supply current, clocks, port budgets,
 resets, scan, spare cells and power by mode. `make abstract-compare` holds the
-abstract to release 1.2's, built from tag v1.2 as doc/integration.rst shows.
+abstract to release 1.2's, built from commit cc3ecc2 as doc/integration.rst shows.
 
 | view | file under build/blondin_sr | make target |
 | --- | --- | --- |
@@ -366,8 +366,8 @@ lockstep with release 1.0, COMMIT race) and their failing twins, with the
 leakage recovery's own twin. It ends with
 a table of every step and its verdict, and fails if any step failed or did
 not run. `RELEASE=1` adds the release bars. The abstract comparison needs
-release 1.2's abstract in build/release_1_2/views, built from tag v1.2 as
-doc/integration.rst shows.
+release 1.2's abstract in build/release_1_2/views, built from commit cc3ecc2
+by `make reference-abstract`.
 
 Other targets: `make synth floorplan place cts route eco final gds views` build
 the layout stage by stage into build/blondin_sr, `make own-checks` and `make
