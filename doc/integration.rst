@@ -7,11 +7,30 @@ on the west edge, sends it on the east edge, and is programmed over APB on
 the south edge. Its ports, registers and behaviour are given in
 *Blondin-SR interface*.
 
-Release 1.3 is the release to integrate. It is the tapeout database: the
-block of release 1.2, output CRC included, synthesized and laid out again in
-the same outline, with the same pins, ports, bumps, clocks and port budgets.
-Its hand-off files lie under build/blondin_sr (Hand-off files, below). What
-changes for the SoC against release 1.2:
+Release 1.4 is the release to integrate. It is release 1.3's tapeout
+database with the output store's cut-line fault repaired by a change of metal
+alone (*Blondin-SR interface*, Video output, Late lines). Its hand-off files
+lie under build/eco, and release 1.3's under build/blondin_sr (Hand-off files,
+below). What changes for the SoC against release 1.3:
+
+- No line-period rule binds the source any more. An even output line that
+  falls due while the odd line before it is still waiting or leaving starts at
+  the edge that presents that line's last pair, so every line goes out whole
+  with ``vout_eol`` and the frame loads OUTPUT_CRC. A source that kept release
+  1.3's rule sees the same output, cycle for cycle.
+- A start is held for at most two input rows. A source so fast that a line
+  would start later than that loses that row's two lines, and the frame loads
+  no OUTPUT_CRC (interface, Late lines). Within the input rules of release 1.1
+  at 1080p this cannot happen.
+- Ports, pins, outline, bumps, clocks, registers and port budgets are those of
+  release 1.3, and the abstract equals release 1.3's. The timing models and
+  hand-off constraints are written again from the ECO's database, and the
+  block's worst setup at SS is +66.4 ps against release 1.3's +70.8 ps on
+  sign-off's extraction of the trial build (runs/eco_cut_line.rst).
+- Two of the spare flops now hold state and are not on the scan chains (Scan,
+  Spare cells).
+
+Release 1.3's own changes against release 1.2 stand:
 
 - The clock insertion is shorter, 418 ps at SS against 462 ps, and the
   models give it at each corner (Clocks).
@@ -26,10 +45,7 @@ changes for the SoC against release 1.2:
 Registers, fields, reset values, ports and interrupts are those of release
 1.2. Software that must also run on release 1.1 reads OUTPUT_FRAMES once
 after reset and takes PSLVERR for a part without the CRC (*Blondin-SR
-interface*, Output frame CRC). A source must keep every line period at least
-``floor(P/2) + 4*WIDTH + 4`` cycles after a line of period ``P``, or the
-frame's CRC does not load. Sources within the input rules of release 1.1 at
-1080p meet it by far.
+interface*, Output frame CRC).
 
 Outline and pins
 ----------------
@@ -371,9 +387,13 @@ of the tree's leaves, gates and branches, so that neighbours share their clock
 (chains 1 to 15), 9,429 scan flops in all with chain 0, as the flow's chain
 report of the release build gives them. A chain gives at scan_out the bit that
 entered its scan_in a chain length earlier, so loading every chain takes 638
-shift cycles (663 in release 1.2). The spare flops are on no chain. The
-hand-off holds shift-mode constraints only. Scan capture was not simulated and
-no test patterns are delivered.
+shift cycles (663 in release 1.2). The spare flops are on no chain. Release
+1.4 keeps the chains as they are and puts two spare flops to use as functional
+flops off the chains, so a capture test sees them as unknown: they hide the
+entry selects of the odd line and the sender, the arming of timer 1 on a due,
+and the sender's line-end term in the output store's start decision, and
+their own D logic is not observed. The hand-off holds shift-mode constraints
+only. Scan capture was not simulated and no test patterns are delivered.
 
 In shift mode the constraints hold test_mode and scan_en at 1 on the ports.
 In OpenSTA, and in a timer that reads the kit's ICG cell the same way, a gate
@@ -394,6 +414,14 @@ cell, their outputs are open, and they draw leakage only. They are named
 ``spare_<island>_<kind><index>``, so a later ECO finds them by query
 (``spare_*_dff*`` for the flops). They are ordinary cells in the rows, in the
 LVS netlist and the GDS, and the timing models do not see them.
+
+Release 1.4's cut-line repair uses 36 of them, in islands ch2s0 and ch3s3 by
+the output store's timers and sender (*Blondin-SR floorplan and power grid*,
+Cut-line repair). Two are flops, ``spare_ch2s0_dff0`` and
+``spare_ch3s3_dff0``, which hold the repair's state, are clocked from the
+output store's leaves through the islands' clock buffers, and are on no scan
+chain. They have no reset pin, and their D logic is 0 in reset. The other
+671 spares stay tied off for later fixes.
 
 Power by mode
 -------------
@@ -460,8 +488,12 @@ What rests on an estimate
 Hand-off files
 --------------
 
-All lie under build/blondin_sr, written by ``make gds views`` from the final
-database and read back by ``make views-check``. Release 1.2's files are built
+Release 1.4's files lie under build/eco, written by ``make eco-gds eco-views``
+from the ECO's final database under the same names as release 1.3's below
+(eco/final.gds, eco/views/blondin_sr.lef and so on), and read back by ``make
+eco-views-check``. ``make eco-abstract-compare`` holds its abstract to release
+1.3's. Release 1.3's files lie under build/blondin_sr, written by ``make gds
+views`` from its final database and read back by ``make views-check``. Release 1.2's files are built
 from commit cc3ecc2 in a worktree of its own, which also gives the abstract
 that ``make abstract-compare`` holds release 1.3's to. These are the steps
 of ``make reference-abstract``, which ``make signoff`` runs:

@@ -19,17 +19,17 @@ blondin_sr,wire_length_um,301482
 blondin_sr_eco,bench_cycles_per_input_pixel,8
 blondin_sr_eco,bench_cycles_per_output_pixel,2
 blondin_sr_eco,bench_output_line_lag,3.4509
-blondin_sr_eco,cell_area_um2,7315.98
+blondin_sr_eco,cell_area_um2,7268.06
 blondin_sr_eco,core_area_um2,71530.1
 blondin_sr_eco,die_area_um2,73883.5
 blondin_sr_eco,excepted_endpoints,388
 blondin_sr_eco,exceptions,12
-blondin_sr_eco,hold_slack_ns,0.014584
+blondin_sr_eco,hold_slack_ns,0.014304
 blondin_sr_eco,max_delays_ns,0.84175
 blondin_sr_eco,period_ns,0.84175
-blondin_sr_eco,power_mw,33.3952
-blondin_sr_eco,setup_slack_ns,0.066246
-blondin_sr_eco,standard_cell_power_mw,12.8633
-blondin_sr_eco,synth_cells,38195
-blondin_sr_eco,timed_endpoints,39272
-blondin_sr_eco,wire_length_um,316966
+blondin_sr_eco,power_mw,32.8848
+blondin_sr_eco,setup_slack_ns,0.066425
+blondin_sr_eco,standard_cell_power_mw,12.5242
+blondin_sr_eco,synth_cells,38411
+blondin_sr_eco,timed_endpoints,39276
+blondin_sr_eco,wire_length_um,301955
