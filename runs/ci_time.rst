@@ -243,6 +243,21 @@ passed in 333 s. The recovery comes after routing, so CI runs none of it:
     early                09:24:50     276     457  pass
     make ci took 333 s
 
+Release 1.4 adds the patched testbench (``eco-bench``), which applies
+eco/cut_line.patch to a copy and runs all twelve bench runs on it beside the
+other steps. A clean clone of commit 9195d63 ran ``.ci/run`` with an empty
+HOME in 270 s at CI's own five threads, while a sign-off run of eight threads
+shared the machine:
+
+::
+
+    function-checks      13:29:21     174     631  pass
+    eco-bench            13:29:25      76     141  pass
+    synth                13:29:30      25      25  pass
+    place                13:29:55      41      71  pass
+    early                13:30:36     195     473  pass
+    make ci took 270 s
+
 Not measured
 ------------
 

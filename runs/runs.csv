@@ -45,3 +45,6 @@ r13-x3,final (x1 with a skew bound of 45 ps),56,91.5,0.0,13.3,0,0,,44602,,tapeou
 r13-cand6,final (x3 with frozen pins and spare islands; release 1.3 at 3217746) and full sign-off,56,97.3,0.0,14.7,0,0,7268.1,45151,5.59,tapeout_rebuild.rst
 r13-vt60,final (cand6 and leakage recovery at a 60 ps setup floor) and full sign-off,56,60.0,0.0,14.4,0,0,7268.1,45151,1.74,tapeout_rebuild.rst
 r13-vt75,final (cand6 and leakage recovery at a 75 ps setup floor) and full sign-off,56,75.0,0.0,14.6,0,0,7268.1,45151,1.90,tapeout_rebuild.rst
+r14-eco1,metal-only ECO on release 1.3's final database (last-pair compare in the same cycle),56,-100.9,-193.5,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
+r14-eco2,metal-only ECO (odd_ending a cycle ahead; taps on flop outputs),56,39.4,0.0,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
+r14-eco3,metal-only ECO (taps on gated copies; release 1.4 build) and full sign-off,56,61.3,0.0,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
