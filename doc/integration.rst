@@ -25,8 +25,8 @@ below). What changes for the SoC against release 1.3:
 - Ports, pins, outline, bumps, clocks, registers and port budgets are those of
   release 1.3, and the abstract equals release 1.3's. The timing models and
   hand-off constraints are written again from the ECO's database, and the
-  block's worst setup at SS is +66.4 ps against release 1.3's +70.8 ps on
-  sign-off's extraction of the trial build (runs/eco_cut_line.rst).
+  block's worst setup at SS is +66.4 ps against release 1.3's +70.8 ps in
+  sign-off (runs/release_1_4.rst).
 - Two of the spare flops now hold state and are not on the scan chains (Scan,
   Spare cells).
 

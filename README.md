@@ -10,9 +10,68 @@ sub-pixel phases. The block is one flat level, `blondin_sr`, in ASAP7 at
 has its own clock gate, so registers are clocked only when they load.
 Software loads double-buffered weights and parameters over APB, and reads a
 CRC-32 of every complete output frame for system test. Islands of spare cells
-stand ready for metal-only fixes.
+stand ready for metal-only fixes, and release 1.4 used 36 of them to repair
+the output line pacing.
 
-<img src="doc/layout.png" width="360" alt="layout of release 1.3, spare islands in red, clock tree in green, SRAMs in blue">
+<img src="doc/layout.png" width="360" alt="layout of release 1.3, spare islands in red, clock tree in green, SRAMs in blue"> <img src="doc/layout_eco.png" width="360" alt="layout of release 1.4, the spares that the repair uses in red and their nets in black">
+
+## Release 1.4
+
+Release 1.4 is commit 17eb861. It repairs the output store's cut line after
+tapeout by a change of metal alone: an even output line that falls due while
+the odd line before it is still waiting or leaving now waits, and starts at the
+edge that presents that line's last pair, so every line goes out whole with
+`vout_eol` and the frame loads OUTPUT_CRC (interface document, Video output,
+Late lines). The interface replaces release 1.3's line-period rule with that
+schedule and states the one case a source can still break: a start held past
+the second row start after its own loses that row's lines.
+
+The change is made on release 1.3's routed database, in the manner of an ECO
+after tapeout (doc/specification.rst, Metal-only repair; doc/floorplan.rst,
+Cut-line repair; runs/eco_cut_line.rst):
+
+- rtl/, the testbench and the flow stay at release 1.3, and make rebuilds
+  release 1.3's final DEF byte for byte (`make eco-start-check` holds it to
+  its md5). Release 1.3's release run kept no md5 of its DEF, so what ties
+  the sum to release 1.3 is the layout picture of the rebuild, which equals
+  doc/layout.png byte for byte, and release 1.3's sign-off record, which the
+  rebuild passes (runs/eco_cut_line.rst, The start). The RTL and testbench change is eco/cut_line.patch, which
+  make applies to a copy in build/eco/src and synthesizes in full as the
+  reference netlist. The model in model/ gives the late-line schedule.
+- The fire of each even timer is decided a cycle ahead, into `odd_load` and a
+  new register `fire_one`, and the sender's line end a cycle ahead into
+  `odd_ending`, so the line start sees registers where release 1.3's plan
+  added three gate levels (S1). A held start stays in the timers, which are
+  on the scan chains, and the older of two held starts goes first (S6).
+- eco/find_points.py finds every point of the repair in the start netlist by
+  function, and eco/cut_line.tcl rewires 36 spares of the islands by the
+  timers and the sender, two of them flops off the chains (S2), and routes
+  the 63 changed nets again below the M8 and M9 grid. No cell is added,
+  removed, moved, resized or given another threshold flavour.
+- signoff/blondin_sr_eco.toml signs it off with the same locked limits, a
+  `[frozen]` table against release 1.3's final DEF (base layers, ports, pins,
+  pin order, outline, and the wires of M8, V8 and M9) and release 1.4's goals.
+
+The plan was reviewed before the patch was final (R1 to R5 in
+doc/design_review.rst). The review and the testbench each found that the
+interface's first hold limit was one edge too late, and the document was
+corrected.
+
+A clean checkout of that commit ran `make signoff RELEASE=1`, which rebuilt
+release 1.3 from synthesis to GDS and checked its final DEF against release
+1.3's, built the ECO with its GDS and views, ran the sign-off command with the
+release bars on both configurations and every own check of both builds with
+its failing twin, and passed (runs/release_1_4.rst):
+
+    SIGNOFF PASS blondin_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS blondin_sr_eco: 31 passed; not applicable: antenna, levels, faults
+    eco-own-checks       15:05:21    1423    3786  pass
+    eco-own-checks-bad   15:29:04    1458    3164  pass
+    make signoff took 130 min 44 s
+
+Release 1.4 is signed off, and every target of the release is met (Targets).
+Release 1.3's database passes unchanged with its own goals and record.
+Nothing is pending, so signoff/pending does not exist.
 
 ## Release 1.3
 
@@ -154,6 +213,29 @@ longer holds the testbench. A checkout of release 1.1's commit passes it.
 
 ## Targets
 
+### Release 1.4
+
+Figures come from release 1.4's release run (build/signoff-eco of the clean
+checkout of 17eb861) and the own checks of the same run.
+
+| target | bar | release 1.4 | source |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS for blondin_sr_eco with --release, the lock included, and blondin_sr still passes | SIGNOFF PASS for both, 31 and 30 checks passed, goals 18 of 18 and 13 of 13, record 19 of 19 for each | sign-off command, both configurations |
+| setup, SS, func and shift | at least +35 ps | +66.4 ps (func), +523.9 ps (shift) | sign-off goals |
+| hold, FF, both modes | at least +10 ps | +14.3 ps | sign-off goals |
+| equivalence | ECO netlist equal to the resynthesized patched RTL and to the patched RTL, nothing undecided | both proved, nothing undecided | sign-off equiv and rtl |
+| metal only | cells added, removed, moved and resized 0, no threshold swap, grid unchanged | 0, 0, 0 and 0; M8, V8 and M9 equal to release 1.3's | sign-off frozen (base_layers, layers) |
+| nets routed again | at most 1,006 (2% of 50,325) | 63 | sign-off frozen |
+| cut line | every line whole with `vout_eol` and OUTPUT_CRC loaded at every line period the new rule allows, 982, 900 and 600 cycles after a long line and eight short rows in a row included | all twelve bench runs pass, `lost_source` with seven frames loaded and `short_rows` with eight late rows, the hold limit and one edge beyond it | sign-off bench on the patched testbench |
+| clock | mean latency at most 0.427 ns, clock power at most 3.50 mW, clock pin slew at TT at most 54 ps | 0.418 ns, 3.45 mW, 34.0 ps | sign-off goals |
+| standard cells at full load | at most 12.60 mW at sign-off and 15.70 mW in the power ratio | 12.52 mW, 15.64 mW | sign-off goal, own check eco-power-ratio |
+| idle | at most 0.85 mW and 12% of full load | 0.831 mW, 5.3% after a lost source | own check eco-power-ratio |
+| bicubic-only | at most 3.55 mW and 35% of full load | 3.493 mW, 22.3% | own check eco-power-ratio |
+| static drop at full load | at most 2.2% per rail | 0.89% worst rail | sign-off goal ir_drop_pct |
+| SLVT share | at most 28% | 1.90% | own check eco-slvt-share |
+| die area, pins, ports, abstract | as release 1.3 | 73,883 um2; 162 pins in order and 311 shapes equal to release 1.3's | sign-off frozen, own check eco-abstract-compare |
+| throughput, output line lag | unchanged for a source that keeps release 1.3's bound | 8 and 2 cycles a pixel, 3.45 line times; the lockstep with release 1.0 passes on the eleven runs that keep the bound | sign-off goals, own check eco-gating-lockstep |
+
 ### Release 1.3
 
 Figures come from release 1.3's release run (build/signoff-full of the clean
@@ -264,7 +346,8 @@ Closed:
   covered by a testbench run, an own check or a sign-off check. The clock
   gating of release 1.1 (G1 to G11), the output CRC of release 1.2 (C1 to
   C4) and the tapeout rebuild of release 1.3 (S1 to S6 in
-  doc/design_review.rst) were each reviewed before the work they cover.
+  doc/design_review.rst) and the cut-line repair of release 1.4 (R1 to R5)
+  were each reviewed before the work they cover.
 - RTL at mission size with 56 MAC lanes, frozen at commit 5fa13c1, with the
   line-start fix (release 1.0), the bank clock gates and the COMMIT fix
   (release 1.1) and the output CRC (release 1.2, folded into rtl/ in release
@@ -285,25 +368,49 @@ Closed:
   flops apart, the abstract against release 1.2's (`abstract-compare`) and
   the views read-back at every port in both modes. The leakage recovery
   stage has its failing twin too (`vt-recovery-bad`).
-- CI (`make ci`) runs its steps side by side and prints a table of step times
-  (runs/ci_time.rst).
+- Release 1.4's cut-line repair as a metal-only ECO on release 1.3's routed
+  database, built by make from committed files, with every own check on the
+  ECO build and its failing twin (mk/eco_checks.mk): scan shift with the
+  spare flops in use listed apart, the four-state run with the repair's
+  registers, power ratio, SRAM enables, SLVT share, utilization, clock report
+  of the repair flops against their leaves, hold cells, the final floorplan
+  check with the spares in use counted apart, views read-back, the abstract
+  against release 1.3's, the lockstep with release 1.0 on the runs that keep
+  release 1.3's bound and the COMMIT race.
+- CI (`make ci`) runs its steps side by side, the patched testbench among
+  them, and prints a table of step times (runs/ci_time.rst).
 
 Open:
 
-- The cut-line repair that the spare islands are sized for is designed at
-  gate level but not timed: from the spares of the first plan it missed
-  setup by up to 209 ps, and even with every spare on its pins by 85 ps,
-  because it adds gate levels to the even line timers' due path (S1 in
-  doc/design_review.rst). The release that makes it takes the due gating
-  off that path and times it on this database first. It would also use
-  three of the kit's scan-less spare flops, which no metal change can put on
-  a chain (S2), and its held starts must serve the older line first (S6).
-- A source whose line period falls below ``floor(P/2) + 4*WIDTH + 4`` after
-  a line of period ``P`` gets a cut odd output line and an undefined line
-  after it, and the frame's CRC does not load. The interface states the rule.
-  The repair above is for this.
+- The two spare flops that release 1.4 uses as state, `fire_one` and
+  `odd_ending`, are off the scan chains, as no metal change can stitch them.
+  A capture test would see them as unknown, which hides the entry selects of
+  the odd line and the sender, the arming of timer 1 on a due and the
+  sender's line-end term in the start decision, and leaves their own D logic
+  unobserved (R4 in doc/design_review.rst). The loss is stated, not measured,
+  since the project has no capture patterns.
+- The line store rewrites a row's words when a later row's writes reach them
+  (doc/specification.rst, Output store, Late lines). A line sent after that
+  carries the later row's pixels in those pairs. This can hit a line that is
+  on time: at a width of 960, an odd line placed half of a 17,148-cycle period
+  after its even line, with the shortest periods after it, loses two pairs,
+  in release 1.3 as in release 1.4. The rule's constants were measured at one
+  word offset only.
+- The repair's taps cost setup margin on paths of release 1.3: sign-off's
+  setup at SS fell from +70.8 to +66.4 ps, and in the flow's timer the paths
+  through `tick_wait[1]` fell from +99.3 to +61.3 ps (runs/eco_cut_line.rst).
+  A later metal fix on this database starts from that margin.
+- The sign-off bench takes at most twelve runs, so the ECO configuration runs
+  `idle` and `weights_idle` as one entry to make room for `short_rows`. A
+  case in which the odd and the even timers would fire on the same edge
+  (line period 787) and a hold limit taken from a following frame's rows are
+  modelled but in no run.
+- The four-state run's testbench cannot see the repair's registers, so
+  `eco-fourstate` binds a monitor of its own (scripts/repair_registers.sv) to
+  show them known after each reset.
 - Seven mutants survive the mutant check, which passes at 27 of 30 and 16 of
-  20. Three only open a clock gate more often, and four change a value that
+  20 (27 of 30 and 17 of 20 on release 1.4's patched RTL, where none of the
+  six survivors lies in the repair). Three only open a clock gate more often, and four change a value that
   no output or register read uses; the lockstep with release 1.0 catches five
   of the seven (tb/README.rst). One holds the output shift gates open on
   every edge (``sum_after[1]`` stuck at 1), at the cost of the clock of 504
@@ -330,8 +437,7 @@ Open:
 - The leakage recovery trades setup margin for leakage. Sign-off's setup at
   SS fell from +107.5 to +70.8 ps, and on the worst swapped path sign-off
   read 8 ps less than the flow's timer, whose slack the recovery's 75 ps
-  floor is set in. Any later change on this database, the cut-line repair
-  included, is timed against that margin.
+  floor is set in.
 - The timing models sit 8.5 ps under the netlist at vin_eol setup at SS
   (5.5 ps before the recovery), within views-check's 10 ps.
 - The tree builder's result moves by 20 to 30 ps of latency and 0.5 mW of
@@ -355,22 +461,26 @@ netlist against the RTL, the early sign-off checks and the floorplan check
 (which must also fail on a damaged placement) run side by side. Every step
 prints its start and duration, and the run ends with a table of its steps.
 
-`make signoff` is the one sign-off command of the project. It builds the
-block from synthesis to GDS with its timing ECO, leakage recovery and
-hand-off views, and runs
-the whole sign-off command beside the project's own checks on the final
-views (scan shift through every chain, four-state reset run, power ratios,
-SRAM enables, SLVT share, utilization, clock report, hold cells, floorplan
-check of the final layout, views read-back, abstract against release 1.2's,
-lockstep with release 1.0, COMMIT race) and their failing twins, with the
-leakage recovery's own twin. It ends with
-a table of every step and its verdict, and fails if any step failed or did
-not run. `RELEASE=1` adds the release bars. The abstract comparison needs
-release 1.2's abstract in build/release_1_2/views, built from commit cc3ecc2
-by `make reference-abstract`.
+`make signoff` is the one sign-off command of the project. It builds release
+1.3's block from synthesis to GDS with its timing ECO, leakage recovery and
+hand-off views, holds its final DEF to release 1.3's md5, builds release
+1.4's ECO on it with its own GDS and views, and builds release 1.2's
+abstract from commit cc3ecc2 (`make reference-abstract`). It then runs the
+whole sign-off command on both configurations, blondin_sr (release 1.3) and
+blondin_sr_eco (release 1.4), one after the other, beside the project's own
+checks on the final views of both builds (scan shift through every chain,
+four-state reset run, power ratios, SRAM enables, SLVT share, utilization,
+clock report, hold cells, floorplan check of the final layout, views
+read-back, abstract against the release before, lockstep with release 1.0,
+COMMIT race) and their failing twins, with the leakage recovery's own twin.
+It ends with a table of every step and its verdict, and fails if any step
+failed or did not run. `RELEASE=1` adds the release bars.
 
 Other targets: `make synth floorplan place cts route eco final gds views` build
-the layout stage by stage into build/blondin_sr, `make own-checks` and `make
+the layout stage by stage into build/blondin_sr, `make eco-source eco-synth
+eco-layout eco-gds eco-views eco-picture` build release 1.4's ECO into
+build/eco, `make eco-own-checks` and `make eco-own-checks-bad` run its own
+checks, `make own-checks` and `make
 own-checks-bad` run the own checks and their failing twins alone, `make
 picture` draws doc/layout.png, and `make power-breakdown` splits the power of
 the sign-off run and of the own power windows by unit and kind
@@ -388,12 +498,12 @@ committed.
 | document | content |
 | --- | --- |
 | doc/specification.rst | design, units, memories, clocking, budgets, unit interfaces |
-| doc/interface.rst | ports, video timing, registers, output frame CRC, weights, arithmetic, resets |
+| doc/interface.rst | ports, video timing and late lines, registers, output frame CRC, weights, arithmetic, resets |
 | doc/design_review.rst | review findings with their fixes and the runs that cover them |
 | doc/clock_gating.rst | the bank clock gates of release 1.1: rules, banks, enables |
 | doc/floorplan.rst | outline derivation, macro and pin placement, power grid, clock tree, scan order, spare cells, the cut-line repair and the leakage recovery |
 | doc/integration.rst | what the SoC needs: outline, bumps, clocks, budgets, resets, scan, power, views |
-| runs/ | run table (runs.csv) and records of the runs that decided something: runs/tapeout_rebuild.rst and runs/release_1_3.rst for release 1.3, runs/eco_output_crc.rst for release 1.2 |
+| runs/ | run table (runs.csv) and records of the runs that decided something: runs/eco_cut_line.rst and runs/release_1_4.rst for release 1.4, runs/tapeout_rebuild.rst and runs/release_1_3.rst for release 1.3, runs/eco_output_crc.rst for release 1.2 |
 | tb/README.rst | testbench runs and known mutant survivors |
 | tests/gating/README.rst | the lockstep own check against release 1.0 |
 | tools/README.rst | the tools, their versions and which runs each step |
