@@ -64,13 +64,13 @@
     "plusargs": [
       "+test=workload",
       "+test=bicubic",
-      "+test=idle",
-      "+test=weights_idle",
+      "+test=idle,weights_idle",
       "+test=weights_stream",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=stream_errors",
       "+test=lost_source",
+      "+test=short_rows",
       "+test=small_frames",
       "+test=shallow_shift",
       "+test=regs"

@@ -312,6 +312,17 @@ module output_store (
     // after the row start of input row r+3, and line 2r+1 half a line period
     // after line 2r. Below a width of 32 line 2r can start after the next
     // row start, so two even timers take rows in turn.
+    //
+    // HELD STARTS
+    // A timer whose wait has run out is due (even_raw). It fires only when
+    // no odd line waits for its own start or is leaving short of its last
+    // pair, so that the even line starts at the edge that presents the odd
+    // line's last pair at the earliest. Until then the timer stays armed at
+    // zero and holds its start. When both timers hold a start, the older
+    // one, the timer that takes the next row (even_select), fires first.
+    // The fire is decided a cycle ahead (START DECISION below): odd_load
+    // says that a timer fires and fire_one that it is timer 1, so that no
+    // gating stands between the counters and the line start.
     reg        even_select;
     reg [1:0]  even_armed;
     reg [13:0] even_wait  [0:1];
@@ -323,9 +334,13 @@ module output_store (
     reg [15:0] odd_wait;
     reg [10:0] odd_width;
     reg [10:0] odd_base;
+    reg        odd_load;                      // an even timer fires, decided a cycle early
+    reg        send_load;                     // a line starts, decided a cycle early
+    reg        fire_one;                      // timer 1 fires, decided a cycle early
 
-    wire [1:0] even_due  = {even_armed[1] & (even_wait[1] == 14'd0),
+    wire [1:0] even_raw  = {even_armed[1] & (even_wait[1] == 14'd0),
                             even_armed[0] & (even_wait[0] == 14'd0)};
+    wire [1:0] even_due  = {fire_one, odd_load & ~fire_one};   // the timer that fires
     wire       even_fire = |even_due;
     wire       fired     = even_due[1];
     wire       odd_fire  = odd_armed & (odd_wait == 16'd0);
@@ -341,7 +356,7 @@ module output_store (
         end else begin
             if (out_row)
                 even_select <= ~even_select;
-            even_armed <= (even_armed & ~even_due) |
+            even_armed <= (even_armed & ~even_raw) | (even_raw & ~even_due) |
                           ({out_row & even_select, out_row & ~even_select});
             if (even_fire)
                 odd_armed <= 1'b1;
@@ -350,12 +365,13 @@ module output_store (
         end
     end
 
+    // A held timer stays at zero.
     always @(posedge clk) begin
         if (out_row)
             even_wait[even_select] <= {1'b0, act_width, 2'b00} + EVEN_DELAY;
-        if (even_armed[0] & ~even_due[0] & ~(out_row & ~even_select))
+        if (even_armed[0] & ~even_raw[0] & ~(out_row & ~even_select))
             even_wait[0] <= even_wait[0] - 14'd1;
-        if (even_armed[1] & ~even_due[1] & ~(out_row & even_select))
+        if (even_armed[1] & ~even_raw[1] & ~(out_row & even_select))
             even_wait[1] <= even_wait[1] - 14'd1;
         if (even_fire)
             odd_wait <= even_gap[fired] - 16'd1;
@@ -387,24 +403,13 @@ module output_store (
         end
     endgenerate
 
-    // TIMERS ONE CYCLE AHEAD
-    // even_fire and odd_fire compare 14 and 16 bit counters, too deep for a
-    // gate enable, so both are formed a cycle early from the timers' next
-    // state. A timer fires next cycle when it counts down from 1, or when
-    // odd_wait is reloaded from an even_gap of 1. An even reload is at least
-    // 245, and a reset or abort disarms every timer.
-    wire [1:0] even_next_due = {even_armed[1] & (even_wait[1] == 14'd1) & ~(out_row & even_select),
-                                even_armed[0] & (even_wait[0] == 14'd1) & ~(out_row & ~even_select)};
-    wire       odd_next_due  = even_fire ? (even_gap[fired] == 16'd1) :
-                                           (odd_armed & (odd_wait == 16'd1));
-
-    reg odd_load;                             // even_fire, a cycle early
-    reg send_load;                            // even_fire | odd_fire, a cycle early
-
-    always @(posedge clk) begin
-        odd_load  <= ~rst & ~frame_abort & (|even_next_due);
-        send_load <= ~rst & ~frame_abort & ((|even_next_due) | odd_next_due);
-    end
+    // ODD TIMER ONE CYCLE AHEAD
+    // odd_fire compares a 16 bit counter, too deep for a gate enable, so it
+    // is formed a cycle early from the timer's next state. It fires next
+    // cycle when it counts down from 1, or when odd_wait is reloaded from an
+    // even_gap of 1.
+    wire odd_next_due = even_fire ? (even_gap[fired] == 16'd1) :
+                                    (odd_armed & (odd_wait == 16'd1));
 
     wire clk_odd;
 
@@ -442,6 +447,41 @@ module output_store (
     wire last_pair = (pair_count == send_width - 11'd1);
     wire pop       = tick & (offset != 2'd0);
     wire cancel    = frame_abort & (pair_count == 11'd0) & ~tick;
+
+    // START DECISION
+    // Whether an even timer fires next cycle, from this cycle's state:
+    // - due_next: the timer is armed, is not taken by a new row now, and
+    //   its wait is 1, or 0 with the timer not firing now (a held start);
+    // - start_free: no timer fires now, no odd line waits for its start,
+    //   and no odd line is leaving unless its last pair goes out now or
+    //   next cycle (odd_ending), so that next cycle is free of it.
+    // With both timers due, the older one (even_select) fires first. A reset
+    // or an abort now starts nothing next cycle.
+    wire [1:0] due_next;
+    assign due_next[0] = ~(out_row & ~even_select) & even_armed[0] &
+                         (even_wait[0][13:1] == 13'd0) & (even_wait[0][0] | ~even_due[0]);
+    assign due_next[1] = ~(out_row & even_select) & even_armed[1] &
+                         (even_wait[1][13:1] == 13'd0) & (even_wait[1][0] | ~even_due[1]);
+
+    // The last-pair compare is too deep to reach the timers in the same
+    // cycle, so the sender notes a cycle ahead that its line's last pair
+    // goes out now or next cycle. Between ticks the compare holds still,
+    // and tick_wait never exceeds 7.
+    reg odd_ending;
+
+    always @(posedge clk)
+        odd_ending <= send_active & last_pair & ~tick_wait[2] & (tick_wait[1] ^ tick_wait[0]);
+
+    wire odd_busy   = send_active & send_sram & ~odd_ending;
+    wire start_free = ~even_fire & ~odd_armed & ~odd_busy;
+    wire live_next  = ~rst & ~frame_abort;
+    wire even_next  = live_next & start_free & (|due_next);
+
+    always @(posedge clk) begin
+        odd_load  <= even_next;
+        send_load <= even_next | (live_next & odd_next_due);
+        fire_one  <= live_next & start_free & due_next[1] & (~due_next[0] | even_select);
+    end
 
     wire read_want = send_active & (fetch_pixels < {send_width, 1'b0}) & (level < 3'd4);
     wire read_go   = read_want & ~write_pending;

@@ -31,6 +31,11 @@ module blondin_sr_tb;
   localparam int MAX_ROWS = 64;
   localparam int RESET_STOP = 5;             // edges for a line to stop after rst_n falls
   localparam int STARTED_WITHIN = 2;         // a line due this many edges after the abandoning edge has started
+  localparam int HOLD_LIMIT = 10;            // edges after G(r) at which a held even line may still start
+  localparam int RING_WORDS = 2048;          // line store words, 3 pixels each
+  localparam int LINE_STRIDE = 1280;         // words between the lines of consecutive rows
+  localparam int SEEN_FULL = 118;            // column's input pixel to the first pair that reads its word, full load
+  localparam int SEEN_BICUBIC = 112;         // the same in bicubic-only mode
 
   // CLOCKS AND RESETS
   real clk_period_ns = 0.84175;
@@ -162,13 +167,27 @@ module blondin_sr_tb;
     int lower;
     int zero_from;
     longint stop_at;
-    longint room_end;                        // first pair of the next line, for an odd line short of room
-    bit pixels_undefined;                    // line after an odd line short of room
     longint first_pair;
     longint last_pair;
   endclass
 
+  // One output row of the late-line schedule
+  class row_plan;
+    sr_frame frame;
+    int row;
+    int width;
+    int period;                              // P that places the odd line
+    longint count;                           // edge of the input row that places the row
+    longint nominal;                         // F(r)
+    longint even;                            // A(r)
+    int counted;                             // rows counted after count, for G(r)
+    out_line lines [2];
+  endclass
+
   out_line lines [$];
+  row_plan rows_held [$];                    // rows not yet past G(r), oldest first
+  row_plan last_sent;                        // null once an error or a core reset ends the recurrence
+  longint flush_counts [$];                  // flush row starts, which count for G(r)
   sr_frame planned [longint];
   bit in_flight = 1'b0;
   bit rows_done = 1'b0;
@@ -350,58 +369,134 @@ module blondin_sr_tb;
   endtask
 
   // STREAM MODEL
-  task automatic schedule_line(int index, longint source_start, int period);
-    out_line line;
+  task automatic place_line(out_line line);
     int position;
-    line = new();
-    line.frame = current;
-    line.index = index;
-    line.source_start = source_start;
-    line.start = source_start + 4 * current.width + 256 + (index % 2 == 1 ? period / 2 : 0);
-    line.prefix = 0;
-    line.lower = current.width;
-    line.zero_from = -1;
-    line.stop_at = 0;
-    line.room_end = 0;
-    line.pixels_undefined = 0;
-    line.first_pair = -1;
-    line.last_pair = -1;
-
-    // A line period under floor(P/2) + 4*WIDTH + 4 leaves the odd line before
-    // this one too little room. That line is cut without vout_eol or never
-    // starts, and the pixels of this line are not defined.
-    if (index % 2 == 0)
-      for (int i = lines.size() - 1; i >= 0; i--)
-        if (lines[i].frame == current && lines[i].index == index - 1 &&
-            lines[i].start + 4 * current.width + 4 > line.start) begin
-          current.short_period = 1;
-          line.pixels_undefined = 1;
-          $display("output line %0d due at edge %0d and line %0d at edge %0d: line %0d may be cut or never start",
-                   index - 1, lines[i].start, index, line.start, index - 1);
-          if (lines[i].start >= line.start)
-            lines.delete(i);
-          else
-            lines[i].room_end = line.start;
-          break;
-        end
     position = lines.size();
     while (position > 0 && lines[position - 1].start > line.start)
       position = position - 1;
-    if (position > 0 && lines[position - 1].room_end == 0 &&
-        lines[position - 1].start + 4 * lines[position - 1].frame.width > line.start)
-      fail($sformatf("bench: output line %0d overlaps the line before", index));
+    if (position > 0 && lines[position - 1].start + 4 * lines[position - 1].frame.width > line.start)
+      fail($sformatf("bench: output line %0d overlaps the line before", line.index));
     lines.insert(position, line);
   endtask
 
+  task automatic remove_line(out_line line);
+    for (int i = lines.size() - 1; i >= 0; i--)
+      if (lines[i] == line)
+        lines.delete(i);
+  endtask
+
+  // A(r) from the last row sent before it
+  function automatic longint earliest_start(row_plan previous, row_plan plan);
+    longint start;
+    start = plan.nominal;
+    if (previous != null && previous.even + previous.period / 2 + 4 * previous.width + 4 > start)
+      start = previous.even + previous.period / 2 + 4 * previous.width + 4;
+    return start;
+  endfunction
+
+  task automatic set_start(row_plan plan, longint start);
+    plan.even = start;
+    plan.lines[0].start = start;
+    plan.lines[1].start = start + plan.period / 2;
+    if (start > plan.nominal) begin
+      plan.frame.late[plan.row] = int'(start - plan.nominal);
+      $display("output row %0d of the %0dx%0d frame due at edge %0d, held to edge %0d (%0d late)",
+               plan.row, plan.frame.width, plan.frame.height, plan.nominal, start, start - plan.nominal);
+    end else if (plan.frame.late.exists(plan.row)) begin
+      plan.frame.late.delete(plan.row);
+    end
+  endtask
+
   task automatic schedule_row(int output_row, longint source_start, int period);
-    schedule_line(2 * output_row, source_start, period);
-    schedule_line(2 * output_row + 1, source_start, period);
+    row_plan plan;
+    plan = new();
+    plan.frame = current;
+    plan.row = output_row;
+    plan.width = current.width;
+    plan.period = period;
+    plan.count = source_start;
+    plan.nominal = source_start + 4 * current.width + 256;
+    plan.counted = 0;
+    current.row_count[output_row] = source_start;
+    for (int k = 0; k < 2; k++) begin
+      plan.lines[k] = new();
+      plan.lines[k].frame = current;
+      plan.lines[k].index = 2 * output_row + k;
+      plan.lines[k].source_start = source_start;
+      plan.lines[k].prefix = 0;
+      plan.lines[k].lower = current.width;
+      plan.lines[k].zero_from = -1;
+      plan.lines[k].stop_at = 0;
+      plan.lines[k].first_pair = -1;
+      plan.lines[k].last_pair = -1;
+    end
+    set_start(plan, earliest_start(rows_held.size() > 0 ? rows_held[$] : last_sent, plan));
+    place_line(plan.lines[0]);
+    place_line(plan.lines[1]);
+    rows_held.push_back(plan);
+  endtask
+
+  // An input row that counts for an output row decides every held row whose
+  // second such row it is
+  task automatic count_row(longint e);
+    row_plan plan;
+    int i;
+    i = 0;
+    while (i < rows_held.size()) begin
+      plan = rows_held[i];
+      if (plan.count < e)
+        plan.counted = plan.counted + 1;
+      if (plan.counted < 2) begin
+        i = i + 1;
+        continue;
+      end
+      if (plan.even > plan.nominal) begin
+        plan.frame.hold_margin[plan.row] = int'(e + HOLD_LIMIT - plan.even);
+        $display("output row %0d: A(r) at edge %0d, G(r) + 10 at edge %0d", plan.row, plan.even, e + HOLD_LIMIT);
+      end
+      if (plan.even <= e + HOLD_LIMIT) begin
+        last_sent = plan;
+        rows_held.delete(i);
+      end else begin
+        drop_row(i, e);
+      end
+    end
+  endtask
+
+  // Lines 2r and 2r+1 are never sent, and the rows after them are placed
+  // again from the last row sent
+  task automatic drop_row(int i, longint e);
+    row_plan plan;
+    plan = rows_held[i];
+    rows_held.delete(i);
+    plan.frame.rows_dropped = plan.frame.rows_dropped + 1;
+    plan.frame.late.delete(plan.row);
+    $display("output row %0d held past G(r) + 10: lines %0d and %0d are not sent", plan.row, 2 * plan.row, 2 * plan.row + 1);
+    for (int k = 0; k < 2; k++) begin
+      if (plan.lines[k].first_pair >= 0)
+        fail($sformatf("bench: output line %0d dropped after it started", plan.lines[k].index));
+      remove_line(plan.lines[k]);
+    end
+    for (int k = i; k < rows_held.size(); k++) begin
+      remove_line(rows_held[k].lines[0]);
+      remove_line(rows_held[k].lines[1]);
+      set_start(rows_held[k], earliest_start(k > 0 ? rows_held[k - 1] : last_sent, rows_held[k]));
+      if (rows_held[k].even <= e + STARTED_WITHIN)
+        fail($sformatf("bench: output row %0d placed again at edge %0d", rows_held[k].row, rows_held[k].even));
+      place_line(rows_held[k].lines[0]);
+      place_line(rows_held[k].lines[1]);
+    end
+  endtask
+
+  task automatic end_schedule();
+    rows_held.delete();
+    last_sent = null;
+    flush_counts.delete();
   endtask
 
   task automatic abandon(bit [5:0] bits, longint e);
     int w;
     set_status(bits);
-    w = current.width;
 
     // Every output frame still open is abandoned too, whichever frame the abort belongs to
     if (current.abandoned_at < 0)
@@ -409,8 +504,11 @@ module blondin_sr_tb;
     foreach (lines[i])
       if (lines[i].frame.abandoned_at < 0)
         lines[i].frame.abandoned_at = e;
+
+    // Every line not yet started ends, of any frame
     for (int i = lines.size() - 1; i >= 0; i--) begin
-      if (lines[i].frame != current || lines[i].start + 4 * w <= e)
+      w = lines[i].frame.width;
+      if (lines[i].start + 4 * w <= e)
         continue;
       if (lines[i].start > e + STARTED_WITHIN) begin
         $display("abandon %02h at edge %0d: line %0d due at edge %0d (%0d), dropped", bits, e, lines[i].index, lines[i].start, lines[i].start - e);
@@ -426,6 +524,7 @@ module blondin_sr_tb;
       if (lines[i].lower < 0)
         lines[i].lower = 0;
     end
+    end_schedule();
     in_flight = 0;
     flight_time = $realtime;
   endtask
@@ -453,6 +552,8 @@ module blondin_sr_tb;
 
   task automatic prepare_frame(sr_frame f);
     sr_params p;
+    if (f.partial)
+      return;
     p = active.copy();
     if (p.full && !bank_weights(active_bank, p))
       fail("bench: a full-load frame starts on a bank that was never loaded");
@@ -504,11 +605,15 @@ module blondin_sr_tb;
         measured_period = int'(e - row_start[row - 1]);
         period_time = $realtime;
       end
-      if (row >= 3)
+      if (row >= 3) begin
+        count_row(e);
         schedule_row(row - 3, e, measured_period);
+      end
       if (row == h - 1)
-        for (int k = 1; k <= 3; k++)
+        for (int k = 1; k <= 3; k++) begin
           schedule_row(h - 4 + k, e + longint'(k) * measured_period, measured_period);
+          flush_counts.push_back(e + longint'(k) * measured_period);
+        end
     end
     last_pixel = e;
     column = column + 1;
@@ -531,6 +636,11 @@ module blondin_sr_tb;
     e = clk_edge;
     valid = vin_valid === 1'b1;
     if (!core_in_reset && e > rise_edge + 3) begin
+      while (flush_counts.size() > 0 && flush_counts[0] <= e) begin
+        if (flush_counts[0] == e)
+          count_row(e);
+        void'(flush_counts.pop_front());
+      end
       if (in_flight && rows_done && e >= flight_end) begin
         in_flight = 0;
         flight_time = $realtime;
@@ -624,6 +734,44 @@ module blondin_sr_tb;
   endtask
 
   // OUTPUT CHECKER
+  // A later row of the frame writes its lines at the same words of the line
+  // store as this one when the ring brings it round. Each word is read once,
+  // for the first pair that needs it, so a word that is read after such a
+  // write carries the later row's pixels, and the sent frame's CRC covers them.
+  function automatic bit [19:0] pair_sent(out_line line, int x, longint e);
+    sr_frame f;
+    int r;
+    int words;
+    int pixel;
+    int later_word;
+    int later_pixel;
+    longint seen_from;
+    bit [19:0] data;
+    f = line.frame;
+    r = line.index / 2;
+    words = 2 * f.width / 3;
+    data = 20'(f.pair(line.index, x));
+    for (int side = 0; side < 2; side++) begin
+      pixel = 2 * x + side;
+      for (int j = 1; j <= 8; j++) begin
+        if (!f.row_count.exists(r + j))
+          continue;
+        later_word = ((pixel / 3 - LINE_STRIDE * j) % RING_WORDS + RING_WORDS) % RING_WORDS;
+        if (later_word >= words)
+          continue;
+        seen_from = f.row_count[r + j] + 8 * ((3 * later_word + 2) / 2) + (f.params.full ? SEEN_FULL : SEEN_BICUBIC);
+        if (line.start + 4 * ((3 * (pixel / 3)) / 2) >= seen_from) begin
+          later_pixel = 3 * later_word + pixel % 3;
+          data[10 * side +: 10] = 10'(f.pair(2 * (r + j) + line.index % 2, later_pixel / 2) >> (10 * (later_pixel % 2)));
+        end
+      end
+    end
+    if (data != 20'(f.pair(line.index, x))) begin
+      $display("line %0d pair %0d at edge %0d carries a later row's pixels", line.index, x, e);
+      f.set_pair(line.index, x, int'(data));
+    end
+    return data;
+  endfunction
 
   always @(negedge clk) begin : output_checker
     longint e;
@@ -650,12 +798,6 @@ module blondin_sr_tb;
         void'(lines.pop_front());
         continue;
       end
-      if (line.room_end != 0 && e >= line.room_end) begin
-        $display("output line %0d cut after %0d of %0d pairs, at the next line", line.index,
-                 (e - line.start + 3) / 4, line.frame.width);
-        void'(lines.pop_front());
-        continue;
-      end
       break;
     end
     if (lines.size() > 0 && e >= lines[0].start) begin
@@ -663,20 +805,14 @@ module blondin_sr_tb;
       w = line.frame.width;
       d = e - line.start;
       x = int'(d / 4);
-
-      // A line short of room may stop after any pair but its last, and
-      // nothing of it follows the first pair that is missing
-      if (d % 4 == 0 && line.room_end != 0 && (vout_valid !== 1'b1 || x == w - 1)) begin
-        $display("output line %0d cut after %0d of %0d pairs, at edge %0d", line.index, x, w, e);
-        void'(lines.pop_front());
-      end else if (d % 4 == 0) begin
+      if (d % 4 == 0) begin
         expect_valid = 1;
         expect_sof = line.index == 0 && x == 0;
         expect_eol = x == w - 1;
         if (!line.frame.ready)
           fail("bench: output line of a frame whose parameters were never resolved");
         else
-          expect_data = 20'(line.frame.pair(line.index, x));
+          expect_data = pair_sent(line, x, e);
         if (line.stop_at != 0) begin
           zero_allowed = 1;
         end else if (line.prefix) begin
@@ -701,7 +837,7 @@ module blondin_sr_tb;
           line.last_pair = e;
           last_line_end = e;
           if (line.index == 2 * line.frame.height - 1 && line.stop_at == 0 && line.frame.ready &&
-              !line.frame.short_period && (line.frame.abandoned_at < 0 || line.frame.abandoned_at >= e))
+              line.frame.rows_dropped == 0 && (line.frame.abandoned_at < 0 || line.frame.abandoned_at >= e))
             load_crc(line.frame, e);
           if (!line.prefix && line.stop_at == 0)
             lines_whole = lines_whole + 1;
@@ -714,8 +850,7 @@ module blondin_sr_tb;
       end
     end
     if (output_checks && !(zero_allowed && observed_zero)) begin
-      if (vout_valid !== expect_valid || vout_sof !== expect_sof || vout_eol !== expect_eol ||
-          (vout_data !== expect_data && !(expect_valid && line.pixels_undefined))) begin
+      if (vout_valid !== expect_valid || vout_sof !== expect_sof || vout_eol !== expect_eol || vout_data !== expect_data) begin
         if (expect_valid)
           fail($sformatf("line %0d pair %0d: expected valid %b sof %b eol %b data %05h (%0d, %0d), seen %b %b %b %05h (%0d, %0d)",
                          lines.size() > 0 ? line.index : -1, x, expect_valid, expect_sof, expect_eol, expect_data,
@@ -946,7 +1081,6 @@ module blondin_sr_tb;
 
   function automatic bit output_busy_through(longint setup_edge);
     return lines.size() > 0 && lines[0].start < setup_edge - 20 && !lines[0].prefix && lines[0].stop_at == 0 &&
-           lines[0].room_end == 0 &&
            lines[0].start + 4 * lines[0].frame.width > clk_edge + 20;
   endfunction
 
@@ -1047,6 +1181,7 @@ module blondin_sr_tb;
         lines_cut = lines_cut + 1;
       end
     end
+    end_schedule();
     in_flight = 1'b0;
     current = null;
     flight_time = $realtime;
@@ -1620,7 +1755,7 @@ module blondin_sr_tb;
       f = noise_frame(48, 6);
       send_frame(f, first, period, last_row);
       wait_quiet();
-      check_state(5'h08);
+      check_state({active_bank, 4'b1000});
     endtask
 
     // WEIGHT LOADING IN MID-STREAM
@@ -2379,26 +2514,26 @@ module blondin_sr_tb;
       clear_status();
 
       // Row 4 one cycle short of a lost source, then a shorter period from
-      // row 5. Line 3 must go out whole at the bound of 983 and at 1000. It
-      // loses at least its last pair at 982 and 900 and never starts at 600,
-      // and the frame after each of these must load.
+      // row 5. Line 4 is held by 983 - P edges below the bound of 983, every
+      // line goes out whole, and every frame loads.
       long_period = 8 * 47 + 2 * period - 1;
-      short_period_frame(period, long_period, long_period / 2 + 4 * 48 + 4, 1);
-      short_period_frame(period, long_period, long_period / 2 + 4 * 48 + 3, 0);
-      short_period_frame(period, long_period, 1000, 1);
-      short_period_frame(period, long_period, period, 0);
-      short_period_frame(period, long_period, 1000, 1);
-      short_period_frame(period, long_period, 900, 0);
-      short_period_frame(period, long_period, 1000, 1);
+      late_row_frame(period, long_period, long_period / 2 + 4 * 48 + 4);
+      late_row_frame(period, long_period, long_period / 2 + 4 * 48 + 3);
+      late_row_frame(period, long_period, 1000);
+      late_row_frame(period, long_period, period);
+      late_row_frame(period, long_period, 1000);
+      late_row_frame(period, long_period, 900);
+      late_row_frame(period, long_period, 1000);
     endtask
 
     // A 48x8 frame with rows 0 to 4 at the given periods and rows 5 to 7 at
-    // short_period, which loads OUTPUT_CRC only if it leaves room for line 3
-    static task short_period_frame(int period, int long_period, int short_period, bit loads);
+    // short_period
+    static task late_row_frame(int period, int long_period, int short_period);
       sr_frame f;
       pixel_t pixels [$];
       longint starts [$];
       int frames;
+      int late;
       f = noise_frame(48, 8);
       starts.push_back(soon(200));
       for (int r = 1; r < 8; r++)
@@ -2407,14 +2542,276 @@ module blondin_sr_tb;
       frames = output_frames;
       send_pixels(f, pixels);
       wait_quiet();
-      $display("48x8 frame with a period of %0d after %0d: OUTPUT_FRAMES %0d to %0d", short_period, long_period,
-               frames, output_frames);
-      if (f.short_period == loads || output_frames != 16'(frames + loads))
-        fail($sformatf("bench: the frame with a period of %0d after %0d loads %0d times, the test expects %0d",
-                       short_period, long_period, 16'(output_frames - frames), loads));
+      late = long_period / 2 + 4 * 48 + 4 - short_period;
+      if (late < 0)
+        late = 0;
+      $display("48x8 frame with a period of %0d after %0d: line 4 %0d late, OUTPUT_FRAMES %0d to %0d", short_period,
+               long_period, f.late.exists(2) ? f.late[2] : 0, frames, output_frames);
+      if ((f.late.exists(2) ? f.late[2] : 0) != late)
+        fail($sformatf("bench: line 4 after a period of %0d is held %0d edges, the test expects %0d", short_period,
+                       f.late.exists(2) ? f.late[2] : 0, late));
+      if (f.rows_dropped != 0 || output_frames != 16'(frames + 1))
+        fail($sformatf("bench: the frame with a period of %0d after %0d loads %0d times, the test expects 1",
+                       short_period, long_period, 16'(output_frames - frames)));
       check_output_crc();
       expect_status(FRAME_START);
       clear_status();
+    endtask
+
+    // SHORT ROWS AND HELD STARTS
+    // A 960x8 frame at the shortest period but for row 4, and the pairs of
+    // line 3 that must carry row 3's pixels
+    static task wide_frame(bit full, int long_period, int rewritten);
+      sr_params p;
+      sr_frame f;
+      sr_frame reference;
+      pixel_t pixels [$];
+      longint starts [$];
+      int periods [$];
+      int frames;
+      int changed;
+      p = random_params(full, 960, 8);
+      prepare(p);
+      for (int r = 1; r < 8; r++)
+        periods.push_back(r == 4 ? long_period : 8 * 960 + 128);
+      f = noise_frame(960, 8);
+      periods_frame(f, periods, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_frame_start(starts[0]);
+      reference = new(960, 8);
+      reference.luma = f.luma;
+      reference.compute(f.params);
+      wait_quiet();
+      changed = 0;
+      for (int x = 0; x < 960; x++)
+        if (f.pair(3, x) != reference.pair(3, x))
+          changed = changed + 1;
+      $display("960x8 frame, full %0d, row 4 at %0d: line 3 starts at edge %0d, row 6 at %0d, %0d pairs rewritten",
+               full, long_period, starts[4] + 4 * 960 + 256 + long_period / 2, starts[6], changed);
+      if (changed != rewritten)
+        fail($sformatf("bench: line 3 of the 960x8 frame has %0d pairs of row 3, the test expects %0d", changed, rewritten));
+      if (output_frames != 16'(frames + 1))
+        fail("bench: the 960x8 frame did not load");
+      check_output_crc();
+    endtask
+
+    // Row starts from the periods between rows
+    static task periods_frame(sr_frame f, int periods [$], output longint starts [$], ref pixel_t pixels [$]);
+      starts.delete();
+      starts.push_back(soon(200));
+      foreach (periods[i])
+        starts.push_back(starts[i] + periods[i]);
+      frame_pixels_at(f, starts, pixels);
+    endtask
+
+    // Lateness of every output row against figures worked out by hand
+    static task check_late(sr_frame f, int expected [$], string name);
+      int seen;
+      foreach (expected[r]) begin
+        seen = f.late.exists(r) ? f.late[r] : 0;
+        if (seen != expected[r])
+          fail($sformatf("bench: %s frame, output row %0d held %0d edges, the test expects %0d", name, r, seen, expected[r]));
+      end
+    endtask
+
+    // Waits for the edge, which must fall while line 2*row is held and line
+    // 2*row-1 is leaving
+    static task wait_held(sr_frame f, longint starts [$], int row, int offset);
+      longint nominal;
+      bit held;
+      nominal = starts[row + 3] + 4 * f.width + 256;
+      wait_edge(nominal + offset);
+      held = 0;
+      foreach (lines[i])
+        if (lines[i].frame == f && lines[i].index == 2 * row && lines[i].start > clk_edge + RESET_STOP &&
+            i > 0 && lines[0].index == 2 * row - 1 && lines[0].start <= clk_edge)
+          held = 1;
+      if (!held)
+        fail($sformatf("bench: line %0d is not held at edge %0d", 2 * row, clk_edge));
+    endtask
+
+    static task test_short_rows();
+      sr_params p;
+      sr_frame f;
+      sr_frame g;
+      pixel_t pixels [$];
+      pixel_t pixel;
+      longint starts [$];
+      longint cut;
+      bit [31:0] data;
+      bit error;
+      int short_rows [$];
+      int limit_rows [$];
+      int beyond_rows [$];
+      int late_short [$];
+      int late_limit [$];
+      int late_beyond [$];
+      int frames;
+      clear_status();
+
+      // Row 4 at 2300 after 1000, then eight rows at 600. Rows 2 and 3 are
+      // held longer than a line period, so two even starts wait at once.
+      short_rows = '{600, 600, 1000, 2300, 600, 600, 600, 600, 600, 600, 600, 600};
+      late_short = '{0, 0, 746, 642, 538, 434, 330, 226, 122, 18, 0, 0, 0};
+      limit_rows = '{600, 600, 600, 1575, 2333, 600, 600, 600, 600, 600, 600, 600};
+      late_limit = '{0, 0, 0, 762, 658, 554, 450, 346, 242, 138, 34, 0, 0};
+      beyond_rows = '{600, 600, 600, 1575, 2334, 600, 600, 600, 600, 600, 600, 600};
+      late_beyond = '{0, 0, 0, 0, 163, 59, 0, 0, 0, 0, 0, 0, 0};
+      p = random_params(1, 48, 13);
+      prepare(p);
+
+      f = noise_frame(48, 13);
+      periods_frame(f, short_rows, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_short, "short row");
+      if (f.rows_dropped != 0 || output_frames != 16'(frames + 1))
+        fail("bench: the frame of short rows did not load");
+      check_output_crc();
+
+      // A frame on time after it
+      f = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, '{600, 600, 600, 600, 600, 600, 600, 600, 600, 600, 600, 600}, starts, pixels);
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, "steady");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // Early vin_sof while line 4 is held and line 3 is leaving
+      f = noise_frame(48, 13);
+      g = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, short_rows, starts, pixels);
+      cut = starts[5] + 4 * 48 + 256 + 680;
+      cut_from(pixels, cut);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      pixels.delete();
+      build_rows(g, cut, 600, 0, 13, pixels);
+      send_pixels(g, pixels);
+      wait_held(f, starts, 2, 650);
+      wait_quiet();
+      if (output_frames != 16'(frames + 1) || f.late.exists(2) == 0)
+        fail("bench: after the abort of a held line only the new frame may load");
+      check_output_crc();
+      expect_status(ERR_SOF | FRAME_START);
+      clear_status();
+
+      // APB reset alone while line 4 is held, which the video path must not notice
+      f = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, short_rows, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_held(f, starts, 2, 640);
+      apb_reset_in_frame(A_OUTPUT_FRAMES, 32'(frames));
+      wait_quiet();
+      check_late(f, late_short, "APB reset");
+      if (output_frames != 16'(frames + 1))
+        fail("bench: the frame with an APB reset while a line is held did not load");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // Core reset while line 4 is held and line 3 is leaving
+      f = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, short_rows, starts, pixels);
+      send_pixels(f, pixels);
+      wait_held(f, starts, 2, 650);
+      lines_cut = 0;
+      core_reset_fall();
+      if (lines_cut != 1)
+        fail($sformatf("bench: the core reset met %0d lines in progress, the test expects line 3 alone", lines_cut));
+      #50;
+      core_reset_rise();
+
+      // The first pixel after the reset starts a frame, which a missing pixel ends
+      g = new(1920, 1080);
+      g.partial = 1;
+      pixels.delete();
+      for (int i = 0; i < 6; i++) begin
+        pixel.at = rise_edge + 4 + 8 * i;
+        pixel.sof = i == 0;
+        pixel.eol = 0;
+        pixel.data = 10'd0;
+        pixels.push_back(pixel);
+      end
+      send_pixels(g, pixels);
+
+      // Access in the first pclk cycle after the reset
+      @(posedge pclk);
+      apb_start_now = 1'b1;
+      apb_access(1'b0, A_OUTPUT_FRAMES, 0, 0, data, error);
+      $display("read of OUTPUT_FRAMES in the first cycle after the core reset: PSLVERR %b data %08h", error, data);
+      if (!error && data !== 0)
+        fail($sformatf("OUTPUT_FRAMES reads %08h just after the core reset", data));
+      wait_quiet();
+      expect_status(CORE_RESET | FRAME_START | ERR_PACE);
+      clear_status();
+
+      // The recurrence starts again on time
+      prepare(p);
+      f = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, short_rows, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_short, "after the core reset");
+      if (output_frames != 16'(frames + 1))
+        fail("bench: the frame after the core reset did not load");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // Row 3 held one edge past G(r) + 10, where lines 6 and 7 are never
+      // sent and the frame does not load
+      f = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, beyond_rows, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_beyond, "beyond the limit");
+      $display("beyond the hold limit: row 3 margin %0d, rows dropped %0d, OUTPUT_FRAMES %0d to %0d",
+               f.hold_margin.exists(3) ? f.hold_margin[3] : 99, f.rows_dropped, frames, output_frames);
+      if (!f.hold_margin.exists(3) || f.hold_margin[3] != -1 || f.rows_dropped != 1 || output_frames != frames)
+        fail("bench: the frame one edge past the hold limit must drop row 3 and not load");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // 960-wide frames whose line 3, half a long period after line 2, is
+      // still leaving when row 3 writes words 0 and 1 of its lines. Pair 768
+      // of line 3 reads its word 512 just before that write, and then just
+      // after it.
+      wide_frame(1, 17146, 0);
+      wide_frame(1, 17148, 2);
+      wide_frame(0, 17134, 0);
+      wide_frame(0, 17136, 2);
+      expect_status(FRAME_START);
+      clear_status();
+
+      // Row 3 held to exactly G(r) + 10, where every line goes out whole
+      prepare(p);
+      f = noise_frame(48, 13);
+      pixels.delete();
+      periods_frame(f, limit_rows, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_limit, "hold limit");
+      $display("hold limit: row 3 margin %0d, rows dropped %0d, OUTPUT_FRAMES %0d to %0d",
+               f.hold_margin.exists(3) ? f.hold_margin[3] : 99, f.rows_dropped, frames, output_frames);
+      if (!f.hold_margin.exists(3) || f.hold_margin[3] != 0 || f.rows_dropped != 0 || output_frames != 16'(frames + 1))
+        fail("bench: the frame at the hold limit must hold row 3 to G(r) + 10 and load");
+      check_output_crc();
     endtask
 
     // SMALL FRAMES AND GOLDEN VECTORS
@@ -2879,7 +3276,18 @@ module blondin_sr_tb;
       expect_status(FRAME_START);
     endtask
 
-    static task run_test(string name);
+    // A run may name several tests, joined by commas
+    static task run_test(string names);
+      int from;
+      from = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          run_one(names.substr(from, i - 1));
+          from = i + 1;
+        end
+    endtask
+
+    static task run_one(string name);
       case (name)
         "workload":       test_workload();
         "bicubic":        test_bicubic();
@@ -2890,6 +3298,7 @@ module blondin_sr_tb;
         "apb_reset":      test_apb_reset();
         "stream_errors":  test_stream_errors();
         "lost_source":    test_lost_source();
+        "short_rows":     test_short_rows();
         "small_frames":   test_small_frames();
         "shallow_shift":  test_shallow_shift();
         "regs":           test_regs();
@@ -2915,7 +3324,7 @@ module blondin_sr_tb;
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i < 6; i++)
       status_set_time[i] = 0.0;
-    limit_us = test_name == "workload" ? 400.0 : 300.0;
+    limit_us = test_name == "workload" ? 400.0 : (test_name == "short_rows" ? 800.0 : 300.0);
     fork
       begin
         #(limit_us * 1000.0);

@@ -144,7 +144,11 @@ package sr_model;
     int saturated;                       // residuals at -128 or 127
     int changed;                         // pixels that the residual moved
     longint abandoned_at;                // abandoning edge, or -1
-    bit short_period;                    // an odd line left without room, so the frame never loads
+    int rows_dropped;                    // output rows held past the limit and never sent
+    int late [int];                      // edges that each late output row's even line waits
+    int hold_margin [int];               // G(r) + 11 - A(r) of each late row
+    bit partial;                         // cut before row 3, so never computed
+    longint row_count [int];             // edge of the input row that places each output row
     int clipped[3];                      // values of each layer that sat8 clipped
 
     local int maps[];                    // a1, a2 and r, four channels each
@@ -157,7 +161,8 @@ package sr_model;
       saturated = 0;
       changed = 0;
       abandoned_at = -1;
-      short_period = 0;
+      rows_dropped = 0;
+      partial = 0;
       foreach (clipped[i])
         clipped[i] = 0;
     endfunction
@@ -255,6 +260,11 @@ package sr_model;
 
     function int pair(int line, int x);
       return pairs[line * width + x];
+    endfunction
+
+    // A pair as sent, which the CRC then covers
+    function void set_pair(int line, int x, int value);
+      pairs[line * width + x] = value;
     endfunction
 
     function bit [31:0] signature();
