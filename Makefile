@@ -14,7 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM_DIR     := $(PLATFORM_DIR)/lib/NLDM
 
 RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/func_fast.sdc \
+             constraints/shift_fast.sdc
 UNITS     := raster_ctrl row_store window_gen bicubic feature_store mac_array mac_lane \
              requant weight_store output_store apb_bridge regs
 

@@ -13,10 +13,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */f
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256}]
 
 # CLOCK CROSSINGS
-# The bound is one mission-mode core period in shift mode too, because it
-# limits the skew between bits of a crossing, which the shift clock does not
-# change.
-set crossing_bound 841.75
+# The bound is one mission-mode core period of the grade, in shift mode too,
+# because it limits the skew between bits of a crossing, which the shift
+# clock does not change.
+set crossing_bound $core_period
 
 # Core to APB: each qualifier passes a two-flop synchronizer in pclk and the
 # data it qualifies is held until acknowledged, so one core period bounds the

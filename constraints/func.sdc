@@ -1,5 +1,18 @@
+# CORE PERIOD OF THE GRADE
+# The standard part runs the core at 1.188 GHz (841.75 ps). The fast grade's
+# constraints (func_fast.sdc) hand 701.46 ps (1.4256 GHz) to this file and then
+# read it, so that both grades share every other line.
+# The handed value is cleared once read, so that a later read of this file
+# alone in the same session gets the standard period again.
+if {[info exists ::fast_grade_period]} {
+    set core_period $::fast_grade_period
+    unset ::fast_grade_period
+} else {
+    set core_period 841.75
+}
+
 # CLOCKS
-create_clock -name clk -period 841.75 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,3 +1,16 @@
+# CORE PERIOD OF THE GRADE
+# Shift runs at 100 MHz at both grades. The core period of the grade still
+# sets the crossing bound in common.sdc: 841.75 ps for the standard part, and
+# 701.46 ps where shift_fast.sdc hands it over before it reads this file.
+# The handed value is cleared once read, so that a later read of this file
+# alone in the same session gets the standard period again.
+if {[info exists ::fast_grade_period]} {
+    set core_period $::fast_grade_period
+    unset ::fast_grade_period
+} else {
+    set core_period 841.75
+}
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

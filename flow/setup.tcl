@@ -57,13 +57,22 @@ foreach macro $macro_masters {
     lappend cell_lefs $lef_dir/$macro.lef
 }
 
-# Constraints of the mode under study, func unless MODE says otherwise.
+# Constraints of the mode under study, func unless MODE says otherwise. The
+# block is laid out once and closed at the fast grade's period (701.46 ps);
+# GRADE=standard times a stage at the standard part's 841.75 ps instead.
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 } else {
     set mode func
 }
-set sdc_file $root_dir/constraints/$mode.sdc
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "standard"} {
+    set grade_suffix ""
+} elseif {![info exists ::env(GRADE)] || $::env(GRADE) eq "fast"} {
+    set grade_suffix _fast
+} else {
+    error "GRADE is fast or standard, not $::env(GRADE)"
+}
+set sdc_file $root_dir/constraints/$mode$grade_suffix.sdc
 
 proc read_stage {stage} {
     global build_dir sdc_file dont_use_cells platform_dir
@@ -85,13 +94,13 @@ proc read_stage {stage} {
 # with their shift budgets, which mission mode leaves out. Mission mode keeps
 # the corners' own scenes, and shift mode gets one scene a corner.
 proc read_constraints {} {
-    global sdc_file root_dir corners corner_tags macro_masters
+    global sdc_file root_dir corners corner_tags macro_masters grade_suffix
     if {![info exists ::clock_tree_built] || !$::clock_tree_built || [llength $corners] < 2} {
         read_sdc $sdc_file
         return
     }
-    read_sdc -mode func $root_dir/constraints/func.sdc
-    read_sdc -mode shift $root_dir/constraints/shift.sdc
+    read_sdc -mode func $root_dir/constraints/func$grade_suffix.sdc
+    read_sdc -mode shift $root_dir/constraints/shift$grade_suffix.sdc
     foreach corner $corners {
         set tag [dict get $corner_tags $corner]
         set libraries [lmap library [get_libs *_${tag}_*] {get_name $library}]
