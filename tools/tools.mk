@@ -15,7 +15,7 @@ SYNTH_DONT_USE ?= *_ASAP7_75t_SL
 define synthesize
 	@mkdir -p $(1)
 	SYNTH_DIR=$(1) THREADS=$(THREADS) LANES=$(LANES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES="$(LIB_SS)" RTL_FILES="$(or $(3),$(SYNTH_RTL))" SDC=constraints/func.sdc \
+	LIB_FILES="$(LIB_SS)" RTL_FILES="$(or $(3),$(SYNTH_RTL))" SDC=constraints/func_fast.sdc \
 	DONT_USE_EXTRA="$(SYNTH_DONT_USE)" KEEP_UNITS="$(2)" \
 	$(SYNTHESIS) --run-record $(1)/run.json $(SYNTH_SCRIPT) 2>&1 | tee $(1)/synth.log
 endef
