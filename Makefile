@@ -37,7 +37,8 @@ EARLY_DIR     := $(BUILD_DIR)/early
 export BUILD_DIR
 
 .PHONY: all libs synth synth-units floorplan place cts route eco final vt-recovery-bad gds views equivalence early signoff \
-        check-floorplan check-floorplan-bad clock-report picture picture-placed sram-power report ci-flow ci function-checks model-test clean
+        check-floorplan check-floorplan-bad clock-report picture picture-placed sram-power report ci-flow ci function-checks \
+        fast-bench design-files design-files-bad model-test clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -157,7 +158,6 @@ $(GDS): $(FINAL_DEF) $(BUILD_DIR)/klayout.lyt
 	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py
 
 include mk/views.mk
-include mk/eco.mk
 
 check-floorplan: $(PLACED_DB)
 	$(call layout_script,scripts/check_floorplan.tcl,CHECK_DEF=$(PLACED_DEF),check_floorplan)
@@ -202,10 +202,14 @@ equivalence: $(EQ_NETLIST)
 early: $(PLACED_DEF) $(SRAM_POWER)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
-# The floorplan check must fail on a placement damaged by a known bad case.
+# The floorplan check must fail on a placement damaged by the known bad
+# cases, and its coverage rule on two functional flops taken off their chain.
 check-floorplan-bad: $(PLACED_DB)
 	if CHECK_DAMAGE=tests/cases/floorplan_bad.tcl $(MAKE) check-floorplan; then \
 	    echo "check-floorplan passed a damaged placement"; exit 1; fi
+	if CHECK_DAMAGE=tests/cases/floorplan_off_chain.tcl $(MAKE) check-floorplan; then \
+	    echo "check-floorplan passed functional flops off every chain"; exit 1; fi
+	grep -q '^FAIL scan coverage: .* 2 off every chain' $(BUILD_DIR)/logs/check_floorplan.log
 
 model-test:
 	python3 tests/model/test_model.py
@@ -213,25 +217,57 @@ model-test:
 include mk/checks.mk
 include mk/gating.mk
 include mk/commit.mk
-include mk/eco_checks.mk
 
 # CONTINUOUS INTEGRATION
 # The project's test command: the function checks with coverage and mutants,
-# the model's own test, the lockstep against release 1.0 with its twin, the
-# release 1.4 testbench on the patched RTL, and the flow through placement
-# with its equivalence, early and floorplan checks.
+# the testbench again at the fast grade's period, the two design files held
+# equal, the model's own test, the lockstep against release 1.0 and the
+# COMMIT race with their twins, and the flow through placement with its
+# equivalence, early and floorplan checks.
 # The function checks, the lockstep and the COMMIT race run beside the flow, and after
 # placement its three checks run side by side, so CI takes up to three times
 # THREADS. With -k a failed step stops only the steps that need it.
-CI_SIGNOFF_DIR := build/signoff-ci
-CI_STEPS       := function-checks model-test gating-lockstep gating-lockstep-bad commit-race commit-race-bad \
-                  eco-bench synth place equivalence early check-floorplan check-floorplan-bad
-CI_STEP_TABLE  := build/ci-steps.txt
+CI_SIGNOFF_DIR      := build/signoff-ci
+CI_FAST_SIGNOFF_DIR := build/signoff-ci-fast
+CI_STEPS            := function-checks fast-bench design-files design-files-bad model-test gating-lockstep \
+                       gating-lockstep-bad commit-race commit-race-bad synth place equivalence early check-floorplan \
+                       check-floorplan-bad
+CI_STEP_TABLE       := build/ci-steps.txt
 
 .PHONY: ci-steps $(addprefix step-,$(CI_STEPS))
 
 function-checks:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR) -j $(THREADS)
+
+fast-bench:
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench --out $(CI_FAST_SIGNOFF_DIR) -j $(THREADS)
+
+# DESIGN FILES
+# design_fast.json is design.json with clk at the fast grade's period, which
+# it must take from func_fast.sdc, and may differ from it in nothing else.
+DESIGN_FILES_DIR := build/design-files
+DESIGN_STANDARD  ?= design.json
+DESIGN_FAST      ?= design_fast.json
+
+design-files:
+	python3 scripts/check_design_files.py $(DESIGN_STANDARD) $(DESIGN_FAST) constraints/func_fast.sdc
+
+# The check must fail on a fast copy with a longer bench time-out, and on one
+# with pclk at half its period.
+design-files-bad:
+	@mkdir -p $(DESIGN_FILES_DIR)
+	sed 's/"seconds": 40,/"seconds": 60,/' $(DESIGN_FAST) > $(DESIGN_FILES_DIR)/seconds.json
+	sed '/"port": "pclk"/,/}/ s/10\.0/5.0/' $(DESIGN_FAST) > $(DESIGN_FILES_DIR)/pclk.json
+	for damage in seconds pclk; do \
+	    if cmp -s $(DESIGN_FAST) $(DESIGN_FILES_DIR)/$$damage.json; then \
+	        echo "design-files-bad: the $$damage edit matched nothing"; exit 1; fi; \
+	    if $(MAKE) --no-print-directory design-files DESIGN_FAST=$(DESIGN_FILES_DIR)/$$damage.json \
+	        > $(DESIGN_FILES_DIR)/$$damage.log 2>&1; then \
+	        echo "design-files passed a fast design file with the $$damage damage"; exit 1; fi; \
+	    grep FAIL $(DESIGN_FILES_DIR)/$$damage.log; \
+	done
+	grep -q 'at /bench/seconds: 60 against 40' $(DESIGN_FILES_DIR)/seconds.log
+	grep -q 'at /clocks/1/period_ns: 5.0 against 10.0' $(DESIGN_FILES_DIR)/pclk.log
 
 step-place: step-synth
 step-equivalence step-early step-check-floorplan: step-place
@@ -239,8 +275,9 @@ step-check-floorplan-bad: step-check-floorplan
 
 ci-flow: step-synth step-place step-equivalence step-early step-check-floorplan
 
-ci-steps: step-function-checks step-model-test step-gating-lockstep step-gating-lockstep-bad step-commit-race \
-          step-commit-race-bad step-eco-bench ci-flow step-check-floorplan-bad
+ci-steps: step-function-checks step-fast-bench step-design-files step-design-files-bad step-model-test \
+          step-gating-lockstep step-gating-lockstep-bad step-commit-race step-commit-race-bad ci-flow \
+          step-check-floorplan-bad
 
 ci:
 	@start=$$(date +%s); rm -f $(CI_STEP_TABLE); status=0; \
@@ -250,45 +287,44 @@ ci:
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Release 1.3's block is built to GDS with its timing ECO and hand-off views,
-# its final DEF is checked against release 1.3's, and release 1.4's cut line
-# ECO is built on it with its own GDS and views. Release 1.2's abstract is
-# then built from its commit for the abstract comparison. The sign-off command
-# runs on both configurations, one after the other, beside the own checks,
-# which take release 1.3's final views and then release 1.4's one after
-# another and end with their failing twins. The lockstep against release 1.0
-# and its twin run on the RTL among them. With -k every check and every twin
-# runs whatever the others gave, and make signoff fails if any step failed or
-# did not run.
+# The block is built once to GDS with its timing ECO and hand-off views, and
+# release 1.2's abstract is then built from its commit for the abstract
+# comparison. The sign-off command runs on the standard part's configuration
+# and then on the fast grade's, both on the same database, beside the own
+# checks, which take the final views one after another and end with their
+# failing twins. The lockstep against release 1.0 and its twin run on the
+# RTL among them. With -k every check and every twin runs whatever the others
+# gave, and make signoff fails if any step failed or did not run.
 # SIGNOFF_JOBS=1 runs both sign-off configurations alone first, for a machine
 # that cannot hold a sign-off run and the own checks together. A sign-off run
 # takes about 20 GB, so the two never run side by side.
-SIGNOFF_DIR   := build/signoff-full
-SIGNOFF_TABLE := build/signoff-steps.txt
-SIGNOFF_JOBS  ?= 2
-OWN_STEPS     := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
-                 hold-cells check-floorplan-final views-check abstract-compare gating-lockstep commit-race \
-                 own-checks-bad hold-cells-bad check-floorplan-final-bad views-check-bad abstract-compare-bad \
-                 gating-lockstep-bad commit-race-bad vt-recovery-bad
-ECO_OWN_STEPS := eco-own-checks eco-own-checks-bad
-SIGNOFF_STEPS := block eco-start-check eco-block reference-abstract signoff-run eco-signoff-run \
-                 $(OWN_STEPS) $(ECO_OWN_STEPS)
+SIGNOFF_DIR      := build/signoff-full
+SIGNOFF_FAST_DIR := build/signoff-fast
+SIGNOFF_TABLE    := build/signoff-steps.txt
+SIGNOFF_JOBS     ?= 2
+GRADE_OWN_STEPS  ?=
+OWN_STEPS        := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
+                    hold-cells check-floorplan-final views-check abstract-compare gating-lockstep commit-race \
+                    own-checks-bad hold-cells-bad check-floorplan-final-bad views-check-bad abstract-compare-bad \
+                    gating-lockstep-bad commit-race-bad vt-recovery-bad $(GRADE_OWN_STEPS)
+SIGNOFF_STEPS    := block reference-abstract signoff-run fast-signoff-run $(OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the
 # placement by file age.
 FINAL_VIEWS := OWN_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v OWN_DEF=$(FINAL_DEF) \
                OWN_SPEF=$(BUILD_DIR)/views/$(DESIGN)_slow.spef
 
-.PHONY: block eco-block signoff-run signoff-runs signoff-checks own-check-steps check-floorplan-final \
+.PHONY: block signoff-run fast-signoff-run signoff-runs signoff-checks own-check-steps check-floorplan-final \
         check-floorplan-final-bad $(addprefix step-,$(SIGNOFF_STEPS))
 
 block: $(GDS) $(SRAM_POWER) views
 
-eco-block: eco-gds eco-views
-
-# RELEASE=1 holds the run to the release bars, under which nothing may be open.
+# RELEASE=1 holds the runs to the release bars, under which nothing may be open.
 signoff-run:
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(if $(RELEASE),--release)
+
+fast-signoff-run:
+	signoff run signoff/$(DESIGN)_fast.toml --out $(SIGNOFF_FAST_DIR) -j $(THREADS) $(if $(RELEASE),--release)
 
 # The floorplan check again on the final layout, whose chains were stitched
 # anew after the clock tree.
@@ -298,23 +334,24 @@ check-floorplan-final: $(FINAL_DEF)
 check-floorplan-final-bad: $(FINAL_DEF)
 	if CHECK_DAMAGE=tests/cases/floorplan_bad.tcl $(MAKE) check-floorplan-final; then \
 	    echo "check-floorplan-final passed a damaged layout"; exit 1; fi
+	if CHECK_DAMAGE=tests/cases/floorplan_off_chain.tcl $(MAKE) check-floorplan-final; then \
+	    echo "check-floorplan-final passed functional flops off every chain"; exit 1; fi
+	grep -q '^FAIL scan coverage: .* 2 off every chain' $(BUILD_DIR)/logs/check_floorplan_final.log
 
-# Release 1.3's configuration, then release 1.4's.
+# The standard part's configuration, then the fast grade's.
 signoff-runs:
-	for run in signoff-run eco-signoff-run; do $(MAKE) --no-print-directory step-$$run || true; done
+	for run in signoff-run fast-signoff-run; do $(MAKE) --no-print-directory step-$$run || true; done
 
 # One at a time, because the power, SRAM enable and failing twin checks share
 # their simulations.
 own-check-steps:
-	for check in $(OWN_STEPS) $(ECO_OWN_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
+	for check in $(OWN_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
 
 signoff-checks: signoff-runs own-check-steps
 
 signoff:
 	@start=$$(date +%s); rm -f $(SIGNOFF_TABLE); \
-	if $(MAKE) --no-print-directory -j 3 step-block STEP_TABLE=$(SIGNOFF_TABLE) && \
-	    $(MAKE) --no-print-directory step-eco-start-check STEP_TABLE=$(SIGNOFF_TABLE) && \
-	    $(MAKE) --no-print-directory step-eco-block STEP_TABLE=$(SIGNOFF_TABLE); then \
+	if $(MAKE) --no-print-directory -j 3 step-block STEP_TABLE=$(SIGNOFF_TABLE); then \
 	    $(MAKE) --no-print-directory step-reference-abstract STEP_TABLE=$(SIGNOFF_TABLE) || true; \
 	    $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-checks STEP_TABLE=$(SIGNOFF_TABLE) $(FINAL_VIEWS) || true; \
 	fi; \

@@ -6,8 +6,12 @@
 .PHONY: gating-lockstep gating-lockstep-bad gating-release-copy
 
 GATING_DIR       := build/gating
+# Runs that keep release 1.3's line-period bound, where no line start is
+# held. lost_source and short_rows hold starts, which the cut-line repair
+# sends later than release 1.0 did, so the testbench's model alone judges
+# them.
 GATING_TESTS     := workload bicubic idle weights_idle weights_stream core_reset apb_reset \
-                    stream_errors lost_source small_frames shallow_shift regs
+                    stream_errors small_frames shallow_shift regs
 GATING_BAD_TESTS := workload
 GATING_RELEASE   := $(sort $(wildcard tests/cases/release_1_0/*_r10.v))
 GATING_CHECK     := tests/gating/lockstep_bind.sv tests/gating/lockstep_registers.svh

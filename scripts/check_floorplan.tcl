@@ -327,7 +327,7 @@ proc chain_loads {net} {
                     }
                 } elseif {[regexp {^(BUF|HB)} $master]} {
                     lappend next [list [[$inst findITerm Y] getNet] $parity]
-                } elseif {[regexp {^INV} $master]} {
+                } elseif {[regexp {^(INV|CKINV)} $master]} {
                     lappend next [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
                 }
             }
@@ -346,6 +346,7 @@ if {$stage eq "placed"} {
     set lengths {}
     set chain_faults {}
     set chain_nets {}
+    set chained_flops {}
     set stitched 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set root [expr {$chain == 0 ? "pclk" : "clk"}]
@@ -375,6 +376,7 @@ if {$stage eq "placed"} {
                 lappend chain_faults "chain $chain holds [$object getName] outside $root"
             }
             set parity [expr {$parity ^ 1}]
+            dict set chained_flops [$object getName] 1
             set last $object
             incr length
             set net [[$object findITerm QN] getNet]
@@ -396,7 +398,22 @@ if {$stage eq "placed"} {
     set longest [lindex $clk_lengths end]
     check "scan chains" [expr {[llength $chain_faults] == 0}] \
         "lengths $lengths, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
-    check "scan coverage" [expr {$stitched == [llength $flops]}] "$stitched of [llength $flops] flops on a chain"
+
+    # A spare flop whose output is read is a functional flop too.
+    set off_chain {}
+    foreach inst $flops {
+        if {![dict exists $chained_flops [$inst getName]]} {
+            lappend off_chain [$inst getName]
+        }
+    }
+    foreach inst $spare_flops {
+        set net [[$inst findITerm QN] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend off_chain [$inst getName]
+        }
+    }
+    check "scan coverage" [expr {$stitched == [llength $flops] && [llength $off_chain] == 0}] \
+        "$stitched of [llength $flops] flops on a chain, [llength $off_chain] off every chain [lrange $off_chain 0 2]"
     check "scan balance" [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
         "clk chains from $shortest to $longest flops"
 }
@@ -516,29 +533,8 @@ if {$stage eq "placed"} {
         $spare_pitch um [lrange $uncovered 0 2], [llength $outside] outside their tile or segment\
         [lrange $outside 0 2], [llength $misnamed] misnamed [lrange $misnamed 0 2]"
 
-    # Kits and repair islands
-    # Each repair kit must stand in the island nearest the mean of its
-    # registers, within spare_repair_reach of it.
-    lassign [spare_island_kits [dict keys $islands] $centres [dict keys $islands]] kits repaired
-    set far {}
-    set repair_notes {}
-    foreach {island groups} $repaired {
-        lassign [dict get $centres $island] x y
-        foreach group $groups {
-            set points [spare_repair_points [dict get $spare_repairs $group registers]]
-            lassign [spare_mean $points] mean_x mean_y
-            set distance [expr {abs($mean_x - $x) + abs($mean_y - $y)}]
-            set farthest 0
-            foreach {point_x point_y} $points {
-                set farthest [expr {max($farthest, abs($point_x - $x) + abs($point_y - $y))}]
-            }
-            lappend repair_notes "$group in $island [format %.1f [um $distance]] um from their mean and\
-                [format %.1f [um $farthest]] um from the farthest"
-            if {$distance > $spare_repair_reach * $dbu} {
-                lappend far $group
-            }
-        }
-    }
+    # Kits
+    # Every island holds the whole kit of flow/spares.tcl.
     set short {}
     foreach {island members} $islands {
         set held {}
@@ -553,16 +549,15 @@ if {$stage eq "placed"} {
                 }
             }
         }
-        foreach {kind count} [dict get $kits $island] {
+        foreach {kind count} $spare_kit {
             set found [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
             if {$found < $count} {
                 lappend short "$island $kind $found of $count"
             }
         }
     }
-    check "spare kits" [expr {[dict size $repaired] > 0 && [llength $short] == 0 && [llength $far] == 0}] \
-        "[llength $short] kinds short [lrange $short 0 2], repair kits: [join $repair_notes {, }],\
-        [llength $far] farther than $spare_repair_reach um"
+    check "spare kits" [expr {[llength $short] == 0}] \
+        "[dict size $islands] islands, [llength $short] kinds short [lrange $short 0 2]"
 
     # Share of the cells besides fill, decap and taps
     set counted 0
@@ -576,64 +571,12 @@ if {$stage eq "placed"} {
     check "spare share" [expr {$share <= 2.0}] \
         "[llength $spares] spare cells of $counted, [format %.2f $share] %, at most 2 %"
 
-    # Spares in use
-    # CHECK_SPARES_IN_USE names the spares that an ECO rewired, one a line.
-    # They keep their place and kind but leave the tie rules, and each must
-    # be in the design and no longer tied off. A spare put to use without a
-    # line in the list still breaks the tie rules below.
-    set in_use {}
-    if {[info exists ::env(CHECK_SPARES_IN_USE)]} {
-        set list [open $::env(CHECK_SPARES_IN_USE)]
-        foreach name [split [read $list] \n] {
-            if {[string trim $name] ne ""} {
-                dict set in_use [string trim $name] 1
-            }
-        }
-        close $list
-        set absent {}
-        set idle {}
-        foreach name [dict keys $in_use] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || ![string match spare_* $name]} {
-                lappend absent $name
-                continue
-            }
-            set used 0
-            foreach iterm [$inst getITerms] {
-                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                set net [$iterm getNet]
-                if {[$iterm isOutputSignal]} {
-                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                        set used 1
-                    }
-                } elseif {$net ne "NULL" && ![tie_driven $net]} {
-                    set used 1
-                }
-            }
-            if {!$used} {
-                lappend idle $name
-            }
-        }
-        set flops_in_use [llength [lsearch -all -glob [dict keys $in_use] spare_*_dff*]]
-        check "spares in use" [expr {[llength $absent] == 0 && [llength $idle] == 0}] \
-            "[dict size $in_use] spares in use, $flops_in_use of them flops,\
-            [expr {[llength $spares] - [dict size $in_use]}] unused, [llength $absent] not spare cells of the design\
-            [lrange $absent 0 2], [llength $idle] still tied off [lrange $idle 0 2]"
-    }
-
     # Ties and clocks
     set loose {}
     set clocked {}
     set driving {}
-    set skipped 0
     foreach inst $spares {
         if {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
-            continue
-        }
-        if {[dict exists $in_use [$inst getName]]} {
-            incr skipped
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -656,7 +599,7 @@ if {$stage eq "placed"} {
         }
     }
     check "spare ties" [expr {[llength $loose] == 0 && [llength $clocked] == 0 && [llength $driving] == 0}] \
-        "$skipped spares in use left out, [llength $loose] inputs off a tie cell [lrange $loose 0 2], [llength $clocked] flop clocks off a tie cell\
+        "[llength $loose] inputs off a tie cell [lrange $loose 0 2], [llength $clocked] flop clocks off a tie cell\
         [lrange $clocked 0 2], [llength $driving] spares driving logic [lrange $driving 0 2]"
 
     # Spare flops stay out of the chains.

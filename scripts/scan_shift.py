@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
-import os
 import re
 import sys
 
@@ -124,19 +123,20 @@ def trace_chain(instances, aliases, drivers, index):
     return (flops, inversions % 2), None
 
 
-# Spares that an ECO has put to use, one name a line.
-def read_in_use(path):
-    if not path:
-        return set()
-    with open(path) as source:
-        return {line.strip() for line in source if line.strip()}
+# Nets read by a cell input or an output port.
+def loaded_nets(instances, aliases):
+    loaded = {resolve(net, aliases) for net in aliases.values()}
+    for master, connections in instances.values():
+        for pin, net in connections.items():
+            if pin not in OUTPUTS:
+                loaded.add(resolve(net, aliases))
+    return loaded
 
 
 def trace(args):
     instances, aliases = read_netlist(args.netlist)
     drivers = build_drivers(instances, aliases)
     spares = {name for name, (master, _) in instances.items() if FLOP.match(master) and fnmatch.fnmatchcase(name, SPARE)}
-    in_use = spares & read_in_use(args.in_use)
     scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)} - spares
     plain_flops = sorted(name for name, (master, _) in instances.items()
                          if FLOP.match(master) and not SCAN_FLOP.match(master) and name not in spares)
@@ -158,11 +158,8 @@ def trace(args):
         if doubled:
             problems.append(f"chain {index} shares {len(doubled)} flops with another chain")
         joined = spares & set(flops)
-        if joined & in_use:
-            problems.append(f"chain {index} holds the spare flop in use {sorted(joined & in_use)[0]}, "
-                            f"a functional flop of the repair")
-        if joined - in_use:
-            problems.append(f"chain {index} holds {len(joined - in_use)} spare flops, such as {sorted(joined - in_use)[0]}")
+        if joined:
+            problems.append(f"chain {index} holds {len(joined)} spare flops, such as {sorted(joined)[0]}")
         stitched |= set(flops)
         rows.append((index, len(flops), inverted, 0 if expected == "pclk" else 1, flops[0], flops[-1]))
 
@@ -172,6 +169,14 @@ def trace(args):
     if plain_flops:
         problems.append(f"{len(plain_flops)} flops have no scan input, such as {plain_flops[0]}")
 
+    # A spare flop whose output is read has become a functional flop, and
+    # every functional flop belongs on a chain.
+    loaded = loaded_nets(instances, aliases)
+    working = sorted(name for name in spares - stitched
+                     if resolve(instances[name][1].get("QN", ""), aliases) in loaded)
+    if working:
+        problems.append(f"{len(working)} spare flops drive logic off the chains, such as {working[0]}")
+
     with open(args.table, "w") as table:
         for row in rows:
             table.write(f"{row[0]} {row[1]} {row[2]} {row[3]}\n")
@@ -179,17 +184,7 @@ def trace(args):
     for index, length, inverted, domain, first, last in rows:
         print(f"{index:>5} {('pclk', 'clk')[domain]:>5} {length:>6} {('no', 'yes')[inverted]:>8}  {first} ... {last}")
     print(f"{len(stitched - spares)} of {len(scan_flops)} scan flops on {len(rows)} chains, "
-          f"{len(spares & stitched - in_use)} of {len(spares - in_use)} unused spare flops on a chain")
-    if args.in_use:
-        missing = sorted(read_in_use(args.in_use) - set(instances))
-        print(f"{len(in_use)} spare flops in use as functional flops, {len(in_use & stitched)} of them on a chain")
-        for name in sorted(in_use):
-            master, connections = instances[name]
-            clock = clock_root(instances, aliases, drivers, connections.get("CLK", ""))
-            where = "on a chain" if name in stitched else "off the chains"
-            print(f"  {name:<24} {master:<24} clock {clock}, {where}")
-        if missing:
-            problems.append(f"{len(missing)} cells of the ECO's list are not in the netlist, such as {missing[0]}")
+          f"{len(spares & stitched)} of {len(spares)} spare flops on a chain, {len(working)} driving logic")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:
@@ -204,9 +199,6 @@ def trace(args):
 # spare: a plain flop named as a spare joins the chain before that flop.
 # loose: the chain goes round that flop, whose scan input is tied low, so the
 # chain still shifts and the flop is on no chain.
-# in-use: the spare flop that --spare names, one that an ECO put to use, is
-# made a scan flop of the same size and stitched in before that flop, so the
-# chain still traces and shifts.
 # With --match the first chain that holds a flop of that name is damaged
 # instead, at the middle one of its flops of that name.
 def pin_pattern(instance, pin):
@@ -255,21 +247,6 @@ def damage(args):
         pin = "SI" if args.kind == "link" else "SE"
         text = set_pin(text, victim, pin, "1'b0")
         change = f"{pin} of {victim} tied low"
-    elif args.kind == "in-use":
-        spare = args.spare
-        if spare not in instances:
-            sys.exit(f"scan_shift: no instance {spare}")
-        master = instances[spare][0]
-        scan_master = re.sub(r"^DFFHQNx([0-9]+)", r"SDFHx\1", master)
-        scan_enable = pin_net(text, victim, "SE")
-        previous = pin_net(text, victim, "SI")
-        text = set_pin(text, victim, "SI", pin_net(text, spare, "QN"))
-        pattern = re.compile(r"\b" + re.escape(master) + r"(\s+" + re.escape(spare) + r"\s*\()")
-        text, count = pattern.subn(lambda match: f"{scan_master}{match.group(1)}.SE({scan_enable} ),\n    .SI({previous} ),\n    ",
-                                   text, count=1)
-        if count != 1:
-            sys.exit(f"scan_shift: instance {spare} not found")
-        change = f"{spare} made a {scan_master} and stitched before {victim}"
     elif args.kind == "spare":
         spare = "spare_damage_dff0"
         previous = pin_net(text, victim, "SI")
@@ -298,14 +275,11 @@ def main():
     command = commands.add_parser("trace")
     command.add_argument("netlist")
     command.add_argument("table")
-    command.add_argument("--in-use", default=os.environ.get("SCAN_SPARES_IN_USE"),
-                         help="list of the spare cells that an ECO put to use")
     command.set_defaults(run=trace)
     command = commands.add_parser("damage")
     command.add_argument("netlist")
     command.add_argument("output")
-    command.add_argument("--kind", choices=["link", "enable", "spare", "loose", "in-use"], default="link")
-    command.add_argument("--spare", help="spare flop in use that the in-use fault stitches into the chain")
+    command.add_argument("--kind", choices=["link", "enable", "spare", "loose"], default="link")
     command.add_argument("--chain", type=int, default=5)
     command.add_argument("--match", help="text in the name of the flop to damage")
     command.set_defaults(run=damage)

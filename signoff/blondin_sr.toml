@@ -63,22 +63,24 @@ scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
 reason = "response fields held stable while the synchronized acknowledge is high"
 
-# RELEASE 1.3 GOALS
+# RELEASE 2.0 GOALS, STANDARD PART
 
+# The layout closes at the fast period, so this is the fast grade's bar with
+# the 140.29 ps of longer period added.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
+min = 0.160
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"     # release 1.4's bar
 min = 0.035
 
 [[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.035
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
+figure = "hold_slack_func_FF_ns"       # release 1.4's bar
 min = 0.010
 
 [[goal]]
-figure = "hold_slack_shift_FF_ns"
+figure = "hold_slack_shift_FF_ns"      # release 1.4's bar
 min = 0.010
 
 [[goal]]
@@ -94,12 +96,12 @@ figure = "clock_slew_ps"               # 10% under the 60 ps limit
 max = 54.0
 
 [[goal]]
-figure = "standard_cell_power_mw"      # release 1.2's 12.86 mW
+figure = "standard_cell_power_mw"      # release 1.4's 12.52 mW plus 10%
 value = "power_mw - macro_power_mw"
-max = 12.86
+max = 13.8
 
 [[goal]]
-figure = "ir_drop_pct"
+figure = "ir_drop_pct"                 # 0.2 points under the specification's 2.4%
 max = 2.2
 
 # GENERATED FILES

@@ -1,34 +1,37 @@
 include = ["signoff/blondin_sr.limits.toml", "signoff/blondin_sr.power.toml"]
-name = "blondin_sr_eco"
-design = "eco/design.json"
+name = "blondin_sr_fast"
+# The bench and the power workload run at the first clock's period in the
+# design file, so the fast grade reads its own copy of design.json with clk at
+# 0.70146 ns. make design-files fails if the two differ in anything else.
+design = "design_fast.json"
 
 [files]
-synth = "build/eco/synth/blondin_sr.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/blondin_sr/synth/blondin_sr.v"
+def = "build/blondin_sr/final.def"
+gds = "build/blondin_sr/final.gds"
 
 # MODES
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_fast.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_fast.sdc"]
 
 # MACROS
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["build/eco/src/rtl/sim/fakeram7_2048x39.v"]
+model = ["rtl/sim/fakeram7_2048x39.v"]
 # Run-time copy without the kit's internal and leakage power (make sram-power),
 # so that the specification's SRAM figure carries the whole SRAM power.
 lib = { slow = "build/lib/power/fakeram7_2048x39.lib", typical = "build/lib/power/fakeram7_2048x39.lib", fast = "build/lib/power/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/eco/src/rtl/sim/fakeram7_64x256.v"]
+model = ["rtl/sim/fakeram7_64x256.v"]
 # Run-time copy without the kit's internal and leakage power (make sram-power),
 # so that the specification's SRAM figure carries the whole SRAM power.
 lib = { slow = "build/lib/power/fakeram7_64x256.lib", typical = "build/lib/power/fakeram7_64x256.lib", fast = "build/lib/power/fakeram7_64x256.lib" }
@@ -64,76 +67,34 @@ scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_slverr"]
 reason = "response fields held stable while the synchronized acknowledge is high"
 
-# FROZEN LAYOUT
-# Release 1.3's final DEF as make rebuilds it. The repair only rewires spare
-# cells that release 1.3 placed, so every cell, fill included, stays where it
-# was. M8, V8 and M9 carry the power grid alone, and the check compares their
-# wires, vias and fill with the start's, so the grid stays as release 1.3
-# signed it off.
-
-[frozen]
-start = "build/blondin_sr/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
-reason = "release 1.4 repairs the cut line in metal on release 1.3's routed layout, with spare cells already placed"
-
-# RELEASE 1.4 GOALS
+# RELEASE 2.0 GOALS, FAST GRADE
 
 [[goal]]
-figure = "setup_slack_func_SS_ns"
+figure = "period_ns"                   # 1.4256 GHz
+max = 0.70146
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"      # release 2.0 margin at 701.46 ps, the base of the standard bar
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"     # release 1.4's bar
 min = 0.035
 
 [[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.035
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
+figure = "hold_slack_func_FF_ns"       # release 1.4's bar
 min = 0.010
 
 [[goal]]
-figure = "hold_slack_shift_FF_ns"
+figure = "hold_slack_shift_FF_ns"      # release 1.4's bar
 min = 0.010
 
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1006                             # 2% of the start's 50,325 nets
-
-[[goal]]
-figure = "clock_latency_ns"
+figure = "clock_latency_ns"            # release 1.0's 0.427 ns
 max = 0.427
 
 [[goal]]
-figure = "clock_power_mw"
-max = 3.50
-
-[[goal]]
-figure = "clock_slew_ps"
-max = 54.0
-
-[[goal]]
-figure = "standard_cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 12.60
-
-[[goal]]
-figure = "ir_drop_pct"
+figure = "ir_drop_pct"                 # 0.2 points under the specification's 2.4%
 max = 2.2
 
 # GENERATED FILES
