@@ -80,7 +80,7 @@ set lead_spacing 90.0                ;# um between repeaters of a lead branch
 set lead_share_distance 30.0         ;# SRAM clock pins this close share one lead branch
 
 # TIMING REPAIR
-set setup_margin 40                  ;# ps, the 35 ps target and 5 ps for extraction
+set setup_margin 40                  ;# ps at 701.46 ps, the shift bar of 35 ps and 5 ps for extraction
 set hold_margin 15                   ;# ps, at FF
 set eco_hold_margin 10               ;# ps, repairs only what the routed stage left
 

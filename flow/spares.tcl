@@ -4,7 +4,6 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clearance 10.0             ;# um from SRAM clock pins, lead repeaters and root gates
 set spare_margin 3.0                 ;# um added to the clearance for legalization and repeater size
 set spare_row_width 6.0              ;# um, longest row of an island before legalization
-set spare_repair_reach 20.0          ;# um, most from a repair island to the mean of its registers
 
 # Kind, master and count. Kinds that end in a digit take an underscore before
 # the index (spare_r2c4_nand2_0), the others none (spare_r2c4_dff0).
@@ -19,27 +18,8 @@ set spare_masters {
     xor2   XOR2x1_ASAP7_75t_R
     aoi22  AOI22x1_ASAP7_75t_R
     oai22  OAI22x1_ASAP7_75t_R
-    and2x4 AND2x4_ASAP7_75t_R
-    or2x4  OR2x4_ASAP7_75t_R
-    clkbuf BUFx4_ASAP7_75t_R
 }
 set spare_kit {dff 2 inv 2 buf 2 nand2 2 nor2 2 and2 2 or2 2 xor2 1 aoi22 1 oai22 1}
-
-# Cut-line repair kits, each in the island nearest the mean of its registers.
-# The odd gate counts with the sender, because the tree stage moves it there.
-# The clock buffer keeps the repair flops off the timers' leaf, whose slew
-# they would spoil.
-set spare_repairs {
-    timers {
-        registers {u_output_store.even_armed* u_output_store.even_wait* u_output_store.odd_armed*}
-        kit {dff 3 inv 6 buf 2 nand2 8 nor2 2 and2 9 and2x4 2 or2 5 or2x4 2 xor2 1 aoi22 1 oai22 1 clkbuf 1}
-    }
-    sender {
-        registers {u_output_store.send_active* u_output_store.send_sram* u_output_store.tick_wait*
-            u_output_store.vout_eol* u_output_store.u_gate_send* u_output_store.u_gate_odd*}
-        kit {dff 2 inv 3 buf 2 nand2 4 nor2 3 and2 8 and2x4 1 or2 4 or2x4 1 xor2 1 aoi22 1 oai22 1 clkbuf 1}
-    }
-}
 
 # Island grid of the core: tiles no larger than the pitch, counted from the
 # south-west corner.
@@ -226,20 +206,6 @@ proc spare_off_macros {x y} {
     return [lrange $best 1 2]
 }
 
-# Centres of the registers that one repair joins.
-proc spare_repair_points {patterns} {
-    set points {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend points [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]
-                break
-            }
-        }
-    }
-    return $points
-}
-
 proc spare_mean {points} {
     set sum_x 0.0
     set sum_y 0.0
@@ -249,45 +215,6 @@ proc spare_mean {points} {
     }
     set count [expr {[llength $points] / 2}]
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# Kit of each island: the ordinary kit, or the repair kits of the groups
-# whose registers lie nearest it, summed.
-proc spare_island_kits {islands centres candidates} {
-    global spare_kit spare_repairs
-    set kits {}
-    foreach island $islands {
-        dict set kits $island $spare_kit
-    }
-    set repaired {}
-    foreach {group settings} $spare_repairs {
-        set points [spare_repair_points [dict get $settings registers]]
-        if {[llength $points] == 0} {
-            error "spares: no register matches [dict get $settings registers]"
-        }
-        lassign [spare_mean $points] mean_x mean_y
-        set nearest ""
-        foreach {island centre} $centres {
-            if {$island ni $candidates} {
-                continue
-            }
-            set distance [expr {abs([lindex $centre 0] - $mean_x) + abs([lindex $centre 1] - $mean_y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $island
-                set nearest_distance $distance
-            }
-        }
-        if {![dict exists $repaired $nearest]} {
-            dict set kits $nearest {}
-        }
-        dict lappend repaired $nearest $group
-        set kit [dict get $kits $nearest]
-        foreach {kind count} [dict get $settings kit] {
-            dict incr kit $kind $count
-        }
-        dict set kits $nearest $kit
-    }
-    return [list $kits $repaired]
 }
 
 proc spare_name {island kind index} {
@@ -337,10 +264,9 @@ proc spare_stack {kit} {
 # segment of every pin channel, at the free spot nearest the mean of the
 # logic there, or nearest the centre where there is none, since the repairs
 # put buffers into empty tiles as well. Tile islands stay out of the channels
-# and channel islands out of the macro halos. The island that takes a repair
-# kit goes to the free spot nearest the mean of the registers of that repair.
+# and channel islands out of the macro halos. Every island takes the same kit.
 proc place_spares {} {
-    global spare_masters spare_tie spare_clearance spare_margin spare_repairs macro_halo report_dir
+    global spare_masters spare_tie spare_clearance spare_margin spare_kit macro_halo report_dir
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -431,20 +357,6 @@ proc place_spares {} {
         }
     }
 
-    # Repair islands
-    # The region with logic whose target is nearest the mean of a repair's
-    # registers aims at that mean. A region without logic is left out, since
-    # its target is its centre, which may lie on a macro or in a channel.
-    lassign [spare_island_kits [dict keys $regions] $targets [dict keys $logic]] kits repaired
-    foreach {region groups} $repaired {
-        set points {}
-        foreach group $groups {
-            lappend points {*}[spare_repair_points [dict get $spare_repairs $group registers]]
-        }
-        set mean [spare_mean $points]
-        dict set targets $region $mean
-    }
-
     # Spots
     set step [expr {$dbu / 2}]
     set spots {}
@@ -452,7 +364,7 @@ proc place_spares {} {
     foreach {region box} $regions {
         lassign $box x0 y0 x1 y1 blocked
         lassign [dict get $targets $region] target_x target_y
-        set stack [spare_stack [dict get $kits $region]]
+        set stack [spare_stack $spare_kit]
         lassign $stack width height
         set half_width [expr {$width / 2 + $dbu}]
         set half_height [expr {$height * $row_height / 2}]
@@ -492,9 +404,6 @@ proc place_spares {} {
                 puts "WARNING: spares: no free spot in $region,\
                     [expr {[llength [dict get $logic $region]] / 2}] logic cells left without an island"
             }
-            if {[dict exists $repaired $region]} {
-                error "spares: no free spot for the repair island $region"
-            }
             continue
         }
         dict set spots $region [lrange $best 1 2]
@@ -532,24 +441,8 @@ proc place_spares {} {
         $tie_net setDoNotTouch 1
         set count [llength $placed]
         incr total $count
-        set note ""
-        if {[dict exists $repaired $island]} {
-            set points {}
-            foreach group [dict get $repaired $island] {
-                lappend points {*}[spare_repair_points [dict get $spare_repairs $group registers]]
-            }
-            lassign [spare_mean $points] mean_x mean_y
-            set farthest 0
-            foreach {x y} $points {
-                set farthest [expr {max($farthest, abs($x - $spot_x) + abs($y - $spot_y))}]
-            }
-            set note [format ", repair of the %s, %.1f um from their mean, %.1f um from the farthest" \
-                [join [dict get $repaired $island] " and "] [expr {(abs($mean_x - $spot_x) + abs($mean_y - $spot_y)) / $dbu}] \
-                [expr {$farthest / $dbu}]]
-            puts "spares: island $island$note"
-        }
-        puts $report [format "%-8s %9.3f %9.3f %4d cells%s" $island [expr {double($spot_x) / $dbu}] \
-            [expr {double($spot_y) / $dbu}] $count $note]
+        puts $report [format "%-8s %9.3f %9.3f %4d cells" $island [expr {double($spot_x) / $dbu}] \
+            [expr {double($spot_y) / $dbu}] $count]
     }
     close $report
     puts "spares: [dict size $spots] islands, $total cells"

@@ -15,10 +15,10 @@ if {[info exists ::env(VT_DAMAGE)]} {
 }
 
 # FLOORS
-# Sign-off read a swapped path 8 ps under this timer, and the metal-only
-# repairs after tapeout need setup room, so the setup floor keeps about as
-# much margin as release 1.2 had. Hold stays above its bar of 10 ps.
-set setup_floor 75.0  ;# ps
+# The floor is set at the fast grade's period. Sign-off read a swapped path
+# 8 ps under this timer, so 40 ps keeps the 20 ps bar and about 12 ps for a
+# metal-only repair after tapeout. Hold stays above its bar of 10 ps.
+set setup_floor 40.0  ;# ps
 set hold_floor  13.0  ;# ps
 
 set flavours {R L SL}  ;# by leakage, lowest first
