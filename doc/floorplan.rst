@@ -1192,3 +1192,35 @@ tests/cases/vt_recovery_bad.tcl is the stage's bad input: it puts every cell
 of the twenty worst setup paths in RVT before the recovery starts, outside
 the cells the recovery may put back, and ``make vt-recovery-bad`` must see the
 stage fail without writing a database.
+
+Release 2.0 fast grade
+----------------------
+
+Release 2.0 is a new database in release 1.3's outline, macro places, pins
+and M8/M9 grid, closed at the fast grade's 701.46 ps and signed off at both
+grades (doc/specification.rst, Fast grade). The outline is the SoC's slot,
+so every timing fix, hold cell and spare must fit it. The own utilization
+check holds the floorplan to 52.5% of the frozen core, which is 7,345 um2 of
+standard cells beside the SRAMs. Release 1.3's netlist used 6,589 um2 of it
+(51.44%), and the folded RTL synthesized at the fast period uses 6,731 um2
+(51.64%, runs/fast_grade.rst, trial f1).
+
+Trial f1 placed that netlist in release 1.3's floorplan with no failing path.
+The nearest paths lie inside single units, so none of them crosses a macro or
+a channel:
+
+- the MAC lanes' accumulator loops and the MAC output pairs into the
+  requantization, in the band south of the weight SRAMs,
+- the bicubic sums, beside the row store's strips,
+- the video output flops at the east pins, whose ports keep the 380 ps budget,
+- the tags that ``row_index`` feeds in the window generator and the row store.
+
+The flow changes only where the period changes the trade. Layout repair keeps
+its 40 ps setup margin and 15 ps hold margin, now counted at 701.46 ps. The
+leakage recovery's setup floor is 40 ps at the fast period (75 ps at 841.75 ps
+in release 1.3), which keeps the 20 ps bar, the 8 ps that sign-off's
+extraction read under the flow's timer, and about 12 ps for a metal-only repair
+after tapeout. The standard grade then has 140 ps more on every path. The spare
+islands keep their grid, channels and share, and every island takes the
+general kit (two flops, two each of inverter, buffer, NAND2, NOR2, AND2 and
+OR2, one each of XOR2, AOI22 and OAI22), since the cut-line kit has served.

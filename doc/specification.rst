@@ -320,6 +320,108 @@ signoff/blondin_sr_eco.toml signs off the ECO with the same locked limits and
 release 1.4's goals, and its ``[frozen]`` table holds the base layers, ports, pins
 and outline to release 1.3's final DEF.
 
+Fast grade
+----------
+
+Release 2.0 adds a fast speed grade. The SoC's premium part shows 24 fps film
+at 72 Hz, repeating each frame three times ahead of this block, so it feeds
+1080p at 72 Hz: a 178.2 MHz pixel clock (2,200 x 1,125 x 72), 1.2 times the
+1080p60 rate. The block keeps its eight core cycles a pixel, so the fast
+grade's core clock is 1.4256 GHz, a period of 701.46 ps. The standard part
+stays at 1.188 GHz. Both parts are the same silicon: the block is laid out
+once, closed at the fast period and signed off at both.
+
+Nothing at the ports changes with the grade. Every cycle count, the APB
+timing and the register map are release 1.4's, so the output schedule (first
+pair at edge ``n + 4*W + 256``, the late-line recurrence) counts core cycles
+at either grade. The APB clock and the scan shift clock stay at 100 MHz.
+
+Clocking at both periods
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+constraints/func_fast.sdc and shift_fast.sdc hand 701.46 ps to the standard
+part's files, so that both grades share the uncertainty, derates, port
+budgets and exceptions. The crossing bound is one core period of the grade,
+in shift mode too.
+
+=================================== ============== ==============
+figure at SS, 5% OCV                standard       fast
+=================================== ============== ==============
+clk period                          841.75 ps      701.46 ps
+setup and hold uncertainty          25 ps, 8 ps    25 ps, 8 ps
+video in: left to the capture flop  476.75 ps      336.46 ps
+video out: left from the clock      436.75 ps      296.46 ps
+SRAM read: left after 240 ps        about 550 ps   about 410 ps
+crossing bound                      841.75 ps      701.46 ps
+pclk and shift clocks               10 ns          10 ns
+=================================== ============== ==============
+
+Port budgets count from the mean clock arrival at the port registers, as
+before. The flow times every stage at the fast period and sign-off judges the
+one database with each grade's constraints.
+
+Paths at the fast period
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We placed the folded RTL at 701.46 ps before any RTL change (runs/fast_grade.rst,
+trial f1). No path missed. The 20 worst paths fall into five groups, and
+each has a fix at its source that we hold in reserve:
+
+================================ ============ ============================================== ===========
+group                            slack, f1    fix held in reserve                            area
+================================ ============ ============================================== ===========
+MAC lane accumulator loop        +25.4 ps     carry-select top: bits 11 to 18 formed for     about
+(restart or low bits to bits                  both carries out of bit 10 and chosen by it,   120 um2
+11 to 18)                                     same value and cycle, no flop                  (estimate)
+bicubic horizontal products      +23.9 ps     the rounding constant folded into              about
+into the sums                                 ``h1_c112``, so ``h2_plus`` adds three terms   5 um2
+                                              instead of four, no flop
+MAC output pair into             +31.8 ps     carry-select top on the 22-bit ``value``       about
+requantization                                adder, as for the accumulator, no flop         30 um2
+video output ports               +37.5 ps     none in RTL: the flops stand at the east pins, 0
+                                              so the flow sizes the port drivers
+row index into the window tags,  +41.7 ps     tags formed from ``row_index``'s next value    about
+access tag and line timers                    in ``raster_ctrl``, a cycle ahead, no flop     15 um2
+================================ ============ ============================================== ===========
+
+The areas are estimates from the cells each fix adds, not from a synthesis.
+After routing and the leakage recovery, sign-off read +38.8 ps of setup at
+SS and +14.3 ps of hold at FF at the fast period on f1. Synthesis at 701.46 ps
+maps the adder of each accumulator, the compares and the bicubic sums to
+faster structures than it did at 841.75 ps, for 142 um2 more cells, and the
+layout repairs size the rest. We therefore keep the RTL of release 1.4. No
+stage is added, so no wait is shortened, and every register keeps its cycle.
+
+The accumulator is busy from cycle 3 to cycle 8 of a slot, and a lane that
+covers two outputs copies its first sum out in mid-run. The reserve fix keeps
+the adder inside the cycle, so the copy-out, the restart and the next
+pixel's first MAC see the same values in the same cycles.
+
+Clock gates and SRAMs at the fast period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each root gate's enable is registered on the free clock in a flop beside the
+gate, so the enable path is one flop and one wire however early the edge
+reaches the gate. On f1 the video, network and weight gates' enables kept
++108.5, +101.8 and +306.1 ps at SS, and the worst of all 128 gates' enables
++42.5 ps (flow timer). Both weight SRAMs feed all 56 lanes every cycle: their
+read data kept +347.8 ps (W0) and +374.8 ps (W1) to the lanes' weight
+registers, since the strips' 240 ps of derated read leaves most of the period
+to the wires.
+
+Power at two clocks
+~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, and leakage does not, so idle is a larger
+share of full load at the standard grade than at the fast one. The bars of
+each grade are set against that grade's own full load. The SRAM figures of
+the specification (1.5 mW and 4 mW at full load) are for 1.188 GHz, so for
+the fast grade's drop an own check scales them by 1.2 with the measured
+standard-cell power. That figure rests on the estimates scaled by frequency.
+
+The spare islands keep release 1.3's pitch and share, and every island takes
+the general kit, since the cut-line kit has served.
+
 Sign-off
 --------
 
@@ -335,9 +437,10 @@ scan shift and the four-state reset run are measured by the project's own
 scripts (runs/own_checks.rst).
 
 Release 1.2 had a configuration of its own for its ECO, which stays at commit
-cc3ecc2 with the ECO scripts. From release 1.3 on, signoff/blondin_sr.toml signs off
-the one rebuilt block, with release 1.3's goals, and release 1.4's metal-only repair
-has signoff/blondin_sr_eco.toml again (Metal-only repair).
+cc3ecc2 with the ECO scripts, and release 1.4's metal-only repair had one too,
+which stays at commit 17eb861 (Metal-only repair). From release 2.0 on, one
+database has two configurations: signoff/blondin_sr.toml at 841.75 ps and
+signoff/blondin_sr_fast.toml at 701.46 ps, each with its grade's goals.
 
 Timing budgets
 --------------
@@ -345,7 +448,8 @@ Timing budgets
 ============================ ==================================================
 path                         budget at SS, 0.63 V, 100 C
 ============================ ==================================================
-clk period                   841.75 ps, setup uncertainty 25 ps, hold 8 ps, 5% OCV
+clk period                   841.75 ps (701.46 ps at the fast grade), setup
+                             uncertainty 25 ps, hold 8 ps, 5% OCV
 pclk period                  10 ns, uncertainty 300 ps for setup and hold
 SRAM read                    218 ps clock to output plus 10% derate for its
                              typical-only view, about 550 ps left to a register
