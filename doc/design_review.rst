@@ -540,3 +540,137 @@ the harness caught. No fault was shown in these cases:
      - The specification has Output store, Late lines, and the floorplan
        notes give the repair as built.
      - the documents of release 1.4
+
+Fast grade review
+-----------------
+
+The fast-grade plan of release 2.0 (doc/specification.rst, Fast grade, and
+doc/floorplan.rst, Release 2.0 fast grade) was reviewed before the database
+was final, by a reviewer who had no part in it and worked from the
+requirements, the plan and trial f1 (runs/fast_grade.rst). The reviewer timed
+sign-off's own database and parasitics of f1 again in OpenROAD at SS and FF,
+with both grades' constraints, and ran the floorplan check on f1's placement.
+No power, drop or simulation was run in the review. No fault was shown in
+these cases:
+
+- the accumulator's reserve fix on a lane that covers two outputs
+  (``SPLIT``): ``restart`` for MAC 0 and MAC ``SPLIT``, ``first_copy``
+  loading at the end of cycle ``SPLIT + 3``, the last MAC at the end of cycle
+  8, the output trees in cycle 9 and the next pixel's MAC 0 at the end of
+  cycle 11 keep their edges, since a carry-select top changes only the
+  adder's structure. A run of eight products stays below 2^19 and 36 below
+  2^21. The worst accumulator path kept +42.8 ps at sign-off;
+- the output store, whose RTL does not change: ``fire_one``, ``odd_ending``
+  and ``odd_load`` kept +145.6, +57.4 and +141.2 ps of setup at SS and at
+  least +29.2 ps of hold at FF, and all three are on the scan chains (9,431
+  of 9,431 flops);
+- the 125 bank gates' enables: +49.7 ps of setup at SS and +80.9 ps of hold
+  at FF at worst;
+- the weight SRAMs' read data into the lanes: +349.3 ps (W0) and +370.9 ps
+  (W1), the read itself 239.8 ps;
+- the port budgets (336.46 ps left after the input delay and 296.46 ps
+  before the output delay): video in keeps +39.5 ps and video out +98.5 ps,
+  with the mean clock arrival at 404.5 ps;
+- the crossings: the bound of 701.46 ps lies within the limit of one
+  standard period, the worst crossing keeps +218.0 ps, and the handshake
+  samples the request's fields two clk edges after the request lands. The
+  standard grade reads the fast figure plus 140.29 ps on every clk path;
+- the power ratios: idle and bicubic-only take a larger share of full load
+  at the lower clock, so the standard grade binds both ratios;
+- the area: five reserve fixes of about 170 um2 together would bring the
+  floorplan to 51.88% against the bound of 52.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan said a root gate's enable path is one flop and one wire
+       however early the edge reaches the gate. The enable flop is clocked
+       at full insertion (435.7 ps for the network gate's at SS) and the
+       gate near the entry (66.2 ps), so the gate's earliness costs 369.5 ps
+       of the 701.46 ps period. The network gate keeps +104.0 ps, against
+       +244.3 ps at 841.75 ps.
+     - moderate
+     - The specification gives the check as a budget with the fast
+       grade's figures (Clock gates and SRAMs at the fast period).
+     - sign-off's slack at both grades, and the release run's timing of the
+       root gates' enables in runs/fast_grade.rst
+   * - F2
+     - The decode ahead of the video enable flop (``odd_armed`` through
+       ``output_busy`` into ``video_enable``) keeps +40.1 ps at sign-off,
+       1.3 ps from the block's worst, and was in none of the plan's groups.
+     - moderate
+     - The group is listed with its fix held in reserve: ``output_busy``
+       formed a cycle ahead from the next values of the timers and the
+       sender.
+     - sign-off's slack at both grades, ``gating-lockstep``
+   * - F3
+     - The plan ranked its groups at placement. After the tree the worst
+       paths were the status read (+13.8 ps), nine video output paths from
+       +16.2 ps and ``column_ready`` (+21.2 ps), and at sign-off the window
+       mask, video in and the busy decode, none of which had a fix in
+       reserve.
+     - moderate
+     - The groups are ranked by the tree stage and by sign-off too, with a
+       fix in reserve for each.
+     - runs/fast_grade.rst, the release database's route and sign-off
+       reports
+   * - F4
+     - The weight SRAMs bind at their inputs, not their read data: W0's
+       ``ce_in`` keeps +51.0 ps at SS behind 161 ps of hold buffers (the
+       SRAM is clocked at 340 ps, ``wt_free`` at 446 ps), against +191.3 ps
+       at 841.75 ps. At FF the inputs keep only +19.5 ps of hold, so the
+       buffers must stay.
+     - moderate
+     - The specification gives the SRAM inputs' figures, and a fix is held
+       in reserve: ``ce`` and ``addr`` decoded a cycle ahead and registered
+       beside the SRAMs.
+     - sign-off's slack at SS and FF on the SRAM pins
+   * - F5
+     - Folding the rounding constant into ``h1_c112`` loads the stage that
+       was tighter after the tree (+30.6 ps against +48.7 ps for
+       ``h2_plus``), so the bicubic fix's gain was unproved.
+     - minor
+     - The fix now names no stage until a synthesis at the fast period
+       shows the gain. No fix is applied in release 2.0.
+     - synthesis at 701.46 ps if the fix is ever taken up
+   * - F6
+     - The row-index fix claimed to form tags a cycle ahead with no flop,
+       which cannot hold for ``out_row`` and ``even_first``. Moving the tag
+       registers would change their cycle, and new flops must join the
+       chains.
+     - minor
+     - The fix names its four flops, keeps ``row_start`` in the AND so an
+       abort still stops the start, and counts them in its area.
+     - the specification's table; scan coverage of the floorplan check if
+       taken up
+   * - F7
+     - The port registers' window is 5% of the period, 35.1 ps at the fast
+       grade, where the documents gave only 42 ps. On f1 they sit 22.5 ps to
+       0.5 ps early of the mean at SS, so nothing fails.
+     - minor
+     - The specification states 35.1 ps and f1's spread.
+     - sign-off's clocks check of the fast configuration
+   * - F8
+     - The interface gave ``clk`` only at 1.188 GHz and the CRC read and
+       weight load figures only in standard-grade time.
+     - minor
+     - The interface gives ``clk`` per grade, and the read figures at the
+       fast grade: 1.75 us between loads against about 257 cycles for three
+       reads.
+     - the interface document
+   * - F9
+     - Four statements were wrong: 12 of 20 placement paths for the
+       accumulators (11), the shift figure of +218.0 ps given as shift
+       mode's (it is the pclk to clk crossing), the fast shift constraints'
+       header (clk shifts at 100 MHz), and the fast drop check's comment
+       that an SRAM is enabled on every edge at full load.
+     - minor
+     - All four corrected.
+     - runs/fast_grade.rst, constraints/shift_fast.sdc, the drop check

@@ -12,7 +12,7 @@ Ports
 =============================== ====== ===== ========= ==== ==========================================
 port                            dir    width clock     edge notes
 =============================== ====== ===== ========= ==== ==========================================
-clk                             in     1               S    core clock, 1.188 GHz (100 MHz in shift)
+clk                             in     1               S    core clock, 1.188 GHz, or 1.4256 GHz in the fast grade (100 MHz in shift)
 rst_n                           in     1     async     S    core reset, low for at least 40 ns
 vin_valid                       in     1     clk       W    one pixel
 vin_sof                         in     1     clk       W    with the first pixel of a frame
@@ -230,7 +230,8 @@ and clears only on a core reset.
 The SRAM write takes a cycle in which the weight SRAMs are not read: cycles ``C`` to 7
 of a slot (cycles 6 and 7 at 56 lanes), or any cycle without a slot in progress. It
 therefore completes within two slots at 47 lanes or more, and within one active line (about 15,400
-cycles, 13 us) at 46 lanes or fewer. Weights load in every mode, idle included.
+cycles, 13 us at 1.188 GHz and 10.8 us in the fast grade) at 46 lanes or fewer. Weights load in every
+mode, idle included.
 
 Byte ``j`` (bits ``[8j+7:8j]``) of row ``k`` of SRAM ``s`` is the weight that lane
 ``32s + j`` uses in cycle ``k`` of a slot. The MAC list orders the 324 MACs of a pixel
@@ -288,9 +289,10 @@ value after it, never a mix, and OUTPUT_CRC and OUTPUT_FRAMES always change at t
 same edge. To tell which frame a CRC belongs to, software reads OUTPUT_FRAMES, then
 OUTPUT_CRC, then OUTPUT_FRAMES again. If both counts are equal to ``n``, the CRC is
 that of the ``n``-th complete frame since the core reset (modulo 2^16). Loads are at
-least about 2,500 ``clk`` cycles (2.1 us) apart, even for 24x4 frames and a source that
-breaks the blanking rule, against about 210 for the three reads, so a second try
-succeeds.
+least about 2,500 ``clk`` cycles (2.1 us at 1.188 GHz, 1.75 us in the fast grade) apart,
+even for 24x4 frames and a source that breaks the blanking rule, against about 210 cycles
+for the three reads (about 257 in the fast grade, since APB keeps its 100 MHz), so a second
+try succeeds.
 
 Release 1.1 and earlier have no OUTPUT_CRC or OUTPUT_FRAMES, and ID is the same in
 every release. Software that needs the CRC reads OUTPUT_FRAMES once after reset: it

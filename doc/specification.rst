@@ -331,7 +331,7 @@ grade's core clock is 1.4256 GHz, a period of 701.46 ps. The standard part
 stays at 1.188 GHz. Both parts are the same silicon: the block is laid out
 once, closed at the fast period and signed off at both.
 
-Nothing at the ports changes with the grade. Every cycle count, the APB
+Apart from the core clock's frequency, nothing at the ports changes with the grade. Every cycle count, the APB
 timing and the register map are release 1.4's, so the output schedule (first
 pair at edge ``n + 4*W + 256``, the late-line recurrence) counts core cycles
 at either grade. The APB clock and the scan shift clock stay at 100 MHz.
@@ -364,33 +364,52 @@ Paths at the fast period
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 We placed the folded RTL at 701.46 ps before any RTL change (runs/fast_grade.rst,
-trial f1). No path missed. The 20 worst paths fall into five groups, and
-each has a fix at its source that we hold in reserve:
+trial f1) and followed it through the tree, routing, the leakage recovery and
+sign-off. No path missed at any stage. The groups below are ranked by the
+tree stage and by sign-off, not only by placement, since the tree moves the
+order. Each has a fix at its source that we hold in reserve:
 
-================================ ============ ============================================== ===========
-group                            slack, f1    fix held in reserve                            area
-================================ ============ ============================================== ===========
-MAC lane accumulator loop        +25.4 ps     carry-select top: bits 11 to 18 formed for     about
-(restart or low bits to bits                  both carries out of bit 10 and chosen by it,   120 um2
-11 to 18)                                     same value and cycle, no flop                  (estimate)
-bicubic horizontal products      +23.9 ps     the rounding constant folded into              about
-into the sums                                 ``h1_c112``, so ``h2_plus`` adds three terms   5 um2
-                                              instead of four, no flop
-MAC output pair into             +31.8 ps     carry-select top on the 22-bit ``value``       about
-requantization                                adder, as for the accumulator, no flop         30 um2
-video output ports               +37.5 ps     none in RTL: the flops stand at the east pins, 0
-                                              so the flow sizes the port drivers
-row index into the window tags,  +41.7 ps     tags formed from ``row_index``'s next value    about
-access tag and line timers                    in ``raster_ctrl``, a cycle ahead, no flop     15 um2
-================================ ============ ============================================== ===========
+================================ ========== ========== ============================================= ==========
+group                            placement  sign-off   fix held in reserve                           area
+================================ ========== ========== ============================================= ==========
+frame height into the layer 1    \-         +38.85 ps  ``row_ok0`` to ``row_ok2`` registered in      about
+window mask (``act_height`` to                         ``window_gen`` at each ``row_start``, read    5 um2
+``l1_win``)                                            a slot later; three flops
+video in ports                   \-         +39.5 ps   none in RTL: the capture flops stand at       0
+                                                       the west pins
+busy decode into the video       \-         +40.1 ps   ``output_busy`` formed a cycle ahead from     about
+gate's enable (``odd_armed`` to                        the next values of the timers and the         5 um2
+``video_enable``)                                      sender, one flop, same enable cycle
+MAC lane accumulator loop        +25.4 ps   +42.8 ps   carry-select top: bits 11 to 18 formed for    about
+(restart or low bits to bits                           both carries out of bit 10 and chosen by it,  120 um2
+11 to 18)                                              same value and cycle, no flop
+weight SRAM inputs (``wt_free``  \-         +51.0 ps   ``ce`` and ``addr`` decoded a cycle ahead in  about
+to ``ce_in``, behind hold                              ``mac_array`` and registered beside the       10 um2
+buffers)                                               SRAMs; eight flops
+bicubic horizontal taps and      +23.9 ps   +44.6 ps   the rounding constant moved to the stage      about
+sums (``hin_c`` to ``h1_c112``,                        with more slack once the tree stands          5 um2
+``h1_*`` to ``h2_plus``)
+status read (``odd_armed`` to    +13.8 ps   \-         status word registered a cycle before the     about
+``ack_rdata``), tree stage                  (tree)     acknowledge, 16 flops, same APB timing        10 um2
+MAC output pair into             +31.8 ps   \-         carry-select top on the 22-bit ``value``      about
+requantization                                         adder, as for the accumulator, no flop        30 um2
+row index into the tags          +41.7 ps   \-         ``out_row`` and ``even_first`` registered     about
+(``tap_tag``, ``access_tag``,                          from the row range a cycle after              10 um2
+line timers)                                           ``row_index`` moves, ANDed with ``row_start``
+                                                       so an abort still stops the start; 4 flops
+================================ ========== ========== ============================================= ==========
 
-The areas are estimates from the cells each fix adds, not from a synthesis.
-After routing and the leakage recovery, sign-off read +38.8 ps of setup at
-SS and +14.3 ps of hold at FF at the fast period on f1. Synthesis at 701.46 ps
-maps the adder of each accumulator, the compares and the bicubic sums to
-faster structures than it did at 841.75 ps, for 142 um2 more cells, and the
-layout repairs size the rest. We therefore keep the RTL of release 1.4. No
-stage is added, so no wait is shortened, and every register keeps its cycle.
+A dash means the path was not among the worst 20 of that report. The areas
+are estimates from the cells each fix adds, with flops counted as scan
+flops, not from a synthesis, and none of the fixes has been tried. Every added
+flop would go on the scan chains. Synthesis at 701.46 ps maps the adder of
+each accumulator, the compares and the bicubic sums to faster structures than
+it did at 841.75 ps, for 142 um2 more cells, and the layout repairs size the
+rest. After routing and the leakage recovery, sign-off read +38.8 ps of setup
+at SS and +14.3 ps of hold at FF on f1, 18.8 ps over the bar, with the
+recovery's floor and not any one path setting it. We therefore keep the RTL
+of release 1.4. No stage is added, so no wait is shortened, and every
+register keeps its cycle.
 
 The accumulator is busy from cycle 3 to cycle 8 of a slot, and a lane that
 covers two outputs copies its first sum out in mid-run. The reserve fix keeps
@@ -401,13 +420,33 @@ Clock gates and SRAMs at the fast period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each root gate's enable is registered on the free clock in a flop beside the
-gate, so the enable path is one flop and one wire however early the edge
-reaches the gate. On f1 the video, network and weight gates' enables kept
-+108.5, +101.8 and +306.1 ps at SS, and the worst of all 128 gates' enables
-+42.5 ps (flow timer). Both weight SRAMs feed all 56 lanes every cycle: their
-read data kept +347.8 ps (W0) and +374.8 ps (W1) to the lanes' weight
-registers, since the strips' 240 ps of derated read leaves most of the period
-to the wires.
+gate. That flop is clocked at the registers' full insertion, while the gate
+sees the clock near the entry, so the gate's earliness is spent from the
+period:
+
+   slack = T - (flop latency - gate latency) - clock to Q - wire - ICG setup - 25 ps
+
+For the network gate on f1 at SS that is 701.46 - (435.7 - 66.2) - 123.1 - 25.0
+- 65.5 - 25 + 10.7 (common path) = +104.0 ps. The video and weight gates keep
++109.2 and +309.5 ps. The same paths have +244, +250 and +450 ps at 841.75 ps,
+so every picosecond of period comes straight off them. The decode ahead of
+the video enable flop (``odd_armed`` through ``output_busy``) is a separate
+path, and at +40.1 ps it sits at the block's floor. The other 125 gates'
+enables keep +49.7 ps or more at SS and +80.9 ps of hold at FF.
+
+Both weight SRAMs feed all 56 lanes every cycle. The read itself is 240 ps
+(218 ps and the 10% derate of a typical-only view), and the data keep
++349 ps (W0) and +371 ps (W1) to the lanes' weight registers. The SRAMs'
+inputs bind instead. ``ce_in`` of W0 keeps +51.0 ps at SS, because the
+SRAM is clocked early (340 ps against the flops' 446 ps) and its 50 ps hold
+at FF needs 161 ps of hold buffers on the path from ``wt_free``. At FF the
+same inputs keep +55.7 ps (``ce_in``) and +19.5 ps (``wd_in[82]``) of hold,
+so those buffers cannot go.
+
+The port registers must stand within 5% of the period of the mean clock
+arrival, which is 35.1 ps at the fast grade against 42.1 ps at the standard
+one. On f1 the 36 port registers sit 22.5 ps early to 0.5 ps early of the
+mean at SS (404.5 ps).
 
 Power at two clocks
 ~~~~~~~~~~~~~~~~~~~

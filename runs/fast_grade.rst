@@ -48,7 +48,7 @@ video output ports                       vout_data[8] to its port               
 row index into the window tags           row_index[1] to tap_tag3[2]                   +41.7 ps
 ======================================== ============================================= ==========
 
-The accumulator group holds 12 of the 20 paths, from restart and from the
+The accumulator group holds 11 of the 20 paths, from restart and from the
 low accumulator bits into bits 11 to 18.
 
 After the tree, routing and recovery
@@ -92,11 +92,33 @@ hold, func, FF                   +14.3 ps
 setup, shift, SS                 +218.0 ps
 ================================ ===========
 
-Its worst setup paths end in u_window_gen.l1_win (from the frame height
-register), u_raster_ctrl.cap_data (from vin_data) and
-u_raster_ctrl.video_enable (from the output store's odd_armed), all within
-1 ps of each other, which is the recovery's floor seen through sign-off's
-extraction.
+The shift figure is the pclk to clk crossing (``u_apb_bridge.req_addr[10]``
+into ``u_regs.cmd_addr[10]``), which takes the fast grade's bound of 701.46 ps
+in shift mode too. Shift-mode paths within clk keep +6,604 ps.
+
+The paths that limit f1 after the tree and at sign-off are not the ones that
+led at placement:
+
+=============================================== ============ ============
+path (start to end)                             tree stage   sign-off
+=============================================== ============ ============
+``u_regs.act_height`` to ``u_window_gen.l1_win``             +38.85 ps
+(the ``row_ok2`` mask)
+``vin_data[2]`` to ``u_raster_ctrl.cap_data[2]``             +39.5 ps
+``u_output_store.odd_armed`` to                              +40.1 ps
+``u_raster_ctrl.video_enable`` (busy decode)
+worst accumulator (lane 11, bit 18)                          +42.8 ps
+weight SRAM W0 ``ce_in`` from ``wt_free``                    +51.0 ps
+``odd_armed`` to ``u_regs.ack_rdata[1]``        +13.8 ps
+(the status read)
+video output ports                              +16.2 ps     +98.5 ps
+``act_width`` to ``u_window_gen.column_ready``  +21.2 ps
+``hin_c`` to ``u_bicubic.h1_c112``              +30.6 ps     +53.1 ps
+=============================================== ============ ============
+
+No accumulator or requantization path was among the tree stage's 20 worst
+(all above +48.7 ps). The sign-off figures come from a second timing of
+sign-off's own database and parasitics of f1, in OpenROAD, read only.
 
 Decision
 ~~~~~~~~
