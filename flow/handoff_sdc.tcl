@@ -6,7 +6,7 @@ source [file join $root_dir scripts port_timing.tcl]
 set_thread_count $view_threads
 
 set view_dir $build_dir/views
-set handoff_sdc $view_dir/${design}_${mode}_$view_corner.sdc
+set handoff_sdc $view_dir/${design}_$mode${grade_suffix}_$view_corner.sdc
 
 # The block as sign-off times it: the final DEF in sign-off's own timer.
 # The parasitics come before the constraints, so that the register nearest
@@ -22,7 +22,7 @@ read_spef $view_dir/${design}_$view_corner.spef
 # Before the tree the helper gives no reference register, so every port
 # budget counts from the clock edge at the port, as the SoC will count it.
 set clock_tree_built 0
-set sdc_copy $view_dir/handoff_sdc_${mode}_$view_corner
+set sdc_copy $view_dir/handoff_sdc_$mode${grade_suffix}_$view_corner
 set held [read_mode_constraints $sdc_file $mode $sdc_copy]
 set_propagated_clock [all_clocks]
 set port_slack [port_slacks]
@@ -54,8 +54,9 @@ file delete $handoff_sdc.timer
 # delay, and any clock reconvergence credit of the port's worst path. A
 # port without a constrained path takes that arrival alone.
 set output [open $handoff_sdc w]
-puts $output "# Hand-off constraints of $design, $mode mode, [dict get $corner_tags $view_corner] corner."
-puts $output "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc on the final database"
+set grade [expr {$grade_suffix eq "" ? "standard" : "fast"}]
+puts $output "# Hand-off constraints of $design, $grade grade, $mode mode, [dict get $corner_tags $view_corner] corner."
+puts $output "# Written by flow/handoff_sdc.tcl from constraints/[file tail $sdc_file] on the final database"
 puts $output "# with its extracted parasitics. Times in ps, capacitances in fF. Port delays"
 puts $output "# count from the clock edge at the block's clock port and give each port the"
 puts $output "# slack that sign-off gives the block."

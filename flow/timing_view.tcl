@@ -18,7 +18,10 @@ read_spef $view_dir/${design}_$view_corner.spef
 # The model would count the slow library's port driver into every arc, so it
 # is timed from a copy of the constraints without set_driving_cell. The
 # hand-off SDC keeps the driver, so the SoC counts it once.
-read_mode_constraints $sdc_file $mode $view_dir/model_sdc_${mode}_$view_corner set_driving_cell
+read_mode_constraints $sdc_file $mode $view_dir/model_sdc_$mode${grade_suffix}_$view_corner set_driving_cell
 
-set model ${design}_${mode}_$view_corner
+# MODEL
+# Named like the hand-off SDC of its grade, since the minimum_period arc on
+# clk follows the grade's period.
+set model ${design}_$mode${grade_suffix}_$view_corner
 write_timing_model -library_name $model $view_dir/$model.lib

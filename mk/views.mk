@@ -1,36 +1,68 @@
 # HAND-OFF VIEWS
-# Netlists, abstract, parasitics, and the constraints and a timing model of
-# each mode at each corner, all from the final database, beside the GDS.
+# Netlists, abstract, parasitics, timing models and hand-off constraints of
+# each mode and corner, all from the final database, beside the GDS. The one
+# database is signed off at the standard grade (841.75 ps, constraints/func.sdc
+# and shift.sdc) and at the fast grade (701.46 ps, func_fast.sdc and
+# shift_fast.sdc). The period and the crossing bound give each grade hand-off
+# constraints of its own, named with the suffix of its constraint files
+# (blondin_sr_func_fast_slow.sdc is the fast grade's mission mode at SS).
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow fast
-VIEW_FILES   := $(DESIGN).v $(DESIGN)_lvs.v $(DESIGN).lef \
-                $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) \
-                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-                    $(DESIGN)_$(mode)_$(corner).sdc $(DESIGN)_$(mode)_$(corner).lib))
+VIEW_GRADES  := standard fast
+grade_suffix  = $(if $(filter fast,$(1)),_fast)
 
-.PHONY: views views-check views-check-bad abstract-compare abstract-compare-bad
+# A model's minimum_period arc on clk is the grade's core period, or more
+# where the block misses it, so each grade has a mission-mode model of its
+# own. Shift runs at 10 ns at both grades, and one shift model serves both.
+GRADE_MODEL_MODES  := func
+SHARED_MODEL_MODES := shift
+# $(1) mode, $(2) grade, $(3) corner
+view_model = $(DESIGN)_$(1)$(if $(filter $(1),$(GRADE_MODEL_MODES)),$(call grade_suffix,$(2)))_$(3).lib
+view_sdc   = $(DESIGN)_$(1)$(call grade_suffix,$(2))_$(3).sdc
+
+# Views that the read-back of grade $(1) needs
+view_files = $(DESIGN).v $(DESIGN)_lvs.v $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                 $(call view_model,$(mode),$(1),$(corner)) $(call view_sdc,$(mode),$(1),$(corner))))
+
+.PHONY: views views-check views-check-bad views-check-fast views-check-fast-bad abstract-compare abstract-compare-bad
 
 # The hand-off constraints are written in sign-off's timer, which reads the
 # final DEF because the router's database format is newer than it takes. The
 # router's timer counts an output budget from the early clock arrival at the
 # reference register and sign-off's from the late one, which put the setup
 # slack of vout_valid at SS 69 ps apart.
+# $(1) mode, $(2) corner, $(3) grade
 define handoff_sdc
-	MODE=$(1) VIEW_CORNER=$(2) openroad -no_splash -exit -threads $(THREADS) \
-	    -log $(BUILD_DIR)/logs/handoff_sdc_$(1)_$(2).log flow/handoff_sdc.tcl
-	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD_DIR)/logs/handoff_sdc_$(1)_$(2).log; then \
+	GRADE=$(3) MODE=$(1) VIEW_CORNER=$(2) openroad -no_splash -exit -threads $(THREADS) \
+	    -log $(BUILD_DIR)/logs/handoff_sdc_$(1)$(call grade_suffix,$(3))_$(2).log flow/handoff_sdc.tcl
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' \
+	    $(BUILD_DIR)/logs/handoff_sdc_$(1)$(call grade_suffix,$(3))_$(2).log; then \
 	    echo "handoff_sdc: a constraint matches nothing"; exit 1; fi
 
 endef
 
+# The fast grade's shift model must equal the standard grade's but for the
+# library name, and is then removed. $(1) mode, $(2) corner
+define shared_model
+	@if ! cmp <(sed 's/^library (.*) {$$/library {/' $(BUILD_DIR)/views/$(DESIGN)_$(1)_$(2).lib) \
+	    <(sed 's/^library (.*) {$$/library {/' $(BUILD_DIR)/views/$(DESIGN)_$(1)_fast_$(2).lib); then \
+	    echo "views: the $(1) model at $(2) differs between the grades"; exit 1; fi
+	rm $(BUILD_DIR)/views/$(DESIGN)_$(1)_fast_$(2).lib
+	@echo "views: $(DESIGN)_$(1)_$(2).lib serves both grades"
+
+endef
+
 # Every view of the build in BUILD_DIR, models and constraints one session
-# for each mode and corner.
+# for each grade, mode and corner.
 define handoff_views
 	rm -rf $(BUILD_DIR)/views
 	$(call layout,views)
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call handoff_sdc,$(mode),$(corner))))
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    $(call layout,timing_view,MODE=$(mode) VIEW_CORNER=$(corner),timing_view_$(mode)_$(corner))))
+	$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    $(call handoff_sdc,$(mode),$(corner),$(grade)))))
+	$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    $(call layout,timing_view,GRADE=$(grade) MODE=$(mode) VIEW_CORNER=$(corner),timing_view_$(mode)$(call grade_suffix,$(grade))_$(corner)))))
+	$(foreach mode,$(SHARED_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call shared_model,$(mode),$(corner))))
 endef
 
 views: $(FINAL_DB) $(FINAL_DEF) $(GDS)
@@ -39,15 +71,17 @@ views: $(FINAL_DB) $(FINAL_DEF) $(GDS)
 # READ-BACK
 # Each view is read as the SoC will read it: the abstract and the netlists in
 # the layout tools, the GDS in KLayout, and the models and hand-off
-# constraints in the timer, whose port timing is compared with the block's
-# own on the final database. It judges what the build holds and rebuilds
-# nothing.
+# constraints of one grade in the timer, whose port timing is compared with
+# the block's own on the final database under that grade's constraints. It
+# judges what the build holds and rebuilds nothing.
+CHECK_GRADE ?= standard
 CHECK_DIR   ?= build/views-check
 CHECK_BUILD ?= $(BUILD_DIR)
 CHECK_VIEWS ?= $(CHECK_BUILD)/views
 CHECK_GDS   ?= $(CHECK_BUILD)/final.gds
 CHECK_CONSTRAINTS ?= constraints
-CHECK_ENV    = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS)
+CHECK_ENV    = CHECK_DIR=$(CHECK_DIR) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+               CHECK_GRADE=$(CHECK_GRADE)
 TIMER       := sta -no_splash -exit -threads $(THREADS)
 # The block itself is timed as sign-off times it, from the DEF.
 BLOCK_TIMER := openroad -no_splash -exit -threads $(THREADS)
@@ -68,15 +102,18 @@ define check_timer
 endef
 
 views-check:
+	@if [ "$(CHECK_GRADE)" != standard ] && [ "$(CHECK_GRADE)" != fast ]; then \
+	    echo "views-check: CHECK_GRADE is standard or fast, not $(CHECK_GRADE)"; exit 1; fi
 	rm -rf $(CHECK_DIR)
 	@mkdir -p $(CHECK_DIR)
-	@for file in $(addprefix $(CHECK_VIEWS)/,$(VIEW_FILES)) $(CHECK_GDS); do \
+	@for file in $(addprefix $(CHECK_VIEWS)/,$(call view_files,$(CHECK_GRADE))) $(CHECK_GDS); do \
 	    if [ ! -s $$file ]; then echo "views-check: $$file is missing or empty"; exit 1; fi; done
 	@if grep -nE '^\s*source\b|get_pins|-reference_pin' $(CHECK_VIEWS)/*.sdc; then \
 	    echo "views-check: a hand-off SDC sources a file or names a pin inside the block"; exit 1; fi
 	$(CHECK_ENV) CHECK_DEF=$(CHECK_BUILD)/final.def openroad -no_splash -exit scripts/check_abstract.tcl | tee $(CHECK_DIR)/abstract.log
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    $(call check_timer,scripts/views_check_model.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner),model_$(mode)_$(corner))))
+	    $(call check_timer,scripts/views_check_model.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	        CHECK_MODEL=$(call view_model,$(mode),$(CHECK_GRADE),$(corner)),model_$(mode)_$(corner))))
 	klayout -zz -rd gds=$(CHECK_GDS) -rd netlist=$(CHECK_VIEWS)/$(DESIGN).v -rd die_def=$(CHECK_BUILD)/final.def \
 	    -r scripts/check_gds.py | tee $(CHECK_DIR)/gds.log
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
@@ -84,7 +121,7 @@ views-check:
 	$(CHECK_ENV) openroad -no_splash -exit scripts/check_netlists.tcl | tee $(CHECK_DIR)/netlists.log
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	    $(call check_timer,scripts/views_check_block.tcl,CHECK_MODE=$(mode) CHECK_CORNER=$(corner) BUILD_DIR=$(CHECK_BUILD),block_$(mode)_$(corner),$(BLOCK_TIMER))))
-	tclsh scripts/compare_arcs.tcl $(CHECK_DIR) | tee $(CHECK_DIR)/arcs.log
+	tclsh scripts/compare_arcs.tcl $(CHECK_DIR) $(CHECK_GRADE) | tee $(CHECK_DIR)/arcs.log
 
 # The read-back must fail on an abstract that lost a pin, on a timing model
 # cut off part way, on hand-off constraints whose vout_valid setup budget
@@ -92,7 +129,10 @@ views-check:
 # scan_en from a file of their own, which the block's timing reads as it
 # stands and so loses the registers behind the clock gates. Each damaged set
 # of views is a copy of links to the good files with one file written anew.
+# At the fast grade the budget is moved in the fast grade's constraints, and
+# shift_fast.sdc reads the damaged shift.sdc.
 BAD_DIR ?= $(CHECK_DIR)/bad
+BAD_SDC  = $(call view_sdc,func,$(CHECK_GRADE),slow)
 
 views-check-bad:
 	rm -rf $(BAD_DIR)
@@ -106,8 +146,8 @@ views-check-bad:
 	mv $(BAD_DIR)/model.lib $(BAD_DIR)/model.views/$(DESIGN)_shift_fast.lib
 	cp -al $(CHECK_VIEWS) $(BAD_DIR)/budget.views
 	awk '/^set_output_delay .* -max .*\{vout_valid\}/ {$$2 = sprintf("%.4f", $$2 + 20); moved++} {print} \
-	    END {exit moved != 1}' $(CHECK_VIEWS)/$(DESIGN)_func_slow.sdc > $(BAD_DIR)/budget.sdc
-	mv $(BAD_DIR)/budget.sdc $(BAD_DIR)/budget.views/$(DESIGN)_func_slow.sdc
+	    END {exit moved != 1}' $(CHECK_VIEWS)/$(BAD_SDC) > $(BAD_DIR)/budget.sdc
+	mv $(BAD_DIR)/budget.sdc $(BAD_DIR)/budget.views/$(BAD_SDC)
 	ln -s $(abspath $(CHECK_VIEWS)) $(BAD_DIR)/gates.views
 	mkdir -p $(BAD_DIR)/gates.constraints
 	cp constraints/*.sdc $(BAD_DIR)/gates.constraints/
@@ -127,34 +167,53 @@ views-check-bad:
 	grep -q 'arcs: FAIL scan_in\[1\] setup, shift at slow: the block has no constrained path at this scan port' \
 	    $(BAD_DIR)/gates.log
 
-# ABSTRACT AGAINST RELEASE 1.2
-# Pins, their order, the ports and the outline must stay as release 1.2 gave
-# them. Its abstract is rebuilt from release 1.2's commit, and no LEF is kept
-# in the repository.
+# FAST GRADE
+# The same read-back and twin with the fast grade's hand-off constraints and
+# the fast grade's block timing, against the same models.
+CHECK_FAST_DIR ?= build/views-check-fast
+
+views-check-fast:
+	$(MAKE) --no-print-directory views-check CHECK_GRADE=fast CHECK_DIR=$(CHECK_FAST_DIR)
+
+views-check-fast-bad:
+	$(MAKE) --no-print-directory views-check-bad CHECK_GRADE=fast CHECK_DIR=$(CHECK_FAST_DIR) \
+	    BAD_DIR=$(CHECK_FAST_DIR)/bad
+
+# Steps that the sign-off list takes for the second grade.
+GRADE_VIEW_STEPS := views-check-fast views-check-fast-bad
+
+# ABSTRACT AGAINST RELEASE 1.4
+# Pins, their order, the ports and the outline must stay as release 1.4 gave
+# them. Release 1.4 was a metal-only ECO that kept release 1.3's abstract, so
+# the reference is release 1.3's block abstract, rebuilt by the make of
+# release 1.4's release commit, and no LEF is kept in the repository.
+RELEASE_1_4_COMMIT := 17eb861
+RELEASE_1_4_DIR    ?= build/release_1_4
+
 ABSTRACT_NEW       ?= $(CHECK_VIEWS)/$(DESIGN).lef
-ABSTRACT_REFERENCE ?= build/release_1_2/views/$(DESIGN).lef
+ABSTRACT_REFERENCE ?= $(RELEASE_1_4_DIR)/views/$(DESIGN).lef
 ABSTRACT_DIR       ?= build/abstract-compare
 
 abstract-compare:
 	@mkdir -p $(ABSTRACT_DIR)
 	tclsh scripts/compare_abstract.tcl $(ABSTRACT_NEW) $(ABSTRACT_REFERENCE) | tee $(ABSTRACT_DIR)/compare.log
 
-# Release 1.2's own make builds its views in a worktree of its commit, named
-# by hash because a clone of the repository has no tags. A clone too shallow
-# to hold the commit fails here.
-RELEASE_1_2_COMMIT := cc3ecc2
-RELEASE_1_2_DIR    := build/release_1_2
-
+# The worktree is named by hash because a clone of the repository has no
+# tags, and a clone too shallow to hold the commit fails here. Its build
+# must repeat release 1.3's final DEF, which that commit's own start check
+# compares by sum, and the sum holds only at the release build's thread
+# count (THREADS=8). The sub-make gets none of this make's variables, so
+# that a BUILD_DIR given here cannot move the worktree's build.
 .PHONY: reference-abstract
 
 reference-abstract:
-	git worktree prune
-	if [ ! -e $(RELEASE_1_2_DIR)/src/.git ]; then \
-	    git worktree add --detach $(RELEASE_1_2_DIR)/src $(RELEASE_1_2_COMMIT); fi
-	test "$$(git -C $(RELEASE_1_2_DIR)/src rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1_2_COMMIT)^{commit})"
-	$(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src eco-views THREADS=$(THREADS)
-	@mkdir -p $(RELEASE_1_2_DIR)/views
-	cp $(RELEASE_1_2_DIR)/src/build/eco/views/$(DESIGN).lef $(RELEASE_1_2_DIR)/views/
+	if [ ! -e $(RELEASE_1_4_DIR)/src/.git ]; then \
+	    git worktree add --detach $(RELEASE_1_4_DIR)/src $(RELEASE_1_4_COMMIT); fi
+	test "$$(git -C $(RELEASE_1_4_DIR)/src rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1_4_COMMIT)^{commit})"
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR $(MAKE) --no-print-directory -C $(RELEASE_1_4_DIR)/src \
+	    final eco-start-check views THREADS=$(THREADS)
+	@mkdir -p $(RELEASE_1_4_DIR)/views
+	cp $(RELEASE_1_4_DIR)/src/build/$(DESIGN)/views/$(DESIGN).lef $(RELEASE_1_4_DIR)/views/
 
 # The comparison must fail on a copy of the new abstract with one pin shape
 # moved, two pins swapped, the size widened by one site or one pin's

@@ -1,4 +1,8 @@
-set check_dir [lindex $argv 0]
+lassign $argv check_dir grade
+if {$grade ni {standard fast}} {
+    puts "arcs: FAIL the grade is standard or fast, not '$grade'"
+    exit 1
+}
 
 # The hand-off netlist with its constraints must give every port the block's
 # sign-off slack, and each model must agree with the netlist.
@@ -154,7 +158,7 @@ foreach mode $modes {
         }
         lassign [dict get $worst $mode $corner] difference port check
         lassign [dict get $model_worst $mode $corner] gap model_port model_check
-        puts "arcs: $mode at $corner, largest hand-off minus block $difference ps ($port $check),\
+        puts "arcs: $grade grade, $mode at $corner, largest hand-off minus block $difference ps ($port $check),\
             model minus netlist $gap ps ($model_port $model_check)"
     }
 }
@@ -166,5 +170,5 @@ foreach failure $failures {
 if {[llength $failures]} {
     exit 1
 }
-puts "arcs: PASS, hand-off constraints within $handoff_bound ps of the block at every port and at most\
+puts "arcs: PASS at the $grade grade, hand-off constraints within $handoff_bound ps of the block at every port and at most\
     $optimism_bound ps above it, models within $model_bound ps of the netlist"

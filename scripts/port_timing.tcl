@@ -45,13 +45,17 @@ proc write_port_slacks {file} {
 
 # Copies of the SDC files beside sdc_file in copy_dir, without the commands
 # in skip and, if hold is set, without the case analysis on ports that
-# sdc_file itself gives. Returns the copy of sdc_file and the port values
-# left out.
-proc copy_constraints {sdc_file copy_dir skip hold} {
+# sdc_file itself or the mode's own file gives. The fast grade's file only
+# hands its period to the mode's own file (shift_fast.sdc to shift.sdc), so
+# that file holds the case analysis for both grades. A port held from any
+# other file is not found here. Returns the copy of sdc_file and the port
+# values left out.
+proc copy_constraints {sdc_file mode copy_dir skip hold} {
     file mkdir $copy_dir
     set held {}
+    set holders [lmap file [list $sdc_file [file join [file dirname $sdc_file] $mode.sdc]] {file normalize $file}]
     foreach file [glob [file join [file dirname $sdc_file] *.sdc]] {
-        set main [expr {[file normalize $file] eq [file normalize $sdc_file]}]
+        set main [expr {[file normalize $file] in $holders}]
         set input [open $file r]
         set lines [split [string trimright [read $input] \n] \n]
         close $input
@@ -161,7 +165,7 @@ proc read_mode_constraints {sdc_file mode copy_dir {skip {}}} {
         read_sdc $sdc_file
         return {}
     }
-    lassign [copy_constraints $sdc_file $copy_dir $skip $hold] copy held
+    lassign [copy_constraints $sdc_file $mode $copy_dir $skip $hold] copy held
     read_sdc $copy
     file delete -force $copy_dir
     if {$hold && ![llength $held]} {

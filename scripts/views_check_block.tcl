@@ -18,7 +18,8 @@ read_def $build_dir/final.def
 read_spef $build_dir/final.spef
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-read_mode_constraints [file normalize $::env(CHECK_CONSTRAINTS)/$mode.sdc] $mode \
+set grade_suffix [dict get {standard "" fast _fast} $::env(CHECK_GRADE)]
+read_mode_constraints [file normalize $::env(CHECK_CONSTRAINTS)/$mode$grade_suffix.sdc] $mode \
     $::env(CHECK_DIR)/sdc_block_${mode}_$corner
 
 write_port_slacks $::env(CHECK_DIR)/ports_block_${mode}_$corner.txt

@@ -6,6 +6,7 @@ set view_dir $::env(CHECK_VIEWS)
 set check_dir $::env(CHECK_DIR)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
+set grade_suffix [dict get {standard "" fast _fast} $::env(CHECK_GRADE)]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
 
@@ -40,11 +41,11 @@ close $output
 
 # MODEL AND HAND-OFF CONSTRAINTS
 # The kit's buffer library serves the port driver that the constraints name.
-read_liberty $view_dir/${design}_${mode}_$corner.lib
+read_liberty $view_dir/$::env(CHECK_MODEL)
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 read_verilog $wrapper
 link_design ${design}_top
-read_sdc $view_dir/${design}_${mode}_$corner.sdc
+read_sdc $view_dir/${design}_$mode${grade_suffix}_$corner.sdc
 
 write_port_slacks $check_dir/ports_model_${mode}_$corner.txt
-puts "model: ${design}_${mode}_$corner read with its constraints"
+puts "model: $::env(CHECK_MODEL) read with ${design}_$mode${grade_suffix}_$corner.sdc"

@@ -5,6 +5,7 @@ set view_dir $::env(CHECK_VIEWS)
 set check_dir $::env(CHECK_DIR)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
+set grade_suffix [dict get {standard "" fast _fast} $::env(CHECK_GRADE)]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
 
@@ -21,7 +22,7 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_verilog $view_dir/$design.v
 link_design $design
 read_spef $view_dir/${design}_$corner.spef
-read_mode_constraints $view_dir/${design}_${mode}_$corner.sdc $mode $check_dir/sdc_netlist_${mode}_$corner
+read_mode_constraints $view_dir/${design}_$mode${grade_suffix}_$corner.sdc $mode $check_dir/sdc_netlist_${mode}_$corner
 
 write_port_slacks $check_dir/ports_netlist_${mode}_$corner.txt
 
