@@ -2,9 +2,15 @@
 # What sign-off does not measure: scan shift through every chain, four-state
 # reset, the idle and bicubic-only power ratios, the SRAM enables by mode,
 # the SLVT share and the utilization at the floorplan. Each has a -bad twin
-# that must fail.
+# that must fail. The power ratio and SRAM enables are judged at both grades,
+# and the fast grade's static drop is judged here too, since sign-off prices
+# the SRAMs at the standard clock.
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad fourstate fourstate-bad \
-        power-ratio power-ratio-bad power-breakdown power-breakdown-bad sram-enables sram-enables-bad slvt-share slvt-share-bad utilization utilization-bad FORCE
+        power-ratio power-ratio-bad power-breakdown power-breakdown-bad sram-enables sram-enables-bad slvt-share slvt-share-bad utilization utilization-bad \
+        power-ratio-fast power-ratio-fast-bad sram-enables-fast sram-enables-fast-bad drop-fast drop-fast-bad FORCE
+
+# Fast-grade checks and their twins, for the sign-off steps
+GRADE_OWN_STEPS := power-ratio-fast sram-enables-fast drop-fast power-ratio-fast-bad sram-enables-fast-bad drop-fast-bad
 
 OWN_DIR     := build/owncheck
 CELL_MODELS := $(OWN_DIR)/cells/asap7_ss_cells.v
@@ -69,8 +75,9 @@ scan-shift-bad: $(OWN_NETLIST)
 	grep -q '^FAIL 1 scan flops are on no chain' $(OWN_DIR)/scan_bad/loose/trace.log
 
 # HOLD CELLS
-# Hold cells of the final netlist by the endpoint they feed. Release 1.3
-# allows no more than release 1.0 had, and every cell must be classed.
+# Hold cells of the final netlist by the endpoint they feed. Release 2.0, like
+# release 1.3, allows no more than release 1.0 had, and every cell must be
+# classed.
 .PHONY: hold-cells hold-cells-bad
 
 HOLD_CELL_LIMIT := 3510
@@ -131,12 +138,16 @@ fourstate-bad:
 # full-load frame (48 x 8, 600-cycle rows) whose source stops after row 4:
 # the frame is abandoned 1,200 edges after its last pixel, and the window
 # starts 100 edges later and ends 83 edges before the next frame.
-# Every run must end with the testbench passing.
+# Every run must end with the testbench passing. The windows count clk
+# edges, so they cover the same part of each run at either grade.
 POWER_DIR           ?= $(OWN_DIR)/power
+POWER_PERIOD_NS     ?= 0.84175
+POWER_LOAD_CYCLES   ?= 7000
+POWER_SDC           ?= constraints/func.sdc
 WINDOW_full_active  := workload +window_row=4 +window_offset=2000 +window_cycles=4000
 WINDOW_full_blank   := workload +window_row=4 +window_offset=15400 +window_cycles=2000
 WINDOW_bicubic      := bicubic +window_frame=5 +window_row=4 +window_offset=100 +window_cycles=600
-WINDOW_bicubic_load := bicubic +window_frame=1 +window_row=0 +window_offset=0 +window_cycles=7000
+WINDOW_bicubic_load := bicubic +window_frame=1 +window_row=0 +window_offset=0 +window_cycles=$(POWER_LOAD_CYCLES)
 WINDOW_idle         := idle +window_access=7 +window_offset=1200 +window_cycles=4000 +window_idle
 WINDOW_idle_lost    := lost_source +window_frame=3 +window_stop=1300 +window_cycles=700 +window_idle
 POWER_IDLE_WINDOWS  ?= idle idle_lost
@@ -145,10 +156,13 @@ POWER_WINDOWS       := full=$(POWER_DIR)/full_active.vcd:0.8727 full=$(POWER_DIR
                        bicubic=$(POWER_DIR)/bicubic.vcd bicubic=$(POWER_DIR)/bicubic_load.vcd \
                        $(foreach window,$(POWER_IDLE_WINDOWS),idle=$(POWER_DIR)/$(window).vcd)
 
-# Release 1.3 bars: release 1.2's full load, and its idle and bicubic-only
-# bars.
+# Release 2.0 bars at 1.188 GHz beside the specification's ratios. Full load
+# and bicubic-only are release 1.4's 15.642 mW and 3.493 mW plus 10%. Idle is
+# mostly leakage and free clock tree, which closing at the fast period raises
+# more than full load, and its bar sits a little over release 1.3's 1.028 mW
+# before leakage recovery.
 POWER_TB       ?= tb/sr_model.sv tb/blondin_sr_tb.sv
-POWER_CEILINGS ?= POWER_IDLE_MAX_MW=0.90 POWER_BICUBIC_MAX_MW=3.91 POWER_FULL_MAX_MW=16.04
+POWER_CEILINGS ?= POWER_IDLE_MAX_MW=1.10 POWER_BICUBIC_MAX_MW=3.85 POWER_FULL_MAX_MW=17.2
 
 $(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) $(POWER_TB) scripts/power_window.sv
 	@mkdir -p $(@D)
@@ -158,7 +172,7 @@ $(POWER_DIR)/files.f: $(OWN_NETLIST) $(CELL_MODELS) $(POWER_TB) scripts/power_wi
 # cut there, so that the unknown values written at the close and the run's last
 # time stamp stay out of the window.
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/files.f
-	$(call simulate,$<,blondin_sr_tb,1,+test=$(firstword $(WINDOW_$*)) +period_ns=0.84175 $(wordlist 2,9,$(WINDOW_$*)) +window_file=$@,$(POWER_DIR)/$*.log)
+	$(call simulate,$<,blondin_sr_tb,1,+test=$(firstword $(WINDOW_$*)) +period_ns=$(POWER_PERIOD_NS) $(wordlist 2,9,$(WINDOW_$*)) +window_file=$@,$(POWER_DIR)/$*.log)
 	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
 	grep -q 'power window: closed' $(POWER_DIR)/$*.log
 	offset=$$(grep -b -m1 -x -F '$$dumpoff' $@ | cut -d: -f1); test -n "$$offset"; truncate -s $$offset $@
@@ -167,9 +181,12 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/files.f
 $(POWER_DIR)/%.summary: $(POWER_DIR)/%.vcd scripts/sram_enables.py
 	python3 scripts/sram_enables.py scan $< $(OWN_NETLIST) $@
 
+POWER_LOG ?= power_ratio
+
 power-ratio: private THREADS := 3
 power-ratio: $(foreach window,$(POWER_RUNS),$(POWER_DIR)/$(window).vcd $(POWER_DIR)/$(window).summary) $(LIB_SS)
-	$(call layout_script,scripts/power_ratio.tcl,LIB_FILES="$(LIB_SS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_WINDOWS="$(POWER_WINDOWS)"$(if $(POWER_CEILINGS), $(POWER_CEILINGS)),power_ratio)
+	$(call layout_script,scripts/power_ratio.tcl,LIB_FILES="$(LIB_SS)" POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_SDC=$(POWER_SDC) \
+	    POWER_WINDOWS="$(POWER_WINDOWS)"$(if $(POWER_CEILINGS), $(POWER_CEILINGS)),$(POWER_LOG))
 
 # Bicubic-only activity given as one of the idle windows must miss the idle
 # limit, since idle is judged on the higher window.
@@ -188,8 +205,8 @@ SRAM_WINDOWS      := full=full_active blank=full_blank bicubic=bicubic \
                      $(addprefix load=,$(SRAM_LOAD_WINDOWS)) $(addprefix idle=,$(SRAM_IDLE_WINDOWS))
 
 sram-enables: $(foreach window,$(SRAM_WINDOWS),$(POWER_DIR)/$(lastword $(subst =, ,$(window))).summary)
-	python3 scripts/sram_enables.py check $(foreach window,$(SRAM_WINDOWS),$(subst =,=$(POWER_DIR)/,$(window)).summary) \
-	    | tee $(POWER_DIR)/sram_enables.log
+	python3 scripts/sram_enables.py check --period-ns $(POWER_PERIOD_NS) \
+	    $(foreach window,$(SRAM_WINDOWS),$(subst =,=$(POWER_DIR)/,$(window)).summary) | tee $(POWER_DIR)/sram_enables.log
 
 sram-enables-bad:
 	if $(MAKE) sram-enables SRAM_IDLE_WINDOWS=full_active; then \
@@ -198,6 +215,66 @@ sram-enables-bad:
 	    echo "sram-enables passed full-load weight reads as a load window"; exit 1; fi
 	if $(MAKE) sram-enables SRAM_LOAD_WINDOWS=bicubic; then \
 	    echo "sram-enables passed a load window without a weight write"; exit 1; fi
+
+# FAST GRADE
+# The power windows again at 701.46 ps in a folder of their own, priced with
+# the fast constraints. The specification's ratios hold at each grade, and
+# the mW bars only at 1.188 GHz, so the fast grade runs without ceilings. The
+# twins are the standard ones' on the fast windows.
+# APB keeps its 100 MHz at either grade, so the weight load takes more clk
+# edges at the fast one. Its window is 8,400 edges, the same 5.9 us, because
+# 7,000 edges left two of the twelve weight writes outside.
+POWER_FAST_DIR ?= $(OWN_DIR)/power_fast
+FAST_GRADE     := POWER_DIR=$(POWER_FAST_DIR) POWER_PERIOD_NS=0.70146 POWER_LOAD_CYCLES=8400 \
+                  POWER_SDC=constraints/func_fast.sdc POWER_CEILINGS= POWER_LOG=power_ratio_fast
+
+power-ratio-fast:
+	$(MAKE) --no-print-directory power-ratio $(FAST_GRADE)
+
+power-ratio-fast-bad:
+	if $(MAKE) power-ratio-fast POWER_IDLE_WINDOWS="idle bicubic"; then \
+	    echo "power-ratio-fast passed bicubic-only activity as idle"; exit 1; fi
+	grep -q '^FAIL idle .* of full load, limit 12 %, from bicubic.vcd' $(BUILD_DIR)/logs/power_ratio_fast.log
+
+sram-enables-fast:
+	$(MAKE) --no-print-directory sram-enables $(FAST_GRADE)
+
+sram-enables-fast-bad:
+	if $(MAKE) sram-enables-fast SRAM_IDLE_WINDOWS=full_active; then \
+	    echo "sram-enables-fast passed full-load activity as idle"; exit 1; fi
+	if $(MAKE) sram-enables-fast SRAM_LOAD_WINDOWS=full_active; then \
+	    echo "sram-enables-fast passed full-load weight reads as a load window"; exit 1; fi
+	if $(MAKE) sram-enables-fast SRAM_LOAD_WINDOWS=bicubic; then \
+	    echo "sram-enables-fast passed a load window without a weight write"; exit 1; fi
+
+# STATIC DROP OF THE FAST GRADE
+# Drop on each rail of the final layout, fed at the bumps that sign-off uses,
+# with the cells' power from the fast full-load windows and weights of the
+# power ratio, and the SRAMs at the specification's figures scaled from
+# 1.188 GHz to 1.4256 GHz. The bar is sign-off's drop goal.
+DROP_DIR        ?= $(OWN_DIR)/drop_fast
+DROP_SOURCES    ?= signoff/$(DESIGN).power.toml
+DROP_SRAM_SCALE := 1.2
+DROP_WINDOWS    := $(subst $(POWER_DIR)/,$(POWER_FAST_DIR)/,$(patsubst full=%,%,$(filter full=%,$(POWER_WINDOWS))))
+DROP_INPUTS     := $(foreach window,$(DROP_WINDOWS),$(basename $(firstword $(subst :, ,$(window)))))
+
+drop-fast: private THREADS := 3
+drop-fast: $(LIB_SS)
+	@mkdir -p $(DROP_DIR)
+	$(MAKE) --no-print-directory $(addsuffix .vcd,$(DROP_INPUTS)) $(addsuffix .summary,$(DROP_INPUTS)) $(FAST_GRADE)
+	$(call layout_script,scripts/drop_fast.tcl,LIB_FILES="$(LIB_SS)" DROP_DEF=$(OWN_DEF) DROP_SPEF=$(OWN_SPEF) \
+	    DROP_SDC=constraints/func_fast.sdc DROP_SOURCES=$(DROP_SOURCES) DROP_LIMITS=signoff/$(DESIGN).limits.toml \
+	    DROP_SRAM_SCALE=$(DROP_SRAM_SCALE) DROP_WINDOWS="$(DROP_WINDOWS)" DROP_DIR=$(DROP_DIR),drop_fast)
+
+# One bump a rail, the first of each list, must put both rails over the bar.
+drop-fast-bad:
+	@mkdir -p $(OWN_DIR)/drop_fast_bad
+	sed -E 's/^(sources\.[A-Za-z0-9_]+ = \[\[[^]]*\]).*$$/\1]/' $(DROP_SOURCES) > $(OWN_DIR)/drop_fast_bad/one_bump.toml
+	test $$(grep -c '^sources\..* = \[\[[^]]*\]\]$$' $(OWN_DIR)/drop_fast_bad/one_bump.toml) -eq 2
+	if $(MAKE) drop-fast DROP_SOURCES=$(OWN_DIR)/drop_fast_bad/one_bump.toml DROP_DIR=$(OWN_DIR)/drop_fast_bad/run; then \
+	    echo "drop-fast passed a grid fed by one bump a rail"; exit 1; fi
+	grep -q '^FAIL drop VDD: .* above the limit' $(OWN_DIR)/drop_fast_bad/run/drop.txt
+	grep -q '^FAIL drop VSS: .* above the limit' $(OWN_DIR)/drop_fast_bad/run/drop.txt
 
 slvt-share: private THREADS := 3
 slvt-share:
@@ -236,6 +313,7 @@ BREAKDOWN_SIGNOFF  ?= $(SIGNOFF_DIR)
 BREAKDOWN_DEF      ?= $(OWN_DEF)
 BREAKDOWN_SPEF     ?= $(OWN_SPEF)
 BREAKDOWN_VCDS     ?= $(POWER_DIR)
+BREAKDOWN_SDC      ?= constraints/func.sdc
 BREAKDOWN_SESSIONS := idle idle_lost bicubic bicubic_load full_blank full_active signoff
 BREAKDOWN_WEIGHTS  := full_active=0.8727 full_blank=0.1273
 
@@ -248,7 +326,7 @@ $(BREAKDOWN_WORK)/%.summary: private THREADS := 1
 $(BREAKDOWN_WORK)/%.summary: private BUILD_DIR := $(BREAKDOWN_WORK)
 $(BREAKDOWN_WORK)/%.summary: FORCE $(LIB_SS)
 	rm -f $@
-	$(call layout_script,scripts/power_breakdown.tcl,LIB_FILES="$(LIB_SS)" BREAKDOWN_DEF=$(call breakdown_def,$*) \
+	$(call layout_script,scripts/power_breakdown.tcl,LIB_FILES="$(LIB_SS)" BREAKDOWN_DEF=$(call breakdown_def,$*) BREAKDOWN_SDC=$(BREAKDOWN_SDC) \
 	    BREAKDOWN_SPEF=$(call breakdown_spef,$*) BREAKDOWN_ACTIVITY=$(call breakdown_activity,$*) BREAKDOWN_OUTPUT=$(BREAKDOWN_WORK)/$*,breakdown_$*)
 	test -s $@
 

@@ -27,6 +27,7 @@ proc input_file {name} {
 set def_file [input_file BREAKDOWN_DEF]
 set spef_file [input_file BREAKDOWN_SPEF]
 set activity_file [input_file BREAKDOWN_ACTIVITY]
+set sdc_file [input_file BREAKDOWN_SDC]
 set output [setting BREAKDOWN_OUTPUT]
 file mkdir [file dirname $output]
 
@@ -46,7 +47,7 @@ foreach library [setting LIB_FILES] {
     read_liberty $library
 }
 read_def $def_file
-read_sdc $root_dir/constraints/func.sdc
+read_sdc $sdc_file
 read_spef $spef_file
 set_propagated_clock [all_clocks]
 
@@ -176,5 +177,6 @@ puts $summary "annotated_percent $share"
 puts $summary "activity $activity_file"
 puts $summary "def $def_file"
 puts $summary "spef $spef_file"
+puts $summary "sdc $sdc_file"
 close $summary
 puts "power breakdown: [llength $flops] flops, session total [dict get $report Total] W"

@@ -40,7 +40,18 @@ foreach library [setting LIB_FILES] {
 }
 set def_file [setting POWER_DEF]
 read_def $def_file
-read_sdc $root_dir/constraints/func.sdc
+set sdc_file [setting POWER_SDC]
+if {![file readable $sdc_file]} {
+    puts "FAIL power ratio: constraints $sdc_file are missing"
+    exit 1
+}
+read_sdc $sdc_file
+set clock [get_clocks -quiet clk]
+if {$clock eq ""} {
+    puts "FAIL power ratio: $sdc_file defines no clk"
+    exit 1
+}
+set period_ps [get_property $clock period]
 
 # PARASITICS
 # Extracted parasitics when the stage has them, else estimates from the
@@ -94,8 +105,11 @@ proc window_power {vcd} {
 }
 
 # Share of the netlist's net bits that are unknown over the window, from the
-# window's summary beside its waveform.
+# window's summary beside its waveform. The summary also gives the clk period
+# that the window was simulated at, which must be the constraints' own, so
+# that windows of one grade are never priced at the other's period.
 proc unknown_share {vcd} {
+    global period_ps sdc_file
     set summary [file rootname $vcd].summary
     if {[catch {open $summary} channel]} {
         puts "FAIL power ratio: no summary $summary"
@@ -105,6 +119,15 @@ proc unknown_share {vcd} {
     close $channel
     if {![regexp -line {^unknown_share ([0-9.]+)$} $text -> share]} {
         puts "FAIL power ratio: no unknown share in $summary"
+        exit 1
+    }
+    if {![regexp -line {^clk_period_ps ([0-9.]+)$} $text -> window_period]} {
+        puts "FAIL power ratio: no clk period in $summary"
+        exit 1
+    }
+    if {abs($window_period - $period_ps) > 0.01 * $period_ps} {
+        puts [format "FAIL power ratio: %s was simulated at a %.1f ps clk, %s gives %.2f ps" \
+            [file tail $vcd] $window_period $sdc_file $period_ps]
         exit 1
     }
     return [expr {100.0 * $share}]
@@ -155,6 +178,7 @@ foreach mode {full bicubic idle} {
 
 # REPORT
 puts "power at SS, 0.63 V, 100 C on $def_file, parasitics $parasitics"
+puts [format "clk period %.2f ps from %s" $period_ps $sdc_file]
 set full [lindex [dict get $power full] 0]
 puts [format "%-8s %-20s %6s %9s %9s %9s %7s %9s %7s" mode window weight cells_mW leak_mW sram_mW pins_% unknown_% full_%]
 foreach row $rows {

@@ -3,6 +3,7 @@ import argparse
 import re
 import sys
 
+TIME_UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
 MASTER = re.compile(r"^\s*(fakeram7_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 UNITS = {"u_row_store": "rows", "u_feature_store": "feature", "u_output_store": "output", "u_weight_store": "weight"}
 COUNTS = {"rows": 2, "feature": 4, "output": 2, "weight": 2}
@@ -51,12 +52,17 @@ def scan(vcd, netlist, summary):
     widths = {}
     sram_pins = {}
     clock = None
+    timescale = None
     with open(vcd) as source:
         for line in source:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "$scope":
+            if words[0] == "$timescale":
+                while "$end" not in words:
+                    words += next(source).split()
+                timescale = "".join(words[1:words.index("$end")])
+            elif words[0] == "$scope":
                 scope.append(words[2])
             elif words[0] == "$upscope":
                 scope.pop()
@@ -73,6 +79,10 @@ def scan(vcd, netlist, summary):
                 break
         if clock is None:
             fail(f"{vcd} has no clk in the netlist's scope")
+        match = re.match(r"^(1|10|100)(s|ms|us|ns|ps|fs)$", timescale or "")
+        if not match:
+            fail(f"cannot read the time scale '{timescale}' of {vcd}")
+        unit_ps = int(match.group(1)) * TIME_UNITS[match.group(2)]
         for name in instances:
             for pin in ("ce_in", "we_in"):
                 if (name, pin) not in sram_pins:
@@ -87,6 +97,8 @@ def scan(vcd, netlist, summary):
         total_bits = total_unknown
         counts = {name: {"enabled": 0, "writes": 0, "unknown": 0} for name in instances}
         edges = 0
+        first_rise = None
+        last_rise = None
         start = None
         time = None
         unknown_time = 0.0
@@ -94,9 +106,12 @@ def scan(vcd, netlist, summary):
         rose = False
 
         def close_step():
-            nonlocal edges
+            nonlocal edges, first_rise, last_rise
             if rose:
                 edges += 1
+                if first_rise is None:
+                    first_rise = time
+                last_rise = time
                 for name in instances:
                     enable = before.get(sram_pins[(name, "ce_in")], values[sram_pins[(name, "ce_in")]])
                     write = before.get(sram_pins[(name, "we_in")], values[sram_pins[(name, "we_in")]])
@@ -154,12 +169,13 @@ def scan(vcd, netlist, summary):
                 values[code] = value
         close_step()
 
-    if start is None or time == start or edges == 0:
-        fail(f"{vcd} spans no clk edge")
+    if start is None or time == start or edges < 2:
+        fail(f"{vcd} spans fewer than two clk edges")
     with open(summary, "w") as out:
         out.write(f"window {vcd}\n")
         out.write(f"span_ps {start} {time}\n")
         out.write(f"clk_edges {edges}\n")
+        out.write(f"clk_period_ps {(last_rise - first_rise) * unit_ps / (edges - 1):.2f}\n")
         out.write(f"nets {len(widths)} bits {total_bits}\n")
         out.write(f"unknown_share {unknown_time / (total_bits * (time - start)):.4f}\n")
         out.write(f"unknown_throughout {sum(widths[code] for code in never_known) / total_bits:.4f}\n")
@@ -179,11 +195,11 @@ def read_summary(path):
                 result["srams"][name] = (kind, int(enabled), int(writes), int(unknown))
             elif len(words) == 2 and words[0] == "clk_edges":
                 result[words[0]] = int(words[1])
-            elif len(words) == 2 and words[0] in ("unknown_share", "unknown_throughout"):
+            elif len(words) == 2 and words[0] in ("clk_period_ps", "unknown_share", "unknown_throughout"):
                 result[words[0]] = float(words[1])
             elif not words or words[0] not in ("window", "span_ps", "nets"):
                 fail(f"cannot read the line '{line.strip()}' of {path}")
-    for key in ("clk_edges", "unknown_share", "unknown_throughout"):
+    for key in ("clk_edges", "clk_period_ps", "unknown_share", "unknown_throughout"):
         if key not in result:
             fail(f"{path} has no {key} line")
     if sorted(kind for kind, *_ in result["srams"].values()) != sorted(k for k, n in COUNTS.items() for _ in range(n)):
@@ -207,9 +223,9 @@ def verdict(mode, kind, enabled, writes):
     return True
 
 
-def check(windows):
+def check(windows, period):
     failed = 0
-    print(f"{'mode':8} {'window':18} {'edges':>6} {'unknown_%':>9} {'all_window_%':>12}")
+    print(f"{'mode':8} {'window':18} {'edges':>6} {'clk_ps':>7} {'unknown_%':>9} {'all_window_%':>12}")
     summaries = []
     for window in windows:
         match = re.match(r"^(full|blank|bicubic|load|idle)=(.+)$", window)
@@ -219,8 +235,10 @@ def check(windows):
         summary = read_summary(path)
         summaries.append((mode, path, summary))
         label = re.sub(r"\.summary$", "", path.split("/")[-1])
-        print(f"{mode:8} {label:18} {summary['clk_edges']:6d} {100 * summary['unknown_share']:9.1f} "
-              f"{100 * summary['unknown_throughout']:12.1f}")
+        print(f"{mode:8} {label:18} {summary['clk_edges']:6d} {summary['clk_period_ps']:7.1f} "
+              f"{100 * summary['unknown_share']:9.1f} {100 * summary['unknown_throughout']:12.1f}")
+        if abs(summary["clk_period_ps"] - period) > 0.01 * period:
+            fail(f"{path} was simulated at a {summary['clk_period_ps']:.1f} ps clk, the grade's period is {period} ps")
     print()
     print(f"{'mode':8} {'window':18} {'sram':30} {'kind':8} {'enabled':>8} {'writes':>7} {'unknown':>8}  verdict")
     for mode, path, summary in summaries:
@@ -259,12 +277,13 @@ def main():
     scanner.add_argument("netlist")
     scanner.add_argument("summary")
     checker = commands.add_parser("check")
+    checker.add_argument("--period-ns", type=float, required=True)
     checker.add_argument("windows", nargs="+")
     arguments = parser.parse_args()
     if arguments.command == "scan":
         scan(arguments.vcd, arguments.netlist, arguments.summary)
     else:
-        check(arguments.windows)
+        check(arguments.windows, 1e3 * arguments.period_ns)
 
 
 if __name__ == "__main__":

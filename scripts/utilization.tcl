@@ -11,7 +11,7 @@ if {![info exists ::env(CHECK_DEF)] || ![file exists $::env(CHECK_DEF)]} {
     exit 1
 }
 set def_file $::env(CHECK_DEF)
-set tolerance 0.5                    ;# percentage points over core_utilization
+set tolerance 0.5                    ;# percentage points over core_utilization, 52.5 % in all
 
 # DESIGN
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -73,10 +73,12 @@ foreach kind {cells macros taps spacers} {
     puts [format "%-8s %7d  %10.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
 puts [format "with tap cells %.2f %%" $with_taps]
-if {$utilization <= $core_utilization + $tolerance} {
-    puts [format "PASS utilization: %.2f %% of the frozen core, %.0f %% at RTL freeze" $utilization $core_utilization]
+set limit [expr {$core_utilization + $tolerance}]
+if {$utilization <= $limit} {
+    puts [format "PASS utilization: %.2f %% of the frozen core, limit %.1f %% (%.0f %% at RTL freeze plus %.1f points)" \
+        $utilization $limit $core_utilization $tolerance]
 } else {
-    puts [format "FAIL utilization: %.2f %% of the frozen core, over the %.0f %% of RTL freeze by more than %.1f points" \
-        $utilization $core_utilization $tolerance]
+    puts [format "FAIL utilization: %.2f %% of the frozen core, limit %.1f %% (%.0f %% at RTL freeze plus %.1f points)" \
+        $utilization $limit $core_utilization $tolerance]
     exit 1
 }
