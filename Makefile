@@ -287,44 +287,48 @@ ci:
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # SIGN-OFF
-# The block is built once to GDS with its timing ECO and hand-off views, and
-# release 1.2's abstract is then built from its commit for the abstract
-# comparison. The sign-off command runs on the standard part's configuration
-# and then on the fast grade's, both on the same database, beside the own
-# checks, which take the final views one after another and end with their
-# failing twins. The lockstep against release 1.0 and its twin run on the
-# RTL among them. With -k every check and every twin runs whatever the others
-# gave, and make signoff fails if any step failed or did not run.
-# SIGNOFF_JOBS=1 runs both sign-off configurations alone first, for a machine
-# that cannot hold a sign-off run and the own checks together. A sign-off run
-# takes about 20 GB, so the two never run side by side.
+# The block is built once to GDS with its timing ECO and hand-off views. Three
+# lanes then run side by side, each one step after another: the sign-off
+# command on the standard part's configuration and then on the fast grade's,
+# both on the same database; release 1.4's abstract built from its commit,
+# the abstract comparison and the views read-back at both grades; and the
+# other own checks, which end with their failing twins. The lockstep against
+# release 1.0 and its twin run on the RTL among them. With -k every check and
+# every twin runs whatever the others gave, and make signoff fails if any
+# step failed or did not run.
+# A sign-off run takes about 20 GB, so the two never run side by side.
+# SIGNOFF_JOBS=1 runs the lanes one after another, for a smaller machine.
 SIGNOFF_DIR      := build/signoff-full
 SIGNOFF_FAST_DIR := build/signoff-fast
 SIGNOFF_TABLE    := build/signoff-steps.txt
-SIGNOFF_JOBS     ?= 2
+SIGNOFF_JOBS     ?= 3
+SIGNOFF_THREADS  ?= 6
 GRADE_OWN_STEPS  ?=
+GRADE_VIEW_STEPS ?=
+VIEW_STEPS       := reference-abstract abstract-compare abstract-compare-bad views-check views-check-bad \
+                    $(GRADE_VIEW_STEPS)
 OWN_STEPS        := scan-shift fourstate power-ratio sram-enables slvt-share utilization clock-report \
-                    hold-cells check-floorplan-final views-check abstract-compare gating-lockstep commit-race \
-                    own-checks-bad hold-cells-bad check-floorplan-final-bad views-check-bad abstract-compare-bad \
+                    hold-cells check-floorplan-final gating-lockstep commit-race \
+                    own-checks-bad hold-cells-bad check-floorplan-final-bad \
                     gating-lockstep-bad commit-race-bad vt-recovery-bad $(GRADE_OWN_STEPS)
-SIGNOFF_STEPS    := block reference-abstract signoff-run fast-signoff-run $(OWN_STEPS)
+SIGNOFF_STEPS    := block signoff-run fast-signoff-run $(VIEW_STEPS) $(OWN_STEPS)
 
 # The own checks would otherwise choose between the final views and the
 # placement by file age.
 FINAL_VIEWS := OWN_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v OWN_DEF=$(FINAL_DEF) \
                OWN_SPEF=$(BUILD_DIR)/views/$(DESIGN)_slow.spef
 
-.PHONY: block signoff-run fast-signoff-run signoff-runs signoff-checks own-check-steps check-floorplan-final \
+.PHONY: block signoff-run fast-signoff-run signoff-runs signoff-checks view-check-steps own-check-steps check-floorplan-final \
         check-floorplan-final-bad $(addprefix step-,$(SIGNOFF_STEPS))
 
 block: $(GDS) $(SRAM_POWER) views
 
 # RELEASE=1 holds the runs to the release bars, under which nothing may be open.
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(if $(RELEASE),--release)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release)
 
 fast-signoff-run:
-	signoff run signoff/$(DESIGN)_fast.toml --out $(SIGNOFF_FAST_DIR) -j $(THREADS) $(if $(RELEASE),--release)
+	signoff run signoff/$(DESIGN)_fast.toml --out $(SIGNOFF_FAST_DIR) -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release)
 
 # The floorplan check again on the final layout, whose chains were stitched
 # anew after the clock tree.
@@ -342,17 +346,21 @@ check-floorplan-final-bad: $(FINAL_DEF)
 signoff-runs:
 	for run in signoff-run fast-signoff-run; do $(MAKE) --no-print-directory step-$$run || true; done
 
+# The reference build runs at eight threads, as release 1.4's did, since
+# its final DEF is held to release 1.3's md5.
+view-check-steps:
+	for check in $(VIEW_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
+
 # One at a time, because the power, SRAM enable and failing twin checks share
 # their simulations.
 own-check-steps:
-	for check in $(OWN_STEPS); do $(MAKE) --no-print-directory step-$$check || true; done
+	for check in $(OWN_STEPS); do $(MAKE) --no-print-directory step-$$check THREADS=3 || true; done
 
-signoff-checks: signoff-runs own-check-steps
+signoff-checks: signoff-runs view-check-steps own-check-steps
 
 signoff:
 	@start=$$(date +%s); rm -f $(SIGNOFF_TABLE); \
 	if $(MAKE) --no-print-directory -j 3 step-block STEP_TABLE=$(SIGNOFF_TABLE); then \
-	    $(MAKE) --no-print-directory step-reference-abstract STEP_TABLE=$(SIGNOFF_TABLE) || true; \
 	    $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-checks STEP_TABLE=$(SIGNOFF_TABLE) $(FINAL_VIEWS) || true; \
 	fi; \
 	$(call step_summary,$(SIGNOFF_STEPS),$(SIGNOFF_TABLE)); \
