@@ -54,14 +54,25 @@ define shared_model
 endef
 
 # Every view of the build in BUILD_DIR, models and constraints one session
-# for each grade, mode and corner.
+# for each grade, mode and corner. The sessions are independent and mostly
+# single-threaded, so the eight of each kind run side by side.
+VIEW_SESSIONS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                     $(grade).$(mode).$(corner))))
+VIEW_JOBS     ?= 8
+session_part   = $(word $(1),$(subst ., ,$(2)))
+
+view-sdc.%:
+	$(call handoff_sdc,$(call session_part,2,$*),$(call session_part,3,$*),$(call session_part,1,$*))
+
+view-model.%:
+	$(call layout,timing_view,GRADE=$(call session_part,1,$*) MODE=$(call session_part,2,$*) \
+	    VIEW_CORNER=$(call session_part,3,$*),timing_view_$(call session_part,2,$*)$(call grade_suffix,$(call session_part,1,$*))_$(call session_part,3,$*))
+
 define handoff_views
 	rm -rf $(BUILD_DIR)/views
 	$(call layout,views)
-	$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    $(call handoff_sdc,$(mode),$(corner),$(grade)))))
-	$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    $(call layout,timing_view,GRADE=$(grade) MODE=$(mode) VIEW_CORNER=$(corner),timing_view_$(mode)$(call grade_suffix,$(grade))_$(corner)))))
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) THREADS=2 $(addprefix view-sdc.,$(VIEW_SESSIONS))
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) THREADS=2 $(addprefix view-model.,$(VIEW_SESSIONS))
 	$(foreach mode,$(SHARED_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call shared_model,$(mode),$(corner))))
 endef
 
