@@ -499,7 +499,8 @@ video out                    380 ps output delay, driven by flops at the east pi
 APB                          5 ns input and output delay on pclk
 crossings                    set_max_delay of one clk period, the qualifier
                              through a two-flop synchronizer
-port registers               within 30 ps of the mean clock arrival
+port registers               within 30 ps of the mean clock arrival, inside
+                             sign-off's window of 42.1 ps (35.1 ps at the fast grade)
 ============================ ==================================================
 
 The multiplier is pipelined. Its partial products are compressed to a registered

@@ -48,3 +48,5 @@ r13-vt75,final (cand6 and leakage recovery at a 75 ps setup floor) and full sign
 r14-eco1,metal-only ECO on release 1.3's final database (last-pair compare in the same cycle),56,-100.9,-193.5,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
 r14-eco2,metal-only ECO (odd_ending a cycle ahead; taps on flop outputs),56,39.4,0.0,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
 r14-eco3,metal-only ECO (taps on gated copies; release 1.4 build) and full sign-off,56,61.3,0.0,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
+f1,final (folded RTL at 701.46 ps; release 1.3's flow and cut-line kits; recovery at a 40 ps floor) and sign-off timing,56,40.0,0.0,14.5,0,0,7458.6,46645,2.66,fast_grade.rst
+r20,final (release 2.0 flow at 701.46 ps; general spare kits; recovery at a 40 ps floor),56,40.0,0.0,14.2,0,0,7417.9,46368,2.44,fast_grade.rst
