@@ -1224,3 +1224,38 @@ after tapeout. The standard grade then has 140 ps more on every path. The spare
 islands keep their grid, channels and share, and every island takes the
 general kit (two flops, two each of inverter, buffer, NAND2, NOR2, AND2 and
 OR2, one each of XOR2, AOI22 and OAI22), since the cut-line kit has served.
+
+The release database
+~~~~~~~~~~~~~~~~~~~~
+
+The release 2.0 database is built by the flow above at eight threads, and two
+builds from the same files wrote the same final DEF byte for byte. Its
+figures come from the sign-off runs of both configurations and the own
+checks on it (runs/fast_grade.rst, r20, and runs/release_2_0.rst):
+
+- utilization by the own check: 51.64% at the floorplan, 52.60% on the final
+  layout by the same count,
+- 46,368 cells after layout, 3,441 of them hold cells, and 2.44% SLVT,
+- 9,539 cells swapped by the leakage recovery, the flow's worst setup left at
+  +40.0 ps,
+- 37 spare islands with 666 cells (1.44%), every logic cell within 30.1 um of
+  one,
+- a mean clk arrival at SS of 0.413 ns, 52.4 ps of skew, the port registers
+  within 28.1 ps of the mean and 33.6 ps of clock pin slew at TT.
+
+================================= ==================== ====================
+figure                            standard, 841.75 ps  fast, 701.46 ps
+================================= ==================== ====================
+clock power                       3.42 mW              4.07 mW
+setup, func, SS                   +170.3 ps            +30.0 ps
+hold, FF                          +13.8 ps             +13.8 ps
+static drop, worse rail           0.89%                1.07%
+================================= ==================== ====================
+
+The tree is release 1.3's structure. By stage, the mean clk arrival of the
+9,335 clk registers at SS in the flow's extraction is 92.6 ps of buffers
+ahead of the root gates, 32.9 ps in the root gate, 134.1 ps of buffers
+between the gates, 34.8 ps in the bank gate, 78.2 ps of buffers after it and
+39.2 ps of wires, 411.6 ps in all (scripts/clock_report.tcl). The video,
+network and weight branches arrive at 411.4, 413.1 and 410.0 ps on their
+means, and the free registers at 402.4 ps.

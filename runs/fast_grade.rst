@@ -99,22 +99,22 @@ in shift mode too. Shift-mode paths within clk keep +6,604 ps.
 The paths that limit f1 after the tree and at sign-off are not the ones that
 led at placement:
 
-=============================================== ============ ============
-path (start to end)                             tree stage   sign-off
-=============================================== ============ ============
-``u_regs.act_height`` to ``u_window_gen.l1_win``             +38.85 ps
+==================================================== ============ ============
+path (start to end)                                  tree stage   sign-off
+==================================================== ============ ============
+``u_regs.act_height`` to ``u_window_gen.l1_win``                  +38.85 ps
 (the ``row_ok2`` mask)
-``vin_data[2]`` to ``u_raster_ctrl.cap_data[2]``             +39.5 ps
-``u_output_store.odd_armed`` to                              +40.1 ps
+``vin_data[2]`` to ``u_raster_ctrl.cap_data[2]``                  +39.5 ps
+``u_output_store.odd_armed`` to                                   +40.1 ps
 ``u_raster_ctrl.video_enable`` (busy decode)
-worst accumulator (lane 11, bit 18)                          +42.8 ps
-weight SRAM W0 ``ce_in`` from ``wt_free``                    +51.0 ps
-``odd_armed`` to ``u_regs.ack_rdata[1]``        +13.8 ps
+worst accumulator (lane 11, bit 18)                               +42.8 ps
+weight SRAM W0 ``ce_in`` from ``wt_free``                         +51.0 ps
+``odd_armed`` to ``u_regs.ack_rdata[1]``             +13.8 ps
 (the status read)
-video output ports                              +16.2 ps     +98.5 ps
-``act_width`` to ``u_window_gen.column_ready``  +21.2 ps
-``hin_c`` to ``u_bicubic.h1_c112``              +30.6 ps     +53.1 ps
-=============================================== ============ ============
+video output ports                                   +16.2 ps     +98.5 ps
+``act_width`` to ``u_window_gen.column_ready``       +21.2 ps
+``hin_c`` to ``u_bicubic.h1_c112``                   +30.6 ps     +53.1 ps
+==================================================== ============ ============
 
 No accumulator or requantization path was among the tree stage's 20 worst
 (all above +48.7 ps). The sign-off figures come from a second timing of
@@ -135,3 +135,43 @@ What f1 did not check: the standard grade's power and drop, idle and
 bicubic-only power at either grade, scan shift, equivalence and the hand-off
 views. It also ran at six threads with the old spare kits, so it is not the
 release database.
+
+Trial r20: the release database
+-------------------------------
+
+r20 is the release flow at eight threads (commit 40f309d and the views of
+b4bb175): the general spare kit, the recovery's 40 ps floor, synthesis and
+every stage at 701.46 ps. A second build from the same files wrote the same
+final DEF byte for byte (sha256 739a6da2...). Sign-off ran both
+configurations on it with --record (figures in runs/signoff.csv):
+
+================================ =========== =========== ===========
+figure                           f1          r20, fast   r20, standard
+================================ =========== =========== ===========
+setup, func, SS                  +38.8 ps    +30.0 ps    +170.3 ps
+setup, shift, SS                 +218.0 ps   +221.0 ps   +361.3 ps
+hold, FF                         +14.3 ps    +13.8 ps    +13.8 ps
+standard cells, sign-off power   15.55 mW    15.08 mW    12.71 mW
+clock power                      4.42 mW     4.07 mW     3.42 mW
+mean clk arrival at SS           0.404 ns    0.413 ns    0.413 ns
+static drop, worse rail          0.73%       1.07%       0.89%
+================================ =========== =========== ===========
+
+Sign-off's worst paths at the fast period on r20:
+
+=============================================================== ===========
+path                                                            slack, SS
+=============================================================== ===========
+``u_output_store.odd_armed`` to ``u_raster_ctrl.video_enable``  +30.0 ps
+``vin_data[4]`` and ``vin_valid`` to their capture flops        +39.4 ps
+``u_window_gen.l1_win_col[1]`` to ``u_feature_store.col_ok8``   +40.1 ps
+=============================================================== ===========
+
+The busy decode into the video gate's enable (review F2) is the one path
+that sign-off reads 10 ps under the recovery's floor, and it sets the fast
+grade's margin. Its reserve fix, ``output_busy`` formed a cycle ahead, would
+take it off the list, and was not needed for the 20 ps bar. The own checks on
+r20 passed: the power ratio at 1.188 GHz (full load 15.92 mW, bicubic-only
+3.698 mW and 23.2%, idle 0.878 mW and 5.5%), the SRAM enables, 3,441 hold
+cells, the SLVT share (2.44%), the floorplan check of the final layout, scan
+shift through all 16 chains, and the views read-back at both grades.
