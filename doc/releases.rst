@@ -4,10 +4,35 @@ Blondin-SR releases
 Every release of Blondin-SR is a commit whose clean checkout passed
 ``make signoff RELEASE=1``. Release 1.0 was the first signed-off database,
 release 1.1 added the bank clock gates, release 1.2 the output frame CRC as a
-functional ECO, release 1.3 was the tapeout database, and release 1.4 repaired
-the output store's cut line by a metal-only ECO on it. The README gives the
-current release's targets. Each section below names files and make targets as
+functional ECO, release 1.3 was the tapeout database, release 1.4 repaired
+the output store's cut line by a metal-only ECO on it, and release 2.0 added
+the fast grade on a new database. The README gives the current release's
+targets. Each section below names files and make targets as
 they stand at the release's commit, and some of them have since left the tree.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ef2a0e8. It adds the fast grade at 1.4256 GHz
+(701.46 ps) for 1080p at 72 Hz. The block is laid out once in release 1.3's
+outline, pins and grid, closed at the fast period and signed off at both
+periods by two configurations, signoff/blondin_sr.toml at 841.75 ps and
+signoff/blondin_sr_fast.toml at 701.46 ps (doc/specification.rst, Fast grade).
+Release 1.4's cut-line repair is part of rtl/ and the testbench, so its two
+registers are synthesized and on the scan chains like the others. A trial
+placement of that RTL at the fast period missed no path, so the RTL is
+release 1.4's and the fixes of each path group stay in reserve
+(runs/fast_grade.rst). The review of the plan is in doc/design_review.rst,
+Fast grade review. The targets and their figures are in the README, and the
+release run in runs/release_2_0.rst.
+
+Release 1.4's ECO scripts, patch, configuration and make steps left the tree
+with this release. Commit 17eb861 still builds release 1.4: a worktree of it
+ran ``make eco-layout`` at eight threads in 470 s and wrote the final DEF with
+the md5 of its release run (8f3b3e16e8972e7a89bd4d5924346809). Its sign-off
+lock check now fails, since the lock holds the testbench as the patch leaves
+it (``signoff lock`` on a worktree of 17eb861: "2 of 3 locked files are
+missing or changed: tb/blondin_sr_tb.sv, tb/sr_model.sv").
 
 Release 1.4
 -----------

@@ -294,7 +294,7 @@ the earlier releases left in the layout and readies the block for metal-only cha
   constraints give each port the slack that sign-off gave the block, within 10 ps in
   both modes.
 
-Release 1.3's targets are in the README. Those that sign-off measures are goals of
+Release 1.3's targets are in doc/releases.rst. Those that sign-off measures are goals of
 signoff/blondin_sr.toml, and the own checks judge the others.
 
 Metal-only repair
@@ -319,6 +319,9 @@ tapeout, by a change of metal alone on release 1.3's routed database:
 signoff/blondin_sr_eco.toml signs off the ECO with the same locked limits and
 release 1.4's goals, and its ``[frozen]`` table holds the base layers, ports, pins
 and outline to release 1.3's final DEF.
+
+From release 2.0 the patch is part of rtl/ and the testbench, and the ECO's
+scripts, patch and configuration stay at commit 17eb861.
 
 Fast grade
 ----------
