@@ -258,6 +258,23 @@ shared the machine:
     early                13:30:36     195     473  pass
     make ci took 270 s
 
+Release 2.0 replaces ``eco-bench`` with ``fast-bench``, the testbench at
+the fast grade's period, and adds ``design-files`` with its twin. A clean
+clone of commit c20b0aa ran ``.ci/run`` with an empty HOME in 461 s at four
+threads, while two sign-off runs and the views of the release database
+shared the machine:
+
+::
+
+    function-checks      19:24:38     442     841  pass
+    fast-bench           19:24:38     112     156  pass
+    design-files         19:24:38       0       0  pass
+    gating-lockstep      19:24:39      24     127  pass
+    synth                19:24:57      37      30  pass
+    place                19:25:34      53      77  pass
+    early                19:26:27     351     493  pass
+    make ci took 460 s
+
 Not measured
 ------------
 
