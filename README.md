@@ -1,49 +1,63 @@
 # Blondin-SR
 
 Blondin-SR is the 2x luma super-resolution upscaler of a 4K TV display SoC. It
-takes 1080p60 luma (10 bits, one pixel every eight core cycles) and sends
-2160p60 luma, two pixels every fourth cycle. A bicubic interpolator forms the
-base image, and a fused stack of three 3x3 INT8 convolutions on a time-shared
-array of 56 MAC lanes adds a residual to each of the four sub-pixel phases.
-The block is one flat level, `blondin_sr`, in ASAP7 at 1.188 GHz, with ten
-SRAMs and 45,151 cells after layout. Every register bank has its own clock
-gate. Weights and parameters are loaded double-buffered over APB, and a CRC-32
-of every complete output frame can be read for system test. Islands of spare
-cells serve metal-only fixes, and release 1.4 used 36 of them.
+takes 1080p luma (10 bits, one pixel every eight core cycles) and sends 2160p
+luma, two pixels every fourth cycle. A bicubic interpolator forms the base
+image, and a fused stack of three 3x3 INT8 convolutions on a time-shared array
+of 56 MAC lanes adds a residual to each of the four sub-pixel phases. The
+block is one flat level, `blondin_sr`, in ASAP7 with ten SRAMs and 46,368
+cells after layout. It is laid out once and sold in two speed grades: the
+standard part at 1.188 GHz (1080p60 in, 2160p60 out) and the fast grade at
+1.4256 GHz (1080p72 in, for 24 fps film shown three times). Every register
+bank has its own clock gate, weights are loaded double-buffered over APB, a
+CRC-32 of every complete output frame can be read for system test, and
+islands of spare cells serve metal-only fixes.
 
-<img src="doc/layout.png" width="360" alt="layout of release 1.3, spare islands in red, clock tree in green, SRAMs in blue">
+<img src="doc/layout.png" width="360" alt="layout of release 2.0, spare islands in red, clock tree in green, SRAMs in blue">
 
 ## Targets
 
-Release 1.4, the current release, passed `make signoff RELEASE=1` on a clean
-checkout of commit 17eb861 (runs/release_1_4.rst), and nothing is pending.
-Each figure comes from that run, either from a sign-off check in
-build/signoff-eco or from an own check of the ECO build (eco-*).
+Release 2.0 is commit ef2a0e8. A clean checkout of it passed `make
+signoff RELEASE=1` with an empty HOME in 111 min 35 s (runs/release_2_0.rst):
+SIGNOFF PASS for both configurations on one database, the lock included, and
+every own check and failing twin. Each figure below comes from that run, from sign-off's
+build/signoff-full (standard grade, 841.75 ps) or build/signoff-fast (fast
+grade, 701.46 ps), or from the own check named.
 
-| target | bar | release 1.4 | check |
+| target | bar | release 2.0 | check |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS for blondin_sr_eco with --release, blondin_sr still passes | both pass, goals 18 of 18 and 13 of 13, record 19 of 19 each | signoff |
-| setup, SS, func and shift | at least +35 ps | +66.4 ps (func), +523.9 ps (shift) | goals |
-| hold, FF, both modes | at least +10 ps | +14.3 ps | goals |
-| equivalence | ECO netlist equal to the patched RTL and its resynthesis | both proved, nothing undecided | equiv, rtl |
-| metal only | 0 cells added, removed, moved, resized, grid unchanged | 0, 0, 0 and 0; M8, V8 and M9 as release 1.3's | frozen |
-| nets routed again | at most 1,006 (2% of 50,325) | 63 | frozen |
-| cut line | every line whole and OUTPUT_CRC loaded at every line period the new rule allows | all twelve bench runs pass | bench |
-| clock | latency at most 0.427 ns, power at most 3.50 mW, pin slew at TT at most 54 ps | 0.418 ns, 3.45 mW, 34.0 ps | goals |
-| standard cells at full load | at most 12.60 mW at sign-off, 15.70 mW in the power ratio | 12.52 mW, 15.64 mW | goal, eco-power-ratio |
-| idle | at most 0.85 mW and 12% of full load | 0.831 mW, 5.3% after a lost source | eco-power-ratio |
-| bicubic-only | at most 3.55 mW and 35% of full load | 3.493 mW, 22.3% | eco-power-ratio |
-| static drop at full load | at most 2.2% per rail | 0.89% worst rail | goal ir_drop_pct |
-| SLVT share | at most 28% | 1.90% | eco-slvt-share |
-| die area, pins, ports, abstract | as release 1.3 | 73,883 um2, 162 pins in order and 311 shapes as release 1.3's | frozen, eco-abstract-compare |
-| throughput, output line lag | unchanged for a source that keeps release 1.3's bound | 8 and 2 cycles a pixel, 3.45 line times | goals, eco-gating-lockstep |
+| sign-off | SIGNOFF PASS with --release for both grades on one database | both pass, goals 13 of 13 and 11 of 11, record 19 of 19 and 18 of 18 | signoff |
+| fast grade period | 0.70146 ns in func | 0.70146 ns | goal period_ns |
+| setup, SS, func | at least +20 ps at 701.46 ps, +160 ps at 841.75 ps | +30.0 ps, +170.3 ps | goals |
+| setup, SS, shift | at least +35 ps | +221.0 ps (fast), +361.3 ps (standard) | goals |
+| hold, FF, both modes | at least +10 ps | +13.8 ps | goals |
+| equivalence | netlist equal to rtl/, nothing undecided | proved | equiv, rtl |
+| scan | every functional flop on a chain, shift through all 16 | 9,431 of 9,431, SCAN PASS | scan-shift, check-floorplan-final |
+| mean clock latency at SS | at most 0.427 ns | 0.413 ns | goal |
+| clock power at sign-off, 1.188 GHz | at most 3.69 mW | 3.42 mW | goal |
+| clock pin slew at TT | at most 54 ps | 33.6 ps | goal |
+| hold cells | at most 3,510 | 3,441 | hold-cells |
+| SLVT share | at most 28% | 2.44% | slvt-share |
+| standard cells at full load, 1.188 GHz | at most 13.8 mW at sign-off, 17.2 mW in the power ratio | 12.71 mW, 15.92 mW | goal, power-ratio |
+| idle | at most 12% of full load at each grade, 1.10 mW at 1.188 GHz | 0.878 mW and 5.5% (standard), 1.002 mW and 5.3% (fast) | power-ratio, power-ratio-fast |
+| bicubic-only | at most 35% of full load at each grade, 3.85 mW at 1.188 GHz | 3.698 mW and 23.2% (standard), 4.386 mW and 23.0% (fast) | power-ratio, power-ratio-fast |
+| static drop at full load | at most 2.2% per rail at each grade | 0.89% (standard), 1.07% (fast), 1.18% with the SRAMs at 1.2 times | goals, drop-fast |
+| spare cells | pitch at most 50 um over the logic, at most 2% of cells | 37 islands, every cell within 30.1 um, 1.44% | check-floorplan-final |
+| die, pins, ports, grid | equal to release 1.4's | abstract equal, 162 pins and 311 shapes | abstract-compare |
+| throughput, line lag, port cycles | 8 and 2 cycles a pixel, lag at most 4 line times, every bench run at both periods | 8, 2 and 3.4509 at both grades | goals, bench |
+| utilization | at most 52.5% by the own check | 51.64% at the floorplan | utilization |
 
 ## Releases
 
 doc/releases.rst keeps every release's notes, run excerpts, tables and status.
 
+- Release 2.0, commit ef2a0e8: the fast grade at 1.4256 GHz on a new
+  database signed off at both grades, with release 1.4's repair in the RTL.
 - Release 1.4, commit 17eb861: a metal-only repair of the output store's cut
-  line on release 1.3's routed database.
+  line on release 1.3's routed database. It still builds from its commit: a
+  worktree of 17eb861 rebuilt its final DEF to the recorded md5
+  (8f3b3e16e8972e7a89bd4d5924346809). Its lock check fails on the new lock,
+  which holds the testbench as its patch leaves it.
 - Release 1.3, commit 6d8e490: the tapeout database, with a shorter clock
   tree, 37 spare islands and leakage recovery.
 - Release 1.2, commit cc3ecc2: OUTPUT_CRC and OUTPUT_FRAMES, a functional ECO
@@ -53,29 +67,29 @@ doc/releases.rst keeps every release's notes, run excerpts, tables and status.
 - Release 1.0, commit 0df0925: the first signed-off release, with the
   line-start fix.
 
-In progress: release 2.0, a fast grade at 1.4256 GHz (701.46 ps) on one new
-database that signs off at both 841.75 ps and 701.46 ps.
-
 ## Open
 
-- `fire_one` and `odd_ending`, spare flops used as state, are off the scan
-  chains, so capture would see them as unknown (R4 in doc/design_review.rst).
-  The loss is not measured.
+- The RTL is release 1.4's. No path missed at the fast period, so the fixes
+  of doc/specification.rst (Fast grade) stay in reserve, untried and with
+  estimated areas only.
+- The own utilization check reads the floorplan (51.64%). The final layout,
+  with hold cells, spares and repair, holds 52.60% of the core by the same
+  count, against release 1.3's 52.39%.
+- Sign-off read the fast grade's worst setup (+30.0 ps) 10 ps under the
+  flow's timer, whose leakage recovery stops at +40 ps.
 - The line store rewrites a row's words when a later row's writes reach them,
   which can corrupt a line that is on time. The rule's constants were measured
   at one word offset only.
-- The repair's taps took setup at SS from +70.8 to +66.4 ps in sign-off, and
-  from +99.3 to +61.3 ps through `tick_wait[1]` in the flow's timer.
 - A same-edge fire of both timers (line period 787) and a hold limit from a
   following frame's rows are modelled but in no bench run.
-- The four-state run sees the repair's registers only through a monitor
-  (scripts/repair_registers.sv).
-- Seven mutants survive (27 of 30 and 16 of 20), and six on release 1.4's
-  patched RTL, none of them in the repair (tb/README.rst).
+- Six mutants survive (27 of 30 and 17 of 20), all known, none new in the
+  output store (tb/README.rst).
 - No run breaks the blanking rule, so a frame aborted while the one before is
   open is never exercised.
 - The APB wait for a weight write in flight after an APB reset cannot be
   reached at the ports at 56 lanes.
+- The four-state run checks the control outputs after reset. Release 1.4's
+  extra monitor of the repair's registers was not carried over.
 - The bicubic-only window with weight writes and the idle window from reset
   start with many net bits unknown, so both are low estimates. Glitch power is
   left out.
@@ -83,30 +97,32 @@ database that signs off at both 841.75 ps and 701.46 ps.
 - The views agree within 10 ps on the flow's parasitics only. The LVS netlist
   was not run through LVS at a next level, and no capture-mode constraints or
   test patterns are delivered.
-- The leakage recovery took setup at SS from +107.5 to +70.8 ps.
-- The timing models sit 8.5 ps under the netlist at vin_eol setup at SS.
+- The timing models read reset arcs up to 81.5 ps more than the netlist (the
+  reset pins' bound), and are within 4.1 ps elsewhere.
 - Small placement changes move the clock tree by 20 to 30 ps of latency and
   0.5 mW of clock power, so margins must be checked again on any rebuild.
-- The placer gathers most logic in the centre, and the band below the strips
-  holds little besides the clock entry, port buffers and spares.
 
 ## Building and sign-off
 
 `make ci` is the test command, which CI calls through .ci/run. Beside the flow
 through global placement it runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants), the model's test, and the lockstep with
-release 1.0 and the COMMIT race with their failing twins. The placed netlist's
-equivalence check, the early sign-off checks and the floorplan check with its
-twin follow (step times in runs/ci_time.rst).
+design, bench, coverage, mutants) at the standard period, the testbench again
+at the fast period, the check that the two design files differ only in the
+period, the model's test, and the lockstep with release 1.0 and the COMMIT
+race with their failing twins. The placed netlist's equivalence check, the
+early sign-off checks and the floorplan check with its twin follow.
 
-`make signoff` builds the block to GDS with its hand-off views and runs the
-sign-off command on each configuration in signoff/, one after the other,
-beside the own checks and their failing twins. It ends with a table of the
-steps and fails if one failed or did not run. `make signoff RELEASE=1` adds
-the release bars.
+`make signoff` builds the block to GDS with its hand-off views for both
+grades, then runs three lanes side by side: the sign-off command on
+signoff/blondin_sr.toml (841.75 ps) and then on signoff/blondin_sr_fast.toml
+(701.46 ps), release 1.4's reference abstract with the abstract and views
+read-back at both grades, and the other own checks, each with its failing
+twin. It ends with a table of the steps and fails if one failed or did not
+run. `make signoff RELEASE=1` adds the release bars.
 
 `make synth floorplan place cts route eco final gds views` build the stages
-into build/blondin_sr, and `make views-check` reads the views back
+into build/blondin_sr, closed at the fast grade's constraints, and `make
+views-check` and `make views-check-fast` read each grade's views back
 (doc/integration.rst). `make own-checks` and `make own-checks-bad` run the own
 checks and their twins alone, `make picture` draws doc/layout.png, and
 `make power-breakdown` splits power by unit and kind. build/ is not committed.
