@@ -103,7 +103,7 @@ The table that ends ``make signoff``:
 
 A first clone, made under the build cache rather than beside the project,
 ran the same command from 20:19 and was stopped at 21:19. Sign-off's lock
-check has nothing to compare from there ("there is no ../shared"), so the
+check found no lock to compare from that folder, so the
 standard configuration passed with the lock not applicable (29 passed, goals
 13 of 13, record 19 of 19), which falls short of a release. Its build wrote
 the recorded final DEF byte for byte (sha256 739a6da2...), and every own
