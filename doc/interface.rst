@@ -111,7 +111,8 @@ pixel. For the three flush rows ``HEIGHT`` to ``HEIGHT+2``, row ``HEIGHT-1+k`` s
 - the first pair of line ``2r`` is presented at edge ``n + 4*WIDTH + 256``,
 - the first pair of line ``2r+1`` is presented ``floor(P/2)`` cycles after the first
   pair of line ``2r``, with ``P`` as measured at the start of row ``r+3`` (for flush
-  rows, at the start of row ``HEIGHT-1``),
+  rows, at the start of row ``HEIGHT-1``), or 252 cycles after the edge that samples
+  the first pixel of row ``r+4`` if that is earlier (Late lines below),
 - the pairs of a line follow every 4 cycles, ``WIDTH`` pairs in all,
 - ``vout_sof`` is high with the first pair of line 0 and ``vout_eol`` with the last
   pair of every line,
@@ -124,40 +125,48 @@ block takes 8 cycles per input pixel and 2 per output pixel.
 Late lines
 ~~~~~~~~~~
 
-From release 1.4 an even line never cuts the odd line before it. The times above are
-the nominal ones. Let ``F(r)`` be the nominal edge of the first pair of line ``2r``,
-``P(r)`` the ``P`` that places line ``2r+1``, and ``A(r)`` the edge at which the
-first pair of line ``2r`` is presented. Then:
+The times above are the nominal ones, and under the input rules every line meets
+them. Let ``F(r)`` be the nominal edge of the first pair of line ``2r``, ``P(r)`` the
+``P`` that places line ``2r+1``, ``A(r)`` the edge at which the first pair of line
+``2r`` is presented and ``B(r)`` that of line ``2r+1``. Let ``m(r)`` be the edge that
+samples the first pixel of the next input row after row ``r+3`` that counts for an
+output row (row ``r+4`` within a frame, where the flush rows count too, and otherwise
+a row 3 of a following frame). Then:
 
-- ``A(r) = max(F(r), A(r-1) + floor(P(r-1)/2) + 4*WIDTH + 4)``, where ``r-1`` stands
-  for the last row sent before ``r``, of this frame or an earlier one, and ``WIDTH``
-  is that row's width,
-- the first pair of line ``2r+1`` is presented ``floor(P(r)/2)`` cycles after
-  ``A(r)``.
+- ``A(r) = max(F(r), B(r-1) + 4*WIDTH + 4)``, where ``r-1`` stands for the last row
+  sent before ``r``, of this frame or an earlier one, and ``WIDTH`` is that row's
+  width,
+- ``B(r) = max(A(r) + 4*WIDTH + 4, min(A(r) + floor(P(r)/2), m(r) + 252))``, where
+  the ``m(r)`` term is left out when no such row comes.
 
-The second term is the edge that presents the last pair of line ``2r-1``, at which
-line ``2r`` starts, plus the 8 cycles from a line's start to its first pair. A line is therefore late only when the line
-period before it is shorter than ``floor(P/2) + 4*WIDTH + 4``, and a later line is
-late as well until the line periods leave room again. A source that keeps every line
-period at or above that bound sees ``A(r) = F(r)`` throughout, and the output is the
-same as release 1.3's, cycle for cycle. The two even lines waiting at most go out in
-the order of their rows.
+A line starts eight cycles before its first pair, at the edge that presents the last
+pair of the line before it at the earliest, which gives the ``4*WIDTH + 4`` terms. The
+``m(r) + 252`` term is ``4*WIDTH + 4`` cycles before line ``2r+2``'s nominal first pair,
+so line ``2r+1`` leaves room for it. Under the input rules row ``r+4`` starts at least
+``8*WIDTH + 128`` cycles after row ``r+3``, and the frame after at least five line
+periods after its last row, so ``A(r) = F(r)`` for every row and the last pair of a
+frame leaves before the next frame's first pixel. With constant line periods
+``floor(P/2)`` is the shorter term, and line ``2r+1`` goes out ``floor(P/2)`` after
+line ``2r``.
 
-The block holds a late even line's start for at most two input rows. Let ``G(r)`` be
-the edge that samples the first pixel of the second input row after row ``r+3``
-that counts for an output row (row ``r+5`` within a frame, where the flush rows count
-too, and otherwise a row 3 or 4 of a following frame). Every line of a frame goes out
-whole, with ``WIDTH`` pairs and ``vout_eol``, if ``A(r) <= G(r) + 10`` for each of
-its rows. If ``A(r)`` would be later, lines ``2r`` and ``2r+1`` are never sent, the
-frame loads no OUTPUT_CRC, and the recurrence goes on from the last row sent. A
-stream error or a core reset ends the recurrence, as it ends every line not yet
-started.
+A line is late only for a source that starts a frame less than five line periods
+after the last row of the frame before (but late enough not to set ERR_SOF), whose
+last lines can then still be leaving when the new frame's first line is due. The two
+even lines waiting at most go out in the order of their rows, and a later line is late
+as well until the line periods leave room again. The block holds a late even line's
+start for at most two input rows. Let ``G(r)`` be the edge that samples the first
+pixel of the second input row after row ``r+3`` that counts for an output row (row
+``r+5`` within a frame, and otherwise a row 3 or 4 of a following frame). Every line
+goes out whole, with ``WIDTH`` pairs and ``vout_eol``, if ``A(r) <= G(r) + 10`` for
+each of its rows. If ``A(r)`` would be later, lines ``2r`` and ``2r+1`` are never
+sent, the frame loads no OUTPUT_CRC, and the recurrence goes on from the last row
+sent. A stream error or a core reset ends the recurrence, as it ends every line not
+yet started.
 
-The line store keeps a row's pixels until a later row's writes reach their words. A
-line that is sent carries the pixels that the Arithmetic section gives as long as its
-pairs leave before those writes. The specification (Output store, Late lines) gives
-the condition. A line sent after a later row has rewritten part of its words is
-still sent whole, with the later row's pixels in those pairs.
+The line store keeps a row's pixels until a later row's writes reach their words.
+Under the input rules every line has left before that, so every line carries the
+pixels that the Arithmetic section gives (the specification, Output store, Late
+lines, has the bound).
 
 Registers
 ---------
@@ -275,9 +284,9 @@ CRC gives 0x0376E6E7.
   the frame before it completed.
 - An abort while an output frame is open abandons that frame, whichever input frame
   the abort belongs to. Under the input rules (five line periods from the last row
-  of a frame to the next frame) no other input frame is in flight before the last
-  pair of the frame before it leaves, so this matters only for a source that breaks
-  the blanking rule.
+  of a frame to the next frame) the last pair of a frame leaves before the next
+  frame's first pixel (Video output, Late lines), so this matters only for a source
+  that breaks the blanking rule.
 - A core reset clears both registers to 0 and drops the CRC in progress. An APB reset
   alone changes neither.
 - A frame with a line that is never sent (Video output, Late lines) loads nothing. A

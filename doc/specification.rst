@@ -825,9 +825,7 @@ A line word is written four cycles after the base (or, at full load, the residua
 that completes it, after a registered column, the residual add and clamp, and the
 pixel shuffle. The even and odd lines of row ``r`` go to
 O0 and O1 at the same base address, and consecutive rows step that base by 1280 in a
-ring of 2048 words. The odd line of row ``r`` is still being read while row ``r+1``
-writes its odd line, and at a width of 1920 this step keeps each write 768 words behind
-the read it would overwrite. A write goes to both SRAMs in the cycle after its word is
+ring of 2048 words. A write goes to both SRAMs in the cycle after its word is
 complete, ahead of any read.
 
 A row's writes start only after the previous row's last column is written, because
@@ -836,8 +834,8 @@ next row has started.
 
 Line ``2r`` starts eight cycles before its first pair, with a timer loaded at the
 ``row_start`` of input row ``r+3``. Below a width of 32 the line starts after the next
-row start, so two timers take rows in turn. Line ``2r+1`` starts ``floor(P/2)`` later.
-From the line start a prefetch buffer of four words reads ahead at up to one word a
+row start, so two timers take rows in turn. Line ``2r+1`` starts ``floor(P/2)`` later,
+or at its deadline (Late lines below) if that is earlier. From the line start a prefetch buffer of four words reads ahead at up to one word a
 cycle, and a pair leaves every four cycles. The output flops are loaded at edge
 ``n + 4*W + 256`` of row ``r+3`` and every fourth edge after it, which is the timing of
 the interface document.
@@ -845,22 +843,36 @@ the interface document.
 Late lines
 ^^^^^^^^^^
 
-From release 1.4 an even timer that is due while the odd line before it waits for
-its start, or is leaving short of its last pair, holds its start (interface
-document, Video output, Late lines). The timer stays armed at zero until the edge
-that presents the odd line's last pair and then fires, so the even line's first pair
-follows eight cycles later. With both timers holding a start, the timer that takes
-the next row holds the older one and fires first.
+The row start that arms row ``r+1`` gives line ``2r+1`` a deadline: the line starts at
+the latest 242 cycles after it, so that its first pair is presented ``4*W + 4`` cycles
+before line ``2r+2``'s nominal first pair, and line ``2r+2`` can start on time at the
+edge that presents line ``2r+1``'s last pair (interface document, Video output, Late
+lines). The deadline is set a cycle after the row start, to the 240 cycles then left,
+on each row armed before it whose odd line has not started and has no deadline yet:
+the odd timer's row, or the row of the even timer that the row start did not take. An
+even timer that fires hands its deadline to the odd timer, and a deadline counts down
+to zero and stays there. The odd start is decided a cycle ahead into ``odd_go``, from
+the odd timer's wait or its deadline reaching zero, and only when no even line is
+leaving short of its last pair, so an odd line never cuts the even line before it.
 
-The fire is decided a cycle ahead, into ``odd_load`` (a timer fires) and
-``fire_one`` (timer 1 fires), so the line start sees registers and not the timers'
-compares. The sender tells the decision a cycle ahead that its line presents the
-last pair now or next cycle (``odd_ending``), because the last-pair compare is too
-deep to reach the timers in the same cycle.
+An even timer that is due while the odd line before it waits for its start, or is
+leaving short of its last pair, holds its start. The timer stays armed at zero until
+the edge that presents the odd line's last pair and then fires, so the even line's
+first pair follows eight cycles later. With both timers holding a start, the timer that
+takes the next row holds the older one and fires first. The even fire is decided a
+cycle ahead, into ``odd_load`` (a timer fires) and ``fire_one`` (timer 1 fires), so the
+line start sees registers and not the timers' compares. The sender tells both
+decisions a cycle ahead that its line presents the last pair now or next cycle
+(``odd_ending``), because the last-pair compare is too deep to reach the timers in the
+same cycle.
 
 A held timer that its next row re-arms gives up the held start, and that row's two
 lines are never sent. This happens when a start is held past the second row start
-after the one that armed it.
+after the one that armed it. Under the input rules no start is held: within a frame
+row ``r+4`` starts at least ``8*W + 128`` cycles after row ``r+3``, so line ``2r+1``
+can always meet its deadline after line ``2r`` ends, and a frame's last pair leaves
+at most ``4*P + floor(P/2) + 124`` cycles after its last row starts, before the next
+frame may start five line periods after it (``P`` is at least 320).
 
 The line store keeps a row's words until a later row's writes reach them. Output row
 ``k`` since the core reset puts both lines at word ``1280*k mod 2048``, ``2*W/3``
@@ -875,16 +887,15 @@ up to 384   ``r+8``
 above 1152  ``r+1`` (its word 768 on word 0)
 =========== ====================================
 
-Each word is read once, for the first pair that uses it, pair ``floor(3i/2)`` for
-word ``i``. Word ``i`` of row ``r`` keeps its pixels if that pair is presented before
-edge ``S(r+j+3) + 8*floor((3k+2)/2) + 118`` (112 in bicubic-only mode), where ``S`` is
-the edge that samples the first pixel of an input row and ``k`` is the word of row
-``r+j`` at that address. The two constants were measured at ``k = 0`` and ``j = 2`` on
-960-wide frames (runs/eco_cut_line.rst). Reads take 6 edges a word and writes 12, so
-only the first words that two rows share can be caught. This holds for lines that are
-on time as well: at a width of 960, line 3 placed half of a 17,148-cycle period after
-line 2, with the rows after it at the shortest period, loses two pairs to row 3. No
-start is held in that case, so release 1.3 gives the same output.
+Word ``k`` of row ``r+j`` is written about ``8*floor((3k+2)/2) + 118`` edges after
+input row ``r+j+3`` starts (112 in bicubic-only mode; runs/eco_cut_line.rst measured
+the constants). Row ``r``'s lines have left by ``B(r) + 4*W``, at most ``S(r+4) + 252 +
+4*W``, where ``S`` is the edge that samples the first pixel of an input row. For
+``j = 1`` the first shared word is 768, written after ``S(r+4) + 9,334``, and ``4*W``
+is at most 7,680. For ``j >= 2``, ``S(r+j+3)`` is at least ``8*W + 128`` after
+``S(r+4)``, which is later than ``S(r+4) + 252 + 4*W`` from ``W = 32``, and below a
+width of 385 no row before ``r+8`` shares a word. So under the input rules every line
+is read before any later row's write reaches its words.
 
 After an abort no line starts, and a line whose first pair has not gone out is
 dropped. A line in progress runs to its end, and its pixels from the first word that
@@ -911,6 +922,6 @@ Verification of the video path
 A video-only bench in bicubic-only mode matched every output pair and its edge at
 widths 24, 30, 48, 96 and 1920, with line periods at and above the minimum, and found
 the video gate closed and no SRAM enabled afterwards. The top-level testbench passes
-all eleven runs that it then had on this RTL. Not checked yet: a residual later than 31 cycles,
-line periods that change from row to row by more than half (the line timers assume
-``floor(P/2)`` is shorter than the next line period), and the netlist.
+all eleven runs that it then had on this RTL. That bench did not try a residual later
+than 31 cycles, line periods that change from row to row by more than half, or the
+netlist. The top-level testbench now covers the changing line periods (late_lines).

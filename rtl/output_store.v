@@ -25,9 +25,11 @@ module output_store (
 );
 
     // Consecutive rows put their lines 1280 words apart in a ring of 2048.
-    // The odd line of row r is still leaving while row r+1 writes its odd
-    // line, and this spacing keeps every such write behind the read of the
-    // word it replaces, up to a width of 1920.
+    // The odd line of row r starts at the latest 242 cycles after the row
+    // start that arms row r+1 (LINE TIMERS), and row r+1 reaches the words
+    // of row r, at word 768, some 9,200 cycles after that row start, so
+    // every such write comes after the read of the word it replaces, up to
+    // a width of 1920.
     localparam [10:0] LINE_STRIDE = 11'd1280;
     localparam [3:0]  LEAD        = 4'd8;      // cycles from line start to first pair
     localparam [13:0] EVEN_DELAY  = 14'd245;   // plus 4*WIDTH, row start to line start
@@ -310,8 +312,9 @@ module output_store (
     // LINE TIMERS
     // Line 2r starts LEAD cycles before its first pair, 4*WIDTH + 245 cycles
     // after the row start of input row r+3, and line 2r+1 half a line period
-    // after line 2r. Below a width of 32 line 2r can start after the next
-    // row start, so two even timers take rows in turn.
+    // after line 2r, or earlier by its deadline (DEADLINES below). Below a
+    // width of 32 line 2r can start after the next row start, so two even
+    // timers take rows in turn.
     //
     // HELD STARTS
     // A timer whose wait has run out is due (even_raw). It fires only when
@@ -322,7 +325,8 @@ module output_store (
     // one, the timer that takes the next row (even_select), fires first.
     // The fire is decided a cycle ahead (START DECISION below): odd_load
     // says that a timer fires and fire_one that it is timer 1, so that no
-    // gating stands between the counters and the line start.
+    // gating stands between the counters and the line start. The odd line's
+    // start is decided a cycle ahead too (odd_go).
     reg        even_select;
     reg [1:0]  even_armed;
     reg [13:0] even_wait  [0:1];
@@ -332,6 +336,7 @@ module output_store (
     reg [1:0]  even_first;
     reg        odd_armed;
     reg [15:0] odd_wait;
+    reg        odd_go;                        // the odd line starts, decided a cycle early
     reg [10:0] odd_width;
     reg [10:0] odd_base;
     reg        odd_load;                      // an even timer fires, decided a cycle early
@@ -343,7 +348,7 @@ module output_store (
     wire [1:0] even_due  = {fire_one, odd_load & ~fire_one};   // the timer that fires
     wire       even_fire = |even_due;
     wire       fired     = even_due[1];
-    wire       odd_fire  = odd_armed & (odd_wait == 16'd0);
+    wire       odd_fire  = odd_go;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -365,7 +370,7 @@ module output_store (
         end
     end
 
-    // A held timer stays at zero.
+    // A held timer stays at zero, the odd one too.
     always @(posedge clk) begin
         if (out_row)
             even_wait[even_select] <= {1'b0, act_width, 2'b00} + EVEN_DELAY;
@@ -375,9 +380,71 @@ module output_store (
             even_wait[1] <= even_wait[1] - 14'd1;
         if (even_fire)
             odd_wait <= even_gap[fired] - 16'd1;
-        else if (odd_armed & ~odd_fire)
+        else if (odd_armed & ~odd_fire & (odd_wait != 16'd0))
             odd_wait <= odd_wait - 16'd1;
     end
+
+    // DEADLINES
+    // Line 2r+2 is due 4*WIDTH + 256 cycles after the row start of input row
+    // r+4, and its line starts when line 2r+1's last pair goes out. So the
+    // row start that arms row r+1 gives line 2r+1 a deadline: it starts at
+    // the latest 242 cycles after that row start, its first pair 4*WIDTH + 4
+    // cycles before line 2r+2's. The deadline is set a cycle after the row
+    // start (row_armed_q) to the 240 cycles then left, on every row armed
+    // before it whose odd line has not started and has no deadline yet: the
+    // odd timer's row, or the row of the even timer that the row start did
+    // not take (even_select, which has turned by then). An even timer that
+    // fires hands its deadline to the odd timer. A deadline counts down to
+    // zero and stays there. At constant line periods the half period runs
+    // out first, since it is at least 4*WIDTH + 64 cycles shorter than a
+    // line period, and nothing changes.
+    localparam [7:0] DEADLINE = 8'd240;
+
+    reg        row_armed_q;
+    reg [1:0]  limit_on;
+    reg [7:0]  limit [0:1];
+    reg        odd_limit_on;
+    reg [7:0]  odd_limit;
+
+    wire [1:0] catch = {row_armed_q & even_select, row_armed_q & ~even_select};
+
+    always @(posedge clk) begin
+        if (rst | frame_abort) begin
+            row_armed_q  <= 1'b0;
+            limit_on     <= 2'b00;
+            odd_limit_on <= 1'b0;
+        end else begin
+            row_armed_q <= out_row;
+            if (even_fire) begin
+                odd_limit_on <= limit_on[fired] | catch[fired];
+                odd_limit    <= limit_on[fired] ? (limit[fired] - {7'd0, limit[fired] != 8'd0}) : DEADLINE;
+            end else if (odd_fire) begin
+                odd_limit_on <= 1'b0;
+            end else if (row_armed_q & odd_armed & ~odd_limit_on) begin
+                odd_limit_on <= 1'b1;
+                odd_limit    <= DEADLINE;
+            end else if (odd_limit != 8'd0) begin
+                odd_limit <= odd_limit - 8'd1;
+            end
+        end
+    end
+
+    generate
+        for (entry = 0; entry < 2; entry = entry + 1) begin : g_limit
+            always @(posedge clk) begin
+                if (rst | frame_abort) begin
+                    limit_on[entry] <= 1'b0;
+                end else if ((out_row & (even_select == entry)) | even_due[entry]) begin
+                    limit_on[entry] <= 1'b0;
+                end else if (catch[entry] & even_armed[entry] & ~limit_on[entry]) begin
+                    limit_on[entry] <= 1'b1;
+                    limit[entry]    <= DEADLINE;
+                end else if (limit[entry] != 8'd0) begin
+                    limit[entry] <= limit[entry] - 8'd1;
+                end
+            end
+        end
+    endgenerate
 
     // An entry's gate opens on row_start in its turn. out_row is too deep
     // for the enable, so the registers keep it as their own condition.
@@ -404,12 +471,18 @@ module output_store (
     endgenerate
 
     // ODD TIMER ONE CYCLE AHEAD
-    // odd_fire compares a 16 bit counter, too deep for a gate enable, so it
-    // is formed a cycle early from the timer's next state. It fires next
-    // cycle when it counts down from 1, or when odd_wait is reloaded from an
-    // even_gap of 1.
-    wire odd_next_due = even_fire ? (even_gap[fired] == 16'd1) :
-                                    (odd_armed & (odd_wait == 16'd1));
+    // The odd start is formed a cycle early from the timer's next state, as
+    // a register (odd_go). The timer is due next cycle when its wait or its
+    // deadline reaches zero then: counting down from 1 or held at 0, or
+    // reloaded at an even fire from an even_gap of 1 or a deadline at 1 or
+    // 0. It fires only when no even line is leaving short of its last pair
+    // next cycle (even_busy_next, from odd_ending, which says that the
+    // sender's line sends its last pair now or next cycle), so that it never
+    // cuts the even line before it.
+    wire odd_wait_due = even_fire ? (even_gap[fired] == 16'd1) :
+                                    (odd_wait[15:1] == 15'd0);
+    wire odd_limit_due = even_fire ? (limit_on[fired] & (limit[fired][7:1] == 7'd0)) :
+                                     (odd_limit_on & (odd_limit[7:1] == 7'd0));
 
     wire clk_odd;
 
@@ -477,10 +550,21 @@ module output_store (
     wire live_next  = ~rst & ~frame_abort;
     wire even_next  = live_next & start_free & (|due_next);
 
+    wire even_busy_next = even_fire | (send_active & ~send_sram & ~odd_ending);
+    wire odd_next       = live_next & (even_fire | (odd_armed & ~odd_fire)) &
+                          (odd_wait_due | odd_limit_due) & ~even_busy_next;
+
     always @(posedge clk) begin
         odd_load  <= even_next;
-        send_load <= even_next | (live_next & odd_next_due);
+        send_load <= even_next | odd_next;
         fire_one  <= live_next & start_free & due_next[1] & (~due_next[0] | even_select);
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            odd_go <= 1'b0;
+        else
+            odd_go <= odd_next;
     end
 
     wire read_want = send_active & (fetch_pixels < {send_width, 1'b0}) & (level < 3'd4);

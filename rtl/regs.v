@@ -249,23 +249,22 @@ module regs #(
     end
 
     // ANSWER
+    // The bridge takes these fields in pclk once it has seen ack, and ack can
+    // still be seen there after a core reset has cleared it here. The bank
+    // therefore has no reset and loads only outside reset, so that it holds
+    // its answer until the bridge has seen ack fall.
     wire clk_answer;
 
     clock_gate u_gate_answer (
         .clk_in      (clk),
-        .enable      (execute_step | rst),
+        .enable      (execute_step & ~rst),
         .test_enable (scan_en),
         .clk_out     (clk_answer)
     );
 
     always @(posedge clk_answer) begin
-        if (rst) begin
-            ack_slverr <= 1'b0;
-            ack_rdata  <= 32'd0;
-        end else begin
-            ack_slverr <= refused & ~sel_output;
-            ack_rdata  <= ((cmd_write | refused) ? 32'd0 : read_word) | (cmd_write ? 32'd0 : output_word);
-        end
+        ack_slverr <= refused & ~sel_output;
+        ack_rdata  <= ((cmd_write | refused) ? 32'd0 : read_word) | (cmd_write ? 32'd0 : output_word);
     end
 
     assign wt_sram = cmd_addr[10];
