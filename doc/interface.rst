@@ -57,6 +57,7 @@ with ``vin_valid``.
   the ``vin_eol`` pixel of the line before, which leaves 16 pixel times of blanking.
 - The first pixel of a frame comes at least five line periods after the first pixel
   of the last line of the frame before, which leaves four lines of blanking.
+- Every line period is at most 131,071 cycles.
 
 The line period ``P`` is the number of cycles from the first pixel of one line to the
 first pixel of the next. It is measured at the start of every line from row 1 on, is
@@ -76,12 +77,15 @@ ignored until the next ``vin_sof``.
 bit        cause
 ========== ==================================================================
 ERR_SOF    ``vin_sof`` while a frame is in flight. The new pixel starts a new
-           frame at once.
+           frame at once. It is not judged by the pace or blanking rules of
+           the frame that it abandons.
 ERR_LOST   no pixel for ``2P`` cycles after the ``vin_eol`` pixel of a line,
-           while the frame still expects rows
+           while the frame still expects rows (a first pixel at ``2P`` is in
+           time)
 ERR_PACE   within a line, no pixel 8 cycles after the previous one, a pixel
            fewer than 8 cycles after it, ``vin_eol`` on another column than
-           ``WIDTH-1``, or column ``WIDTH-1`` without ``vin_eol``
+           ``WIDTH-1`` or column ``WIDTH-1`` without ``vin_eol``, or
+           ``vin_sof`` with ``vin_eol``, which starts no frame
 ERR_BLANK  a line's first pixel fewer than 136 cycles after the ``vin_eol``
            pixel of the line before
 ========== ==================================================================
@@ -174,6 +178,7 @@ Registers
 APB accesses take wait states while the request crosses into ``clk`` and back, at
 most 12 ``pclk`` cycles for a register. The weight window's last word of a staging
 row waits for its SRAM write (see below). Writes honour ``apb_pstrb`` by byte.
+Bits outside the fields read 0 and are ignored by writes and by the FRAME_SIZE check.
 
 ====== ============= ====== ================ ===========================================
 offset name          access reset            fields
@@ -207,6 +212,9 @@ offset name          access reset            fields
 weight bank, then sets COMMIT. At the next frame start the shadow values become
 active, ACTIVE_BANK flips and COMMIT clears. Reads of a shadow register return the
 shadow value. Biases are signed 16-bit, slopes signed 8-bit (Q1.7), shifts 0 to 15.
+
+OUTPUT_BUSY is 1 from the row start that arms an output line until that line's last
+pair has left, and while a row is written into the output store.
 
 IRQ_ENABLE, STATUS and CONTROL act at once. ``irq`` is high while any STATUS bit is
 set with its IRQ_ENABLE bit. It follows that level within 3 ``pclk`` cycles plus 3
@@ -367,8 +375,9 @@ Resets
 
 A core reset (``rst_n``) alone:
 
-- returns every clk-side register to its reset value. STATUS reads 0x01 (CORE_RESET),
-  so ``irq`` rises once the APB side sees it. The mode is bicubic-only, the active
+- returns every clk-side register to its reset value. STATUS reads 0x01 (CORE_RESET).
+  ``irq`` is 0 while the core is in reset and rises within 3 ``pclk`` cycles plus 4
+  ``clk`` cycles after ``rst_n`` rises. The mode is bicubic-only, the active
   bank is 0, COMMIT is clear and the staging word is zero. The weight SRAMs keep their
   contents.
 - drops any frame in flight. An output line in progress stops at once without
@@ -391,6 +400,9 @@ An APB reset (``presetn``) alone:
   reset the APB side holds the next access (``apb_pready`` low) until that write is
   done, then serves it normally. An access whose setup phase begins in the first
   ``pclk`` cycle after ``presetn`` rises is served normally after those wait states.
+
+Where both resets overlap, an access whose setup phase begins while ``rst_n`` is low
+may end with PSLVERR or be served after the core leaves reset.
 
 Requests that meet
 ------------------
