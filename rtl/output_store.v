@@ -411,7 +411,6 @@ module output_store (
     always @(posedge clk) begin
         if (rst | frame_abort) begin
             row_armed_q  <= 1'b0;
-            limit_on     <= 2'b00;
             odd_limit_on <= 1'b0;
         end else begin
             row_armed_q <= out_row;
@@ -429,22 +428,22 @@ module output_store (
         end
     end
 
-    generate
-        for (entry = 0; entry < 2; entry = entry + 1) begin : g_limit
-            always @(posedge clk) begin
-                if (rst | frame_abort) begin
-                    limit_on[entry] <= 1'b0;
-                end else if ((out_row & (even_select == entry)) | even_due[entry]) begin
-                    limit_on[entry] <= 1'b0;
-                end else if (catch[entry] & even_armed[entry] & ~limit_on[entry]) begin
-                    limit_on[entry] <= 1'b1;
-                    limit[entry]    <= DEADLINE;
-                end else if (limit[entry] != 8'd0) begin
-                    limit[entry] <= limit[entry] - 8'd1;
-                end
+    integer slot;
+
+    always @(posedge clk) begin
+        for (slot = 0; slot < 2; slot = slot + 1) begin
+            if (rst | frame_abort) begin
+                limit_on[slot] <= 1'b0;
+            end else if ((out_row & (even_select == slot)) | even_due[slot]) begin
+                limit_on[slot] <= 1'b0;
+            end else if (catch[slot] & even_armed[slot] & ~limit_on[slot]) begin
+                limit_on[slot] <= 1'b1;
+                limit[slot]    <= DEADLINE;
+            end else if (limit[slot] != 8'd0) begin
+                limit[slot] <= limit[slot] - 8'd1;
             end
         end
-    endgenerate
+    end
 
     // An entry's gate opens on row_start in its turn. out_row is too deep
     // for the enable, so the registers keep it as their own condition.
