@@ -112,7 +112,7 @@
 `LOCKSTEP_REGISTER(u_regs.cmd_wdata,                                  u_regs.cmd_wdata)
 `LOCKSTEP_REGISTER(u_regs.cmd_addr,                                   u_regs.cmd_addr)
 `LOCKSTEP_REGISTER(u_regs.cmd_strb,                                   u_regs.cmd_strb)
-if (!crc_access) begin `LOCKSTEP_REGISTER(u_regs.ack_rdata,                                  u_regs.ack_rdata) end
+if (!crc_access && u_regs.ack) begin `LOCKSTEP_REGISTER(u_regs.ack_rdata,                       u_regs.ack_rdata) end
 `LOCKSTEP_REGISTER(u_regs.shadow_width,                               u_regs.shadow_width)
 `LOCKSTEP_REGISTER(u_regs.shadow_height,                              u_regs.shadow_height)
 `LOCKSTEP_REGISTER(u_regs.act_width,                                  u_regs.act_width)
