@@ -69,11 +69,11 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=stream_errors",
-      "+test=lost_source",
+      "+test=lost_source,late_lines",
       "+test=short_rows",
       "+test=small_frames",
       "+test=shallow_shift",
-      "+test=regs"
+      "+test=regs,reset_read"
     ]
   },
   "spec": "doc/specification.rst",

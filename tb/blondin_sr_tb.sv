@@ -180,6 +180,7 @@ module blondin_sr_tb;
     longint count;                           // edge of the input row that places the row
     longint nominal;                         // F(r)
     longint even;                            // A(r)
+    longint deadline = -1;                   // m(r) + 252, once row m(r) is known
     int counted;                             // rows counted after count, for G(r)
     out_line lines [2];
   endclass
@@ -385,19 +386,48 @@ module blondin_sr_tb;
         lines.delete(i);
   endtask
 
-  // A(r) from the last row sent before it
+  // A(r) from B of the last row sent before it
   function automatic longint earliest_start(row_plan previous, row_plan plan);
     longint start;
     start = plan.nominal;
-    if (previous != null && previous.even + previous.period / 2 + 4 * previous.width + 4 > start)
-      start = previous.even + previous.period / 2 + 4 * previous.width + 4;
+    if (previous != null && previous.lines[1].start + 4 * previous.width + 4 > start)
+      start = previous.lines[1].start + 4 * previous.width + 4;
     return start;
   endfunction
+
+  // B(r) from A(r)
+  function automatic longint odd_start(row_plan plan, longint start);
+    longint odd;
+    odd = start + plan.period / 2;
+    if (plan.deadline >= 0 && plan.deadline < odd)
+      odd = plan.deadline;
+    if (odd < start + 4 * plan.width + 4)
+      odd = start + 4 * plan.width + 4;
+    return odd;
+  endfunction
+
+  // The row start at m gives every row scheduled before it a deadline, once
+  task automatic set_deadline(row_plan plan, longint m);
+    longint odd;
+    if (plan == null || plan.deadline >= 0)
+      return;
+    plan.deadline = m + 252;
+    odd = odd_start(plan, plan.even);
+    if (odd == plan.lines[1].start)
+      return;
+    if (plan.lines[1].first_pair >= 0)
+      fail($sformatf("bench: output line %0d moved after it started", plan.lines[1].index));
+    $display("output line %0d moved by the deadline from edge %0d to edge %0d", plan.lines[1].index,
+             plan.lines[1].start, odd);
+    remove_line(plan.lines[1]);
+    plan.lines[1].start = odd;
+    place_line(plan.lines[1]);
+  endtask
 
   task automatic set_start(row_plan plan, longint start);
     plan.even = start;
     plan.lines[0].start = start;
-    plan.lines[1].start = start + plan.period / 2;
+    plan.lines[1].start = odd_start(plan, start);
     if (start > plan.nominal) begin
       plan.frame.late[plan.row] = int'(start - plan.nominal);
       $display("output row %0d of the %0dx%0d frame due at edge %0d, held to edge %0d (%0d late)",
@@ -409,6 +439,9 @@ module blondin_sr_tb;
 
   task automatic schedule_row(int output_row, longint source_start, int period);
     row_plan plan;
+    set_deadline(last_sent, source_start);
+    foreach (rows_held[i])
+      set_deadline(rows_held[i], source_start);
     plan = new();
     plan.frame = current;
     plan.row = output_row;
@@ -831,8 +864,11 @@ module blondin_sr_tb;
           if (line.zero_from >= 0 && x >= line.zero_from)
             expect_data = 0;
         end
-        if (x == 0)
+        if (x == 0) begin
           line.first_pair = e;
+          if (line.index % 2 == 1)
+            line.frame.odd_first[line.index / 2] = e;
+        end
         if (x == w - 1) begin
           line.last_pair = e;
           last_line_end = e;
@@ -2514,8 +2550,9 @@ module blondin_sr_tb;
       clear_status();
 
       // Row 4 one cycle short of a lost source, then a shorter period from
-      // row 5. Line 4 is held by 983 - P edges below the bound of 983, every
-      // line goes out whole, and every frame loads.
+      // row 5. Line 3 meets its deadline, S(5) + 252, wherever that comes
+      // before half the long period after line 2, so line 4 is on time,
+      // every line goes out whole, and every frame loads.
       long_period = 8 * 47 + 2 * period - 1;
       late_row_frame(period, long_period, long_period / 2 + 4 * 48 + 4);
       late_row_frame(period, long_period, long_period / 2 + 4 * 48 + 3);
@@ -2533,7 +2570,7 @@ module blondin_sr_tb;
       pixel_t pixels [$];
       longint starts [$];
       int frames;
-      int late;
+      int offset;
       f = noise_frame(48, 8);
       starts.push_back(soon(200));
       for (int r = 1; r < 8; r++)
@@ -2542,14 +2579,15 @@ module blondin_sr_tb;
       frames = output_frames;
       send_pixels(f, pixels);
       wait_quiet();
-      late = long_period / 2 + 4 * 48 + 4 - short_period;
-      if (late < 0)
-        late = 0;
-      $display("48x8 frame with a period of %0d after %0d: line 4 %0d late, OUTPUT_FRAMES %0d to %0d", short_period,
-               long_period, f.late.exists(2) ? f.late[2] : 0, frames, output_frames);
-      if ((f.late.exists(2) ? f.late[2] : 0) != late)
-        fail($sformatf("bench: line 4 after a period of %0d is held %0d edges, the test expects %0d", short_period,
-                       f.late.exists(2) ? f.late[2] : 0, late));
+      offset = short_period + 252 - 4 * 48 - 256;
+      if (offset > long_period / 2)
+        offset = long_period / 2;
+      $display("48x8 frame with a period of %0d after %0d: line 3 at F(1) + %0d, line 4 %0d late, OUTPUT_FRAMES %0d to %0d",
+               short_period, long_period, f.odd_first.exists(1) ? f.odd_first[1] - starts[4] - 4 * 48 - 256 : -1,
+               f.late.exists(2) ? f.late[2] : 0, frames, output_frames);
+      check_odd(f, starts, 1, offset);
+      if (f.late.size() != 0)
+        fail($sformatf("bench: a row of the frame with a period of %0d after %0d is held", short_period, long_period));
       if (f.rows_dropped != 0 || output_frames != 16'(frames + 1))
         fail($sformatf("bench: the frame with a period of %0d after %0d loads %0d times, the test expects 1",
                        short_period, long_period, 16'(output_frames - frames)));
@@ -2560,7 +2598,7 @@ module blondin_sr_tb;
 
     // SHORT ROWS AND HELD STARTS
     // A 960x8 frame at the shortest period but for row 4, and the pairs of
-    // line 3 that must carry row 3's pixels
+    // line 3 that carry a later row's pixels (none since the deadlines)
     static task wide_frame(bit full, int long_period, int rewritten);
       sr_params p;
       sr_frame f;
@@ -2615,24 +2653,54 @@ module blondin_sr_tb;
       end
     endtask
 
-    // Waits for the edge, which must fall while line 2*row is held and line
-    // 2*row-1 is leaving
-    static task wait_held(sr_frame f, longint starts [$], int row, int offset);
+    // HELD STARTS ACROSS FRAMES
+    // Within a frame that keeps the input rules no start is held. A 48x13
+    // frame at a period of 600 that starts 4P + delta after the last row of a
+    // 960x4 frame at 7,808 (no ERR_SOF) finds that frame's line 7 still
+    // leaving, so its row 0 is held by 1,788 - delta edges and each later row
+    // by 208 fewer. The held frame is bicubic-only, because the weight bank
+    // cannot be loaded in the time the frame before is in flight.
+    static task held_pair(int delta, output sr_frame a, output sr_frame b, output longint starts [$],
+                          ref pixel_t pixels [$]);
+      sr_params p;
+      longint first;
+      longint last_row;
+      p = random_params(1, 960, 4);
+      prepare(p);
+      a = noise_frame(960, 4);
+      first = soon(200);
+      send_frame(a, first, min_period(960), last_row);
+      wait_frame_start(first);
+      p = random_params(0, 48, 13);
+      prepare(p, 0);
+      b = noise_frame(48, 13);
+      starts.delete();
+      starts.push_back(last_row + 4 * longint'(min_period(960)) + delta);
+      for (int r = 1; r < 13; r++)
+        starts.push_back(starts[r - 1] + 600);
+      pixels.delete();
+      frame_pixels_at(b, starts, pixels);
+    endtask
+
+    // Waits for the edge, which must fall while line 0 of frame b is held and
+    // the last line of frame a is leaving
+    static task wait_held(sr_frame a, sr_frame b, longint starts [$], int offset);
       longint nominal;
       bit held;
-      nominal = starts[row + 3] + 4 * f.width + 256;
+      nominal = starts[3] + 4 * b.width + 256;
       wait_edge(nominal + offset);
       held = 0;
       foreach (lines[i])
-        if (lines[i].frame == f && lines[i].index == 2 * row && lines[i].start > clk_edge + RESET_STOP &&
-            i > 0 && lines[0].index == 2 * row - 1 && lines[0].start <= clk_edge)
+        if (lines[i].frame == b && lines[i].index == 0 && lines[i].start > clk_edge + RESET_STOP && i > 0 &&
+            lines[0].frame == a && lines[0].index == 2 * a.height - 1 && lines[0].start <= clk_edge)
           held = 1;
       if (!held)
-        fail($sformatf("bench: line %0d is not held at edge %0d", 2 * row, clk_edge));
+        fail($sformatf("bench: line 0 of the 48x13 frame is not held at edge %0d", clk_edge));
     endtask
 
     static task test_short_rows();
       sr_params p;
+      sr_frame a;
       sr_frame f;
       sr_frame g;
       pixel_t pixels [$];
@@ -2644,20 +2712,22 @@ module blondin_sr_tb;
       int short_rows [$];
       int limit_rows [$];
       int beyond_rows [$];
-      int late_short [$];
+      int on_time [$];
+      int late_held [$];
       int late_limit [$];
       int late_beyond [$];
       int frames;
       clear_status();
 
-      // Row 4 at 2300 after 1000, then eight rows at 600. Rows 2 and 3 are
-      // held longer than a line period, so two even starts wait at once.
+      // Row 4 at 2300 after 1000, then eight rows at 600. Line 3 meets its
+      // deadline at S(5) + 252, F(1) + 404, so no row is held.
       short_rows = '{600, 600, 1000, 2300, 600, 600, 600, 600, 600, 600, 600, 600};
-      late_short = '{0, 0, 746, 642, 538, 434, 330, 226, 122, 18, 0, 0, 0};
       limit_rows = '{600, 600, 600, 1575, 2333, 600, 600, 600, 600, 600, 600, 600};
-      late_limit = '{0, 0, 0, 762, 658, 554, 450, 346, 242, 138, 34, 0, 0};
       beyond_rows = '{600, 600, 600, 1575, 2334, 600, 600, 600, 600, 600, 600, 600};
-      late_beyond = '{0, 0, 0, 0, 163, 59, 0, 0, 0, 0, 0, 0, 0};
+      on_time = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      late_held = '{746, 538, 330, 122, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      late_limit = '{762, 554, 346, 138, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      late_beyond = '{0, 163, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
       p = random_params(1, 48, 13);
       prepare(p);
 
@@ -2666,7 +2736,10 @@ module blondin_sr_tb;
       frames = output_frames;
       send_pixels(f, pixels);
       wait_quiet();
-      check_late(f, late_short, "short row");
+      check_late(f, on_time, "short row");
+      check_odd(f, starts, 0, 500);
+      check_odd(f, starts, 1, 404);
+      check_odd(f, starts, 2, 300);
       if (f.rows_dropped != 0 || output_frames != 16'(frames + 1))
         fail("bench: the frame of short rows did not load");
       check_output_crc();
@@ -2677,57 +2750,66 @@ module blondin_sr_tb;
       periods_frame(f, '{600, 600, 600, 600, 600, 600, 600, 600, 600, 600, 600, 600}, starts, pixels);
       send_pixels(f, pixels);
       wait_quiet();
-      check_late(f, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, "steady");
+      check_late(f, on_time, "steady");
       check_output_crc();
       expect_status(FRAME_START);
       clear_status();
 
-      // Early vin_sof while line 4 is held and line 3 is leaving
-      f = noise_frame(48, 13);
-      g = noise_frame(48, 13);
-      pixels.delete();
-      periods_frame(f, short_rows, starts, pixels);
-      cut = starts[5] + 4 * 48 + 256 + 680;
-      cut_from(pixels, cut);
+      // A frame 4P + 1,042 after a 960x4 frame: rows 0 and 1 are held at once
       frames = output_frames;
+      held_pair(1042, a, f, starts, pixels);
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_held, "held");
+      if (f.rows_dropped != 0 || output_frames != 16'(frames + 2))
+        fail("bench: the held frame or the frame before it did not load");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // Early vin_sof while line 0 is held and the 960x4 frame's line 7 is
+      // leaving. The abort abandons both output frames, and only the new frame
+      // loads.
+      frames = output_frames;
+      held_pair(1042, a, f, starts, pixels);
+      g = noise_frame(48, 13);
+      cut = starts[3] + 4 * 48 + 256 + 680;
+      cut_from(pixels, cut);
       send_pixels(f, pixels);
       pixels.delete();
       build_rows(g, cut, 600, 0, 13, pixels);
       send_pixels(g, pixels);
-      wait_held(f, starts, 2, 650);
+      wait_held(a, f, starts, 650);
       wait_quiet();
-      if (output_frames != 16'(frames + 1) || f.late.exists(2) == 0)
+      if (output_frames != 16'(frames + 1) || f.late.exists(0) == 0)
         fail("bench: after the abort of a held line only the new frame may load");
       check_output_crc();
       expect_status(ERR_SOF | FRAME_START);
       clear_status();
 
-      // APB reset alone while line 4 is held, which the video path must not notice
-      f = noise_frame(48, 13);
-      pixels.delete();
-      periods_frame(f, short_rows, starts, pixels);
+      // APB reset alone while line 0 is held, which the video path must not
+      // notice. It comes before the 960x4 frame loads.
       frames = output_frames;
+      held_pair(1042, a, f, starts, pixels);
       send_pixels(f, pixels);
-      wait_held(f, starts, 2, 640);
+      wait_held(a, f, starts, 100);
       apb_reset_in_frame(A_OUTPUT_FRAMES, 32'(frames));
       wait_quiet();
-      check_late(f, late_short, "APB reset");
-      if (output_frames != 16'(frames + 1))
-        fail("bench: the frame with an APB reset while a line is held did not load");
+      check_late(f, late_held, "APB reset");
+      if (output_frames != 16'(frames + 2))
+        fail("bench: the frames with an APB reset while a line is held did not load");
       check_output_crc();
       expect_status(FRAME_START);
       clear_status();
 
-      // Core reset while line 4 is held and line 3 is leaving
-      f = noise_frame(48, 13);
-      pixels.delete();
-      periods_frame(f, short_rows, starts, pixels);
+      // Core reset while line 0 is held and the 960x4 frame's line 7 is leaving
+      held_pair(1042, a, f, starts, pixels);
       send_pixels(f, pixels);
-      wait_held(f, starts, 2, 650);
+      wait_held(a, f, starts, 650);
       lines_cut = 0;
       core_reset_fall();
       if (lines_cut != 1)
-        fail($sformatf("bench: the core reset met %0d lines in progress, the test expects line 3 alone", lines_cut));
+        fail($sformatf("bench: the core reset met %0d lines in progress, the test expects line 7 alone", lines_cut));
       #50;
       core_reset_rise();
 
@@ -2755,50 +2837,76 @@ module blondin_sr_tb;
       expect_status(CORE_RESET | FRAME_START | ERR_PACE);
       clear_status();
 
-      // The recurrence starts again on time
-      prepare(p);
-      f = noise_frame(48, 13);
-      pixels.delete();
-      periods_frame(f, short_rows, starts, pixels);
+      // The recurrence starts again from the reset
       frames = output_frames;
+      held_pair(1042, a, f, starts, pixels);
       send_pixels(f, pixels);
       wait_quiet();
-      check_late(f, late_short, "after the core reset");
-      if (output_frames != 16'(frames + 1))
-        fail("bench: the frame after the core reset did not load");
+      check_late(f, late_held, "after the core reset");
+      if (output_frames != 16'(frames + 2))
+        fail("bench: the frames after the core reset did not load");
       check_output_crc();
       expect_status(FRAME_START);
       clear_status();
 
-      // Row 3 held one edge past G(r) + 10, where lines 6 and 7 are never
+      // Row 0 held one edge past G(r) + 10, where lines 0 and 1 are never
       // sent and the frame does not load
+      frames = output_frames;
+      held_pair(1025, a, f, starts, pixels);
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_beyond, "beyond the limit");
+      $display("beyond the hold limit: row 0 margin %0d, rows dropped %0d, OUTPUT_FRAMES %0d to %0d",
+               f.hold_margin.exists(0) ? f.hold_margin[0] : 99, f.rows_dropped, frames, output_frames);
+      if (!f.hold_margin.exists(0) || f.hold_margin[0] != -1 || f.rows_dropped != 1 || output_frames != 16'(frames + 1))
+        fail("bench: the frame one edge past the hold limit must drop row 0 and not load");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // The periods that held row 3 one edge past the limit before the
+      // deadlines: every row on time
+      p = random_params(1, 48, 13);
+      prepare(p);
       f = noise_frame(48, 13);
       pixels.delete();
       periods_frame(f, beyond_rows, starts, pixels);
       frames = output_frames;
       send_pixels(f, pixels);
       wait_quiet();
-      check_late(f, late_beyond, "beyond the limit");
-      $display("beyond the hold limit: row 3 margin %0d, rows dropped %0d, OUTPUT_FRAMES %0d to %0d",
-               f.hold_margin.exists(3) ? f.hold_margin[3] : 99, f.rows_dropped, frames, output_frames);
-      if (!f.hold_margin.exists(3) || f.hold_margin[3] != -1 || f.rows_dropped != 1 || output_frames != frames)
-        fail("bench: the frame one edge past the hold limit must drop row 3 and not load");
+      check_late(f, on_time, "former beyond the limit");
+      if (f.rows_dropped != 0 || output_frames != 16'(frames + 1))
+        fail("bench: the frame of the former beyond-the-limit periods did not load");
       check_output_crc();
       expect_status(FRAME_START);
       clear_status();
 
-      // 960-wide frames whose line 3, half a long period after line 2, is
-      // still leaving when row 3 writes words 0 and 1 of its lines. Pair 768
-      // of line 3 reads its word 512 just before that write, and then just
-      // after it.
+      // 960-wide frames with a long period before row 4, whose line 3 was
+      // still leaving when row 3 wrote its words. Line 3 now leaves at its
+      // deadline and carries row 1's pixels.
       wide_frame(1, 17146, 0);
-      wide_frame(1, 17148, 2);
+      wide_frame(1, 17148, 0);
       wide_frame(0, 17134, 0);
-      wide_frame(0, 17136, 2);
+      wide_frame(0, 17136, 0);
       expect_status(FRAME_START);
       clear_status();
 
-      // Row 3 held to exactly G(r) + 10, where every line goes out whole
+      // Row 0 held to exactly G(r) + 10, where every line goes out whole
+      frames = output_frames;
+      held_pair(1026, a, f, starts, pixels);
+      send_pixels(f, pixels);
+      wait_quiet();
+      check_late(f, late_limit, "hold limit");
+      $display("hold limit: row 0 margin %0d, rows dropped %0d, OUTPUT_FRAMES %0d to %0d",
+               f.hold_margin.exists(0) ? f.hold_margin[0] : 99, f.rows_dropped, frames, output_frames);
+      if (!f.hold_margin.exists(0) || f.hold_margin[0] != 0 || f.rows_dropped != 0 || output_frames != 16'(frames + 2))
+        fail("bench: the frame at the hold limit must hold row 0 to G(r) + 10 and load");
+      check_output_crc();
+      expect_status(FRAME_START);
+      clear_status();
+
+      // The periods that held row 3 to exactly the limit before the deadlines
+      p = random_params(1, 48, 13);
       prepare(p);
       f = noise_frame(48, 13);
       pixels.delete();
@@ -2806,11 +2914,9 @@ module blondin_sr_tb;
       frames = output_frames;
       send_pixels(f, pixels);
       wait_quiet();
-      check_late(f, late_limit, "hold limit");
-      $display("hold limit: row 3 margin %0d, rows dropped %0d, OUTPUT_FRAMES %0d to %0d",
-               f.hold_margin.exists(3) ? f.hold_margin[3] : 99, f.rows_dropped, frames, output_frames);
-      if (!f.hold_margin.exists(3) || f.hold_margin[3] != 0 || f.rows_dropped != 0 || output_frames != 16'(frames + 1))
-        fail("bench: the frame at the hold limit must hold row 3 to G(r) + 10 and load");
+      check_late(f, on_time, "former hold limit");
+      if (f.rows_dropped != 0 || output_frames != 16'(frames + 1))
+        fail("bench: the frame of the former hold-limit periods did not load");
       check_output_crc();
     endtask
 
@@ -3277,6 +3383,165 @@ module blondin_sr_tb;
     endtask
 
     // A run may name several tests, joined by commas
+    // READS MET BY A CORE RESET
+    // Each read starts with nothing outstanding, its setup phase 1 ns after a
+    // pclk edge, and rst_n falls 0 to 30 ns after the setup phase began and
+    // stays low 45 ns. A read must end with PSLVERR and 0, or with the
+    // register's value, never OKAY with another value.
+    static task test_reset_read();
+      bit [11:0] addresses [3];
+      bit [31:0] values [3];
+      bit [31:0] data;
+      bit error;
+      realtime fall_after;
+      realtime fall_seen;
+      int refused [3];
+      int served [3];
+      clear_status();
+      core_reset_fall();
+      #45;
+      core_reset_rise();
+      #300;
+      addresses = '{A_ID, A_STATUS, A_LINE_PERIOD};
+      values = '{{16'h4253, 8'h01, 8'(lanes)}, 32'h0000_0001, 32'd17600};
+      foreach (addresses[k]) begin
+        refused[k] = 0;
+        served[k] = 0;
+        for (int step = 0; step <= 60; step++) begin
+          fall_after = 0.5 * step;
+          @(posedge pclk);
+          apb_start_now = 1'b1;
+          fork
+            apb_access(1'b0, addresses[k], 0, 0, data, error);
+            begin
+              #(1.0 + fall_after);
+              fall_seen = $realtime - access_setup;
+              core_reset_fall();
+            end
+          join
+          if (error === 1'b1 && data === 32'd0)
+            refused[k]++;
+          else if (error === 1'b0 && data === values[k])
+            served[k]++;
+          else
+            fail($sformatf("read of %03h with rst_n falling %0.1f ns after its setup phase: PSLVERR %b data %08h",
+                           addresses[k], fall_seen, error, data));
+          if ($realtime < access_setup + fall_after + 45.0)
+            #(access_setup + fall_after + 45.0 - $realtime);
+          core_reset_rise();
+          #300;
+        end
+        $display("reads of %03h met by a core reset 0 to 30 ns after setup: %0d refused, %0d with the value, %0d wrong",
+                 addresses[k], refused[k], served[k], 61 - refused[k] - served[k]);
+      end
+      expect_status(CORE_RESET);
+    endtask
+
+    // LINE PERIODS THAT CHANGE
+    // Frames that keep the input rules, with a long line period among short
+    // ones. Every line goes out whole and on time, and every pair equals the
+    // Arithmetic section's value.
+    static task late_frame(bit full, int width, int periods [$], string name, output sr_frame f,
+                           output longint starts [$]);
+      sr_params p;
+      sr_frame reference;
+      pixel_t pixels [$];
+      int frames;
+      int wrong;
+      int height;
+      height = periods.size() + 1;
+      p = random_params(full, width, height);
+      prepare(p);
+      f = noise_frame(width, height);
+      periods_frame(f, periods, starts, pixels);
+      frames = output_frames;
+      send_pixels(f, pixels);
+      wait_frame_start(starts[0]);
+      reference = new(width, height);
+      reference.luma = f.luma;
+      reference.compute(f.params);
+      wait_quiet();
+      wrong = 0;
+      for (int line = 0; line < 2 * height; line++)
+        for (int x = 0; x < width; x++)
+          if (f.pair(line, x) != reference.pair(line, x))
+            wrong = wrong + 1;
+      $display("%s: %0dx%0d frame, %0d pairs differ from the Arithmetic, %0d rows late, %0d dropped, OUTPUT_FRAMES %0d to %0d",
+               name, width, height, wrong, f.late.size(), f.rows_dropped, frames, output_frames);
+      if (wrong != 0)
+        fail($sformatf("%s: %0d pairs differ from the Arithmetic", name, wrong));
+      if (f.late.size() != 0 || f.rows_dropped != 0)
+        fail($sformatf("%s: %0d rows late and %0d dropped", name, f.late.size(), f.rows_dropped));
+      if (output_frames != 16'(frames + 1))
+        fail($sformatf("%s: the frame did not load OUTPUT_CRC", name));
+      check_output_crc();
+    endtask
+
+    // Edge of the first pair of line 2r+1 against B(r), with the row that
+    // gives m(r) and a line 2r that is on time
+    static task check_odd(sr_frame f, longint starts [$], int r, longint expected_offset);
+      longint nominal;
+      nominal = starts[r + 3] + 4 * f.width + 256;
+      if (!f.odd_first.exists(r))
+        fail($sformatf("bench: line %0d of the %0dx%0d frame was not seen", 2 * r + 1, f.width, f.height));
+      else if (f.odd_first[r] != nominal + expected_offset)
+        fail($sformatf("line %0d of the %0dx%0d frame: first pair at F(r) + %0d, B(r) is F(r) + %0d", 2 * r + 1,
+                       f.width, f.height, f.odd_first[r] - nominal, expected_offset));
+    endtask
+
+    static task test_late_lines();
+      sr_frame f;
+      sr_frame g;
+      longint starts [$];
+      longint last_pair;
+      pixel_t pixels [$];
+      int frames;
+      clear_status();
+
+      // Row 4 comes 15,488 cycles after row 3, whose period was 33,800, so line
+      // 1 meets its deadline: B(0) = S(4) + 252 = F(0) + 7,804
+      late_frame(1, 1920, '{15488, 15488, 33800, 15488}, "long period before row 3", f, starts);
+      check_odd(f, starts, 0, 7804);
+      check_odd(f, starts, 1, 7744);
+
+      // The 960-wide example, bicubic-only: B(1) = S(5) + 252 = F(1) + 3,964
+      late_frame(0, 960, '{7808, 7808, 7808, 17148, 7808, 7808}, "long period before row 4", f, starts);
+      check_odd(f, starts, 1, 3964);
+      check_odd(f, starts, 2, 3904);
+
+      // Two long periods in a row
+      late_frame(1, 1920, '{15488, 40000, 64000, 15488, 15488, 15488}, "two long periods", f, starts);
+      check_odd(f, starts, 0, 7804);
+      check_odd(f, starts, 1, 7744);
+
+      // A 24x8 frame with periods of 600 and 1,000 before rows 5 and 6, the
+      // next frame five periods after its last row, with a pixel missing in its
+      // row 0. The first frame's last pair leaves before that frame's first
+      // pixel, so it loads OUTPUT_CRC.
+      late_frame(1, 24, '{320, 320, 320, 320, 600, 1000, 320}, "short frame", f, starts);
+      last_pair = f.odd_first[7] + 4 * 23;
+      $display("short frame: last pair at edge %0d, earliest next frame at edge %0d", last_pair,
+               starts[7] + 5 * 320);
+      if (last_pair >= starts[7] + 5 * 320)
+        fail("short frame: the last pair leaves after the next frame may start");
+      pixels.delete();
+      f = noise_frame(24, 8);
+      g = noise_frame(24, 8);
+      frames = output_frames;
+      periods_frame(f, '{320, 320, 320, 320, 600, 1000, 320}, starts, pixels);
+      send_pixels(f, pixels);
+      pixels.delete();
+      build_rows(g, starts[7] + 5 * 320, 320, 0, 8, pixels);
+      cut_from(pixels, starts[7] + 5 * 320 + 8 * 5);
+      send_pixels(g, pixels);
+      wait_quiet();
+      if (output_frames != 16'(frames + 1))
+        fail("short frame: the frame before the aborted one did not load OUTPUT_CRC");
+      check_output_crc();
+      expect_status(FRAME_START | ERR_PACE);
+      clear_status();
+    endtask
+
     static task run_test(string names);
       int from;
       from = 0;
@@ -3302,6 +3567,8 @@ module blondin_sr_tb;
         "small_frames":   test_small_frames();
         "shallow_shift":  test_shallow_shift();
         "regs":           test_regs();
+        "reset_read":     test_reset_read();
+        "late_lines":     test_late_lines();
         default:          fail($sformatf("no run named %s", name));
       endcase
     endtask
@@ -3310,6 +3577,7 @@ module blondin_sr_tb;
 
   initial begin : main
     real limit_us;
+    int from;
     rst_n = 1'b0;
     presetn = 1'b0;
     seed = 32'h2545_F491;
@@ -3324,7 +3592,18 @@ module blondin_sr_tb;
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i < 6; i++)
       status_set_time[i] = 0.0;
-    limit_us = test_name == "workload" ? 400.0 : (test_name == "short_rows" ? 800.0 : 300.0);
+    limit_us = 0.0;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        case (test_name.substr(from, i - 1))
+          "workload":               limit_us = limit_us + 400.0;
+          "short_rows":             limit_us = limit_us + 1000.0;
+          "late_lines":             limit_us = limit_us + 1000.0;
+          default:                  limit_us = limit_us + 300.0;
+        endcase
+        from = i + 1;
+      end
     fork
       begin
         #(limit_us * 1000.0);

@@ -147,6 +147,7 @@ package sr_model;
     int rows_dropped;                    // output rows held past the limit and never sent
     int late [int];                      // edges that each late output row's even line waits
     int hold_margin [int];               // G(r) + 11 - A(r) of each late row
+    longint odd_first [int];             // edge of the first pair of each odd line sent
     bit partial;                         // cut before row 3, so never computed
     longint row_count [int];             // edge of the input row that places each output row
     int clipped[3];                      // values of each layer that sat8 clipped
