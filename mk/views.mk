@@ -175,7 +175,7 @@ views-check-bad:
 	grep -q 'port vin_sof has no pin' $(BAD_DIR)/pin.log
 	grep -q '$(DESIGN)_shift_fast.lib line' $(BAD_DIR)/model.log
 	grep -q 'arcs: FAIL vout_valid setup, func at slow: hand-off constraints give' $(BAD_DIR)/budget.log
-	grep -q 'arcs: FAIL scan_in\[1\] setup, shift at slow: the block has no constrained path at this scan port' \
+	grep -q 'arcs: FAIL scan_in\[[0-9]*\] setup, shift at slow: the block has no constrained path at this scan port' \
 	    $(BAD_DIR)/gates.log
 
 # FAST GRADE
