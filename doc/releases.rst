@@ -9,6 +9,34 @@ the output store's cut line by a metal-only ECO on it, and release 2.0 added
 the fast grade on a new database. The README gives the current release's
 targets. Each section below names files and make targets as
 they stand at the release's commit, and some of them have since left the tree.
+Release 2.1 repaired two faults at the ports on a new database of the same
+outline.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 61b9ac1. It repairs two faults of release 2.0 in the RTL
+and lays the block out again in release 2.0's outline, pins, pin order, macro
+places and M8/M9 grid, signed off at both grades:
+
+- A register read whose access met the fall of ``rst_n`` could end OKAY with
+  PRDATA 0, because the core reset cleared the answer that the bridge still
+  took. The answer bank now has no reset and loads only outside reset, so a
+  read ends with PSLVERR or with the register's value (interface document,
+  Registers and Resets).
+- After a long line period the odd line followed its even line by half that
+  period whatever came next, so later even lines were held, rows could be
+  dropped and the line store's next row rewrote words before they were read.
+  Each odd line now has a deadline at the row start that arms the next row,
+  and under the input rules every line is on time with the pixels that the
+  Arithmetic gives (interface document, Video output, Late lines). At constant
+  line periods the output is that of release 2.0, edge for edge.
+
+The testbench has two new runs, ``reset_read`` and ``late_lines``, which fail
+on release 2.0's RTL (tb/README.rst). The ECO scripts and patches of releases
+1.2 and 1.4 are back in the tree under eco/, outside the build and CI, with the
+commits at which they run (eco/README.rst). The release run is in
+runs/release_2_1.rst.
 
 Release 2.0
 -----------

@@ -50,3 +50,4 @@ r14-eco2,metal-only ECO (odd_ending a cycle ahead; taps on flop outputs),56,39.4
 r14-eco3,metal-only ECO (taps on gated copies; release 1.4 build) and full sign-off,56,61.3,0.0,14.6,0,0,7268.1,45151,1.90,eco_cut_line.rst
 f1,final (folded RTL at 701.46 ps; release 1.3's flow and cut-line kits; recovery at a 40 ps floor) and sign-off timing,56,40.0,0.0,14.5,0,0,7458.6,46645,2.66,fast_grade.rst
 r20,final (release 2.0 flow at 701.46 ps; general spare kits; recovery at a 40 ps floor),56,40.0,0.0,14.2,0,0,7417.9,46368,2.44,fast_grade.rst
+r21,final (release 2.1 RTL with the odd-line deadlines and the held answer; release 2.0 flow at 701.46 ps),56,40.0,0.0,13.8,0,0,7338.7,45659,2.23,release_2_1.rst

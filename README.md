@@ -5,7 +5,7 @@ takes 1080p luma (10 bits, one pixel every eight core cycles) and sends 2160p
 luma, two pixels every fourth cycle. A bicubic interpolator forms the base
 image, and a fused stack of three 3x3 INT8 convolutions on a time-shared array
 of 56 MAC lanes adds a residual to each of the four sub-pixel phases. The
-block is one flat level, `blondin_sr`, in ASAP7 with ten SRAMs and 46,368
+block is one flat level, `blondin_sr`, in ASAP7 with ten SRAMs and 45,659
 cells after layout. It is laid out once and sold in two speed grades: the
 standard part at 1.188 GHz (1080p60 in, 2160p60 out) and the fast grade at
 1.4256 GHz (1080p72 in, for 24 fps film shown three times). Every register
@@ -17,39 +17,50 @@ islands of spare cells serve metal-only fixes.
 
 ## Targets
 
-Release 2.0 is commit ef2a0e8. A clean checkout of it passed `make
-signoff RELEASE=1` with an empty HOME in 111 min 35 s (runs/release_2_0.rst):
-SIGNOFF PASS for both configurations on one database, the lock included, and
-every own check and failing twin. Each figure below comes from that run, from sign-off's
-build/signoff-full (standard grade, 841.75 ps) or build/signoff-fast (fast
-grade, 701.46 ps), or from the own check named.
+Release 2.1 repairs two faults of release 2.0 (doc/releases.rst) on a new
+database. A clean checkout of commit 61b9ac1 ran `make signoff RELEASE=1` with
+an empty HOME in 52 min 38 s (runs/release_2_1.rst): SIGNOFF PASS for both
+configurations on one database, the lock included, and every own check and
+failing twin but the two views read-back twins, which failed only on the name
+of the scan input they expect. Commit 3a18134 mends that twin, and both twins
+then passed on the same build. A whole release run of 3a18134 has not been
+made, so release 2.1 is not yet declared (Open below). Each figure comes from
+the run of 61b9ac1, from sign-off's build/signoff-full (841.75 ps) or
+build/signoff-fast (701.46 ps), or from the own check named.
 
-| target | bar | release 2.0 | check |
+| target | bar | release 2.1 run | check |
 | --- | --- | --- | --- |
 | sign-off | SIGNOFF PASS with --release for both grades on one database | both pass, goals 13 of 13 and 11 of 11, record 19 of 19 and 18 of 18 | signoff |
 | fast grade period | 0.70146 ns in func | 0.70146 ns | goal period_ns |
-| setup, SS, func | at least +20 ps at 701.46 ps, +160 ps at 841.75 ps | +30.0 ps, +170.3 ps | goals |
-| setup, SS, shift | at least +35 ps | +221.0 ps (fast), +361.3 ps (standard) | goals |
-| hold, FF, both modes | at least +10 ps | +13.8 ps | goals |
+| setup, SS, func | at least +20 ps at 701.46 ps, +160 ps at 841.75 ps | +34.3 ps, +174.6 ps | goals |
+| setup, SS, shift | at least +35 ps | +403.9 ps (fast), +544.2 ps (standard) | goals |
+| hold, FF, both modes | at least +10 ps | +13.6 ps | goals |
 | equivalence | netlist equal to rtl/, nothing undecided | proved | equiv, rtl |
-| scan | every functional flop on a chain, shift through all 16 | 9,431 of 9,431, SCAN PASS | scan-shift, check-floorplan-final |
-| mean clock latency at SS | at most 0.427 ns | 0.413 ns | goal |
-| clock power at sign-off, 1.188 GHz | at most 3.69 mW | 3.42 mW | goal |
-| clock pin slew at TT | at most 54 ps | 33.6 ps | goal |
-| hold cells | at most 3,510 | 3,441 | hold-cells |
-| SLVT share | at most 28% | 2.44% | slvt-share |
-| standard cells at full load, 1.188 GHz | at most 13.8 mW at sign-off, 17.2 mW in the power ratio | 12.71 mW, 15.92 mW | goal, power-ratio |
-| idle | at most 12% of full load at each grade, 1.10 mW at 1.188 GHz | 0.878 mW and 5.5% (standard), 1.002 mW and 5.3% (fast) | power-ratio, power-ratio-fast |
-| bicubic-only | at most 35% of full load at each grade, 3.85 mW at 1.188 GHz | 3.698 mW and 23.2% (standard), 4.386 mW and 23.0% (fast) | power-ratio, power-ratio-fast |
-| static drop at full load | at most 2.2% per rail at each grade | 0.89% (standard), 1.07% (fast), 1.18% with the SRAMs at 1.2 times | goals, drop-fast |
-| spare cells | pitch at most 50 um over the logic, at most 2% of cells | 37 islands, every cell within 30.1 um, 1.44% | check-floorplan-final |
-| die, pins, ports, grid | equal to release 1.4's | abstract equal, 162 pins and 311 shapes | abstract-compare |
+| scan | every functional flop on a chain, shift through all 16 | 9,460 of 9,460, SCAN PASS | scan-shift, check-floorplan-final |
+| mean clock latency at SS | at most 0.427 ns | 0.393 ns | goal |
+| clock power at sign-off, 1.188 GHz | at most 3.69 mW | 3.23 mW | goal |
+| clock pin slew at TT | at most 54 ps | 31.8 ps | goal |
+| hold cells | at most 3,510 | 3,118 | hold-cells |
+| SLVT share | at most 28% | 2.23% | slvt-share |
+| standard cells at full load, 1.188 GHz | at most 13.8 mW at sign-off, 17.2 mW in the power ratio | 12.36 mW, 15.50 mW | goal, power-ratio |
+| idle | at most 12% of full load at each grade, 1.10 mW at 1.188 GHz | 0.761 mW and 4.9% (standard), 0.864 mW and 4.7% (fast) | power-ratio, power-ratio-fast |
+| bicubic-only | at most 35% of full load at each grade, 3.85 mW at 1.188 GHz | 3.467 mW and 22.4% (standard), 4.112 mW and 22.2% (fast) | power-ratio, power-ratio-fast |
+| static drop at full load | at most 2.2% per rail at each grade | 0.69% (standard), 0.82% (fast), 1.01% with the SRAMs at 1.2 times | goals, drop-fast |
+| spare cells | pitch at most 50 um over the logic, at most 2% of cells | 37 islands, every cell within 41.2 um, 1.46% | check-floorplan-final |
+| die, pins, ports, grid | equal to release 2.0's | abstract equal | abstract-compare |
 | throughput, line lag, port cycles | 8 and 2 cycles a pixel, lag at most 4 line times, every bench run at both periods | 8, 2 and 3.4509 at both grades | goals, bench |
-| utilization | at most 52.5% by the own check | 51.64% at the floorplan | utilization |
+| utilization | at most 52.5% by the own check | 51.63% at the floorplan | utilization |
 
 ## Releases
 
 doc/releases.rst keeps every release's notes, run excerpts, tables and status.
+eco/ keeps the ECO scripts and patches of releases 1.2 and 1.4, which run at
+commits cc3ecc2 and 17eb861 (eco/README.rst).
+
+- Release 2.1, candidate: the APB answer held through a core reset, and a
+  deadline for each odd output line, on a new database in release 2.0's
+  outline. Its release run of 61b9ac1 passed but for two twins, mended at
+  3a18134.
 
 - Release 2.0, commit ef2a0e8: the fast grade at 1.4256 GHz on a new
   database signed off at both grades, with release 1.4's repair in the RTL.
@@ -69,23 +80,24 @@ doc/releases.rst keeps every release's notes, run excerpts, tables and status.
 
 ## Open
 
-- The RTL is release 1.4's. No path missed at the fast period, so the fixes
-  of doc/specification.rst (Fast grade) stay in reserve, untried and with
-  estimated areas only.
-- The own utilization check reads the floorplan (51.64%). The final layout,
-  with hold cells, spares and repair, holds 52.60% of the core by the same
-  count, against release 1.3's 52.39%.
-- Sign-off read the fast grade's worst setup (+30.0 ps) 10 ps under the
-  flow's timer, whose leakage recovery stops at +40 ps.
-- The line store rewrites a row's words when a later row's writes reach them,
-  which can corrupt a line that is on time. The rule's constants were measured
-  at one word offset only.
-- A same-edge fire of both timers (line period 787) and a hold limit from a
-  following frame's rows are modelled but in no bench run.
-- Six mutants survive (27 of 30 and 17 of 20), all known, none new in the
-  output store (tb/README.rst).
-- No run breaks the blanking rule, so a frame aborted while the one before is
-  open is never exercised.
+- Release 2.1 is not declared: `make signoff RELEASE=1` of commit 3a18134,
+  which mends the views read-back twins, has not run. The run of 61b9ac1
+  passed every step but those two twins, and the twins alone passed on that
+  build at 3a18134 (runs/release_2_1.rst).
+- The fixes of doc/specification.rst (Fast grade) stay in reserve, untried and
+  with estimated areas only. No path missed at the fast period.
+- The own utilization check reads the floorplan (51.63%). The final layout,
+  with hold cells, spares and repair, holds more of the core by the same
+  count; that figure was not read for this database.
+- Sign-off read the fast grade's worst setup (+34.3 ps) under the flow's
+  timer, whose leakage recovery stops at +40 ps.
+- Held starts, dropped rows and line store rewrites remain only for a source
+  that starts a frame within five line periods of the frame before, which
+  the input rules forbid. The testbench reaches holds and drops that way, and
+  no run meets a rewrite.
+- A same-edge fire of both timers (line period 787) is modelled but in no
+  bench run.
+- Six mutants survive (27 of 30 and 17 of 20), all known (tb/README.rst).
 - The APB wait for a weight write in flight after an APB reset cannot be
   reached at the ports at 56 lanes.
 - The four-state run checks the control outputs after reset. Release 1.4's
@@ -97,8 +109,6 @@ doc/releases.rst keeps every release's notes, run excerpts, tables and status.
 - The views agree within 10 ps on the flow's parasitics only. The LVS netlist
   was not run through LVS at a next level, and no capture-mode constraints or
   test patterns are delivered.
-- The timing models read reset arcs up to 81.5 ps more than the netlist (the
-  reset pins' bound), and are within 4.1 ps elsewhere.
 - Small placement changes move the clock tree by 20 to 30 ps of latency and
   0.5 mW of clock power, so margins must be checked again on any rebuild.
 
