@@ -9,13 +9,16 @@ the output store's cut line by a metal-only ECO on it, and release 2.0 added
 the fast grade on a new database. The README gives the current release's
 targets. Each section below names files and make targets as
 they stand at the release's commit, and some of them have since left the tree.
-Release 2.1 repaired two faults at the ports on a new database of the same
-outline.
+Release 2.1, still a candidate, repairs two faults at the ports on a new
+database of the same outline.
 
 Release 2.1
 -----------
 
-Release 2.1 is commit 61b9ac1. It repairs two faults of release 2.0 in the RTL
+Release 2.1 is a candidate, not yet declared: the release run of commit 61b9ac1
+passed sign-off at both grades and every own check but two failing twins, which
+commit 3a18134 mends, and no whole release run of 3a18134 has been made. It
+repairs two faults of release 2.0 in the RTL
 and lays the block out again in release 2.0's outline, pins, pin order, macro
 places and M8/M9 grid, signed off at both grades:
 
