@@ -9,16 +9,14 @@ the output store's cut line by a metal-only ECO on it, and release 2.0 added
 the fast grade on a new database. The README gives the current release's
 targets. Each section below names files and make targets as
 they stand at the release's commit, and some of them have since left the tree.
-Release 2.1, still a candidate, repairs two faults at the ports on a new
-database of the same outline.
+Release 2.1 repairs two faults at the ports on a new database of the same
+outline.
 
 Release 2.1
 -----------
 
-Release 2.1 is a candidate, not yet declared: the release run of commit 61b9ac1
-passed sign-off at both grades and every own check but two failing twins, which
-commit 3a18134 mends, and no whole release run of 3a18134 has been made. It
-repairs two faults of release 2.0 in the RTL
+Release 2.1 is commit f1f4fff, whose clean checkout passed ``make signoff
+RELEASE=1`` with every step. It repairs two faults of release 2.0 in the RTL
 and lays the block out again in release 2.0's outline, pins, pin order, macro
 places and M8/M9 grid, signed off at both grades:
 
@@ -40,6 +38,24 @@ on release 2.0's RTL (tb/README.rst). The ECO scripts and patches of releases
 1.2 and 1.4 are back in the tree under eco/, outside the build and CI, with the
 commits at which they run (eco/README.rst). The release run is in
 runs/release_2_1.rst.
+
+Release run
+~~~~~~~~~~~
+
+A clean checkout of f1f4fff ran ``make signoff RELEASE=1`` with an empty HOME
+in 61 min 48 s, and every step of its table passed::
+
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS blondin_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS blondin_sr_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup is +174.6 ps at 841.75 ps and +34.3 ps at 701.46 ps, hold +13.6 ps,
+and the standard cells draw 12.36 mW at full load and 1.188 GHz. The README
+gives every target against its figure.
 
 Release 2.0
 -----------

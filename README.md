@@ -13,20 +13,17 @@ bank has its own clock gate, weights are loaded double-buffered over APB, a
 CRC-32 of every complete output frame can be read for system test, and
 islands of spare cells serve metal-only fixes.
 
-<img src="doc/layout.png" width="360" alt="layout of release 2.0, spare islands in red, clock tree in green, SRAMs in blue">
+<img src="doc/layout.png" width="360" alt="layout of release 2.1, spare islands in red, clock tree in green, SRAMs in blue">
 
 ## Targets
 
-Release 2.1 repairs two faults of release 2.0 (doc/releases.rst) on a new
-database. A clean checkout of commit 61b9ac1 ran `make signoff RELEASE=1` with
-an empty HOME in 52 min 38 s (runs/release_2_1.rst): SIGNOFF PASS for both
-configurations on one database, the lock included, and every own check and
-failing twin but the two views read-back twins, which failed only on the name
-of the scan input they expect. Commit 3a18134 mends that twin, and both twins
-then passed on the same build. A whole release run of 3a18134 has not been
-made, so release 2.1 is not yet declared (Open below). Each figure comes from
-the run of 61b9ac1, from sign-off's build/signoff-full (841.75 ps) or
-build/signoff-fast (701.46 ps), or from the own check named.
+Release 2.1 is commit f1f4fff. It repairs two faults of release 2.0
+(doc/releases.rst) on a new database. A clean checkout of f1f4fff ran `make
+signoff RELEASE=1` with an empty HOME in 61 min 48 s (runs/release_2_1.rst):
+SIGNOFF PASS for both configurations on one database, the lock included, and
+every own check and failing twin passed. Each figure comes from that run, from
+sign-off's build/signoff-full (841.75 ps) or build/signoff-fast (701.46 ps), or
+from the own check named. The picture above was drawn from its final DEF.
 
 | target | bar | release 2.1 run | check |
 | --- | --- | --- | --- |
@@ -57,10 +54,9 @@ doc/releases.rst keeps every release's notes, run excerpts, tables and status.
 eco/ keeps the ECO scripts and patches of releases 1.2 and 1.4, which run at
 commits cc3ecc2 and 17eb861 (eco/README.rst).
 
-- Release 2.1, candidate: the APB answer held through a core reset, and a
-  deadline for each odd output line, on a new database in release 2.0's
-  outline. Its release run of 61b9ac1 passed but for two twins, mended at
-  3a18134.
+- Release 2.1, commit f1f4fff: the APB answer held through a core reset,
+  and a deadline for each odd output line, on a new database in release
+  2.0's outline.
 
 - Release 2.0, commit ef2a0e8: the fast grade at 1.4256 GHz on a new
   database signed off at both grades, with release 1.4's repair in the RTL.
@@ -80,10 +76,6 @@ commits cc3ecc2 and 17eb861 (eco/README.rst).
 
 ## Open
 
-- Release 2.1 is not declared: `make signoff RELEASE=1` of commit 3a18134,
-  which mends the views read-back twins, has not run. The run of 61b9ac1
-  passed every step but those two twins, and the twins alone passed on that
-  build at 3a18134 (runs/release_2_1.rst).
 - The fixes of doc/specification.rst (Fast grade) stay in reserve, untried and
   with estimated areas only. No path missed at the fast period.
 - The own utilization check reads the floorplan (51.63%). The final layout,
